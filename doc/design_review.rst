@@ -1,0 +1,216 @@
+===========================
+Inkster-PDV design review
+===========================
+
+1. Review of the plan
+=====================
+
+The design plan was reviewed before any design work. Each finding below is a
+concrete case that fails under the plan as it then stood, and each was fixed in
+the plan before the RTL was written. A finding is serious when the block would
+corrupt or lose traffic or miss a limit of the specification, and minor when a
+budget or a coverage gap was wrong. The last column names the test or run that
+must cover the fix. Bench runs are named as +test=NAME. The table records no
+results.
+
+The findings of the review are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The SRAM data buses lie on the long edges, which faced the blocked
+       channels. The nearest row for a read register of bank 1 of direction AB
+       was 163 to 550 um away, which is 35 to 118 fF of wire against dout's
+       limit of 27.6 fF, so about 30 of the 32 bits of each read port failed.
+     - serious
+     - Orientations alternate within a strip, so each channel between two SRAMs
+       holds two read edges or two write edges. Read channels and the north
+       margin carry rows for the read registers, and the write channel stays
+       blocked.
+     - floorplan check in CI (orientations, rows along read edges), and dout
+       net capacitance in the placed design's electrical check
+   * - DR-2
+     - The UDP checksum word leaves before the correctionField, and the carry
+       out of bit 63 depends on the old correctionField. With an old value of
+       +1000 ns, 300 ns of residence and an asymmetry of -1000 ns, the checksum
+       must be 0xEE04, but a patch from the change alone gives 0xEE03 and the
+       slave drops the Sync.
+     - serious
+     - The slot keeps the received correctionField less the first-word stamp,
+       and the one's-complement sum of the received correctionField words, so
+       the rewriter works in stream order.
+     - +test=frames, with a received correctionField of +1000 ns and an
+       asymmetry of -1000 ns, in every encapsulation
+   * - DR-3
+     - Store and forward adds a floor to a delay measured from first word to
+       first word. A 64-byte zero-delay frame of flow 0 left 256 ns late, and a
+       240-byte frame about 820 ns late.
+     - serious
+     - Each frame has two stamps. The applied delay runs from the last word in
+       to the first word out, less the constant minimum latency, and the
+       correction keeps the first-word residence.
+     - +test=delay, with delays of zero, one tick and long, on 64-byte and
+       240-byte frames
+   * - DR-4
+     - Strict bank rotation drops frames while slots are free. Flows 1, 2 and 0
+       in turn at line rate with 7 us delays fill banks 0 and 1, bank 2 is
+       barred as the bank last written, and every frame is dropped with 7 slots
+       free.
+     - serious
+     - The allocator takes any free slot and prefers another bank. When only the
+       same bank is free, the metadata is written in the gap between frames.
+     - +test=buffer, filling two banks and sending on
+   * - DR-5
+     - A stopped ts_clk gives tick steps of 0, which counted as normal. Delayed
+       flows never reach their targets, the buffer fills and every later frame
+       is dropped, and a ToD access waits forever with no AXI4-Lite response.
+     - serious
+     - Only steps of 1 and 2 are normal. Any other step sets DISCONTINUITY and
+       the time base runs on TB_CYCLE_INCR. The ToD handshake answers SLVERR
+       after a time-out.
+     - +test=ts_stop, stopping ts_clk and holding ts_rst_n in mid-traffic
+   * - DR-6
+     - An axi reset while the ts side held a ToD write request cleared the held
+       data, and the ts side then wrote the cleared data (ToD seconds 0). The
+       register bus bridge could take a partly cleared request in the same way.
+     - serious
+     - Only request and acknowledge state is reset, never held data or
+       addresses, so a transfer cut by a reset completes whole or not at all.
+     - +test=reset_domains and +test=reset_min, each reset alone at its
+       minimum length, in every cycle of a ToD access and of a register bus
+       access, from a random start state
+   * - DR-7
+     - Per-flow queues of 24 targets cost about 1,650 flops per flow, beyond the
+       1,200 cells planned per flow.
+     - minor
+     - One slot-indexed target table with next-slot links and a head and tail
+       per flow. The delay generator estimate is 7,000 cells.
+     - cell count per unit in the record of the first synthesis run
+   * - DR-8
+     - The clock gate and mux of a controller (dlclkp_4 and mux2_8) take about
+       0.65 ns at ss, over the 0.6 ns given to the controller.
+     - minor
+     - The controller gets 0.75 ns and the tree 2.75 ns, with the trunk down
+       the center channel.
+     - insertion delay per fast clock at ss after the clock tree, in that run's
+       record
+   * - DR-9
+     - In capture mode the axi domain runs on scan_clk, so the timed paths
+       between axi and core get a 1.6 ns window and fail by about 10 ns.
+     - minor
+     - In capture mode those paths are bounded like crossings, with a written
+       reason.
+     - capture-mode timing in sign-off
+   * - DR-10
+     - 48% utilization held only with no core inset, the halos had no place,
+       and the figure the plan compared with was the wrong one.
+     - minor
+     - Halos lie inside the channels and read-channel rows count as placeable.
+       The outline is derived from the strip height and the area, and fixed at
+       RTL freeze. No region exceeds 60% locally, and sign-off's
+       utilisation_pct is named as a different figure.
+     - floorplan check in CI (utilization by the plan's definition)
+   * - DR-11
+     - The ToD's registered wrap flag is stale after a 1PPS alignment or a time
+       load. With ns at 999,999,995, a 1PPS edge aligns to 0, the next add wraps
+       again and the seconds step twice (about 1.07 s ahead).
+     - minor
+     - The wrap decision is recomputed from the loaded or aligned value.
+     - +test=tod, with 1PPS edges in the cycles around ns = 999,999,995
+   * - DR-12
+     - After a core reset alone, the first tick step (from 0 to the running
+       count) sets DISCONTINUITY.
+     - minor
+     - The first sample after a core reset is taken as the reference only.
+     - +test=reset_core, core reset alone with the bit checked clear (the
+       bench does not yet read the bit there)
+   * - DR-13
+     - The MAC's minimum gap between frames on the 32-bit stream is 4 cycles,
+       not 5.
+     - minor
+     - The plan and the workload use gaps of at least 4 cycles, as on the wire.
+     - +test=workload
+   * - DR-14
+     - With a two-stage compare the release latency met 9 cycles with no
+       margin.
+     - minor
+     - One stage for compare and pick, the stage count written in the plan, and
+       metadata read ahead allowed.
+     - +test=frames (release latency per encapsulation) and +test=workload
+   * - DR-15
+     - In capture mode the axi domain never captures, so the AXI4-Lite slave
+       gets no capture coverage.
+     - minor
+     - The protocol allows one slow scan_clk pulse after the fast ones.
+     - +test=scan, from shift through capture and back (the slow axi pulse is
+       not yet in it)
+
+2. Later reading of the plan
+============================
+
+A later reading of the plan found the cases in the following table. Each is
+fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The 32 tick bits are sampled at slightly different times. With more than
+       2.8 ns of spread between them, a core cycle can see a step of 0, run on
+       TB_CYCLE_INCR and catch up at the next step, so the core time value runs
+       up to 12.8 ns fast each time.
+     - serious
+     - A set_max_delay of 1.5 ns from tick_gray to the first synchronizer stage,
+       which with the clock skews keeps the spread at 2.6 ns.
+     - measurement of the arrival spread, clock arrivals included, on the
+       routed block at ss and at ff
+   * - R2-2
+     - A frame received with tuser set is given a new FCS and leaves as a valid
+       frame.
+     - serious
+     - Such frames are dropped and counted in RX_DROP_ERROR.
+     - +test=frames, with tuser on the first, a middle and the last word
+   * - R2-3
+     - After a core reset that cuts a frame on rx, the rest of that frame would
+       be taken as a new frame and sent.
+     - serious
+     - After the reset, rx words are discarded until a cycle with tvalid low.
+     - +test=reset_core, with the release on each word of an rx frame
+   * - R2-4
+     - A reset asserted between edges changes a flop with asynchronous reset at
+       once. Where that flop feeds another domain or an SRAM's csb or web pin,
+       the change can break the receiver's setup and corrupt a transfer or a
+       stored word.
+     - serious
+     - Those flops take rst_sync_n, whose assertion and release both fall on an
+       edge.
+     - +test=reset_min, with resets in every cycle of a transfer
+   * - R2-5
+     - After a ToD time-out the bridge could start a new access, and the late
+       acknowledge of the old one would complete it with the old data.
+     - serious
+     - The request and its held address and data stay until the late
+       acknowledge has come and gone, and ToD accesses get SLVERR meanwhile.
+     - +test=tod (time-out with ts_clk stopped, then the late acknowledge) and
+       +test=ts_stop
+   * - R2-6
+     - A 1PPS alignment that only clears the ns loses a second when the ToD runs
+       slightly slow. At 41 s and 999,999,990 ns, a 1PPS edge gives 41 s where
+       the reference says 42 s.
+     - serious
+     - Alignment goes to the nearest whole second, adding one second when ns is
+       at least 500,000,000.
+     - +test=tod

@@ -1,0 +1,587 @@
+=========================
+Inkster-PDV design plan
+=========================
+
+1. Design
+=========
+
+Inkster-PDV (``inkster_pdv``) is one flat sky130hd block with eight
+sky130_sram_2kbyte_1rw1r_32x512_8 macros. What it does at its ports is given in
+the Inkster-PDV interface specification. This plan gives its structure,
+pipeline, floorplan and clocking.
+
+Each direction (``u_ab`` from port A to port B, ``u_ba`` from port B to port A)
+is an instance of ``pdv_direction`` with four units. A frame passes through
+them as shown below.
+
+::
+
+   rx port -> parser -> buffer (3 SRAM banks) -> rewriter -> tx port
+                 \                                  /
+                  -> delay generator (profile SRAM) -
+
+The units, their instances and their planned size at FLOWS = 4 are given in the
+following table. Each flow costs about 1,200 cells per direction.
+
+==================  ================================  ==========================================  ============
+Unit                Instance                          Function                                    Cells
+==================  ================================  ==========================================  ============
+parser              u_ab.u_parser, u_ba.u_parser      encapsulation, flow match, field offsets,    2 x 3,000
+                                                      stored correctionField, drop checks
+delay generator     u_ab.u_delay, u_ba.u_delay        profile SRAM, sequence and PRNG per flow,    2 x 7,000
+                                                      slot target table, release compare
+buffer              u_ab.u_buffer, u_ba.u_buffer      3 SRAM banks, slot allocator, write and      2 x 2,000
+                                                      read sequencers, read registers
+rewriter            u_ab.u_rewriter, u_ba.u_rewriter  correctionField, UDP checksum, FCS           2 x 5,000
+registers           u_regs and each unit              AXI4-Lite slave, register bus bridge, ToD    3,500
+                                                      bridge, counters
+time                u_tod, u_timebase                 ToD, tick counter, core time value           2,500
+clocking            u_clk_core, u_clk_ts, u_clk_axi,  clock controllers, clock mux, reset          500
+                    u_rst_core, u_rst_ts, u_rst_axi   synchronizers
+total                                                                                             about 40,500
+==================  ================================  ==========================================  ============
+
+Every SRAM is behind the wrapper ``pdv_sram_512x32``, whose macro instance is
+``u_macro``. The wrapper registers both read ports, so read data is valid after
+the edge that follows the access edge. Clock gates, clock muxes and
+synchronizers are also kit cells behind wrappers (``pdv_clock_gate``,
+``pdv_clock_mux``, ``pdv_sync``), and nothing else instantiates a kit cell.
+
+2. Clocks and crossings
+=======================
+
+2.1 Domains
+-----------
+
+The clock domains are given in the following table. Clock names in the
+constraints are the port names. The modes (func, shift, capture) are given in
+the interface specification, section 12.1.
+
+=======  ========  ==========  =============================================================
+Domain   Clock     Root        Contents
+=======  ========  ==========  =============================================================
+core     core_clk  u_clk_core  parsers, delay generators, buffers, rewriters, SRAMs, time
+                               base, unit registers, core side of the register bus bridge
+ts       ts_clk    u_clk_ts    ToD, tick counter, ts side of the ToD handshake
+axi      axi_clk   u_clk_axi   AXI4-Lite slave, global registers, axi side of both bridges
+=======  ========  ==========  =============================================================
+
+2.2 Crossings
+-------------
+
+Every path between domains is one of those in the following table. Crossings
+are bounded by set_max_delay with -ignore_clock_latency and a false hold path,
+never by clock groups.
+
+=============  ==================================  ===========================  =========================
+Between        Signals                             Scheme                       Bound
+=============  ==================================  ===========================  =========================
+ts to core     tick_gray[31:0]                     Gray code, one pdv_sync per  1.5 ns (section 5.3)
+                                                   bit
+axi to ts      ToD request, held write flag,       four-phase handshake, data   10 ns
+               address and data                    held until acknowledged
+ts to axi      ToD acknowledge, held read data     the same                     25.6 ns
+axi and core   register bus request, held access,  timed, related clocks        full timing in func
+               done, error, read data, core reset
+axi and fast   every path in capture mode          bounded like a crossing,     one scan_clk period
+domains                                            axi on scan_clk
+=============  ==================================  ===========================  =========================
+
+The held address and data of a handshake are stable for at least two cycles of
+the destination clock before the request is seen there, so one destination
+period is a safe bound. In capture mode the axi domain runs on scan_clk, which
+is unrelated to the pulses of the fast domains, so its timed func paths would
+get a 1.6 ns window and fail. They are bounded instead, with that reason
+written beside the exception.
+
+3. Resets
+=========
+
+3.1 Reset scheme
+----------------
+
+Each domain has a ``pdv_reset_sync`` with two outputs. rst_n asserts with the
+reset pin and releases after two edges of the domain clock. rst_sync_n is a
+flop that samples rst_n, so it asserts and releases on an edge. In test mode
+both outputs follow the pin.
+
+Most flops take rst_n as an asynchronous reset. Flops that drive another
+domain's logic or an SRAM's csb and web pins take rst_sync_n as a synchronous
+reset instead, so that a reset assertion never changes them between edges. The
+flops that must do so are the ToD request and acknowledge, the register bus
+request and done flags, tick_gray, and the SRAM enable and write flops. Held
+addresses and data that cross domains have no reset, and neither do the
+synchronizers, so a transfer that a reset cuts is completed whole or dropped
+whole. What each reset does at the ports is given in the interface
+specification, section 11.
+
+3.2 Minimum lengths
+-------------------
+
+Every reset must be held for 8 cycles of its domain's clock. The release needs
+no length of its own, because rst_n stays low for two edges after the pin rises.
+The following table shows what must settle while the reset is held, in cycles of
+the domain's clock.
+
+==========  ===================================================================  ========
+Reset       Needs                                                                Cycles
+==========  ===================================================================  ========
+any         the rst_sync_n flops take the reset at the next edge                 1
+core        the axi side of the bridge sees rst_sync_n low and ends a pending    4
+            access with SLVERR (2 axi cycles)
+ts          tick_gray is cleared on an edge, so the time base sees a step        1
+            other than 1 or 2
+axi         the ts side sees the dropped ToD request through two stages and      2
+            withdraws its acknowledge (about 40 ns)
+==========  ===================================================================  ========
+
+Eight cycles cover each row with margin. An axi reset of 8 cycles (16 core
+cycles) does not cover the longest register bus acknowledge (32 core cycles),
+so after an axi reset the bridge raises no new request until the core side has
+finished the access it was serving. Likewise the ToD bridge raises no new
+request until the acknowledge of the earlier one has fallen.
+
+4. Frame path
+=============
+
+4.1 Commit
+----------
+
+A frame is committed 8 cycles after its last word (KC = 8). The planned stages
+are given in the following table, with n the cycle of the last word on rx.
+
+==============  ======================================================
+Edge            Stage
+==============  ======================================================
+n               rx input register, outer channel
+n + 1           parser output register, start of the strip crossing
+n + 2           crossing register in the center channel
+n + 3           last frame word written to its bank
+n + 4 to n + 7  metadata words 60 to 63 written, one per edge
+n + 8           commit pulse with slot, flow and S_last, target ready
+==============  ======================================================
+
+The delay generator draws the frame's delay while the metadata is written. It
+reads the profile entry speculatively and writes the flow's new position or
+PRNG state back only at the commit, so a frame dropped at its last word leaves
+the flow's state as it was.
+
+4.2 Slots
+---------
+
+Each direction has 24 slots of 64 words. Slot s lies in bank s / 8 at bank
+address (s mod 8) x 64 + word. The words of a slot are given in the following
+table.
+
+=====  =======  ==================================================================
+Word   Bits     Content
+=====  =======  ==================================================================
+0-59   31:0     the frame as received (unused bytes of its last word undefined)
+60     31:0     stored[31:0], where stored = received correctionField - S1 mod 2^64
+61     31:0     stored[63:32]
+62     15:0     one's-complement sum of the four 16-bit words of the received
+                correctionField
+62     23:16    L in bytes
+63     6:0      correctionField byte offset
+63     14:8     UDP checksum byte offset
+63     18:16    flow
+63     20       event, rewrite the correctionField
+63     21       patch the UDP checksum
+63     22       IPv4
+=====  =======  ==================================================================
+
+Bits not listed are zero. Bit 21 is set only together with bit 20, for
+UDP/IPv6 and for UDP/IPv4 with a nonzero received checksum. Because the slot
+carries stored and the sum of the old correctionField, the rewriter can compute
+the new correctionField and the patched checksum before the checksum word
+leaves, without looking ahead in the frame.
+
+4.3 Allocator
+-------------
+
+At a frame's first word the allocator takes a free slot. It prefers the two
+banks other than the one that took the previous frame, and takes the lowest
+free slot number there. If those banks are full it takes the lowest free slot
+in the remaining bank. The metadata of the previous frame is then written in the
+4 cycles after its last word, either beside the new frame's words in another
+bank or, in the same bank, within the MAC's gap of at least 4 cycles. The first
+word of the next frame cannot be written before n + 8, so the two never meet.
+No frame is dropped while a slot is free.
+
+A slot is freed once the read side has read its last word, or when its frame is
+dropped. The read side reads one frame at a time on port 1 and leaves at most 4
+idle cycles between two frames from the same bank. A frame of L bytes thus takes
+at most ceil(L/4) + 4 cycles to read, against (L + 20) / 4 cycles on the wire, so
+the line rate holds.
+
+4.4 Delay generator
+-------------------
+
+The delay generator keeps one 24-entry table of 64-bit release targets indexed
+by slot, a next-slot link per slot, and a head and tail pointer per flow. A
+committed frame is appended to its flow's list. The head target of every flow
+is held in a register and compared with the core time value in every cycle. The
+eligible heads are picked round robin, and the pick is registered in one stage.
+
+The profile SRAM uses port 0 only, and csb1 is tied high. Register bus accesses
+to it step aside in a cycle in which a frame draws.
+
+4.5 Release latency
+-------------------
+
+A frame with nothing ahead has its first word on tx 9 cycles after it became
+eligible (R = 9). The nine register stages are given in the following table.
+
+=====  ===============================================  ===================
+Stage  Register                                         Place
+=====  ===============================================  ===================
+1      compare and round-robin pick                     center channel
+2      strip crossing                                   read side
+3 - 6  metadata reads, words 60 to 63                   bank port 1
+7      first frame word read                            bank port 1
+8      read register                                    over the bank's pins
+9      tx register                                      outer channel
+=====  ===============================================  ===================
+
+The stamps and compares share one time value (section 5.1), and the pipeline
+offsets between them are constant, so the RTL compensates them to meet the
+definitions of the interface specification, section 5. If a stage needs more
+margin, the metadata of each flow's head frame may be read ahead.
+
+4.6 Rewriter
+------------
+
+The rewriter adds stored and the sign-extended asymmetry while the metadata is
+read, and adds S2 once the first word is accepted. The correctionField starts
+no earlier than byte 22, so at least 5 cycles remain for that sum. The checksum
+patch follows from the new correctionField words and word 62. The FCS loop
+takes one full 32-bit word per cycle. The last one to three data bytes and the
+FCS bytes, which can straddle two words, are handled outside the loop.
+
+4.7 Register bus
+----------------
+
+``u_regs`` hands every time base and direction access to the core domain
+through a bridge that is timed, because axi_clk and core_clk are related. The
+bridge drives rb_valid (one cycle), rb_write, rb_addr[15:0], rb_wdata[31:0] and
+rb_wstrb[3:0], and holds them until the acknowledge. Each unit decodes its own
+range from the full address and answers every request in it, reserved words
+included, with one rb_ack pulse and rb_rdata within 32 cycles. rb_rdata is zero
+when a unit does not acknowledge, so the answers are ORed. ``u_regs`` answers
+DECERR itself for unmapped ranges, and SLVERR after 64 core cycles without an
+acknowledge or while the core domain is in reset.
+
+5. Time base and accuracy
+=========================
+
+5.1 Core time value
+-------------------
+
+``u_tod`` keeps a free-running 32-bit tick counter on ts_clk and sends it to
+the core domain as Gray code from a register. ``u_timebase`` synchronizes each
+bit with ``pdv_sync``, converts it back to binary and adds step x TB_TICK_INCR
+to the 64-bit value now in every cycle (interface specification, section 7.1).
+now reaches each direction through two register stages (the time base output
+register, then ``now_q`` at the direction's input), and every unit in a
+direction stamps and compares with the same ``now_q``.
+
+The ToD adds TOD_INCR to a 46-bit {ns, fraction} value in every ts cycle. Its
+10^9 ns wrap is decided a cycle ahead from a registered compare, and the
+compare is recomputed from any loaded or aligned value.
+
+5.2 Accuracy budget
+-------------------
+
+One tick is 10 ns and one core cycle 12.8 ns. The budget is given in the
+following table.
+
+==================  ============================================  ===========  =======
+Quantity            Error sources                                 Budget       Limit
+==================  ============================================  ===========  =======
+correction          one tick of quantization on each of S1 and    within +-10  25 ns
+                    S2
+applied delay       one tick of quantization and one 12.8 ns      within +-17  25 ns
+                    release step, centred by OFFSET
+==================  ============================================  ===========  =======
+
+For the applied delay, the frame becomes eligible in the first cycle k after
+its last word with 12.8 k ns >= D + 96 ns, give or take one tick. The applied
+delay (k - 8) x 12.8 ns therefore lies between D - 6.4 - 10 ns and
+D + 6.4 + 10 ns, which is within +-16.4 ns.
+
+5.3 Tick bit skew
+-----------------
+
+Each bit of tick_gray is sampled at a slightly different time, depending on its
+data path and on the clock arrival at its two ends. A sample that looks older
+than the others by d shortens the window between two samples by up to d. The
+window is 12.8 ns and must not fall below one tick period (10 ns), or a cycle
+can see a step of 0, run on TB_CYCLE_INCR and then catch up with the next step,
+which makes now run fast by up to 12.8 ns. The arrival spread across the 32 bits
+must therefore stay below 2.8 ns. It is split as 1.5 ns of data path
+(set_max_delay from tick_gray to the first synchronizer stage), 0.5 ns of
+ts_clk skew and 0.6 ns of core_clk skew, which sums to 2.6 ns. The spread,
+clock arrivals included, is measured on the routed block at both corners.
+
+6. Floorplan
+============
+
+6.1 Arrangement
+---------------
+
+The SRAMs stand in two vertical strips of four. A direction's buffer stands in
+the strip on its egress side, together with its profile, so the east strip
+holds direction AB and the west strip direction BA. Port 0 of every SRAM faces
+the center channel, where the buffer writers stand. The read registers feed the
+rewriter in the outer channel, which drives the tx port on that edge. Each outer
+channel also holds the parser of its own rx port, and the parsed stream crosses
+the strip once, registered on both sides. The center channel holds the delay
+generators, the buffer writers, the time base, the ToD, the registers and the
+clock roots.
+
+::
+
+                      north  AXI4-Lite, time reference, clocks, resets
+   +----------+-------------+------------------+-------------+----------+
+   |          | margin      |                  | margin      |          |
+   |          | profile BA  |                  | profile AB  |          |
+   | west     |   read      |                  |   read      | east     |
+   | outer    | bank 0 BA   |  center channel  | bank 0 AB   | outer    |
+   | channel  |   write     |                  |   write     | channel  |
+   |          | bank 1 BA   |  delay gens,     | bank 1 AB   |          |
+   | parser   |   read      |  buffer writers, |   read      | parser   |
+   | AB,      | bank 2 BA   |  time, registers,| bank 2 AB   | BA,      |
+   | rewriter |             |  clock roots     |             | rewriter |
+   | BA       | margin      |                  | margin      | AB       |
+   +----------+-------------+------------------+-------------+----------+
+     port A                  south  scan, test_mode                port B
+
+Within a strip the orientations alternate, as the following table shows, so
+that each channel between two SRAMs holds either two read edges or two write
+edges. The west strip mirrors the east strip.
+
+========  ===========  ===========  ==========================================
+Row       East strip   West strip   Edge facing south
+========  ===========  ===========  ==========================================
+1 north   profile FS   profile S    unused port 1 (read channel below)
+2         bank 0 N     bank 0 FN    write edge (write channel below)
+3         bank 1 FS    bank 1 S     read edge (read channel below)
+4 south   bank 2 N     bank 2 FN    write edge (south margin below)
+========  ===========  ===========  ==========================================
+
+The profile's data edge faces the north margin, where its read registers stand.
+The read channels (between the profile and bank 0, and between banks 1 and 2)
+and the north margin carry rows for the read registers, with a soft blockage
+over the rest. The write channel between banks 0 and 1 is a hard placement
+blockage. The south margin under each strip carries bank 2's write bus under a
+soft blockage. Every SRAM has a 10 um halo on all four sides, inside the
+channels and margins, and the SRAMs are placed on the kit's routing grid.
+
+6.2 Pins
+--------
+
+Port A pins are on the west edge and port B pins on the east edge, next to the
+outer channel that serves them. AXI4-Lite, the time reference, clocks and resets
+are on the north edge, above the center channel. Scan pins and test_mode are on
+the south edge. Signals use met1 to met4.
+
+6.3 Sizes
+---------
+
+The height follows from the strip, as the following table shows.
+
+==============================================  ============
+Item                                            Height (um)
+==============================================  ============
+four SRAMs, 4 x 416.54                          1,666.16
+three channels, 3 x 60                          180.00
+north margin, 10 um halo and rows               37.08
+south margin, the same                          37.08
+core height, 706 rows of 2.72 um                1,920.32
+==============================================  ============
+
+Each margin holds a 10 um halo and about ten 2.72 um rows, trimmed so that the
+core is a whole number of rows.
+
+Utilization is the standard-cell area (cell_area_um2 in the sign-off report,
+without fill, decap or tap) over the placeable area. The placeable area is the
+core less the SRAMs, their halos and the write channels. It must not exceed 48%, and no
+region may exceed 60% locally. The sign-off figure utilisation_pct counts the
+SRAMs in and will read near 79%, so it is not this figure. The width follows
+from the area that must be kept out and from about 450,000 um2 of cells after
+the clock tree and repair, as the following table shows.
+
+================================================  ===============
+Item                                              Area (um2)
+================================================  ===============
+SRAMs, 8 x 683.1 x 416.54                         2,276,308
+halos, 8 x (703.1 x 436.54 - 683.1 x 416.54)      179,142
+write channels between halos, 2 x 40 x 703.1      56,248
+kept out                                          2,511,698
+placeable area for 450,000 um2 at 48%             937,500
+core                                              3,449,198
+width at 1,920.32 um                              1,796.2 um
+================================================  ===============
+
+The core is therefore about 1,800 x 1,920 um, near square, and the SRAMs take
+about two thirds of it. The placeable area is then 944,878 um2, so the cells
+may grow to 453,541 um2 before 48% is reached. An outline of 1,760 x 1,920 um
+would hold 48% only if the halos were left off the short sides of the SRAMs.
+With halos on all four sides it gives 51.8%. The die equals the core, with no
+inset, so that the power straps and pins reach the die edge.
+
+The width of 1,800 um is shared out as two strips of 683.1 um, a center channel
+of 250 um and two outer channels of 91.9 um. The following table estimates each
+region's load from the unit sizes of section 1, at 11.1 um2 per cell (450,000
+um2 over 40,500 cells).
+
+=====================  ========  ===========  ================  ===========
+Region                 Cells     Cells (um2)  Placeable (um2)   Local use
+=====================  ========  ===========  ================  ===========
+center channel         22,500    250,000      441,674           57%
+each outer channel     8,000     88,900       157,274           57%
+rows in each strip     1,000     11,100       91,645            12%
+=====================  ========  ===========  ================  ===========
+
+6.4 Measured size
+-----------------
+
+The outline is fixed at RTL freeze from the measured area. This section holds
+the figures of the first synthesis and placement, each with the run that made
+it, and stays as below until those runs exist.
+
+=====================================  ==================  ===================
+Figure                                 Value               Run
+=====================================  ==================  ===================
+cells after synthesis                  not yet measured
+cells per unit after synthesis         not yet measured
+cell area after synthesis (um2)        not yet measured
+cell area after clock tree and repair  not yet measured
+core outline (um)                      not yet measured
+utilization by this plan's definition  not yet measured
+local use, center and outer channels   not yet measured
+=====================================  ==================  ===================
+
+7. Clocking
+===========
+
+7.1 Clock controllers
+---------------------
+
+Each fast domain's root is a ``pdv_clock_controller``. Its fast clock passes a
+latch-based clock gate (sky130_fd_sc_hd__dlclkp_4) and then a clock mux
+(sky130_fd_sc_hd__mux2_8) whose other input is scan_clk. A two-flop
+synchronizer brings scan_en into the fast domain, and a sequencer on the fast
+clock drives the gate and the mux select. The sequencer is not scanned. It moves
+the mux select only after a low phase with the gate closed, while scan_clk is
+held low, so both mux inputs are low when it switches. In func mode the gate is
+held open and the mux selects it. The axi domain root ``u_clk_axi`` is a clock
+mux alone, which selects scan_clk whenever test_mode is high. The protocol at
+the pins is given in the interface specification, section 12.3.
+
+7.2 Tree
+--------
+
+The roots stand at the north end of the center channel, under the clock pins,
+and the trunk runs down the center channel. Branches reach the outer channels
+through the read channels, because the write channels hold no cells. The
+insertion delay, from the clock pin to a register's clock pin at the slow
+corner, is shared out as the following table shows.
+
+==============================  ==========  ===============================================
+Part                            Budget      Reason
+==============================  ==========  ===============================================
+controller (gate and mux)       0.75 ns     dlclkp_4 and mux2_8 take about 0.65 ns at ss
+tree                            2.75 ns     trunk and branches to every sink
+total, each fast clock          3.50 ns     matches the MACs' trees
+==============================  ==========  ===============================================
+
+Skew is at most 0.6 ns on core_clk and 0.5 ns on ts_clk. The SRAM clock pins
+are balanced with the registers, never ahead of them. The axi_clk tree is built
+to the insertion delay of the core_clk tree, because paths between the two are
+timed.
+
+8. Timing plan
+==============
+
+8.1 Corners
+-----------
+
+Setup is closed at ss_100C_1v60 with 5% OCV on cells and nets, 10% on the SRAMs
+(which have a typical view only), and 3% of the period as setup uncertainty.
+Hold is closed at ss and at ff_n40C_1v95 with 50 ps.
+
+8.2 Binding paths
+-----------------
+
+The paths expected to bind, and their plan, are given in the following table.
+
+=================================  ==========================================================
+Path                               Plan
+=================================  ==========================================================
+SRAM read                          registered over the pins (section 8.3)
+SRAM inputs                        address and mask pins carry a 0.04 ns slew limit that no
+                                   cell meets, so they are listed as macro pins, with a
+                                   set_max_transition and its reason in the constraints
+ToD increment (10 ns loop)         ns and fraction adder, wrap decided a cycle ahead
+FCS (12.8 ns loop)                 one 32-bit CRC step on full words only
+core time value, release compare,  64-bit prefix adders, with the three-operand residence
+residence sum                      sum pipelined
+axi to core                        timed at 12.8 ns, registered at both ends of the bridge
+tick_gray to core                  1.5 ns data bound (section 5.3)
+stream outputs                     12.8 - 5.8 - 0.384 - 3.5 ns leaves about 3.1 ns for the
+                                   tx register's clock to output and the pin
+port inputs                        the capturing clock arrives up to 3.5 ns after the port's
+                                   edge and the minimum input delay is 0, so every input needs
+                                   about 3.5 ns of hold delay (estimate, about 160 inputs)
+=================================  ==========================================================
+
+8.3 SRAM read budget
+--------------------
+
+The SRAMs give read data after the falling edge of their clock, and dout allows
+only 27.6 fF. Every read bus therefore ends in a register bank placed directly
+over its pins, with no logic in between. The budget at ss is given in the
+following table, from the kit's Liberty files. It rests on the SRAM's
+typical-only model, so every figure in it is an estimate.
+
+==============================================  ============
+Item                                            Time (ns)
+==============================================  ============
+falling edge at the SRAM clock pin              6.40
+clock to dout at 27.6 fF (0.529, plus 10%)      0.58
+wire to the read register                       0.05
+arrival                                         7.03
+period less setup uncertainty (0.384)           12.42
+read register setup                             0.20
+required                                        12.22
+slack with balanced clock pins                  5.19
+slack with 0.6 ns skew and 5% OCV on 2.75 ns    4.31
+==============================================  ============
+
+The margin covers an SRAM that is up to about 4 ns slower than its typical model
+says.
+
+9. Test
+=======
+
+Scan uses mux-D flops (sky130_fd_sc_hd__sdf*), swapped in after the floorplan
+and stitched by location after a first global placement. There are 8 chains, 6
+in the core domain, 1 in the ts domain and 1 in the axi domain. No chain crosses
+a domain, so no lockup latch is needed, and no chain ends on a synchronizer's
+first stage. Chains 0 and 6 start with the clock-control bits of the core and
+ts controllers. Clock gates with a test enable are sky130_fd_sc_hd__sdlclkp.
+scan_en gets a buffer tree.
+
+Each controller is simulated from shift through capture and back, at RTL and on
+the routed netlist. The simulation counts the pulses on each domain clock and
+measures their widths for every setting of the two clock-control bits.
+
+10. Power
+=========
+
+The grid has met1 rails, vertical met4 straps and horizontal met5 straps, with a
+macro grid over each SRAM that ties its met4 supply stripes to met5. met5
+carries power only. The block is fed at the ends of its met5 straps on the east
+and west die edges, as the chip grid will feed it. Static IR drop must stay
+within 3% per rail, with 5 mW counted in each SRAM (40 mW in all).
