@@ -76,4 +76,279 @@ module inkster_pdv #(
   input  logic        tref_load
 );
 
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  logic clk_core;
+  logic clk_ts;
+  logic clk_axi;
+
+  // Chains 0 and 6 start at the clock-control bits, whose tails the scan
+  // stitcher joins to the rest of each chain.
+  /* verilator lint_off PINCONNECTEMPTY */
+  pdv_clock_controller u_clk_core (
+    .fast_clk  (core_clk),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .ccb_in    (scan_in[0]),
+    .ccb_out   (),
+    .clk_out   (clk_core)
+  );
+
+  pdv_clock_controller u_clk_ts (
+    .fast_clk  (ts_clk),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .ccb_in    (scan_in[6]),
+    .ccb_out   (),
+    .clk_out   (clk_ts)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  pdv_clock_mux u_clk_axi (
+    .clk0    (axi_clk),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (clk_axi)
+  );
+
+  assign scan_out = 8'h00;
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  logic rst_core_n;
+  logic rst_core_sync_n;
+  logic rst_ts_n;
+  logic rst_ts_sync_n;
+  logic rst_axi_n;
+  logic rst_axi_sync_n;
+
+  pdv_reset_sync u_rst_core (
+    .clk        (clk_core),
+    .rst_in_n   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (rst_core_n),
+    .rst_sync_n (rst_core_sync_n)
+  );
+
+  pdv_reset_sync u_rst_ts (
+    .clk        (clk_ts),
+    .rst_in_n   (ts_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (rst_ts_n),
+    .rst_sync_n (rst_ts_sync_n)
+  );
+
+  pdv_reset_sync u_rst_axi (
+    .clk        (clk_axi),
+    .rst_in_n   (axi_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (rst_axi_n),
+    .rst_sync_n (rst_axi_sync_n)
+  );
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  logic        tod_request;
+  logic        tod_write;
+  logic [7:2]  tod_address;
+  logic [31:0] tod_wdata;
+  logic        tod_acknowledge;
+  logic [31:0] tod_rdata;
+
+  logic        rb_valid;
+  logic        rb_write;
+  logic [15:0] rb_addr;
+  logic [31:0] rb_wdata;
+  logic [3:0]  rb_wstrb;
+  logic        rb_ack;
+  logic [31:0] rb_rdata;
+
+  pdv_regs #(
+    .FLOWS (FLOWS)
+  ) u_regs (
+    .clk_axi         (clk_axi),
+    .rst_axi_n       (rst_axi_n),
+    .rst_axi_sync_n  (rst_axi_sync_n),
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .rst_core_sync_n (rst_core_sync_n),
+    .axil_awaddr     (axil_awaddr),
+    .axil_awvalid    (axil_awvalid),
+    .axil_awready    (axil_awready),
+    .axil_wdata      (axil_wdata),
+    .axil_wstrb      (axil_wstrb),
+    .axil_wvalid     (axil_wvalid),
+    .axil_wready     (axil_wready),
+    .axil_bresp      (axil_bresp),
+    .axil_bvalid     (axil_bvalid),
+    .axil_bready     (axil_bready),
+    .axil_araddr     (axil_araddr),
+    .axil_arvalid    (axil_arvalid),
+    .axil_arready    (axil_arready),
+    .axil_rdata      (axil_rdata),
+    .axil_rresp      (axil_rresp),
+    .axil_rvalid     (axil_rvalid),
+    .axil_rready     (axil_rready),
+    .tod_request     (tod_request),
+    .tod_write       (tod_write),
+    .tod_address     (tod_address),
+    .tod_wdata       (tod_wdata),
+    .tod_acknowledge (tod_acknowledge),
+    .tod_rdata       (tod_rdata),
+    .rb_valid        (rb_valid),
+    .rb_write        (rb_write),
+    .rb_addr         (rb_addr),
+    .rb_wdata        (rb_wdata),
+    .rb_wstrb        (rb_wstrb),
+    .rb_ack          (rb_ack),
+    .rb_rdata        (rb_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Time
+  // --------------------------------------------------------------------------
+
+  logic [31:0] tick_gray;
+  logic [63:0] now;
+  logic        tb_ack;
+  logic [31:0] tb_rdata;
+
+  pdv_tod u_tod (
+    .clk             (clk_ts),
+    .rst_n           (rst_ts_n),
+    .rst_sync_n      (rst_ts_sync_n),
+    .tref_pps        (tref_pps),
+    .tref_load       (tref_load),
+    .reg_request     (tod_request),
+    .reg_write       (tod_write),
+    .reg_address     (tod_address),
+    .reg_wdata       (tod_wdata),
+    .reg_acknowledge (tod_acknowledge),
+    .reg_rdata       (tod_rdata),
+    .tick_gray       (tick_gray)
+  );
+
+  pdv_timebase u_timebase (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .tick_gray (tick_gray),
+    .now       (now),
+    .rb_valid  (rb_valid),
+    .rb_write  (rb_write),
+    .rb_addr   (rb_addr[15:2]),
+    .rb_wdata  (rb_wdata),
+    .rb_ack    (tb_ack),
+    .rb_rdata  (tb_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Register bus to the directions
+  // --------------------------------------------------------------------------
+
+  // One register stage each way at the direction boundary, because the
+  // directions stand across the SRAM strips from the bridge.
+  logic        dir_valid;
+  logic        dir_write;
+  logic [15:0] dir_addr;
+  logic [31:0] dir_wdata;
+  logic [3:0]  dir_wstrb;
+  logic        ab_ack;
+  logic [31:0] ab_rdata;
+  logic        ba_ack;
+  logic [31:0] ba_rdata;
+  logic        dir_ack;
+  logic [31:0] dir_rdata;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      dir_valid <= 1'b0;
+      dir_ack   <= 1'b0;
+      dir_rdata <= 32'd0;
+    end else begin
+      dir_valid <= rb_valid;
+      dir_ack   <= ab_ack | ba_ack;
+      dir_rdata <= ab_rdata | ba_rdata;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    dir_write <= rb_write;
+    dir_addr  <= rb_addr;
+    dir_wdata <= rb_wdata;
+    dir_wstrb <= rb_wstrb;
+  end
+
+  assign rb_ack   = tb_ack | dir_ack;
+  assign rb_rdata = tb_rdata | dir_rdata;
+
+  // --------------------------------------------------------------------------
+  // Directions
+  // --------------------------------------------------------------------------
+
+  pdv_direction #(
+    .FLOWS (FLOWS),
+    .BASE  (16'h1000)
+  ) u_ab (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .rst_sync_n (rst_core_sync_n),
+    .now        (now),
+    .rx_tdata   (a_rx_tdata),
+    .rx_tkeep   (a_rx_tkeep),
+    .rx_tlast   (a_rx_tlast),
+    .rx_tuser   (a_rx_tuser),
+    .rx_tvalid  (a_rx_tvalid),
+    .rx_tready  (a_rx_tready),
+    .tx_tdata   (b_tx_tdata),
+    .tx_tkeep   (b_tx_tkeep),
+    .tx_tlast   (b_tx_tlast),
+    .tx_tuser   (b_tx_tuser),
+    .tx_tvalid  (b_tx_tvalid),
+    .tx_tready  (b_tx_tready),
+    .rb_valid   (dir_valid),
+    .rb_write   (dir_write),
+    .rb_addr    (dir_addr),
+    .rb_wdata   (dir_wdata),
+    .rb_wstrb   (dir_wstrb),
+    .rb_ack     (ab_ack),
+    .rb_rdata   (ab_rdata)
+  );
+
+  pdv_direction #(
+    .FLOWS (FLOWS),
+    .BASE  (16'h2000)
+  ) u_ba (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .rst_sync_n (rst_core_sync_n),
+    .now        (now),
+    .rx_tdata   (b_rx_tdata),
+    .rx_tkeep   (b_rx_tkeep),
+    .rx_tlast   (b_rx_tlast),
+    .rx_tuser   (b_rx_tuser),
+    .rx_tvalid  (b_rx_tvalid),
+    .rx_tready  (b_rx_tready),
+    .tx_tdata   (a_tx_tdata),
+    .tx_tkeep   (a_tx_tkeep),
+    .tx_tlast   (a_tx_tlast),
+    .tx_tuser   (a_tx_tuser),
+    .tx_tvalid  (a_tx_tvalid),
+    .tx_tready  (a_tx_tready),
+    .rb_valid   (dir_valid),
+    .rb_write   (dir_write),
+    .rb_addr    (dir_addr),
+    .rb_wdata   (dir_wdata),
+    .rb_wstrb   (dir_wstrb),
+    .rb_ack     (ba_ack),
+    .rb_rdata   (ba_rdata)
+  );
+
 endmodule
