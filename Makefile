@@ -1,0 +1,186 @@
+# ------------------------------------------------------------------------------
+# Makefile : Inkster-PDV implementation flow
+# ------------------------------------------------------------------------------
+#
+# Stages write under build/flow/STAGE. A stage runs again when the content of
+# one of its inputs changes (sources, scripts, settings, views, tool versions),
+# whatever the file dates say: each stage has a stamp file holding the hash of
+# its inputs, rewritten only when that hash changes.
+
+SHELL  := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN := inkster_pdv
+BUILD  := build/flow
+
+# Sources come from design.json; the layout reads the constraints of all modes
+# at once. Both may be given on the command line.
+DESIGN_JSON := design.json
+json = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))' 2>/dev/null)
+RTL_FILES ?= $(call json,d["files"])
+SDC_FILES ?= constraints/flow.sdc
+
+# Files that the constraints source
+SDC_INCLUDES := $(filter-out $(SDC_FILES),$(wildcard $(addsuffix /*.sdc,$(sort $(dir $(SDC_FILES)))))) /opt/signoff/sdc.tcl
+
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+SRAM      := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SLOW_LIB  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+             $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SRAM_LEF  := $(BUILD)/views/$(SRAM).lef
+SRAM_LIB  := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+
+include tools/tools.mk
+
+# ==============================================================================
+# Stamps
+# ==============================================================================
+
+# $(1): input files, $(2): words that count too
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+
+.PHONY: views bench synth floorplan place early check-floorplan check-floorplan-fails picture equivalence ci clean
+
+views: $(SRAM_LEF) $(SRAM_LIB)
+
+$(BUILD)/views/inputs.sha256: FORCE
+	$(call stamp,scripts/sram_views.tcl $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib)
+
+$(SRAM_LEF) $(SRAM_LIB) &: $(BUILD)/views/inputs.sha256
+	tclsh scripts/sram_views.tcl $(BUILD)/views
+
+# Synthesis
+synth: $(BUILD)/synth/$(DESIGN).v
+
+$(BUILD)/synth/inputs.sha256: FORCE $(SRAM_LEF) $(SRAM_LIB)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or names none"; exit 1; }
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SDC_INCLUDES) tools/synth.tcl flow/settings $(SRAM_LEF) $(SRAM_LIB) $(SLOW_LIB) $(CELL_LEFS),$(TOOL_VERSIONS) $(RTL_FILES) $(SDC_FILES))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	printf '%s\n' $(RTL_FILES) > $(@D)/files.txt
+	$(call synthesize,$(@D)/files.txt,$(SDC_FILES),$(@D))
+	$(call elaborate,$(@D)/files.txt,$(@D)/hierarchy.v) 2> $(@D)/elaborate.log
+	$(call synthesis_finished,$(@D))
+
+# Floorplan: outline, SRAMs, rows, blockages, pins, taps, power grid, scan flops
+floorplan: $(BUILD)/floorplan/floorplan.odb
+
+FLOORPLAN_SCRIPTS := flow/settings flow/setup.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl \
+                     flow/scan_swap.tcl flow/read_registers.tcl
+
+$(BUILD)/floorplan/inputs.sha256: FORCE $(BUILD)/synth/$(DESIGN).v
+	$(call stamp,$(BUILD)/synth/$(DESIGN).v $(SDC_FILES) $(SDC_INCLUDES) $(FLOORPLAN_SCRIPTS) $(SRAM_LEF) $(SRAM_LIB),$(TOOL_VERSIONS))
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha256
+	FLOW_NETLIST=$(BUILD)/synth/$(DESIGN).v FLOW_SDC="$(SDC_FILES)" FLOW_OUT=$(@D) \
+	    $(call layout,flow/floorplan.tcl,$(@D)/floorplan.log)
+	cat $(@D)/outline.rpt
+
+# Placement: global placement, scan chains, repair, legal placement, checks
+place: $(BUILD)/place/placed.odb
+
+PLACE_SCRIPTS := flow/settings flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl scripts/hierarchy.tcl \
+                 flow/place.tcl flow/place_reports.tcl
+
+$(BUILD)/place/inputs.sha256: FORCE $(BUILD)/floorplan/floorplan.odb
+	$(call stamp,$(BUILD)/floorplan/floorplan.odb $(BUILD)/synth/hierarchy.v $(SDC_FILES) $(SDC_INCLUDES) $(PLACE_SCRIPTS),$(TOOL_VERSIONS))
+
+$(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha256
+	FLOW_DB=$(BUILD)/floorplan/floorplan.odb FLOW_SDC="$(SDC_FILES)" FLOW_OUT=$(@D) \
+	FLOW_HIERARCHY=$(BUILD)/synth/hierarchy.v \
+	    $(call layout,flow/global_place.tcl,$(@D)/global_place.log)
+	FLOW_DB=$(@D)/stitched.odb FLOW_SDC="$(SDC_FILES)" FLOW_OUT=$(@D) \
+	    $(call layout,flow/place.tcl,$(@D)/place.log)
+	cat $(@D)/scan_chains.rpt $(@D)/summary.rpt
+
+# Sign-off's early checks on the placed layout
+early: $(BUILD)/place/placed.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def
+
+# Floorplan and scan targets held against the placed layout and the settings
+CHECK_FLOORPLAN = CHECK_DEF=$(1) CHECK_HIERARCHY=$(BUILD)/synth/hierarchy.v CHECK_REPORT=$(2) \
+                  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/place/placed.odb
+	mkdir -p $(BUILD)/check
+	$(call CHECK_FLOORPLAN,$(BUILD)/place/placed.def,$(BUILD)/check/floorplan.rpt) > $(BUILD)/check/floorplan.log
+
+# The check must fail on a layout with one SRAM turned the wrong way
+check-floorplan-fails: $(BUILD)/place/placed.odb
+	mkdir -p $(BUILD)/check
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/(u_ab\.u_buffer\.u_bank1\.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) FS/\1 N/' \
+	    $(BUILD)/place/placed.def > $(BUILD)/check/turned.def
+	! cmp -s $(BUILD)/place/placed.def $(BUILD)/check/turned.def
+	if $(call CHECK_FLOORPLAN,$(BUILD)/check/turned.def,$(BUILD)/check/turned.rpt) > $(BUILD)/check/turned.log; then \
+	    echo "check-floorplan-fails: the check passed a layout with bank 1 of AB turned"; exit 1; fi
+	grep -q "u_ab.u_buffer.u_bank1.u_macro" $(BUILD)/check/turned.rpt
+	echo "check-floorplan-fails: the check failed as it must:"
+	grep FAIL $(BUILD)/check/turned.rpt
+
+# Layout picture
+picture: $(BUILD)/picture/$(DESIGN).png
+
+$(BUILD)/picture/$(DESIGN).png: $(BUILD)/place/placed.odb scripts/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_PNG=$@ \
+	    openroad -no_splash -exit scripts/picture.tcl > $(@D)/picture.log
+
+# Equivalence of the placed, scanned netlist and the RTL, with scan_en low
+equivalence: $(BUILD)/equivalence/passed
+
+$(BUILD)/equivalence/inputs.sha256: FORCE $(BUILD)/place/placed.odb
+	$(call stamp,$(BUILD)/place/$(DESIGN).v $(RTL_FILES) scripts/remove_ports.tcl $(SRAM_LIB) $(SLOW_LIB),$(TOOL_VERSIONS) $(RTL_FILES))
+
+$(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha256
+	rm -rf $(@D)/in $@
+	mkdir -p $(@D)/in
+	printf '%s\n' $(RTL_FILES) > $(@D)/files.txt
+	$(call reference,$(@D)/files.txt,$(@D)/in/reference.v) 2> $(@D)/reference.log
+	tclsh scripts/remove_ports.tcl $(BUILD)/place/$(DESIGN).v $(@D)/in/netlist.v scan_out
+	cp -r $(BUILD)/synth/stages $(@D)/in/stages
+	$(call equivalence_job,$(@D)/job.yaml)
+	$(call equivalence,$$(realpath $(@D)))
+	touch $@
+
+# ==============================================================================
+# CI and cleaning
+# ==============================================================================
+
+# Sign-off on the sources alone: lock, design and testbench
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+# Each step runs even if an earlier one failed, so that one CI run shows them all
+CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence \
+	    $(BUILD)/check $(BUILD)/picture
