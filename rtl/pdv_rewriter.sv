@@ -442,11 +442,20 @@ module pdv_rewriter #(
     end
   end
 
+  // tkeep and tlast are reset so that no port output is unknown after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_keep_q <= 4'b0000;
+      tx_last_q <= 1'b0;
+    end else if (enter) begin
+      tx_keep_q <= word_keep_q;
+      tx_last_q <= word_last_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (enter) begin
       tx_data_q  <= word_out;
-      tx_keep_q  <= word_keep_q;
-      tx_last_q  <= word_last_q;
       tx_first_q <= source_first;
     end
   end
