@@ -115,17 +115,18 @@ module pdv_timebase (
   logic [14:0] middle_next;
   logic [14:0] top_next;
 
+  // Until the first step is known after a core reset, the value advances by
+  // the nominal core cycle, so that frames taken in from the first cycle out
+  // of reset get stamps that advance with time.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      increment <= 33'd0;
+      increment <= {1'b0, CYCLE_INCR_DEFAULT};
     end else if (step_one) begin
       increment <= {1'b0, tick_incr};
     end else if (step_two) begin
       increment <= {tick_incr, 1'b0};
-    end else if (step_other) begin
-      increment <= {1'b0, cycle_incr};
     end else begin
-      increment <= 33'd0;
+      increment <= {1'b0, cycle_incr};
     end
   end
 
