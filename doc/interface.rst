@@ -290,8 +290,8 @@ The checksum is patched incrementally (RFC 1624, equation 3). With C the
 received checksum, m the one's-complement sum of the four big-endian 16-bit
 words of the received correctionField and m' the same sum for the new
 correctionField, the new checksum is ~(~C + ~m + m') in 16-bit one's-complement
-arithmetic with end-around carry. For IPv4 a result of 0x0000 is sent as
-0xFFFF. For IPv6 the result is sent as computed.
+arithmetic with end-around carry. A result of 0x0000 is sent as 0xFFFF, for
+UDP over IPv4 and over IPv6 alike.
 
 Non-event PTP messages and frames that are not PTP leave unchanged apart from
 the FCS, so a frame received with a correct FCS leaves bit for bit as it came.
@@ -430,8 +430,10 @@ Step         Advance of now                  TB_STATUS.DISCONTINUITY
 other        TB_CYCLE_INCR                   set
 ===========  ==============================  =======================
 
-The first step after a core reset only sets the reference. now keeps its value
-and the bit is not set. A stopped ts_clk gives a step of 0, and a ts reset
+The first step after a core reset only sets the reference, and the bit is not
+set. Until the first step is known (three cycles after the reset ends), now
+advances by TB_CYCLE_INCR each cycle, so that stamps taken from the first
+cycle out of reset advance with time. A stopped ts_clk gives a step of 0, and a ts reset
 restarts the tick counter at 0. In both cases the time base runs on
 TB_CYCLE_INCR and frames keep flowing.
 
@@ -793,9 +795,10 @@ has run for the minimum length with the reset still low.
 A core reset ends transmission at once. Both tx tvalid outputs fall when
 core_rst_n falls, so a frame being sent is cut without tlast, and both rx
 tready outputs fall at the same time. Frames held in the buffer are lost.
-tready rises within 4 core_clk cycles after core_rst_n rises. From then on,
-words on rx are discarded until an edge at which tvalid is sampled low, so a
-frame cut by the reset is never forwarded. The time base takes its first tick
+tready rises within 4 core_clk cycles after core_rst_n rises. Words on rx are
+then discarded until an edge at which tvalid is sampled low, counting from the
+edge at which tready rises (a low tvalid at that edge already ends the
+discard), so a frame cut by the reset is never forwarded. The time base takes its first tick
 sample as the reference and does not set DISCONTINUITY.
 
 A ts reset stops the tick count, so the time base runs on TB_CYCLE_INCR and

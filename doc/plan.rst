@@ -187,7 +187,6 @@ Word   Bits     Content
 63     18:16    flow
 63     20       event, rewrite the correctionField
 63     21       patch the UDP checksum
-63     22       IPv4
 =====  =======  ==================================================================
 
 Bits not listed are zero. Bit 21 is set only together with bit 20, for

@@ -445,7 +445,6 @@ module pdv_parser #(
   logic [6:2] checksum_offset_q;
   logic       event_q;
   logic       patch_q;
-  logic       ipv4_q;
 
   always_ff @(posedge clk) begin
     pw_data <= word_data_q;
@@ -464,17 +463,15 @@ module pdv_parser #(
       pm_flow <= 3'd0;
       event_q <= 1'b0;
       patch_q <= 1'b0;
-      ipv4_q  <= 1'b0;
     end else if (frame_end) begin
       pm_flow <= is_ptp ? match_flow_q : 3'd0;
       event_q <= is_event;
       patch_q <= patch;
-      ipv4_q  <= is_ptp & (encap_q == ENCAP_IPV4);
     end
   end
 
   assign pm_word62[31:16] = {8'd0, length_q};
-  assign pm_word63        = {9'd0, ipv4_q, patch_q, event_q, 1'b0, pm_flow, 1'b0, checksum_offset_q, 2'd0, 1'b0, correction_offset_q, 1'b0};
+  assign pm_word63        = {10'd0, patch_q, event_q, 1'b0, pm_flow, 1'b0, checksum_offset_q, 2'd0, 1'b0, correction_offset_q, 1'b0};
 
   // --------------------------------------------------------------------------
   // Frame outcome and slot result

@@ -68,7 +68,6 @@ module pdv_rewriter #(
   logic [2:0]  meta_flow_q;
   logic        meta_event_q;
   logic        meta_patch_q;
-  logic        meta_ipv4_q;
 
   always_ff @(posedge clk) begin
     if (rd_meta) begin
@@ -85,7 +84,6 @@ module pdv_rewriter #(
           meta_flow_q            <= rd_data[18:16];
           meta_event_q           <= rd_data[20];
           meta_patch_q           <= rd_data[21];
-          meta_ipv4_q            <= rd_data[22];
         end
       endcase
     end
@@ -161,7 +159,6 @@ module pdv_rewriter #(
   logic [6:0]  checksum_offset_q;
   logic        event_q;
   logic        patch_q;
-  logic        ipv4_q;
   logic [31:0] asym_ns_q [FLOWS];
 
   logic [31:0] meta_asym;
@@ -197,7 +194,6 @@ module pdv_rewriter #(
       checksum_offset_q <= meta_checksum_offset_q;
       event_q           <= meta_event_q;
       patch_q           <= meta_patch_q;
-      ipv4_q            <= meta_ipv4_q;
     end
   end
 
@@ -343,8 +339,9 @@ module pdv_rewriter #(
   // --------------------------------------------------------------------------
 
   // The checksum sits at an even offset, so it never straddles two words.
-  // The all-ones sum that would send 0x0000 on IPv4 is found from the
-  // operands, beside the adder rather than after it.
+  // A result of 0x0000 is sent as 0xFFFF, which UDP over IPv4 and IPv6 both
+  // require. It is found from the operands, beside the adder rather than
+  // after it.
   logic [15:0] checksum_old;
   logic [15:0] checksum_total;
   logic        checksum_zero;
@@ -353,7 +350,7 @@ module pdv_rewriter #(
   assign checksum_old   = checksum_offset_q[1] ? {source_data[23:16], source_data[31:24]} : {source_data[7:0], source_data[15:8]};
   assign checksum_total = ones_add(~checksum_old, key_q);
   assign checksum_zero  = (checksum_old == key_q) | ((checksum_old == 16'h0000) & (key_q == 16'hFFFF));
-  assign checksum_new   = (ipv4_q & checksum_zero) ? 16'hFFFF : ~checksum_total;
+  assign checksum_new   = checksum_zero ? 16'hFFFF : ~checksum_total;
 
   // --------------------------------------------------------------------------
   // FCS
