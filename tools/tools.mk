@@ -14,6 +14,9 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
 # Synthesis: $(1) file list, $(2) constraints, $(3) output folder
 synthesize = gatesyn tools/synth.tcl flow/settings $(1) "$(2)" $(3) $(THREADS) 2> $(3)/synth.log
 
+# Synthesis with every unit kept apart, for the cell count per unit
+synthesize_units = gatesyn tools/synth_units.tcl flow/settings $(1) "$(2)" $(3) $(THREADS) 2> $(3)/synth.log
+
 # Synthesis ends with its summary message: $(1) output folder
 synthesis_finished = grep FLOW-040 $(1)/synth.log
 
