@@ -38,6 +38,7 @@ SRAM_LEF  := $(BUILD)/views/$(SRAM).lef
 SRAM_LIB  := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 
 include tools/tools.mk
+include tools/sim.mk
 
 # ==============================================================================
 # Stamps
@@ -57,7 +58,7 @@ FORCE:
 # Stages
 # ==============================================================================
 
-.PHONY: views bench synth floorplan place early check-floorplan check-floorplan-fails picture equivalence ci clean
+.PHONY: views bench synth floorplan place cts route final gds clock-report clock-report-fails signoff-layout early check-floorplan check-floorplan-fails picture equivalence ci clean
 
 views: $(SRAM_LEF) $(SRAM_LIB)
 
@@ -112,6 +113,97 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha256
 	    $(call layout,flow/place.tcl,$(@D)/place.log)
 	cat $(@D)/scan_chains.rpt $(@D)/summary.rpt
 
+# Clock trees and timing repair at both corners
+cts: $(BUILD)/cts/cts.odb
+
+CTS_SCRIPTS := flow/settings flow/setup.tcl flow/corners.tcl flow/legalize.tcl flow/summary.tcl flow/cts.tcl
+FAST_LIB    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+$(BUILD)/cts/inputs.sha256: FORCE $(BUILD)/place/placed.odb
+	$(call stamp,$(BUILD)/place/placed.odb $(SDC_FILES) $(SDC_INCLUDES) $(CTS_SCRIPTS) $(FAST_LIB),$(TOOL_VERSIONS))
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
+	FLOW_DB=$(BUILD)/place/placed.odb FLOW_SDC="$(SDC_FILES)" FLOW_OUT=$(@D) \
+	    $(call layout,flow/cts.tcl,$(@D)/cts.log)
+
+# Global and detailed routing. ROUTE_ALLOW_OVERFLOW=1 makes a trial route of a
+# layout whose global route overflows; its results are marked as a trial.
+route: $(BUILD)/route/route.odb
+
+ROUTE_ALLOW_OVERFLOW ?= 0
+
+ROUTE_SCRIPTS := flow/settings flow/setup.tcl flow/corners.tcl flow/legalize.tcl flow/summary.tcl flow/route.tcl
+
+$(BUILD)/route/inputs.sha256: FORCE $(BUILD)/cts/cts.odb
+	$(call stamp,$(BUILD)/cts/cts.odb $(SDC_FILES) $(SDC_INCLUDES) $(ROUTE_SCRIPTS),$(TOOL_VERSIONS) $(ROUTE_ALLOW_OVERFLOW))
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
+	FLOW_DB=$(BUILD)/cts/cts.odb FLOW_SDC="$(SDC_FILES)" FLOW_OUT=$(@D) FLOW_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) \
+	    $(call layout,flow/route.tcl,$(@D)/route.log)
+
+# Fill, final database, netlist and parasitics
+final: $(BUILD)/final/$(DESIGN).def
+
+FINAL_SCRIPTS := flow/settings flow/setup.tcl flow/corners.tcl flow/summary.tcl flow/finish.tcl
+
+$(BUILD)/final/inputs.sha256: FORCE $(BUILD)/route/route.odb
+	$(call stamp,$(BUILD)/route/route.odb $(SDC_FILES) $(SDC_INCLUDES) $(FINAL_SCRIPTS),$(TOOL_VERSIONS))
+
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/final/inputs.sha256
+	FLOW_DB=$(BUILD)/route/route.odb FLOW_SDC="$(SDC_FILES)" FLOW_OUT=$(@D) \
+	    $(call layout,flow/finish.tcl,$(@D)/finish.log)
+	if test -f $(BUILD)/route/trial_route; then cp $(BUILD)/route/trial_route $(@D); else rm -f $(@D)/trial_route; fi
+	cat $(@D)/summary.rpt
+
+# GDS: the routed DEF with the kit's layouts of the cells and the SRAM
+gds: $(BUILD)/final/$(DESIGN).gds
+
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/gds_merge.py
+	klayout -zz -r scripts/gds_merge.py -rd def_file=$< -rd out=$@ -rd top=$(DESIGN) \
+	    -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	    -rd lefs="$(CELL_LEFS) $(abspath $(SRAM_LEF))" -rd gds="$(CELL_GDS) $(SRAM_GDS)" > $(@D)/gds_merge.log
+	tail -2 $(@D)/gds_merge.log
+
+# Insertion delay, skew and clock slew of every mode at both corners, on the
+# final layout with its extracted parasitics
+CLOCK_MODES   := func shift capture
+CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+CLOCK_CHECK = CLOCK_DEF=$(BUILD)/final/$(DESIGN).def CLOCK_SPEF=$(BUILD)/final/$(2).spef CLOCK_MODE=$(1) CLOCK_CORNER=$(2) \
+              CLOCK_REPORT=$(BUILD)/clocks/$(1).$(2).rpt openroad -no_splash -exit scripts/clock_report.tcl \
+              > $(BUILD)/clocks/$(1).$(2).log 2>&1
+
+clock-report: $(BUILD)/final/$(DESIGN).def
+	rm -rf $(BUILD)/clocks
+	mkdir -p $(BUILD)/clocks
+	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+	    { $(call CLOCK_CHECK,$(mode),$(corner)) || touch $(BUILD)/clocks/$(mode).$(corner).failed; } &)) wait
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    cat $(BUILD)/clocks/$$mode.$$corner.rpt || echo "no report for $$mode $$corner"; echo; \
+	done; done > $(BUILD)/clocks/clock_report.rpt
+	cat $(BUILD)/clocks/clock_report.rpt
+	test $$(ls $(BUILD)/clocks/*.rpt | wc -l) -eq 7
+	! ls $(BUILD)/clocks/*.failed 2> /dev/null
+
+# The clock report must fail on a ts_clk skew limit that no tree meets
+clock-report-fails: $(BUILD)/final/$(DESIGN).def
+	mkdir -p $(BUILD)/clocks_fails
+	if CLOCK_LIMITS="ts_clk {skew 0.001}" CLOCK_DEF=$(BUILD)/final/$(DESIGN).def \
+	    CLOCK_SPEF=$(BUILD)/final/ss_100C_1v60.spef CLOCK_MODE=func CLOCK_CORNER=ss_100C_1v60 \
+	    CLOCK_REPORT=$(BUILD)/clocks_fails/tight.rpt openroad -no_splash -exit scripts/clock_report.tcl \
+	    > $(BUILD)/clocks_fails/tight.log 2>&1; then \
+	    echo "clock-report-fails: the report passed a skew limit of 1 ps"; exit 1; fi
+	grep -q "ts_clk tree on ts_clk.*skew.*over 0.001" $(BUILD)/clocks_fails/tight.rpt
+	echo "clock-report-fails: the report failed as it must:"
+	grep "over 0.001" $(BUILD)/clocks_fails/tight.rpt
+
+# Sign-off of the routed layout, timing, electrical and layout groups
+signoff-layout: $(BUILD)/final/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks,placement,routing,antenna,grid,macros \
+	    --out build/signoff/layout -j $(THREADS)
+
 # Sign-off's early checks on the placed layout
 early: $(BUILD)/place/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def
@@ -136,12 +228,12 @@ check-floorplan-fails: $(BUILD)/place/placed.odb
 	echo "check-floorplan-fails: the check failed as it must:"
 	grep FAIL $(BUILD)/check/turned.rpt
 
-# Layout picture
+# Layout picture of the routed block
 picture: $(BUILD)/picture/$(DESIGN).png
 
-$(BUILD)/picture/$(DESIGN).png: $(BUILD)/place/placed.odb scripts/picture.tcl
+$(BUILD)/picture/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def scripts/picture.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    openroad -no_splash -exit scripts/picture.tcl > $(@D)/picture.log
 
 # Equivalence of the placed, scanned netlist and the RTL, with scan_en low
@@ -161,6 +253,19 @@ $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha256
 	$(call equivalence,$$(realpath $(@D)))
 	touch $@
 
+# Scan shift through every chain of the placed netlist
+.PHONY: scan-shift xcheck
+
+scan-shift: build/scan/chains.f
+	$(call scan_shift,$(BUILD)/place/$(DESIGN).v,build/scan/stitched)
+	@$(call passed,build/scan/stitched)
+
+# No unknown control output after each reset, in four-state simulation of the RTL
+xcheck:
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or names none"; exit 1; }
+	$(call xcheck_run,$(RTL_FILES),build/xcheck/rtl)
+	@$(call passed,build/xcheck/rtl)
+
 # ==============================================================================
 # CI and cleaning
 # ==============================================================================
@@ -170,7 +275,8 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
 # Each step runs even if an earlier one failed, so that one CI run shows them all
-CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails
+CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails \
+            scan-shift scan-shift-fails xcheck xcheck-fails
 
 ci:
 	@passed=0; failed=0; \
@@ -183,4 +289,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence \
-	    $(BUILD)/check $(BUILD)/picture
+	    $(BUILD)/check $(BUILD)/picture $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/clocks \
+	    $(BUILD)/clocks_fails build/scan build/xcheck

@@ -1,0 +1,165 @@
+# ------------------------------------------------------------------------------
+# cts.tcl : clock trees, timing repair, legal placement
+# ------------------------------------------------------------------------------
+
+source flow/corners.tcl
+source flow/legalize.tcl
+source flow/summary.tcl
+set out $::env(FLOW_OUT)
+
+# ==============================================================================
+# Clock trees
+# ==============================================================================
+
+# The outer-channel regions held the parsers and rewriters during placement.
+# Kept, they bar tree buffers from the outer channels, and the tree of those
+# registers then runs through the read channels of the strips.
+foreach region [$block getRegions] {
+    foreach inst [$region getRegionInsts] {
+        $region removeInst $inst
+    }
+    odb::dbRegion_destroy $region
+}
+
+# Clock ports: each gets a buffer at its pin, and the cells of its
+# controller stand beside that buffer. Placed for their data, the controllers
+# stood 300 um from the pins, and the weak outside driver took 1 ns to reach
+# the gates.
+foreach {port cells} $clock_port_cells {
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {[$pin_box yMin] - [dbu $clock_port_inset]}]
+    foreach inst [$block getInsts] {
+        if {[string match $cells [$inst getName]]} {
+            $inst setLocation $x $y
+        }
+    }
+    set buffer [insert_buffer -net $port -buffer_cell $clock_port_buffer \
+        -buffer_name ${port}_port -net_name ${port}_port -location [list [um $x] [um $y]]]
+    set_dont_touch $buffer
+}
+legalize
+
+# Each domain's tree starts at the output of its root mux, so the gate and
+# the mux of each controller stay at the root, unbuffered and uncopied. Each
+# tree is built by a call of its own: built together, the trees shared one
+# reserve for routing skew, and the core tree got four more levels for it.
+estimate_parasitics -placement
+foreach {clock root} $clock_roots {
+    set inst [$block findInst $root]
+    if {$inst eq "NULL"} {
+        error "cts: no clock root $root"
+    }
+    clock_tree_synthesis \
+        -clk_nets [list [[[$inst findITerm X] getNet] getName]] \
+        -buf_list $clock_buffers \
+        -root_buf $clock_root_buffer \
+        -max_skew $clock_tree_skew \
+        -distance_between_buffers $clock_buffer_distance \
+        -sink_clustering_size $clock_leaf_size \
+        -no_gate_clones \
+        -apply_ndr none
+}
+set_propagated_clock [all_clocks]
+
+# ==============================================================================
+# axi_clk tree balanced to core_clk
+# ==============================================================================
+
+# Clock pins below a root net, through the buffers of its tree
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$master isBlock] && [string match *buf* [$master getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend sinks {*}[tree_sinks [$output getNet]]
+                }
+            }
+        } else {
+            lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Paths between the two are timed at 12.8 ns. The axi tree is far smaller
+# than the core tree, so delay cells after the axi mux make up the
+# difference; hold repair would otherwise pad every path between them. The
+# mux selects are held at the fast clocks while the trees are measured,
+# because scan_clk reaches every domain through the same muxes.
+set selects {}
+foreach {clock root} $clock_roots {
+    lappend selects $root/S
+}
+set_case_analysis 0 [get_pins $selects]
+
+set core_root [[[$block findInst [dict get $clock_roots core_clk]] findITerm X] getNet]
+set axi_mux [$block findInst [dict get $clock_roots axi_clk]]
+set core_sinks [tree_sinks $core_root]
+set axi_sinks [tree_sinks [[$axi_mux findITerm X] getNet]]
+lassign [$axi_mux getLocation] mux_x mux_y
+for {set step 0} {$step < 16} {incr step} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $core_sinks] - [mean_arrival $axi_sinks]}]
+    puts [format "cts: axi_clk arrives %.3f ns before core_clk" $gap]
+    if {$gap < $clock_balance_step / 2.0} {
+        break
+    }
+    set delay [insert_buffer -net [[[$axi_mux findITerm X] getNet] getName] -buffer_cell $clock_balance_cell \
+        -buffer_name axi_balance -net_name axi_balance -location [list [um $mux_x] [um $mux_y]]]
+    set_dont_touch $delay
+}
+unset_case_analysis [get_pins $selects]
+
+legalize
+estimate_parasitics -placement
+report_clock_skew
+save_stage tree
+
+# ==============================================================================
+# Timing repair at both corners
+# ==============================================================================
+
+# Port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+foreach file $::env(FLOW_SDC) {
+    read_constraints $file
+}
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+legalize
+estimate_parasitics -placement
+
+save_stage cts
+write_summary $out/summary.rpt
+
+with_output_to_variable paths_text {
+    report_checks -path_delay max -corner $slow_corner -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew}
+    report_checks -path_delay min -corner $slow_corner -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew}
+    report_checks -path_delay min -corner $fast_corner -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew}
+}
+set channel [open $out/worst_paths.rpt w]
+puts $channel $paths_text
+close $channel
+
+if {[catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]} {
+    puts "cts: check_placement failed: $message"
+    exit 1
+}
