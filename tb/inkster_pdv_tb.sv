@@ -15,7 +15,6 @@ module inkster_pdv_tb;
 
   localparam real CORE_PERIOD_NS   = 12.8;
   localparam real TS_PHASE_NS      = 2.1;
-  localparam int  FLOW_COUNT       = 4;
   localparam int  AXI_PATIENCE     = 400;
   localparam int  ERROR_LIMIT      = 40;
   localparam real LIMIT_NS         = 25.0;
@@ -232,6 +231,7 @@ module inkster_pdv_tb;
   bit     finished      = 1'b0;
   longint core_release  = 0;
   bit     checks_armed  = 1'b0;
+  int     flow_count    = 0;
 
   function automatic string port_name(int port);
     return port ? "B" : "A";
@@ -372,6 +372,7 @@ module inkster_pdv_tb;
   real correction_max      = 0.0;
   int  correction_samples  = 0;
   int  frames_scored       = 0;
+  int  flow_frames  [2][8];
 
   function automatic void clear_expectations(int direction);
     expect_rx_frames[direction] = 0;
@@ -468,7 +469,7 @@ module inkster_pdv_tb;
     record.tuser   = tuser;
     record.rx_last = cycle;
     record.parse   = parse_frame(bytes);
-    record.flow    = match_flow(record.parse, rules[direction], FLOW_COUNT);
+    record.flow    = match_flow(record.parse, rules[direction], flow_count);
     if (length > MAX_BYTES)                  record.cause = CAUSE_OVERSIZE;
     else if (tuser || length < MIN_BYTES)    record.cause = CAUSE_ERROR;
     record.drop_cycle = (record.cause == CAUSE_OVERSIZE) ? record.rx_first + MAX_BYTES / 4 : cycle;
@@ -579,6 +580,7 @@ module inkster_pdv_tb;
     record.state    = SENT;
     record.tx_first = first;
     record.tx_last  = last;
+    flow_frames[direction][record.flow]++;
 
     // applied delay
     delay = delay_model[direction].next_delay(record.flow);
@@ -1299,6 +1301,20 @@ module inkster_pdv_tb;
     checks_armed = 1'b1;
     wait_cycles(20);
     reg_write(TB_STATUS, 32'h1);
+    read_flow_count();
+  endtask
+
+  // Every run takes the flow count from PARAMS. A count outside 2 to 6 ends
+  // the run, because every flow loop of the testbench is bounded by it.
+  task automatic read_flow_count();
+    bit [31:0] data;
+    reg_read(REG_PARAMS, data);
+    if (data[3:0] < 4'd2 || data[3:0] > 4'd6) begin
+      fail($sformatf("PARAMS reads %08h, a flow count outside 2 to 6, so the run cannot go on", data));
+      finish_run();
+    end
+    flow_count = int'(data[3:0]);
+    note($sformatf("%0d flows per direction", flow_count));
   endtask
 
   // ==========================================================================
@@ -1309,7 +1325,18 @@ module inkster_pdv_tb;
     return direction ? 16'h2000 : 16'h1000;
   endfunction
 
+  // a flow that the block lacks is a testbench fault, never a skipped setting
+  function automatic void check_flow(int flow, int lowest);
+    if (flow < lowest || flow >= flow_count)
+      fail($sformatf("testbench setup fault: flow %0d set up in a block of %0d flows", flow, flow_count));
+  endfunction
+
+  function automatic int flow_or_last(int flow);
+    return (flow < flow_count) ? flow : flow_count - 1;
+  endfunction
+
   function automatic void set_rule(int direction, int flow, bit [31:0] match, bit [31:0] types);
+    check_flow(flow, 1);
     queue_write(block(direction) + FLOW_RULES + 16'(8 * flow), match);
     queue_write(block(direction) + FLOW_RULES + 16'(8 * flow) + 16'h4, types);
     rules[direction][flow].match = match;
@@ -1317,26 +1344,31 @@ module inkster_pdv_tb;
   endfunction
 
   function automatic void set_mode(int direction, int flow, bit [31:0] mode);
+    check_flow(flow, 1);
     queue_write(block(direction) + FLOW_CONFIG + 16'(32 * flow), mode);
     delay_model[direction].write_mode(flow, mode);
   endfunction
 
   function automatic void set_base(int direction, int flow, bit [31:0] base);
+    check_flow(flow, 1);
     queue_write(block(direction) + FLOW_CONFIG + 16'(32 * flow) + 16'h4, base);
     delay_model[direction].base[flow] = base;
   endfunction
 
   function automatic void set_length(int direction, int flow, bit [31:0] length);
+    check_flow(flow, 1);
     queue_write(block(direction) + FLOW_CONFIG + 16'(32 * flow) + 16'h8, length);
     delay_model[direction].length[flow] = length;
   endfunction
 
   function automatic void set_seed(int direction, int flow, bit [31:0] seed);
+    check_flow(flow, 1);
     queue_write(block(direction) + FLOW_CONFIG + 16'(32 * flow) + 16'hC, seed);
     delay_model[direction].write_seed(flow, seed);
   endfunction
 
   function automatic void set_asymmetry(int direction, int flow, int value_ns);
+    check_flow(flow, 0);
     queue_write(block(direction) + FLOW_ASYM + 16'(4 * flow), value_ns);
     asymmetry[direction][flow] = value_ns;
   endfunction
@@ -1360,6 +1392,37 @@ module inkster_pdv_tb;
     set_base(direction, flow, base);
     set_seed(direction, flow, seed);
     set_mode(direction, flow, 32'h2 | (k << 4));
+  endfunction
+
+  // Message types by flow: {0, 1}, {2, 3}, {8, 9}, {10, 11} and 12 to 15, the
+  // last flow taking every group left over. With general_last, the last of
+  // flows 1 to 3 carries general messages only, so that its FLOW_ASYM can be
+  // written under traffic; with two flows the event messages stay on flow 0.
+  function automatic bit [31:0] message_types(int flow, bit general_last = 0);
+    bit [31:0] groups [5] = '{32'h0003, 32'h000C, 32'h0300, 32'h0C00, 32'hF000};
+    bit [31:0] types;
+    if (general_last && flow_count == 2) return 32'hFF00;
+    if (general_last && flow_count == 3) return (flow == 1) ? 32'h000F : 32'hFF00;
+    types = groups[flow - 1];
+    if (flow == flow_count - 1)
+      for (int g = flow; g < 5; g++) types |= groups[g];
+    return types;
+  endfunction
+
+  // Encapsulations by flow: L2, IPv4 and IPv6 on flows 1 to 3, the last flow
+  // taking those left over. Flows 4 and 5 take the event messages of L2 and
+  // IPv4, which flows 1 and 2 then leave to them.
+  function automatic void encapsulation_rule(int flow, output bit [31:0] match, output bit [31:0] types);
+    int last = (flow_count < 4) ? flow_count - 1 : 3;
+    if (flow > 3) begin
+      match = 32'h1 | (32'h1 << (flow - 3));
+      types = 32'h0000_000F;
+      return;
+    end
+    match = 32'h1 | (32'h1 << flow);
+    if (flow == last)
+      for (int e = flow + 1; e <= 3; e++) match |= 32'h1 << e;
+    types = (flow + 3 < flow_count) ? 32'h0000_FFF0 : 32'h0000_FFFF;
   endfunction
 
   // ==========================================================================
@@ -1650,6 +1713,36 @@ module inkster_pdv_tb;
   // Test: encapsulations, flows, lengths and errors
   // ==========================================================================
 
+  // Rules of the matrix in priority order, with the asymmetry of their flow.
+  // Beyond three flows come a rule for domain 5 and a last rule that leaves
+  // IPv6 and message type 12 to flow 0.
+  function automatic int frame_rule_count();
+    return (flow_count > 4) ? flow_count - 1 : 3;
+  endfunction
+
+  // With fewer than four flows the matrix is sent once for each group of
+  // rules that fits, so that the priority between rules is seen only within
+  // a group.
+  task automatic install_frame_rules(int pass);
+    bit [31:0] match_words [5] = '{32'h0000_0103, 32'h0000_000D, 32'h0018_010F, 32'h0005_010F, 32'h0000_0007};
+    bit [31:0] type_words  [5] = '{32'h0000_000F, 32'h0000_0003, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_0FFF};
+    int        values      [5] = '{100, -1000, 7, -55, 260};
+    for (int d = 0; d < 2; d++) begin
+      set_asymmetry(d, 0, 0);
+      for (int f = 1; f < flow_count; f++) begin
+        int rule = pass * (flow_count - 1) + f - 1;
+        if (rule < frame_rule_count()) begin
+          set_asymmetry(d, f, values[rule] + ((rule == 0) ? d : 0));
+          set_rule(d, f, match_words[rule], type_words[rule]);
+        end else begin
+          set_asymmetry(d, f, 0);
+          set_rule(d, f, 32'h0, 32'h0);
+        end
+      end
+    end
+    run_steps();
+  endtask
+
   task automatic test_frames();
     kind_t           kinds   [3] = '{KIND_PTP_L2, KIND_PTP_IPV4, KIND_PTP_IPV6};
     int              types   [7] = '{0, 1, 2, 3, 8, 11, 12};
@@ -1659,31 +1752,33 @@ module inkster_pdv_tb;
     longint unsigned extremes [5] = '{64'h0, 64'hFFFF_FFFF_FFFF_FFFF, 64'h7FFF_FFFF_FFFF_FFFF,
                                       64'h8000_0000_0000_0000, 64'h0000_FFFF_FFFF_0000};
     frame_spec_t     spec;
+    int              passes = (frame_rule_count() + flow_count - 2) / (flow_count - 1);
 
-    watchdog = 60000;
-    for (int d = 0; d < 2; d++) begin
-      set_asymmetry(d, 0, 0);
-      set_asymmetry(d, 1, 100 + d);
-      set_asymmetry(d, 2, -1000);
-      set_asymmetry(d, 3, 7);
-      set_rule(d, 1, 32'h0000_0103, 32'h0000_000F);
-      set_rule(d, 2, 32'h0000_000D, 32'h0000_0003);
-      set_rule(d, 3, 32'h0018_010F, 32'h0000_FFFF);
-    end
-    run_steps();
+    watchdog = 60000 + 25000 * (passes - 1);
+    install_frame_rules(0);
 
     // every encapsulation, tag, message type and domain
     note("encapsulation matrix");
-    for (int k = 0; k < 3; k++)
-      for (int v = 0; v < 2; v++)
-        for (int t = 0; t < 7; t++)
-          for (int m = 0; m < 3; m++) begin
-            int low    = min_length(kinds[k], v);
-            int length = (m == 0) ? low : $urandom_range(MAX_BYTES, low);
-            plan_frame(0, make_frame(kinds[k], v, length, types[t], domains[m], random_cf()));
-            plan_frame(1, make_frame(kinds[k], v, length, types[t], domains[(m + 1) % 3], random_cf()), -1, 1);
-          end
-    send_plan();
+    for (int pass = 0; pass < passes; pass++) begin
+      if (pass > 0) begin
+        drain();
+        install_frame_rules(pass);
+      end
+      for (int k = 0; k < 3; k++)
+        for (int v = 0; v < 2; v++)
+          for (int t = 0; t < 7; t++)
+            for (int m = 0; m < 3; m++) begin
+              int low    = min_length(kinds[k], v);
+              int length = (m == 0) ? low : $urandom_range(MAX_BYTES, low);
+              plan_frame(0, make_frame(kinds[k], v, length, types[t], domains[m], random_cf()));
+              plan_frame(1, make_frame(kinds[k], v, length, types[t], domains[(m + 1) % 3], random_cf()), -1, 1);
+            end
+      send_plan();
+    end
+    if (passes > 1) begin
+      drain();
+      install_frame_rules(0);
+    end
 
     // other traffic, never rewritten, and one byte short of a whole PTP header
     note("other traffic");
@@ -1751,10 +1846,13 @@ module inkster_pdv_tb;
     note("lengths, errors and other traffic");
     send_plan();
 
-    // carry through the checksum: received +1000 ns, asymmetry -1000 ns
+    // Carry through the checksum: received +1000 ns, asymmetry -1000 ns.
+    // FLOW_ASYM may apply to a frame until its last word on tx, so every
+    // frame before the change must have left.
+    drain();
     note("received correctionField with negative asymmetry");
     for (int d = 0; d < 2; d++)
-      for (int f = 0; f < FLOW_COUNT; f++) set_asymmetry(d, f, -1000);
+      for (int f = 0; f < flow_count; f++) set_asymmetry(d, f, -1000);
     run_steps();
     foreach (kinds[k])
       for (int v = 0; v < 2; v++) begin
@@ -1791,20 +1889,76 @@ module inkster_pdv_tb;
   // Test: delay modes
   // ==========================================================================
 
+  // Delay settings, one per flow and pass: a sequence across the end of the
+  // profile, inverse CDF tables of 16 entries and of one entry with a zero
+  // seed, a table of 4 entries and a short sequence.
+  function automatic void delay_setting(int direction, int flow, int setting, int unsigned steps [$],
+                                        int unsigned entries [$]);
+    case (setting)
+      0: set_sequence(direction, flow, 500, steps);
+      1: set_table(direction, flow, 100, 4, 32'h0000_ACE1 + direction, entries);
+      2: begin
+        set_table(direction, flow, 200, 0, 32'h0, '{777});
+        queue_expect(block(direction) + FLOW_CONFIG + 16'(32 * flow) + 16'hC, 1,
+                     {direction_name(direction), " FLOW_SEED written with 0"});
+      end
+      3: set_table(direction, flow, 320, 2, 32'h0000_D00D + direction, '{0, 260, 520, 1300});
+      4: set_sequence(direction, flow, 400, '{0, 610, 30});
+      default: set_mode(direction, flow, 32'h0);
+    endcase
+  endfunction
+
+  // Changes of each setting: a mode write mid-sequence, length zero, K above
+  // 9, length 513 and K of 9. Length 513 is taken as 512, so the sequence
+  // must step, where a 9-bit length would hold it on its first entry.
+  function automatic void delay_change(int direction, int flow, int setting);
+    case (setting)
+      0: set_mode(direction, flow, 32'h1);
+      1: begin
+        set_length(direction, flow, 0);
+        set_mode(direction, flow, 32'h1);
+      end
+      2: begin
+        set_seed(direction, flow, 32'h0BAD_CAFE);
+        set_mode(direction, flow, 32'h2 | (12 << 4));
+      end
+      3: begin
+        set_length(direction, flow, 513);
+        set_mode(direction, flow, 32'h1);
+      end
+      4: begin
+        set_seed(direction, flow, 32'h1357_9BDF);
+        set_mode(direction, flow, 32'h2 | (9 << 4));
+      end
+      default: ;
+    endcase
+  endfunction
+
   task automatic test_delay();
     int unsigned steps    [$];
     int unsigned entries  [$];
     int unsigned long_set [$] = '{0, 10, 40000};
+    int          values   [6] = '{0, 11, -23, 37, -5, 19};
+    int          delayed  = flow_count - 1;
+    int          passes   = (delayed < 3) ? (delayed + 2) / delayed : 1;
+    int          long_flow [2];
+    bit [31:0]   match;
+    bit [31:0]   types;
 
-    watchdog = 80000;
+    watchdog = 80000 + 40000 * (passes - 1);
+    for (int d = 0; d < 2; d++)
+      for (int f = 1; f < flow_count; f++) begin
+        set_asymmetry(d, f, values[f]);
+        encapsulation_rule(f, match, types);
+        set_rule(d, f, match, types);
+      end
+
+    // the long set goes to the flow of each direction's frames
+    long_flow[0] = match_flow(parse_frame(make_frame(KIND_PTP_L2, 0, MIN_BYTES, 0)), rules[0], flow_count);
+    long_flow[1] = match_flow(parse_frame(make_frame(KIND_PTP_IPV4, 0, MAX_BYTES, 1)), rules[1], flow_count);
     for (int d = 0; d < 2; d++) begin
-      set_asymmetry(d, 1, 11);
-      set_asymmetry(d, 2, -23);
-      set_asymmetry(d, 3, 37);
-      set_sequence(d, d + 1, 300, long_set);
-      set_rule(d, 1, 32'h0000_0003, 32'h0000_FFFF);
-      set_rule(d, 2, 32'h0000_0005, 32'h0000_FFFF);
-      set_rule(d, 3, 32'h0000_0009, 32'h0000_FFFF);
+      if (long_flow[d] == 0) fail("testbench setup fault: the frames of the long delays match no rule");
+      else                   set_sequence(d, long_flow[d], 300, long_set);
     end
     run_steps();
 
@@ -1817,44 +1971,46 @@ module inkster_pdv_tb;
       drain(8000);
     end
 
-    // sequence across the end of the profile, and inverse CDF tables
-    note("sequence and inverse CDF");
+    // Each setting goes to one flow, so with fewer flows than settings the
+    // parts below repeat in passes.
     for (int i = 0; i < 20; i++) steps.push_back(100 * i + 13 * (i % 3));
     for (int i = 0; i < 16; i++) entries.push_back(90 * i + 5);
-    for (int d = 0; d < 2; d++) begin
-      set_sequence(d, 1, 500, steps);
-      set_table(d, 2, 100, 4, 32'h0000_ACE1 + d, entries);
-      set_table(d, 3, 200, 0, 32'h0, '{777});
-      queue_expect(block(d) + FLOW_CONFIG + 16'h6C, 1, {direction_name(d), " FLOW_SEED written with 0"});
-    end
-    run_steps();
-    for (int i = 0; i < 160; i++)
-      for (int p = 0; p < 2; p++) push_frame(p, random_frame(160), -1, $urandom_range(40, 4));
-    drain();
+    for (int pass = 0; pass < passes; pass++) begin
+      int first_setting = pass * delayed;
 
-    // state read back; a mode write restarts a sequence; K above 9 is 9
-    for (int d = 0; d < 2; d++)
-      for (int f = 1; f < FLOW_COUNT; f++)
-        queue_expect(block(d) + FLOW_CONFIG + 16'(32 * f) + 16'hC, delay_model[d].state[f],
-                     $sformatf("%s FLOW_SEED %0d", direction_name(d), f));
-    note("mode write mid-sequence, length zero, zero delay mode, K above 9");
-    for (int d = 0; d < 2; d++) begin
-      for (int i = 0; i < PROFILE_ENTRIES; i++) set_profile(d, i, 3 * i + d);
-      set_mode(d, 1, 32'h1);
-      set_length(d, 2, 0);
-      set_mode(d, 2, 32'h1);
-      set_seed(d, 3, 32'h0BAD_CAFE);
-      set_mode(d, 3, 32'h2 | (12 << 4));
+      // sequence across the end of the profile, and inverse CDF tables
+      note($sformatf("sequence and inverse CDF, pass %0d", pass));
+      for (int d = 0; d < 2; d++)
+        for (int f = 1; f < flow_count; f++) delay_setting(d, f, first_setting + f - 1, steps, entries);
+      run_steps();
+      for (int i = 0; i < 160; i++)
+        for (int p = 0; p < 2; p++) push_frame(p, random_frame(160), -1, $urandom_range(40, 4));
+      drain();
+
+      // state read back; a mode write restarts a sequence; K above 9 is 9
+      for (int d = 0; d < 2; d++)
+        for (int f = 1; f < flow_count; f++)
+          queue_expect(block(d) + FLOW_CONFIG + 16'(32 * f) + 16'hC, delay_model[d].state[f],
+                       $sformatf("%s FLOW_SEED %0d", direction_name(d), f));
+      note("mode write mid-sequence, length zero, zero delay mode, K above 9");
+      for (int d = 0; d < 2; d++) begin
+        for (int i = 0; i < PROFILE_ENTRIES; i++) set_profile(d, i, 3 * i + d);
+        for (int f = 1; f < flow_count; f++) delay_change(d, f, first_setting + f - 1);
+      end
+      run_steps();
+      for (int i = 0; i < 60; i++)
+        for (int p = 0; p < 2; p++) push_frame(p, random_frame(120), -1, $urandom_range(40, 4));
+      drain();
+
+      // mode 3 on the flow whose K was above 9
+      if (first_setting <= 2 && first_setting + delayed > 2) begin
+        for (int d = 0; d < 2; d++) set_mode(d, 3 - first_setting, 32'h3);
+        run_steps();
+        for (int i = 0; i < 30; i++)
+          for (int p = 0; p < 2; p++) push_frame(p, random_frame(120), -1, $urandom_range(40, 4));
+        drain();
+      end
     end
-    run_steps();
-    for (int i = 0; i < 60; i++)
-      for (int p = 0; p < 2; p++) push_frame(p, random_frame(120), -1, $urandom_range(40, 4));
-    drain();
-    for (int d = 0; d < 2; d++) set_mode(d, 3, 32'h3);
-    run_steps();
-    for (int i = 0; i < 30; i++)
-      for (int p = 0; p < 2; p++) push_frame(p, random_frame(120), -1, $urandom_range(40, 4));
-    drain();
     check_counters();
     report_latency();
   endtask
@@ -1882,13 +2038,14 @@ module inkster_pdv_tb;
     check_counters();
 
     // flows 1, 2 and 0 in turn with 7 us delays fill two banks; the third
-    // bank must still take frames
+    // bank must still take frames. With two flows, flow 1 takes the frames of
+    // flow 2 as well, so that two frames in three are still held.
     note("two banks full, third in use");
     for (int d = 0; d < 2; d++) begin
       set_sequence(d, 1, 10, '{7000});
-      set_sequence(d, 2, 20, '{7000});
-      set_rule(d, 1, 32'h0000_0103, 32'h0000_000F);
-      set_rule(d, 2, 32'h0000_000D, 32'h0000_0003);
+      if (flow_count > 2) set_sequence(d, 2, 20, '{7000});
+      set_rule(d, 1, (flow_count > 2) ? 32'h0000_0103 : 32'h0000_010F, 32'h0000_000F);
+      if (flow_count > 2) set_rule(d, 2, 32'h0000_000D, 32'h0000_0003);
     end
     run_steps();
     for (int i = 0; i < 90; i++)
@@ -1905,8 +2062,18 @@ module inkster_pdv_tb;
     note("tx backpressure");
     for (int d = 0; d < 2; d++) begin
       set_sequence(d, 1, 30, '{0, 50, 120, 300, 20});
-      set_table(d, 2, 40, 3, 32'h0000_1234 + d, '{0, 10, 100, 200, 400, 30, 60, 90});
-      set_rule(d, 3, 32'h0000_0109, 32'h0000_FFFF);
+      if (flow_count > 2) set_table(d, 2, 40, 3, 32'h0000_1234 + d, '{0, 10, 100, 200, 400, 30, 60, 90});
+      if (flow_count > 3) set_rule(d, 3, 32'h0000_0109, 32'h0000_FFFF);
+
+      // flows beyond 3 take domains 24 and 5
+      if (flow_count > 4) begin
+        set_sequence(d, 4, 50, '{320, 0, 40});
+        set_rule(d, 4, 32'h0018_010F, 32'h0000_FFFF);
+      end
+      if (flow_count > 5) begin
+        set_sequence(d, 5, 54, '{0, 150, 500});
+        set_rule(d, 5, 32'h0005_010F, 32'h0000_FFFF);
+      end
     end
     run_steps();
     for (int p = 0; p < 2; p++) begin
@@ -1936,9 +2103,9 @@ module inkster_pdv_tb;
     bit [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h0123_4567};
     bit [15:0] unmapped [10] = '{16'h0300, 16'h0FFC, 16'h3000, 16'h7FFC, 16'h8000, 16'hFFFC,
                                  16'h1400, 16'h17FC, 16'h2400, 16'h27FC};
-    bit [15:0] reserved [17] = '{16'h000C, 16'h00FC, 16'h0128, 16'h01FC, 16'h0214, 16'h02FC,
-                                 16'h100C, 16'h103C, 16'h1040, 16'h1044, 16'h1060, 16'h10FC,
-                                 16'h1104, 16'h1180, 16'h1208, 16'h1308, 16'h1350};
+    bit [15:0] reserved [$] = '{16'h000C, 16'h00FC, 16'h0128, 16'h01FC, 16'h0214, 16'h02FC,
+                                16'h100C, 16'h103C, 16'h1040, 16'h1044, 16'h10FC, 16'h1104,
+                                16'h1208, 16'h1308};
     bit [1:0]  write_response;
     bit [1:0]  read_response;
     int        latency;
@@ -1951,7 +2118,7 @@ module inkster_pdv_tb;
 
     // global block, unmapped and reserved addresses
     queue_expect(REG_ID, 32'h5044_5631, "ID");
-    queue_expect(REG_PARAMS, 32'h0000_1804, "PARAMS");
+    queue_expect(REG_PARAMS, {16'h0, 8'(SLOTS), 4'h0, 4'(flow_count)}, "PARAMS");
     queue_expect(REG_SCRATCH, 0, "SCRATCH after reset");
     foreach (patterns[i]) begin
       queue_write(REG_SCRATCH, patterns[i]);
@@ -1964,6 +2131,16 @@ module inkster_pdv_tb;
     foreach (unmapped[i]) begin
       queue_answer(0, unmapped[i], DECERR, "unmapped");
       queue_answer(1, unmapped[i], DECERR, "unmapped");
+    end
+
+    // Per-flow registers from flow FLOWS up to flow 7 are reserved. With those
+    // of the lower flows, which must hold what is written, they tie PARAMS to
+    // the flows that the block has.
+    for (int f = flow_count; f < 8; f++) begin
+      reserved.push_back(16'h1000 + FLOW_RULES + 16'(8 * f));
+      reserved.push_back(16'h1000 + FLOW_RULES + 16'(8 * f) + 16'h4);
+      for (int r = 0; r < 4; r++) reserved.push_back(16'h1000 + FLOW_CONFIG + 16'(32 * f) + 16'(4 * r));
+      reserved.push_back(16'h1000 + FLOW_ASYM + 16'(4 * f));
     end
     foreach (reserved[i])
       for (int d = 0; d < 2; d++) begin
@@ -2031,7 +2208,7 @@ module inkster_pdv_tb;
       queue_expect(base + LATENCY, LATENCY_CYCLES, {name, " LATENCY"});
       queue_write(base + LATENCY, 32'h0);
       queue_expect(base + LATENCY, LATENCY_CYCLES, {name, " LATENCY after a write"});
-      for (int f = 1; f < FLOW_COUNT; f++) begin
+      for (int f = 1; f < flow_count; f++) begin
         bit [15:0] rule    = base + FLOW_RULES + 16'(8 * f);
         bit [15:0] setting = base + FLOW_CONFIG + 16'(32 * f);
         queue_expect(rule, 0, {name, " FLOW_MATCH after reset"});
@@ -2055,7 +2232,7 @@ module inkster_pdv_tb;
         set_mode(d, f, 0);
         set_seed(d, f, 1);
       end
-      for (int f = 0; f < FLOW_COUNT; f++) begin
+      for (int f = 0; f < flow_count; f++) begin
         queue_expect(base + FLOW_ASYM + 16'(4 * f), 0, {name, " FLOW_ASYM after reset"});
         set_asymmetry(d, f, -1000 * (f + 1) + d);
         queue_expect(base + FLOW_ASYM + 16'(4 * f), -1000 * (f + 1) + d, {name, " FLOW_ASYM"});
@@ -2382,20 +2559,30 @@ module inkster_pdv_tb;
   // apply to it.
   task automatic configure_flows(bit delays = 1);
     for (int d = 0; d < 2; d++) begin
-      set_asymmetry(d, 1, 13);
-      set_asymmetry(d, 2, -29);
-      set_asymmetry(d, 3, 5);
-      if (delays) begin
-        set_sequence(d, 1, 0, '{200, 800, 1500, 0, 50});
-        set_table(d, 2, 8, 2, 32'h0000_0BAD + d, '{0, 300, 600, 1000});
-        set_sequence(d, 3, 16, '{100, 2500});
-      end
-      set_rule(d, 1, 32'h0000_000F, 32'h0000_0003);
-      set_rule(d, 2, 32'h0000_000F, 32'h0000_000C);
-      set_rule(d, 3, 32'h0000_000F, 32'h0000_FF00);
+      for (int f = 1; f < flow_count; f++) set_asymmetry(d, f, traffic_asymmetry(f));
+      if (delays)
+        for (int f = 1; f < flow_count; f++)
+          case (f)
+            1:       set_sequence(d, 1, 0, '{200, 800, 1500, 0, 50});
+            2:       set_table(d, 2, 8, 2, 32'h0000_0BAD + d, '{0, 300, 600, 1000});
+            3:       set_sequence(d, 3, 16, '{100, 2500});
+            4:       set_table(d, 4, 20, 1, 32'h0000_0F0F + d, '{40, 900});
+            default: set_sequence(d, 5, 24, '{0, 350, 1200});
+          endcase
+      for (int f = 1; f < flow_count; f++) set_rule(d, f, 32'h0000_000F, message_types(f, 1));
     end
     run_steps();
   endtask
+
+  function automatic int traffic_asymmetry(int flow);
+    int values [6] = '{0, 13, -29, 5, -17, 41};
+    return values[flow];
+  endfunction
+
+  // flow whose FLOW_ASYM is written under traffic, with general messages only
+  function automatic int quiet_flow();
+    return flow_or_last(3);
+  endfunction
 
   // reconfiguration after a core reset, with rx paused until every frame
   // received so far has its flow
@@ -2507,10 +2694,14 @@ module inkster_pdv_tb;
 
   task automatic expect_core_reset_values(string what);
     for (int d = 0; d < 2; d++) begin
-      reg_expect(block(d) + FLOW_RULES + 16'h8, 0, {direction_name(d), " FLOW_MATCH 1 ", what});
-      reg_expect(block(d) + FLOW_CONFIG + 16'h20, 0, {direction_name(d), " FLOW_MODE 1 ", what});
-      reg_expect(block(d) + FLOW_ASYM + 16'h8, 0, {direction_name(d), " FLOW_ASYM 2 ", what});
+      for (int f = 1; f < flow_count; f++) begin
+        queue_expect(block(d) + FLOW_RULES + 16'(8 * f), 0, $sformatf("%s FLOW_MATCH %0d %s", direction_name(d), f, what));
+        queue_expect(block(d) + FLOW_CONFIG + 16'(32 * f), 0, $sformatf("%s FLOW_MODE %0d %s", direction_name(d), f, what));
+      end
+      for (int f = 0; f < flow_count; f++)
+        queue_expect(block(d) + FLOW_ASYM + 16'(4 * f), 0, $sformatf("%s FLOW_ASYM %0d %s", direction_name(d), f, what));
     end
+    run_steps();
     reg_expect(TB_TICK_INCR, TICK_INCR_RESET, {"TB_TICK_INCR ", what});
     reg_expect(TB_STATUS, 0, {"DISCONTINUITY ", what});
   endtask
@@ -2622,7 +2813,7 @@ module inkster_pdv_tb;
 
     note("long axi reset in mid-traffic");
     axi_reset(200);
-    reg_expect(block(1) + FLOW_ASYM + 16'h8, asymmetry[1][2], "FLOW_ASYM over an axi reset");
+    reg_expect(block(1) + FLOW_ASYM + 16'(4 * flow_or_last(2)), asymmetry[1][flow_or_last(2)], "FLOW_ASYM over an axi reset");
 
     // axi reset in each cycle of a ToD write, a ToD load and a register bus write
     note("axi reset in each cycle of a transfer");
@@ -2665,21 +2856,21 @@ module inkster_pdv_tb;
         fail($sformatf("ToD %0d s %0d ns after an axi reset %0d cycles into a load of %0d s %0d ns",
                        seconds, ns, k, 50 + k, 500 + k));
 
-      reg_write(block(0) + FLOW_ASYM + 16'hC, old_value);
+      reg_write(block(0) + FLOW_ASYM + 16'(4 * quiet_flow()), old_value);
       axi_tick();
       fork
-        axi_write(block(0) + FLOW_ASYM + 16'hC, new_value, 4'hF, response, latency);
+        axi_write(block(0) + FLOW_ASYM + 16'(4 * quiet_flow()), new_value, 4'hF, response, latency);
         begin
           repeat (k) axi_tick();
           axi_reset(8);
         end
       join
       wait_cycles(10);
-      reg_read(block(0) + FLOW_ASYM + 16'hC, data);
+      reg_read(block(0) + FLOW_ASYM + 16'(4 * quiet_flow()), data);
       if (data != old_value && data != new_value)
         fail($sformatf("FLOW_ASYM %08h after an axi reset %0d cycles into a write of %08h over %08h",
                        data, k, new_value, old_value));
-      set_asymmetry(0, 3, 5);
+      set_asymmetry(0, quiet_flow(), traffic_asymmetry(quiet_flow()));
       run_steps();
     end
 
@@ -2760,7 +2951,7 @@ module inkster_pdv_tb;
   endtask
 
   task automatic reset_in_transfer(int kind, bit tod, int k);
-    bit [15:0] address   = tod ? TOD_LOAD_NS : (block(0) + FLOW_ASYM + 16'hC);
+    bit [15:0] address   = tod ? TOD_LOAD_NS : (block(0) + FLOW_ASYM + 16'(4 * quiet_flow()));
     bit [31:0] old_value = 32'h0000_1100 + k;
     bit [31:0] new_value = 32'h0000_2200 + k;
     bit [31:0] data;
@@ -2787,7 +2978,7 @@ module inkster_pdv_tb;
     else if (!(data == new_value || (own_domain && data == 0) || (kind == RESET_AXI && data == old_value)))
       fail($sformatf("%04h reads %08h after a %s reset %0d cycles into a write of %08h over %08h", address, data,
                      names[kind], k, new_value, old_value));
-    if (!tod) asymmetry[0][3] = data;
+    if (!tod) asymmetry[0][quiet_flow()] = data;
     if (kind == RESET_CORE || kind == RESET_ALL) reg_write(TB_STATUS, 32'h1);
   endtask
 
@@ -2822,6 +3013,7 @@ module inkster_pdv_tb;
     checks_armed = 1'b1;
     wait_cycles(30);
     reg_write(TB_STATUS, 32'h1);
+    read_flow_count();
     reg_expect(REG_ID, 32'h5044_5631, "ID after resets of minimum length");
     expect_core_reset_values("after resets of minimum length");
     reg_expect(TOD_INCR, 32'h000A_0000, "TOD_INCR after resets of minimum length");
@@ -2833,7 +3025,7 @@ module inkster_pdv_tb;
 
     // length of each transfer, to sweep a reset across it
     axi_write(TOD_LOAD_NS, 32'h1, 4'hF, response, tod_latency);
-    axi_write(block(0) + FLOW_ASYM + 16'hC, 32'h5, 4'hF, response, bus_latency);
+    axi_write(block(0) + FLOW_ASYM + 16'(4 * quiet_flow()), traffic_asymmetry(quiet_flow()), 4'hF, response, bus_latency);
     note($sformatf("ToD write takes %0d axi_clk cycles, register bus write %0d", tod_latency, bus_latency));
 
     start_traffic(MAX_BYTES, 8, 30);
@@ -3115,7 +3307,7 @@ module inkster_pdv_tb;
 
     watchdog = 60000;
     for (int d = 0; d < 2; d++)
-      for (int f = 1; f < FLOW_COUNT; f++) begin
+      for (int f = 1; f < flow_count; f++) begin
         bit [31:0]   match = 32'h1 | ($urandom_range(7, 1) << 1);
         int unsigned delays [$];
         if ($urandom_range(2, 0) == 0) match |= 32'h100 | (domains[$urandom_range(2, 0)] << 16);
@@ -3175,26 +3367,31 @@ module inkster_pdv_tb;
 
   task automatic test_workload();
     int unsigned entries [$];
+    int          values  [3] = '{0, 25, -40};
     longint      start;
     longint      throughput;
     longint      lowest = 1000000;
+    string       counts;
 
     watchdog = 60000;
     for (int i = 0; i < 16; i++) entries.push_back($urandom_range(1500, 0));
     for (int d = 0; d < 2; d++) begin
-      set_sequence(d, 1, 0, '{0, 10, 20, 100, 250, 500, 800, 1200, 40, 60, 90, 130, 170, 330, 640, 1000});
-      set_table(d, 2, 32, 4, 32'h0000_5EED + d, entries);
-      set_sequence(d, 3, 64, '{0, 300, 600, 900});
-      set_asymmetry(d, 1, 25);
-      set_asymmetry(d, 2, -40);
-      set_rule(d, 1, 32'h0000_000F, 32'h0000_0003);
-      set_rule(d, 2, 32'h0000_000F, 32'h0000_000C);
-      set_rule(d, 3, 32'h0000_000F, 32'h0000_FF00);
+      for (int f = 1; f < flow_count; f++)
+        case (f)
+          1:       set_sequence(d, 1, 0, '{0, 10, 20, 100, 250, 500, 800, 1200, 40, 60, 90, 130, 170, 330, 640, 1000});
+          2:       set_table(d, 2, 32, 4, 32'h0000_5EED + d, entries);
+          3:       set_sequence(d, 3, 64, '{0, 300, 600, 900});
+          4:       set_table(d, 4, 80, 2, 32'h0000_7A11 + d, '{150, 0, 700, 1100});
+          default: set_sequence(d, 5, 96, '{400, 0, 1300});
+        endcase
+      for (int f = 1; f < flow_count && f < 3; f++) set_asymmetry(d, f, values[f]);
+      for (int f = 1; f < flow_count; f++) set_rule(d, f, 32'h0000_000F, message_types(f));
     end
     run_steps();
     for (int d = 0; d < 2; d++) begin
       words_in[d]  = 0;
       words_out[d] = 0;
+      for (int f = 0; f < 8; f++) flow_frames[d][f] = 0;
     end
 
     // both rx ports at line rate for 20,000 cycles
@@ -3218,6 +3415,14 @@ module inkster_pdv_tb;
       if (throughput < lowest) lowest = throughput;
     end
     if (lowest < 1000) fail($sformatf("workload: throughput %0d permille", lowest));
+    for (int d = 0; d < 2; d++) begin
+      counts = "";
+      for (int f = 0; f < flow_count; f++) begin
+        counts = {counts, $sformatf(" %0d", flow_frames[d][f])};
+        if (flow_frames[d][f] == 0) fail($sformatf("workload: no frame of %s flow %0d was sent", direction_name(d), f));
+      end
+      note({"workload: frames sent on ", direction_name(d), " by flow from 0:", counts});
+    end
     if (latency_max < 0) fail("workload: no zero-delay frame left with nothing ahead, so latency was not measured");
     if (delay_samples == 0 || correction_samples == 0) fail("workload: no delay or correction samples");
     $display("FIGURE throughput_permille %0d", lowest);
