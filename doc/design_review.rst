@@ -129,8 +129,7 @@ The findings of the review are given in the following table.
        count) sets DISCONTINUITY.
      - minor
      - The first sample after a core reset is taken as the reference only.
-     - +test=reset_core, core reset alone with the bit checked clear (the
-       bench does not yet read the bit there)
+     - +test=reset_core, core reset alone with the bit read back clear
    * - DR-13
      - The MAC's minimum gap between frames on the 32-bit stream is 4 cycles,
        not 5.

@@ -20,7 +20,8 @@ time-of-day counter on ts_clk and an AXI4-Lite register slave complete the
 block.
 
 The parameter ``FLOWS`` sets the number of flows per direction. It may be 2 to
-6 and is 4 in the delivered block. Register PARAMS reports it.
+6 and is 2 in the delivered block, the value that brings the block nearest its
+planned size of 38,000 cells. Register PARAMS reports it.
 
 2. Ports
 ========
@@ -623,9 +624,9 @@ Offset  Name            Bits   Type   Reset       Content
 
 Both direction blocks hold the registers in the following table, by offset from
 0x1000 (AB) or 0x2000 (BA). Per-flow registers exist for the flows given, and
-the other flow numbers in their range are reserved. For FLOWS = 4 the flow rules are
-at 0x048 to 0x05C, the flow settings at 0x120 to 0x16C and FLOW_ASYM at 0x340 to
-0x34C.
+the other flow numbers in their range are reserved. For FLOWS = 2 the flow rule
+is at 0x048 to 0x04C, the flow settings at 0x120 to 0x12C and FLOW_ASYM at 0x340
+to 0x344.
 
 =============  ================  =====  =====  ==========  ==========================================
 Offset         Name              Bits   Type   Reset       Content

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module inkster_pdv #(
-  parameter int FLOWS = 4
+  parameter int FLOWS = 2
 ) (
   // clocks and resets
   input  logic        core_clk,
