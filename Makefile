@@ -270,9 +270,9 @@ xcheck:
 # CI and cleaning
 # ==============================================================================
 
-# Sign-off on the sources alone: lock, design and testbench
+# Sign-off on the sources alone: lock, design, testbench, coverage and mutants
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 # Each step runs even if an earlier one failed, so that one CI run shows them all
 CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails \
