@@ -18,8 +18,7 @@ proc snap_up {value step} {
 # ==============================================================================
 
 set cell_area 0.0
-set register_area 0.0
-set outer_register_area 0.0
+set outer_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -27,19 +26,16 @@ foreach inst [$block getInsts] {
     }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
-    if {[$master isSequential]} {
-        set register_area [expr {$register_area + $area}]
-        foreach prefix [concat $west_units $east_units] {
-            if {[string match $prefix* [$inst getName]]} {
-                set outer_register_area [expr {$outer_register_area + $area}]
-            }
+    foreach prefix [concat $west_units $east_units] {
+        if {[string match $prefix* [$inst getName]]} {
+            set outer_area [expr {$outer_area + $area}]
         }
     }
 }
 
-# The outer channels hold a parser and a rewriter each. Their share of the
-# registers stands for their share of the area.
-set outer_share [expr {$outer_register_area / $register_area / 2.0}]
+# The outer channels hold a parser and a rewriter each. Their gates keep
+# their instance path, so their share of the cell area is counted directly.
+set outer_share [expr {$outer_area / $cell_area / 2.0}]
 set projected_area [expr {$cell_area * $area_growth}]
 
 # ==============================================================================
@@ -114,7 +110,7 @@ set channel_util [expr {$projected_area / ($channels_width * $core_height)}]
 set report [open $out/outline.rpt w]
 puts $report "measured cell area          [format %10.0f $cell_area] um2 (no SRAMs)"
 puts $report "projected cell area         [format %10.0f $projected_area] um2 (x $area_growth: scan, tree, repair)"
-puts $report "outer-channel share         [format %10.3f $outer_share] each (parser and rewriter registers)"
+puts $report "outer-channel share         [format %10.3f $outer_share] each (parser and rewriter cells)"
 puts $report "SRAM                        [format %10.2f $sram_width] x [format %.2f $sram_height] um"
 puts $report "SRAM pitch in a strip       [format %10.2f $sram_pitch] um ([expr {round($sram_pitch / $sram_grid_pitch)}] x $sram_grid_pitch), channel [format %.2f $channel] um"
 puts $report "SRAM top edges              [join [lmap top $sram_tops {format %.2f $top}] {, }] um"
