@@ -58,7 +58,7 @@ FORCE:
 # Stages
 # ==============================================================================
 
-.PHONY: views bench synth floorplan place cts route final gds clock-report clock-report-fails signoff-layout early check-floorplan check-floorplan-fails picture equivalence ci clean
+.PHONY: picture-placed views bench synth floorplan place cts route final gds clock-report clock-report-fails signoff-layout early check-floorplan check-floorplan-fails picture equivalence ci clean
 
 views: $(SRAM_LEF) $(SRAM_LIB)
 
@@ -230,6 +230,13 @@ check-floorplan-fails: $(BUILD)/place/placed.odb
 
 # Layout picture of the routed block
 picture: $(BUILD)/picture/$(DESIGN).png
+
+# Small picture of the placed layout for the run records, 400 px wide
+picture-placed: $(BUILD)/place/placed.odb scripts/picture.tcl
+	mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) PICTURE_DEF=$(BUILD)/place/placed.def \
+	    PICTURE_PNG=$(BUILD)/picture/placed.png openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/picture/placed.log
+	convert $(BUILD)/picture/placed.png -resize 400x -colors 16 $(BUILD)/picture/placed_small.png
 
 $(BUILD)/picture/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def scripts/picture.tcl
 	mkdir -p $(@D)

@@ -21,7 +21,8 @@ them as shown below.
                   -> delay generator (profile SRAM) -
 
 The units, their instances and their planned size at FLOWS = 4 are given in the
-following table. Each flow costs about 1,200 cells per direction.
+following table. Each flow costs about 1,200 cells per direction. The measured
+sizes, and the choice of FLOWS = 2 that they led to, are in section 6.4.
 
 ==================  ================================  ==========================================  ============
 Unit                Instance                          Function                                    Cells
@@ -445,21 +446,37 @@ rows in each strip     1,000     11,100       91,645            12%
 6.4 Measured size
 -----------------
 
-The outline is fixed at RTL freeze from the measured area. This section holds
-the figures of the first synthesis and placement, each with the run that made
-it, and stays as below until those runs exist.
+The first synthesis of every accepted size gave 36,867 cells at FLOWS = 2,
+39,279 at 3 and 41,606 at 4, so the block is built with FLOWS = 2, the size
+nearest the planned 38,000 cells (run record 01). Placement, with scan flops,
+repair buffers and sizing, grows the cell area about 1.45 times over synthesis,
+far beyond the 450,000 um2 assumed in section 6.3. The flow therefore derives
+the outline from the measured synthesis area times 1.5, with the channels on
+the SRAM routing grid (59.56 um), and sizes each outer channel by the parser
+and rewriter share of the cell area. The figures of the placed block are given
+in the following table (run record 04).
 
-=====================================  ==================  ===================
-Figure                                 Value               Run
-=====================================  ==================  ===================
-cells after synthesis                  not yet measured
-cells per unit after synthesis         not yet measured
-cell area after synthesis (um2)        not yet measured
-cell area after clock tree and repair  not yet measured
-core outline (um)                      not yet measured
-utilization by this plan's definition  not yet measured
-local use, center and outer channels   not yet measured
-=====================================  ==================  ===================
+=====================================  ===========================  ===================
+Figure                                 Value                        Run
+=====================================  ===========================  ===================
+cells after synthesis                  36,867 (10,427 registers)    01
+cells per unit after synthesis         run record 01, second table  01
+cell area after synthesis              410,963 um2                  04
+cell area after placement and repair   599,980 um2 (51,583 cells)   04
+core outline                           1,984.44 x 1,906.72 um       04
+die outline                            1,996.88 x 1,937.20 um       04
+channel widths                         2 x 106.72 outer, 364.80     04
+                                       centre, 2 x 703.10 strip
+utilization by this plan's definition  46.7%                        04
+local use, outer channels              52.1% west, 53.9% east       04
+local use, centre channel              49.0%                        04
+cell area after clock tree and repair  not yet measured on this
+                                       RTL (636,996 um2 on a trial
+                                       route of earlier RTL)        03
+=====================================  ===========================  ===================
+
+The outline is not frozen yet. It is fixed at RTL freeze from the measured area
+after the clock tree and repair.
 
 7. Clocking
 ===========
