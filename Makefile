@@ -58,7 +58,7 @@ FORCE:
 # Stages
 # ==============================================================================
 
-.PHONY: picture-placed views bench synth floorplan place cts route final gds clock-report clock-report-fails signoff-layout early check-floorplan check-floorplan-fails picture equivalence ci clean
+.PHONY: gray-skew picture-placed views bench synth floorplan place cts route final gds clock-report clock-report-fails signoff-layout early check-floorplan check-floorplan-fails picture equivalence ci clean
 
 views: $(SRAM_LEF) $(SRAM_LIB)
 
@@ -281,9 +281,17 @@ xcheck:
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
+# Arrival spread of the Gray tick bits at their first synchronizer stages,
+# both corners, on the placed layout with ideal clocks
+gray-skew: $(BUILD)/place/placed.odb
+	mkdir -p $(BUILD)/check
+	GRAY_DEF=$(BUILD)/place/placed.def GRAY_IDEAL_CLOCKS=1 GRAY_REPORT=$(BUILD)/check/gray_skew.rpt \
+	    openroad -no_splash -exit scripts/gray_skew.tcl > $(BUILD)/check/gray_skew.log
+	cat $(BUILD)/check/gray_skew.rpt
+
 # Each step runs even if an earlier one failed, so that one CI run shows them all
 CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails \
-            scan-shift scan-shift-fails xcheck xcheck-fails
+            scan-shift scan-shift-fails xcheck xcheck-fails gray-skew
 
 ci:
 	@passed=0; failed=0; \

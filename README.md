@@ -109,8 +109,10 @@ Build output goes to `build/`, which is never committed.
   capture pulse of the test protocol is not simulated.
 - Equivalence runs with registers free, not paired one to one, and with
   scan_en held low, so scan mode is covered only by the scan shift simulation.
-- The Gray tick spread (limit 2.8 ns) has been measured only on a placed block
-  and a scratch tree: 1.54 ns at ss.
+- The Gray tick spread (limit 2.8 ns, `make gray-skew`) has been measured only
+  on the placed block with ideal clocks: 1.127 ns at ss and 0.807 ns at ff on
+  commit f268983. Its failure on a first stage moved 1.89 mm away (3.633 ns)
+  was shown by hand and is not a make target.
 
 ## Notes
 
