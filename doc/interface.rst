@@ -796,7 +796,8 @@ has run for the minimum length with the reset still low.
 A core reset ends transmission at once. Both tx tvalid outputs fall when
 core_rst_n falls, so a frame being sent is cut without tlast, and both rx
 tready outputs fall at the same time. Frames held in the buffer are lost.
-tready rises within 4 core_clk cycles after core_rst_n rises. Words on rx are
+tready rises just after the third core_clk rising edge that follows the rise of
+core_rst_n. Words on rx are
 then discarded until an edge at which tvalid is sampled low, counting from the
 edge at which tready rises (a low tvalid at that edge already ends the
 discard), so a frame cut by the reset is never forwarded. The time base takes its first tick
@@ -834,7 +835,8 @@ its acknowledge still comes within the 64-cycle time-out. Otherwise it gets
 SLVERR. A ToD write cut by a ts reset leaves the ToD registers either in their
 reset state or in their reset state with the write applied.
 
-A core access in flight when core_rst_n falls gets SLVERR. An access that
+A core access in flight when core_rst_n falls gets SLVERR, or its normal
+response if the core domain had already served it. An access that
 starts within 4 core_clk cycles after core_rst_n rises gets either SLVERR,
 with no effect, or a normal response. Later accesses are served normally.
 

@@ -772,8 +772,12 @@ module inkster_pdv_tb;
 
     if (checks_armed && !core_rst_n && ready)
       fail($sformatf("rx %s: tready high while core_rst_n is low", port_name(port)));
-    if (checks_armed && core_rst_n && !test_mode && !ready && cycle > core_release + 4)
-      fail($sformatf("rx %s: tready low with the core domain out of reset", port_name(port)));
+    if (checks_armed && core_rst_n && !test_mode && !ready && cycle > core_release + 3)
+      fail($sformatf("rx %s: tready low at edge %0d after core_rst_n rose, expected high from edge 4", port_name(port),
+                     cycle - core_release));
+    if (checks_armed && core_rst_n && !test_mode && ready && cycle <= core_release + 3)
+      fail($sformatf("rx %s: tready high at edge %0d after core_rst_n rose, expected low until edge 4", port_name(port),
+                     cycle - core_release));
     if (valid && ready) words_in[direction]++;
 
     // A frame whose only idle sample since the reset came at the edge where
@@ -2485,6 +2489,52 @@ module inkster_pdv_tb;
         fail($sformatf("1PPS two cycles after a load of 30 s %0d ns gives %0d s %0d ns", start_ns, seconds, ns));
     end
 
+    // 1PPS above half a second, in the cycles around the carry into ns bit 15
+    // at 500,006,912 ns
+    note("1PPS above half a second");
+    for (int d = 2; d <= 9; d++) begin
+      queue_load_values(30, 500_006_880);
+      run_steps();
+      @(negedge ts_clk);
+      tref_load = 1'b1;
+      repeat (d) @(negedge ts_clk);
+      tref_pps = 1'b1;
+      repeat (4) @(negedge ts_clk);
+      tref_load = 1'b0;
+      tref_pps  = 1'b0;
+      repeat (20) @(negedge ts_clk);
+      tod_snapshot(seconds, ns, fraction);
+      if (seconds != 31 || ns > 3000)
+        fail($sformatf("1PPS %0d cycles after a load of 30 s 500,006,880 ns gives %0d s %0d ns", d, seconds, ns));
+    end
+
+    // count through the last 120 us of a second at 100 ns a cycle
+    note("approach to a second");
+    queue_write(TOD_CTRL, 32'h0);
+    queue_write(TOD_INCR, 32'h0064_0000);
+    queue_load_values(40, 999_880_000);
+    queue_write(TOD_CMD, 32'h1);
+    run_steps();
+    tod_snapshot(seconds_first, ns_first, fraction_first);
+    for (int i = 0; i < 40 && seconds_first == 40; i++) begin
+      start = snapshot_time;
+      tod_snapshot(seconds, ns, fraction);
+      delta = tod_value(seconds, ns, fraction) - tod_value(seconds_first, ns_first, fraction_first);
+      if (ns >= 1_000_000_000 || fraction != 0 || !(seconds inside {40, 41})
+          || delta % 32'h0064_0000 != 0
+          || delta / 32'h0064_0000 < longint'((snapshot_time - start) / 10.0) - 10
+          || delta / 32'h0064_0000 > longint'((snapshot_time - start) / 10.0) + 10)
+        fail($sformatf("ToD %0d s %0d ns %04h, %0.1f ns after %0d s %0d ns at 100 ns a cycle", seconds, ns, fraction,
+                       snapshot_time - start, seconds_first, ns_first));
+      seconds_first  = seconds;
+      ns_first       = ns;
+      fraction_first = fraction;
+    end
+    if (seconds_first != 41) fail($sformatf("ToD still at %0d s %0d ns after the approach to a second", seconds_first, ns_first));
+    queue_write(TOD_INCR, 32'h000A_0000);
+    queue_write(TOD_CTRL, 32'h3);
+    run_steps();
+
     // snapshot registers ignore writes
     tod_snapshot(seconds, ns, fraction);
     queue_write(TOD_SNAP_NS, 32'h1);
@@ -2710,6 +2760,7 @@ module inkster_pdv_tb;
     bit [31:0] data;
     bit [1:0]  response;
     int        latency;
+    int        outcomes [2];
 
     watchdog = 60000;
     configure_flows();
@@ -2763,6 +2814,27 @@ module inkster_pdv_tb;
     note($sformatf("frames cut by the core reset: %0d on A, %0d on B", frames_cut[0], frames_cut[1]));
     if (frames_cut[0] < 20 || frames_cut[1] < 20) fail("the release sweep cut fewer frames than it should");
     check_counters();
+
+    // a core reset falling in each cycle of a time base read
+    note("core reset in each cycle of a time base read");
+    outcomes = '{0, 0};
+    for (int k = 0; k <= 24; k++) begin
+      axi_tick();
+      fork
+        axi_read(TB_CYCLE_INCR, data, response, latency);
+        begin
+          wait_cycles(k);
+          core_reset(8);
+        end
+      join
+      if (!((response == SLVERR && data == 0) || (response == OKAY && data == CYCLE_INCR_RESET)))
+        fail($sformatf("TB_CYCLE_INCR read with a core reset %0d cycles in: %s with %08h", k, response_name(response), data));
+      outcomes[response == OKAY]++;
+      wait_cycles(20);
+    end
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      fail($sformatf("the time base read sweep gave %0d SLVERR and %0d OKAY, so it missed the end of the access",
+                     outcomes[0], outcomes[1]));
   endtask
 
   // ==========================================================================
