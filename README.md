@@ -48,7 +48,7 @@ The following table gives the targets against the measured results.
 | DRC, LVS, antennas, IR drop | clean, 3% drop | not run | |
 
 Closed in the trial netlist: the specification and review table, the RTL of
-every unit at full size, the bench (12 runs, coverage and mutants passing), the
+every unit at full size, the bench (12 runs, coverage and mutants passing, one survivor), the
 constraints and their early sign-off, equivalence of the placed netlist with
 the RTL, the scan shift and four-state checks, the floorplan check, and placed
 timing within 5% of every period.
@@ -99,9 +99,11 @@ Build output goes to `build/`, which is never committed.
 
 ## Known weaknesses
 
-- Five mutants survive the bench (run 04): a core reset release stage, two
-  carry terms of the ToD counter, the reset of the time base's register
-  acknowledge and a parser condition of the discard count after reset.
+- One mutant survives the bench: the parser's relative word count stuck
+  counting in idle cycles, which only an rx gap inside a frame can show, and
+  the interface excludes such gaps. The other four of run 04 are caught by
+  later checks (30 of 30 in the general draw, 19 of 20 caught or proved in the
+  control draw).
 - The bench reads FLOWS from PARAMS and does not pin the delivered value. At
   FLOWS = 2, rule priority between flows cannot be tested, and the reset, ts
   stop and scan runs carry delayed general messages only.
