@@ -24,7 +24,8 @@ three modes, and the flow through placement on the designed floorplan, all run
 by CI. Clock trees, routing and GDS run end to end but are not clean, and the
 full sign-off has not been run. The figures below come from commit
 f268983 (run 04 in [runs/](runs/README.rst)) unless the table says
-otherwise.
+otherwise. CI on the later commit a991738, whose RTL and flow scripts are the
+same, passed all 13 steps in 9 min 1 s on a fresh clone.
 
 The following table gives the targets against the measured results.
 
