@@ -8,6 +8,7 @@
     "rtl/pdv_clock_controller.sv",
     "rtl/pdv_sram_512x32.sv",
     "rtl/pdv_crc_step.sv",
+    "rtl/pdv_time_copy.sv",
     "rtl/pdv_parser.sv",
     "rtl/pdv_delay.sv",
     "rtl/pdv_buffer.sv",

@@ -282,8 +282,30 @@ the core domain as Gray code from a register. ``u_timebase`` synchronizes each
 bit with ``pdv_sync``, converts it back to binary and adds step x TB_TICK_INCR
 to the 64-bit value now in every cycle (interface specification, section 7.1).
 now reaches each direction through two register stages (the time base output
-register, then ``now_q`` at the direction's input), and every unit in a
-direction stamps and compares with the same ``now_q``.
+register, then ``now_q`` at the direction's input), and the delay generator
+compares with ``now_q``.
+
+The parser and the rewriter stand in the outer channels, where a 64-bit time
+value would have to cross an SRAM strip. Each of them keeps its own copy of now
+(``pdv_time_copy``, instance ``u_time``) instead. The copy takes the time base's
+33-bit increment through a chain of registers that reset to zero and adds it
+with the same accumulator and reset values as the time base. A copy behind L
+registers therefore equals now L cycles earlier, bit for bit, in every cycle
+out of reset. The parser sends the delay generator a one-bit event for every
+word that it stamps, and the delay generator takes that word's stamp from its
+own register of ``now_q``. Every unit in a direction thus stamps and compares
+with the value that ``now_q`` carries. The copies are given in the following
+table.
+
+==============================  ====================  ===  ==============
+Value                           Source                L    Place
+==============================  ====================  ===  ==============
+``u_timebase`` now              increment register    0    center channel
+``now_q``                       now                   1    center channel
+parser ``u_time``               increment             1    outer channel
+rewriter ``u_time``             increment             1    outer channel
+delay generator word stamp      ``now_q``             2    center channel
+==============================  ====================  ===  ==============
 
 The ToD adds TOD_INCR to a 46-bit {ns, fraction} value in every ts cycle. Its
 10^9 ns wrap is decided a cycle ahead from a registered compare, and the

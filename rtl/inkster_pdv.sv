@@ -218,6 +218,7 @@ module inkster_pdv #(
 
   logic [31:0] tick_gray;
   logic [63:0] now;
+  logic [32:0] increment;
   logic        tb_ack;
   logic [31:0] tb_rdata;
 
@@ -241,6 +242,7 @@ module inkster_pdv #(
     .rst_n     (rst_core_n),
     .tick_gray (tick_gray),
     .now       (now),
+    .increment (increment),
     .rb_valid  (rb_valid),
     .rb_write  (rb_write),
     .rb_addr   (rb_addr[15:2]),
@@ -301,6 +303,7 @@ module inkster_pdv #(
     .rst_n      (rst_core_n),
     .rst_sync_n (rst_core_sync_n),
     .now        (now),
+    .increment  (increment),
     .rx_tdata   (a_rx_tdata),
     .rx_tkeep   (a_rx_tkeep),
     .rx_tlast   (a_rx_tlast),
@@ -330,6 +333,7 @@ module inkster_pdv #(
     .rst_n      (rst_core_n),
     .rst_sync_n (rst_core_sync_n),
     .now        (now),
+    .increment  (increment),
     .rx_tdata   (b_rx_tdata),
     .rx_tkeep   (b_rx_tkeep),
     .rx_tlast   (b_rx_tlast),

@@ -17,7 +17,7 @@ module pdv_delay #(
   input  logic        pm_valid,
   input  logic        pm_error,
   input  logic [2:0]  pm_flow,
-  input  logic [63:0] pm_stamp_last,
+  input  logic        stamp_event,
 
   // slot allocation from the buffer
   input  logic        alloc_valid,
@@ -59,6 +59,7 @@ module pdv_delay #(
   logic        eof_error_q;
   logic [2:0]  eof_flow_q;
   logic [63:0] eof_stamp_q;
+  logic [63:0] stamp_time_q;
   logic        alloc_valid_q;
   logic        alloc_ok_q;
   logic [4:0]  alloc_slot_q;
@@ -83,11 +84,20 @@ module pdv_delay #(
 
   always_ff @(posedge clk) begin
     eof_flow_q   <= pm_flow;
-    eof_stamp_q  <= pm_stamp_last;
     alloc_ok_q   <= alloc_ok;
     alloc_slot_q <= alloc_slot;
     if (alloc_valid_q) begin
       frame_slot_q <= alloc_slot_q;
+    end
+  end
+
+  // The parser stamps a word with the same core time as now here and sends
+  // the event one cycle later, so eof_stamp_q follows its word stamp one
+  // cycle behind.
+  always_ff @(posedge clk) begin
+    stamp_time_q <= now;
+    if (stamp_event) begin
+      eof_stamp_q <= stamp_time_q;
     end
   end
 

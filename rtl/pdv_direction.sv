@@ -10,6 +10,7 @@ module pdv_direction #(
   input  logic        rst_n,
   input  logic        rst_sync_n,
   input  logic [63:0] now,
+  input  logic [32:0] increment,
 
   // rx port
   input  logic [31:0] rx_tdata,
@@ -41,6 +42,8 @@ module pdv_direction #(
   // Time
   // --------------------------------------------------------------------------
 
+  // The parser and rewriter keep their own copies of the core time, built
+  // from the increment, because they stand across the SRAM strips.
   logic [63:0] now_q;
 
   always_ff @(posedge clk) begin
@@ -62,7 +65,7 @@ module pdv_direction #(
   logic [31:0] pm_word62;
   logic [31:0] pm_word63;
   logic [2:0]  pm_flow;
-  logic [63:0] pm_stamp_last;
+  logic        stamp_event;
   logic        alloc_valid;
   logic        alloc_ok;
   logic [4:0]  alloc_slot;
@@ -99,7 +102,7 @@ module pdv_direction #(
     .rx_tuser      (rx_tuser),
     .rx_tvalid     (rx_tvalid),
     .rx_tready     (rx_tready),
-    .now           (now_q),
+    .increment     (increment),
     .pw_valid      (pw_valid),
     .pw_data       (pw_data),
     .pw_first      (pw_first),
@@ -114,7 +117,7 @@ module pdv_direction #(
     .pm_word62     (pm_word62),
     .pm_word63     (pm_word63),
     .pm_flow       (pm_flow),
-    .pm_stamp_last (pm_stamp_last),
+    .stamp_event   (stamp_event),
     .alloc_valid   (alloc_valid),
     .alloc_ok      (alloc_ok),
     .rb_valid      (rb_valid),
@@ -137,7 +140,7 @@ module pdv_direction #(
     .pm_valid      (pm_valid),
     .pm_error      (pm_error),
     .pm_flow       (pm_flow),
-    .pm_stamp_last (pm_stamp_last),
+    .stamp_event   (stamp_event),
     .alloc_valid   (alloc_valid),
     .alloc_ok      (alloc_ok),
     .alloc_slot    (alloc_slot),
@@ -196,7 +199,7 @@ module pdv_direction #(
   ) u_rewriter (
     .clk           (clk),
     .rst_n         (rst_n),
-    .now           (now_q),
+    .increment     (increment),
     .rd_valid      (rd_valid),
     .rd_first      (rd_first),
     .rd_meta       (rd_meta),

@@ -17,8 +17,8 @@ module pdv_parser #(
   input  logic        rx_tvalid,
   output logic        rx_tready,
 
-  // core time
-  input  logic [63:0] now,
+  // core time increment
+  input  logic [32:0] increment,
 
   // write stream to the buffer
   output logic        pw_valid,
@@ -35,7 +35,9 @@ module pdv_parser #(
   output logic [31:0] pm_word62,
   output logic [31:0] pm_word63,
   output logic [2:0]  pm_flow,
-  output logic [63:0] pm_stamp_last,
+
+  // word stamp event
+  output logic        stamp_event,
 
   // slot allocation result
   input  logic        alloc_valid,
@@ -72,6 +74,23 @@ module pdv_parser #(
   localparam logic [1:0]  OUTCOME_ERROR    = 2'd2;
 
   // --------------------------------------------------------------------------
+  // Core time
+  // --------------------------------------------------------------------------
+
+  // One cycle behind the time base, as the direction's register of the core
+  // time is, so that no 64-bit time value crosses the SRAM strip.
+  logic [63:0] now;
+
+  pdv_time_copy #(
+    .LAG (1)
+  ) u_time (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (increment),
+    .now       (now)
+  );
+
+  // --------------------------------------------------------------------------
   // Stage 0: rx input register
   // --------------------------------------------------------------------------
 
@@ -86,7 +105,6 @@ module pdv_parser #(
   logic        word_user_q;
   logic [31:0] word_data_q;
   logic [3:0]  word_keep_q;
-  logic [63:0] stamp_q;
   logic [63:0] first_stamp_q;
 
   assign rx_tready = ready_q;
@@ -120,17 +138,19 @@ module pdv_parser #(
     word_user_q <= rx_tuser;
   end
 
-  // word stamps
+  // first word stamp
   always_ff @(posedge clk) begin
-    if (accept) begin
-      stamp_q <= now;
-    end
     if (accept && !in_frame_q) begin
       first_stamp_q <= now;
     end
   end
 
-  assign pm_stamp_last = stamp_q;
+  // The delay generator takes the stamp of every word on this event, from
+  // its own register of the core time. The event is not reset, so a word
+  // taken in the cycle before a core reset still updates that stamp.
+  always_ff @(posedge clk) begin
+    stamp_event <= accept;
+  end
 
   // --------------------------------------------------------------------------
   // Stage 1: word position

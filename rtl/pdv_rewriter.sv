@@ -9,8 +9,8 @@ module pdv_rewriter #(
   input  logic        clk,
   input  logic        rst_n,
 
-  // core time
-  input  logic [63:0] now,
+  // core time increment
+  input  logic [32:0] increment,
 
   // read stream from the buffer
   input  logic        rd_valid,
@@ -55,6 +55,23 @@ module pdv_rewriter #(
     carried = a + b + 16'd1;
     return plain[16] ? carried : plain[15:0];
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Core time
+  // --------------------------------------------------------------------------
+
+  // One cycle behind the time base, as the direction's register of the core
+  // time is, so that no 64-bit time value crosses the SRAM strip.
+  logic [63:0] now;
+
+  pdv_time_copy #(
+    .LAG (1)
+  ) u_time (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (increment),
+    .now       (now)
+  );
 
   // --------------------------------------------------------------------------
   // Metadata of the next frame

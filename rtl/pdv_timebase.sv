@@ -8,6 +8,7 @@ module pdv_timebase (
 
   input  logic [31:0] tick_gray,
   output logic [63:0] now,
+  output logic [32:0] increment,
 
   input  logic        rb_valid,
   input  logic        rb_write,
@@ -106,15 +107,6 @@ module pdv_timebase (
   // Accumulator
   // --------------------------------------------------------------------------
 
-  logic [32:0] increment;
-  logic [17:0] low_sum;
-  logic [17:0] middle_sum;
-  logic [17:0] middle_sum_carry;
-  logic        low_carry;
-  logic        upper_carry;
-  logic [14:0] middle_next;
-  logic [14:0] top_next;
-
   // Until the first step is known after a core reset, the value advances by
   // the nominal core cycle, so that frames taken in from the first cycle out
   // of reset get stamps that advance with time.
@@ -130,35 +122,16 @@ module pdv_timebase (
     end
   end
 
-  // Bits 16:0 and 33:17 are summed side by side, the second both ways. Above
-  // bit 33 two 15-bit parts take their registered successors on the carry,
-  // the top one when the middle one is all ones. The carry out of bit 33
-  // never comes in two cycles running, because the increment is below 2^33,
-  // so a successor is always up to date when it is taken.
-  assign low_sum          = {1'b0, now[16:0]} + {1'b0, increment[16:0]};
-  assign middle_sum       = {1'b0, now[33:17]} + {1'b0, increment[32:17]};
-  assign middle_sum_carry = {1'b0, now[33:17]} + {1'b0, increment[32:17]} + 18'd1;
-  assign low_carry        = low_sum[17];
-  assign upper_carry      = low_carry ? middle_sum_carry[17] : middle_sum[17];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      now         <= 64'd0;
-      middle_next <= 15'd1;
-      top_next    <= 15'd1;
-    end else begin
-      now[16:0]   <= low_sum[16:0];
-      now[33:17]  <= low_carry ? middle_sum_carry[16:0] : middle_sum[16:0];
-      middle_next <= now[48:34] + 15'd1;
-      top_next    <= now[63:49] + 15'd1;
-      if (upper_carry) begin
-        now[48:34] <= middle_next;
-      end
-      if (upper_carry && now[48:34] == 15'h7FFF) begin
-        now[63:49] <= top_next;
-      end
-    end
-  end
+  // The copies beside the parsers and rewriters share this structure, so
+  // each equals this value a fixed number of cycles later.
+  pdv_time_copy #(
+    .LAG (0)
+  ) u_accumulator (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (increment),
+    .now       (now)
+  );
 
   // --------------------------------------------------------------------------
   // Registers
