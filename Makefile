@@ -58,7 +58,8 @@ FORCE:
 # Stages
 # ==============================================================================
 
-.PHONY: gray-skew picture-placed views bench synth floorplan place cts route final gds clock-report clock-report-fails signoff-layout early check-floorplan check-floorplan-fails picture equivalence ci clean
+.PHONY: gray-skew picture-placed views bench synth floorplan place cts route final gds clock-report clock-report-fails signoff-layout early check-floorplan check-floorplan-fails picture equivalence ci clean \
+        signoff signoff-full scan-shift-final gray-skew-final
 
 views: $(SRAM_LEF) $(SRAM_LIB)
 
@@ -116,7 +117,7 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha256
 # Clock trees and timing repair at both corners
 cts: $(BUILD)/cts/cts.odb
 
-CTS_SCRIPTS := flow/settings flow/setup.tcl flow/corners.tcl flow/legalize.tcl flow/summary.tcl flow/cts.tcl
+CTS_SCRIPTS := flow/settings flow/setup.tcl flow/corners.tcl flow/legalize.tcl flow/summary.tcl flow/clock_tree.tcl flow/cts.tcl
 FAST_LIB    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 $(BUILD)/cts/inputs.sha256: FORCE $(BUILD)/place/placed.odb
@@ -203,6 +204,40 @@ clock-report-fails: $(BUILD)/final/$(DESIGN).def
 signoff-layout: $(BUILD)/final/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks,placement,routing,antenna,grid,macros \
 	    --out build/signoff/layout -j $(THREADS)
+
+# Full sign-off of the routed block: every check, every mode, both corners
+signoff-full: $(BUILD)/final/$(DESIGN).gds
+	mkdir -p build/signoff
+	signoff run signoff/$(DESIGN).toml --out build/signoff/full -j $(THREADS) > build/signoff/full.log 2>&1; \
+	    status=$$?; tail -n 40 build/signoff/full.log; exit $$status
+
+# Scan shift through every chain of the routed netlist
+scan-shift-final: build/scan/chains.f $(BUILD)/final/$(DESIGN).def
+	$(call scan_shift,$(BUILD)/final/$(DESIGN).v,build/scan/final)
+	@$(call passed,build/scan/final)
+
+# Arrival spread of the Gray tick bits on the routed block, with its trees
+# and extracted parasitics at both corners
+gray-skew-final: $(BUILD)/final/$(DESIGN).def
+	mkdir -p $(BUILD)/check
+	GRAY_DEF=$(BUILD)/final/$(DESIGN).def GRAY_SPEF_DIR=$(BUILD)/final GRAY_REPORT=$(BUILD)/check/gray_skew_final.rpt \
+	    openroad -no_splash -exit scripts/gray_skew.tcl > $(BUILD)/check/gray_skew_final.log
+	cat $(BUILD)/check/gray_skew_final.rpt
+
+# make signoff: from a clean checkout to GDS, then the sign-off command and
+# the project's own checks on the routed block. Each step runs even if an
+# earlier one failed.
+SIGNOFF_STEPS := signoff-full clock-report clock-report-fails scan-shift-final scan-shift-fails xcheck xcheck-fails \
+                 check-floorplan gray-skew-final
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Sign-off's early checks on the placed layout
 early: $(BUILD)/place/placed.odb

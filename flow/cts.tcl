@@ -41,14 +41,19 @@ foreach {port cells} $clock_port_cells {
 legalize
 
 # Each domain's tree starts at the output of its root mux, so the gate and
-# the mux of each controller stay at the root, unbuffered and uncopied. Each
-# tree is built by a call of its own: built together, the trees shared one
-# reserve for routing skew, and the core tree got four more levels for it.
+# the mux of each controller stay at the root, unbuffered and uncopied. The
+# core_clk tree is built by location; the smaller trees come from the tree
+# builder, each in a call of its own, because built together they shared one
+# reserve for routing skew and grew deeper.
+source flow/clock_tree.tcl
 estimate_parasitics -placement
 foreach {clock root} $clock_roots {
     set inst [$block findInst $root]
     if {$inst eq "NULL"} {
         error "cts: no clock root $root"
+    }
+    if {$clock eq "core_clk"} {
+        continue
     }
     clock_tree_synthesis \
         -clk_nets [list [[[$inst findITerm X] getNet] getName]] \
@@ -56,14 +61,27 @@ foreach {clock root} $clock_roots {
         -root_buf $clock_root_buffer \
         -max_skew $clock_tree_skew \
         -distance_between_buffers $clock_buffer_distance \
-        -sink_clustering_size $clock_leaf_size \
+        -sink_clustering_size $clock_cluster_size \
         -no_gate_clones \
         -apply_ndr none
 }
+set core_tree [build_core_tree [$block findInst [dict get $clock_roots core_clk]]]
+legalize
 set_propagated_clock [all_clocks]
+set core_select [get_pins [dict get $clock_roots core_clk]/S]
+set_case_analysis 0 $core_select
+set core_balance [balance_core_trunks $clock_trunk_margin $clock_trunk_delay_cell $clock_trunk_delay_step]
+unset_case_analysis $core_select
+legalize
+foreach inst $core_tree {
+    set_dont_touch [get_cells [$inst getName]]
+}
+foreach buffer $core_balance {
+    set_dont_touch $buffer
+}
 
 # ==============================================================================
-# axi_clk tree balanced to core_clk
+# ts_clk and axi_clk trees balanced to core_clk
 # ==============================================================================
 
 # Clock pins below a root net, through the buffers of its tree
@@ -96,11 +114,13 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
-# Paths between the two are timed at 12.8 ns. The axi tree is far smaller
-# than the core tree, so delay cells after the axi mux make up the
-# difference; hold repair would otherwise pad every path between them. The
-# mux selects are held at the fast clocks while the trees are measured,
-# because scan_clk reaches every domain through the same muxes.
+# axi_clk paths to core_clk are timed at 12.8 ns, and in shift mode scan_clk
+# reaches all three domains through their muxes, so the smaller trees are
+# delayed to the core_clk tree's mean arrival by delay cells after their
+# muxes. Left early, the ts_clk tree ended 3.4 ns before the core_clk tree in
+# shift mode, which broke hold on the tick crossing and the scan_clk port
+# skew. The mux selects are held at the fast clocks while the trees are
+# measured.
 set selects {}
 foreach {clock root} $clock_roots {
     lappend selects $root/S
@@ -108,20 +128,25 @@ foreach {clock root} $clock_roots {
 set_case_analysis 0 [get_pins $selects]
 
 set core_root [[[$block findInst [dict get $clock_roots core_clk]] findITerm X] getNet]
-set axi_mux [$block findInst [dict get $clock_roots axi_clk]]
 set core_sinks [tree_sinks $core_root]
-set axi_sinks [tree_sinks [[$axi_mux findITerm X] getNet]]
-lassign [$axi_mux getLocation] mux_x mux_y
-for {set step 0} {$step < 16} {incr step} {
-    estimate_parasitics -placement
-    set gap [expr {[mean_arrival $core_sinks] - [mean_arrival $axi_sinks]}]
-    puts [format "cts: axi_clk arrives %.3f ns before core_clk" $gap]
-    if {$gap < $clock_balance_step / 2.0} {
-        break
+foreach clock {ts_clk axi_clk} {
+    set mux [$block findInst [dict get $clock_roots $clock]]
+    set sinks [tree_sinks [[$mux findITerm X] getNet]]
+    lassign [$mux getLocation] mux_x mux_y
+    foreach {cell step} $clock_balance_cells {
+        for {set count 0} {$count < 16} {incr count} {
+            estimate_parasitics -placement
+            set gap [expr {[mean_arrival $core_sinks] - [mean_arrival $sinks]}]
+            puts [format "cts: %s arrives %.3f ns before core_clk" $clock $gap]
+            if {$gap < $step / 2.0} {
+                break
+            }
+            set name ${clock}_balance
+            set delay [insert_buffer -net [[[$mux findITerm X] getNet] getName] -buffer_cell $cell \
+                -buffer_name $name -net_name $name -location [list [um $mux_x] [um $mux_y]]]
+            set_dont_touch $delay
+        }
     }
-    set delay [insert_buffer -net [[[$axi_mux findITerm X] getNet] getName] -buffer_cell $clock_balance_cell \
-        -buffer_name axi_balance -net_name axi_balance -location [list [um $mux_x] [um $mux_y]]]
-    set_dont_touch $delay
 }
 unset_case_analysis [get_pins $selects]
 

@@ -1,0 +1,314 @@
+# ------------------------------------------------------------------------------
+# clock_tree.tcl : core_clk tree from the root mux to the leaves
+# ------------------------------------------------------------------------------
+
+# The tree builder's own core_clk tree had 9 to 10 levels and ran back and
+# forth across the SRAM strips (5 ns at ss). This tree is built by location in
+# five levels: root buffers beside the mux, one trunk buffer for each group of
+# branches, branch buffers, and leaf buffers at the centre of each sink group.
+# Groups never span an SRAM strip, because every level is grouped inside one
+# free area of the core.
+
+# ==============================================================================
+# Free areas
+# ==============================================================================
+
+# Outer channels, centre, and the channels across each strip, as
+# {name x0 y0 x1 y1} in um
+proc tree_regions {} {
+    set core [$::block getCoreArea]
+    set core_x0 [um [$core xMin]]
+    set core_y0 [um [$core yMin]]
+    set core_x1 [um [$core xMax]]
+    set core_y1 [um [$core yMax]]
+    set middle [expr {($core_x0 + $core_x1) / 2.0}]
+    set macros(west) {}
+    set macros(east) {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set side [expr {[um [$box xMin]] < $middle ? "west" : "east"}]
+        lappend macros($side) [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+
+    set regions {}
+    foreach side {west east} {
+        set strip [lsort -real -index 1 $macros($side)]
+        set x0 [tcl::mathfunc::min {*}[lmap macro $strip {lindex $macro 0}]]
+        set x1 [tcl::mathfunc::max {*}[lmap macro $strip {lindex $macro 2}]]
+        set edges($side) [list $x0 $x1]
+        set low $core_y0
+        set index 0
+        foreach macro [concat $strip [list [list $x0 $core_y1 $x1 $core_y1]]] {
+            if {[lindex $macro 1] - $low > 1.0} {
+                lappend regions [list ${side}_channel$index $x0 $low $x1 [lindex $macro 1]]
+            }
+            set low [lindex $macro 3]
+            incr index
+        }
+    }
+    lappend regions [list west_outer $core_x0 $core_y0 [lindex $edges(west) 0] $core_y1]
+    lappend regions [list centre [lindex $edges(west) 1] $core_y0 [lindex $edges(east) 0] $core_y1]
+    lappend regions [list east_outer [lindex $edges(east) 1] $core_y0 $core_x1 $core_y1]
+    return $regions
+}
+
+proc region_distance {region x y} {
+    lassign $region name x0 y0 x1 y1
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0.0)}]
+    return [expr {$dx + $dy}]
+}
+
+# Nearest point of any free area
+proc region_snap {regions x y} {
+    set best [list $x $y]
+    set best_distance 1e12
+    foreach region $regions {
+        lassign $region name x0 y0 x1 y1
+        set snapped_x [expr {min(max($x, $x0), $x1)}]
+        set snapped_y [expr {min(max($y, $y0), $y1)}]
+        set distance [expr {abs($snapped_x - $x) + abs($snapped_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $snapped_x $snapped_y]
+        }
+    }
+    return $best
+}
+
+# ==============================================================================
+# Grouping and buffers
+# ==============================================================================
+
+# Groups of at most size items {iterm x y}: bands across the region's long
+# side, each cut into lanes, so that every group stays compact
+proc tree_groups {items size width height} {
+    set count [llength $items]
+    if {$count == 0} {
+        return {}
+    }
+    set groups_needed [expr {int(ceil(double($count) / $size))}]
+    if {$height >= $width} {
+        set along 2
+        set across 1
+        set lanes [expr {max(1, int(round(sqrt($groups_needed * $width / $height))))}]
+    } else {
+        set along 1
+        set across 2
+        set lanes [expr {max(1, int(round(sqrt($groups_needed * $height / $width))))}]
+    }
+    set per_band [expr {int(ceil(double($count) / $groups_needed)) * $lanes}]
+    set sorted [lsort -real -index $along $items]
+    set groups {}
+    for {set start 0} {$start < $count} {incr start $per_band} {
+        set band [lsort -real -index $across [lrange $sorted $start [expr {$start + $per_band - 1}]]]
+        set band_count [llength $band]
+        set band_groups [expr {int(ceil(double($band_count) / $size))}]
+        set per_group [expr {int(ceil(double($band_count) / $band_groups))}]
+        for {set first 0} {$first < $band_count} {incr first $per_group} {
+            lappend groups [lrange $band $first [expr {$first + $per_group - 1}]]
+        }
+    }
+    return $groups
+}
+
+proc tree_buffer {name master_name x y} {
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    lappend ::tree_cells $inst
+    return $inst
+}
+
+# A new buffer at the centre of the group takes over its pins; returns the
+# buffer's input as an item. toward {share x y regions} moves the buffer that
+# share of the way to a point, into the nearest free area.
+proc drive_group {name master_name group {toward {}}} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {[llength $toward]} {
+        lassign $toward pull to_x to_y regions
+        lassign [region_snap $regions [expr {$x + $pull * ($to_x - $x)}] [expr {$y + $pull * ($to_y - $y)}]] x y
+    }
+    set inst [tree_buffer $name $master_name $x $y]
+    set net [[$inst findITerm X] getNet]
+    foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return [list [$inst findITerm A] $x $y]
+}
+
+# ==============================================================================
+# Tree
+# ==============================================================================
+
+# root_inst: the cell whose output X is the root net. Sizes and cells come
+# from the settings.
+proc build_core_tree {root_inst} {
+    set ::tree_cells {}
+    set root_net [[$root_inst findITerm X] getNet]
+    set regions [tree_regions]
+
+    # sinks by free area
+    foreach region $regions {
+        set sinks([lindex $region 0]) {}
+    }
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set x [um $x]
+        set y [um $y]
+        set nearest {}
+        set nearest_distance 1e12
+        foreach region $regions {
+            set distance [region_distance $region $x $y]
+            if {$distance < $nearest_distance} {
+                set nearest_distance $distance
+                set nearest [lindex $region 0]
+            }
+        }
+        lappend sinks($nearest) [list $iterm $x $y]
+    }
+
+    # leaves and branches inside each area
+    foreach side {west centre east} {
+        set branches($side) {}
+    }
+    foreach region $regions {
+        lassign $region name x0 y0 x1 y1
+        set width [expr {$x1 - $x0}]
+        set height [expr {$y1 - $y0}]
+        set leaves {}
+        set index 0
+        foreach group [tree_groups $sinks($name) $::clock_leaf_size $width $height] {
+            lappend leaves [drive_group core_leaf_${name}_$index $::clock_leaf_cell $group]
+            incr index
+        }
+        set side [lindex [split $name _] 0]
+        set index 0
+        foreach group [tree_groups $leaves $::clock_branch_size $width $height] {
+            lappend branches($side) [drive_group core_branch_${name}_$index $::clock_branch_cell $group]
+            incr index
+        }
+        puts [format "clock_tree: %-16s %5d sinks %4d leaves" $name [llength $sinks($name)] [llength $leaves]]
+    }
+
+    # trunks by side, from north to south, and their root buffers
+    lassign [$root_inst getLocation] root_x root_y
+    set root_x [um $root_x]
+    set root_y [expr {[um $root_y] - $::clock_root_offset}]
+    foreach side {west centre east} {
+        set count [llength $branches($side)]
+        set per_trunk [expr {int(ceil(double($count) / [dict get $::clock_trunks $side]))}]
+        set sorted [lsort -real -decreasing -index 2 $branches($side)]
+        set trunks {}
+        set index 0
+        for {set first 0} {$first < $count} {incr first $per_trunk} {
+            set group [lrange $sorted $first [expr {$first + $per_trunk - 1}]]
+            lappend trunks [drive_group core_trunk_${side}_$index $::clock_branch_cell $group \
+                [list $::clock_trunk_pull $root_x $root_y $regions]]
+            incr index
+        }
+        set per_root [expr {int(ceil(double([llength $trunks]) / [dict get $::clock_side_roots $side]))}]
+        set index 0
+        for {set first 0} {$first < [llength $trunks]} {incr first $per_root} {
+            set root [tree_buffer core_root_${side}_$index $::clock_branch_cell $root_x $root_y]
+            set root_output [[$root findITerm X] getNet]
+            foreach trunk [lrange $trunks $first [expr {$first + $per_root - 1}]] {
+                [lindex $trunk 0] connect $root_output
+            }
+            [$root findITerm A] connect $root_net
+            incr index
+        }
+    }
+
+    foreach inst $::tree_cells {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type eq "POWER"} {
+                $iterm connect [$::block findNet $::power_net]
+            } elseif {$type eq "GROUND"} {
+                $iterm connect [$::block findNet $::ground_net]
+            }
+        }
+    }
+    return $::tree_cells
+}
+
+# ==============================================================================
+# Balance
+# ==============================================================================
+
+proc latest_sink_arrival {net} {
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match core_* [$inst getName]] || [string match *_balance_* [$inst getName]]} {
+            set latest [expr {max($latest, [latest_sink_arrival [[$inst findITerm X] getNet]])}]
+        } else {
+            set pin [$inst getName]/[[$iterm getMTerm] getName]
+            set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+        }
+    }
+    return $latest
+}
+
+# The trunks to the far corners end up to 0.8 ns after those near the root.
+# A delay cell ahead of each early trunk brings its latest sink to within
+# the margin of the latest sink of the whole tree; the latest trunk itself
+# is left as it is, so the insertion delay does not grow.
+proc balance_core_trunks {margin cell step} {
+    set trunks {}
+    foreach inst [$::block getInsts] {
+        if {[string match core_trunk_* [$inst getName]]} {
+            lappend trunks $inst
+        }
+    }
+    set added {}
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set latest [dict create]
+        foreach trunk $trunks {
+            dict set latest [$trunk getName] [latest_sink_arrival [[$trunk findITerm X] getNet]]
+        }
+        set target [tcl::mathfunc::max {*}[dict values $latest]]
+        set changed 0
+        foreach trunk $trunks {
+            set gap [expr {$target - [dict get $latest [$trunk getName]]}]
+            if {$gap < $margin + $step / 2.0} {
+                continue
+            }
+            lassign [$trunk getLocation] x y
+            set name [$trunk getName]_balance_$round
+            set buffer [insert_buffer -load_pins [list [$trunk getName]/A] -buffer_cell $cell \
+                -buffer_name $name -net_name $name -location [list [um $x] [um $y]]]
+            lappend added $buffer
+            incr changed
+        }
+        puts [format "clock_tree: balance round %d, latest sink %.3f ns, %d delay cells" $round $target $changed]
+        if {!$changed} {
+            break
+        }
+    }
+    return $added
+}
