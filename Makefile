@@ -208,7 +208,7 @@ signoff-layout: $(BUILD)/final/$(DESIGN).def
 # Full sign-off of the routed block: every check, every mode, both corners
 signoff-full: $(BUILD)/final/$(DESIGN).gds
 	mkdir -p build/signoff
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full -j $(THREADS) > build/signoff/full.log 2>&1; \
+	signoff run signoff/$(DESIGN).toml --record --out build/signoff/full -j $(THREADS) > build/signoff/full.log 2>&1; \
 	    status=$$?; tail -n 40 build/signoff/full.log; exit $$status
 
 # Scan shift through every chain of the routed netlist

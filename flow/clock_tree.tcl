@@ -115,12 +115,14 @@ proc tree_groups {items size width height} {
     return $groups
 }
 
+# The output net takes a name of its own: a net named like its driver breaks
+# the netlist and the parasitics that sign-off reads.
 proc tree_buffer {name master_name x y} {
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $::block $master $name]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_clock]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     lappend ::tree_cells $inst
@@ -210,10 +212,17 @@ proc build_core_tree {root_inst} {
         puts [format "clock_tree: %-16s %5d sinks %4d leaves" $name [llength $sinks($name)] [llength $leaves]]
     }
 
-    # trunks by side, from north to south, and their root buffers
+    # One buffer beside the mux drives the root buffers, so that the mux
+    # itself drives a single load. Driving the ten root buffers, the mux took
+    # the controller to 0.86 ns, over its 0.75 ns.
     lassign [$root_inst getLocation] root_x root_y
     set root_x [um $root_x]
     set root_y [expr {[um $root_y] - $::clock_root_offset}]
+    set driver [tree_buffer core_root_driver $::clock_branch_cell $root_x $root_y]
+    [$driver findITerm A] connect $root_net
+    set root_net [[$driver findITerm X] getNet]
+
+    # trunks by side, from north to south, and their root buffers
     foreach side {west centre east} {
         set count [llength $branches($side)]
         set per_trunk [expr {int(ceil(double($count) / [dict get $::clock_trunks $side]))}]
@@ -276,7 +285,9 @@ proc latest_sink_arrival {net} {
 # The trunks to the far corners end up to 0.8 ns after those near the root.
 # A delay cell ahead of each early trunk brings its latest sink to within
 # the margin of the latest sink of the whole tree; the latest trunk itself
-# is left as it is, so the insertion delay does not grow.
+# is left as it is, so the insertion delay does not grow. Arrivals are read
+# on global routes, because the placement's estimate put the tree 0.8 ns
+# later than the extracted layout did.
 proc balance_core_trunks {margin cell step} {
     set trunks {}
     foreach inst [$::block getInsts] {
@@ -286,7 +297,7 @@ proc balance_core_trunks {margin cell step} {
     }
     set added {}
     for {set round 0} {$round < 4} {incr round} {
-        estimate_parasitics -placement
+        estimate_parasitics -global_routing
         set latest [dict create]
         foreach trunk $trunks {
             dict set latest [$trunk getName] [latest_sink_arrival [[$trunk findITerm X] getNet]]
@@ -300,8 +311,10 @@ proc balance_core_trunks {margin cell step} {
             }
             lassign [$trunk getLocation] x y
             set name [$trunk getName]_balance_$round
+            global_route -start_incremental
             set buffer [insert_buffer -load_pins [list [$trunk getName]/A] -buffer_cell $cell \
-                -buffer_name $name -net_name $name -location [list [um $x] [um $y]]]
+                -buffer_name $name -net_name ${name}_clock -location [list [um $x] [um $y]]]
+            global_route -end_incremental
             lappend added $buffer
             incr changed
         }

@@ -21,10 +21,10 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-# Clock ports: each gets a buffer at its pin, and the cells of its
-# controller stand beside that buffer. Placed for their data, the controllers
-# stood 300 um from the pins, and the weak outside driver took 1 ns to reach
-# the gates.
+# Clock ports: the cells of each controller stand beside its pin. Placed for
+# their data, the controllers stood 300 um from the pins, and the weak
+# outside driver took 1 ns to reach the gates. Ports without a controller
+# beside them get a buffer at the pin.
 foreach {port cells} $clock_port_cells {
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -34,8 +34,11 @@ foreach {port cells} $clock_port_cells {
             $inst setLocation $x $y
         }
     }
+    if {$port ni $clock_port_buffered} {
+        continue
+    }
     set buffer [insert_buffer -net $port -buffer_cell $clock_port_buffer \
-        -buffer_name ${port}_port -net_name ${port}_port -location [list [um $x] [um $y]]]
+        -buffer_name ${port}_port -net_name ${port}_buffered -location [list [um $x] [um $y]]]
     set_dont_touch $buffer
 }
 legalize
@@ -68,6 +71,7 @@ foreach {clock root} $clock_roots {
 set core_tree [build_core_tree [$block findInst [dict get $clock_roots core_clk]]]
 legalize
 set_propagated_clock [all_clocks]
+global_route -allow_congestion
 set core_select [get_pins [dict get $clock_roots core_clk]/S]
 set_case_analysis 0 $core_select
 set core_balance [balance_core_trunks $clock_trunk_margin $clock_trunk_delay_cell $clock_trunk_delay_step]
@@ -119,8 +123,8 @@ proc mean_arrival {pins} {
 # delayed to the core_clk tree's mean arrival by delay cells after their
 # muxes. Left early, the ts_clk tree ended 3.4 ns before the core_clk tree in
 # shift mode, which broke hold on the tick crossing and the scan_clk port
-# skew. The mux selects are held at the fast clocks while the trees are
-# measured.
+# skew. Arrivals are read on global routes, and the mux selects are held at
+# the fast clocks while the trees are measured.
 set selects {}
 foreach {clock root} $clock_roots {
     lappend selects $root/S
@@ -135,16 +139,33 @@ foreach clock {ts_clk axi_clk} {
     lassign [$mux getLocation] mux_x mux_y
     foreach {cell step} $clock_balance_cells {
         for {set count 0} {$count < 16} {incr count} {
-            estimate_parasitics -placement
+            estimate_parasitics -global_routing
             set gap [expr {[mean_arrival $core_sinks] - [mean_arrival $sinks]}]
             puts [format "cts: %s arrives %.3f ns before core_clk" $clock $gap]
             if {$gap < $step / 2.0} {
                 break
             }
             set name ${clock}_balance
+            global_route -start_incremental
             set delay [insert_buffer -net [[[$mux findITerm X] getNet] getName] -buffer_cell $cell \
-                -buffer_name $name -net_name $name -location [list [um $mux_x] [um $mux_y]]]
+                -buffer_name $name -net_name ${name}_clock -location [list [um $mux_x] [um $mux_y]]]
+            global_route -end_incremental
             set_dont_touch $delay
+            estimate_parasitics -global_routing
+            set after [expr {[mean_arrival $core_sinks] - [mean_arrival $sinks]}]
+            puts [format "cts: %s then arrives %.3f ns before core_clk" $clock $after]
+            if {$after < -$step / 2.0} {
+                # remove_buffers with no instance strips every buffer
+                if {$delay eq ""} {
+                    error "cts: no name for the delay cell of $clock"
+                }
+                unset_dont_touch $delay
+                global_route -start_incremental
+                remove_buffers [list $delay]
+                global_route -end_incremental
+                puts "cts: $delay taken out again"
+                break
+            }
         }
     }
 }
@@ -166,7 +187,7 @@ foreach file $::env(FLOW_SDC) {
 }
 estimate_parasitics -placement
 
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 legalize

@@ -46,7 +46,7 @@ repair_design
 
 # Legalize before timing repair: buffers that land on an SRAM or in a write
 # channel move hundreds of um, and timing is repaired on where they end up.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::padded_masters -left 1 -right 1
 join_regions
 detailed_placement
 estimate_parasitics -placement

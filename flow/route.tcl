@@ -15,7 +15,7 @@ set out $::env(FLOW_OUT)
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::padded_masters -left 1 -right 1
 
 # A route that ends with overflow stops here, unless FLOW_ALLOW_OVERFLOW asks
 # for a trial route of a congested layout, which is marked as such.
@@ -38,7 +38,7 @@ save_stage global_route
 # ==============================================================================
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 legalize
