@@ -520,11 +520,11 @@ the pins is given in the interface specification, section 12.3.
 7.2 Tree
 --------
 
-The roots stand at the north end of the center channel, under the clock pins,
-and the trunk runs down the center channel. Branches reach the outer channels
-through the read channels, because the write channels hold no cells. The
-insertion delay, from the clock pin to a register's clock pin at the slow
-corner, is shared out as the following table shows.
+The roots stand at the north end of the center channel, under the clock pins.
+Each controller's cells stand beside its pin, so that the outside driver
+reaches the gate over a few micrometres. The insertion delay, from the clock
+pin to a register's clock pin at the slow corner, is shared out as the
+following table shows.
 
 ==============================  ==========  ===============================================
 Part                            Budget      Reason
@@ -535,9 +535,33 @@ total, each fast clock          3.50 ns     matches the MACs' trees
 ==============================  ==========  ===============================================
 
 Skew is at most 0.6 ns on core_clk and 0.5 ns on ts_clk. The SRAM clock pins
-are balanced with the registers, never ahead of them. The axi_clk tree is built
-to the insertion delay of the core_clk tree, because paths between the two are
-timed.
+are balanced with the registers, never ahead of them.
+
+The core_clk tree is built by location in five levels of clkbuf_16, each level
+grouped inside one free area of the core (an outer channel, the center
+channel, or one channel across a strip), so that no group spans an SRAM strip.
+The levels are given in the following table.
+
+=======  ===================================  =====================================
+Level    Drives                               Placed
+=======  ===================================  =====================================
+driver   the root buffers                     beside the root mux
+root     one or three trunks                  beside the root mux
+trunk    the branches of one part of a side   0.45 of the way from its branches
+                                              towards the root
+branch   6 leaves                             center of its leaves
+leaf     24 sinks                             center of its sinks
+=======  ===================================  =====================================
+
+The west and east sides have four trunks each, with a root for every trunk,
+because one root for two trunks broke the 0.5 ns slew limit on the wires to
+the far corners. The center has six trunks under two roots. A trunk whose
+latest sink comes more than 0.25 ns before the tree's latest gets delay cells
+ahead of it. The ts_clk and axi_clk trees are built by the tree builder and
+then delayed, by delay cells after their muxes, to the mean arrival of the
+core_clk tree. Paths between axi_clk and core_clk are timed, and in shift mode
+scan_clk reaches all three trees through their muxes, so the trees must end
+together in every mode.
 
 8. Timing plan
 ==============

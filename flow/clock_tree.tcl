@@ -285,7 +285,10 @@ proc latest_sink_arrival {net} {
 # The trunks to the far corners end up to 0.8 ns after those near the root.
 # A delay cell ahead of each early trunk brings its latest sink to within
 # the margin of the latest sink of the whole tree; the latest trunk itself
-# is left as it is, so the insertion delay does not grow. Arrivals are read
+# is left as it is, so the insertion delay does not grow. A cell goes in only
+# where the gap holds the margin and a whole step, because on global routes
+# a trunk read up to 0.35 ns early, and its delay cell then made the latest
+# sink of the extracted tree. Arrivals are read
 # on global routes, because the placement's estimate put the tree 0.8 ns
 # later than the extracted layout did.
 proc balance_core_trunks {margin cell step} {
@@ -306,7 +309,7 @@ proc balance_core_trunks {margin cell step} {
         set changed 0
         foreach trunk $trunks {
             set gap [expr {$target - [dict get $latest [$trunk getName]]}]
-            if {$gap < $margin + $step / 2.0} {
+            if {$gap < $margin + $step} {
                 continue
             }
             lassign [$trunk getLocation] x y

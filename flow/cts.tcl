@@ -137,6 +137,7 @@ foreach clock {ts_clk axi_clk} {
     set mux [$block findInst [dict get $clock_roots $clock]]
     set sinks [tree_sinks [[$mux findITerm X] getNet]]
     lassign [$mux getLocation] mux_x mux_y
+    set delays {}
     foreach {cell step} $clock_balance_cells {
         for {set count 0} {$count < 16} {incr count} {
             estimate_parasitics -global_routing
@@ -150,23 +151,24 @@ foreach clock {ts_clk axi_clk} {
             set delay [insert_buffer -net [[[$mux findITerm X] getNet] getName] -buffer_cell $cell \
                 -buffer_name $name -net_name ${name}_clock -location [list [um $mux_x] [um $mux_y]]]
             global_route -end_incremental
-            set_dont_touch $delay
+
+            # A cell that puts the tree later than core_clk by more than
+            # half its step is taken out again, and the next smaller one tried.
             estimate_parasitics -global_routing
             set after [expr {[mean_arrival $core_sinks] - [mean_arrival $sinks]}]
-            puts [format "cts: %s then arrives %.3f ns before core_clk" $clock $after]
             if {$after < -$step / 2.0} {
-                # remove_buffers with no instance strips every buffer
-                if {$delay eq ""} {
-                    error "cts: no name for the delay cell of $clock"
-                }
-                unset_dont_touch $delay
+                set delay_name [$delay getName]
                 global_route -start_incremental
-                remove_buffers [list $delay]
+                remove_buffers [list $delay_name]
                 global_route -end_incremental
-                puts "cts: $delay taken out again"
+                puts [format "cts: %s took %s to %.3f ns after core_clk; taken out" $clock $delay_name [expr {-$after}]]
                 break
             }
+            lappend delays $delay
         }
+    }
+    foreach delay $delays {
+        set_dont_touch $delay
     }
 }
 unset_case_analysis [get_pins $selects]
