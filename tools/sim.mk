@@ -101,3 +101,46 @@ xcheck-fails:
 	grep -qE '^FAIL xcheck: [1-9]' build/xcheck/mutant/run/verdict
 	grep -q '^unknown: axil_bvalid in' build/xcheck/mutant/run/sim.log
 	echo "xcheck-fails: the check failed and named axil_bvalid, as it must"
+
+# ==============================================================================
+# Clock controllers
+# ==============================================================================
+
+.PHONY: controller-sim-fails
+
+# $(1) design sources, $(2) run folder
+define controller_sim
+	$(call simulate,controller_tb,$(1) tests/controller/controller_tb.sv,$(2))
+	$(call verdict,$(2),controller)
+endef
+
+# The routed netlist is flat and keeps the instance names escaped:
+# $(1) netlist, $(2) run folder
+define controller_sim_routed
+	$(call controller_sim,-DROUTED $(1),$(2))
+endef
+
+# The check must fail on a controller that gives its capture pulse one edge
+# late, and on one that turns its mux back to scan_clk at the edge that starts
+# the capture pulse. Each must be named in the first failure.
+CONTROLLER_RTL := rtl/pdv_clock_controller.sv
+
+controller_mutant = $(patsubst $(CONTROLLER_RTL),build/controller/$(1)/pdv_clock_controller.sv,$(RTL_FILES))
+
+controller-sim-fails:
+	test -n "$(filter $(CONTROLLER_RTL),$(RTL_FILES))"
+	for mode in late switch; do \
+	    mkdir -p build/controller/$$mode; \
+	    python3 tests/controller/mutate.py $$mode $(CONTROLLER_RTL) build/controller/$$mode/pdv_clock_controller.sv; \
+	done
+	$(call controller_sim,$(call controller_mutant,late),build/controller/late/run)
+	$(call controller_sim,$(call controller_mutant,switch),build/controller/switch/run)
+	for mode in late switch; do \
+	    if $(call passed,build/controller/$$mode/run); then \
+	        echo "controller-sim-fails: the check passed the controller with mutant $$mode"; exit 1; fi; \
+	done
+	grep -qE '^FAIL controller: [1-9][0-9]* failures, the first: capture 1: core root pulses at edges 12, expected 11' \
+	    build/controller/late/run/verdict
+	grep -qE '^FAIL controller: [1-9][0-9]* failures, the first: capture 1: glitch, core root high for 0.000 ns' \
+	    build/controller/switch/run/verdict
+	echo "controller-sim-fails: the check failed on both broken controllers, as it must"
