@@ -59,7 +59,7 @@ FORCE:
 # ==============================================================================
 
 .PHONY: gray-skew picture-placed views bench synth floorplan place cts route final gds clock-report clock-report-fails signoff-layout early check-floorplan check-floorplan-fails picture equivalence ci clean \
-        signoff signoff-full scan-shift-final gray-skew-final
+        signoff signoff-full scan-shift-final gray-skew-final controller-sim controller-sim-final
 
 views: $(SRAM_LEF) $(SRAM_LIB)
 
@@ -216,6 +216,17 @@ scan-shift-final: build/scan/chains.f $(BUILD)/final/$(DESIGN).def
 	$(call scan_shift,$(BUILD)/final/$(DESIGN).v,build/scan/final)
 	@$(call passed,build/scan/final)
 
+# Clock controllers from shift through capture and back, on the RTL
+controller-sim:
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or names none"; exit 1; }
+	$(call controller_sim,$(RTL_FILES),build/controller/rtl)
+	@$(call passed,build/controller/rtl)
+
+# The same on the routed netlist
+controller-sim-final: $(BUILD)/final/$(DESIGN).def
+	$(call controller_sim_routed,$(BUILD)/final/$(DESIGN).v,build/controller/final)
+	@$(call passed,build/controller/final)
+
 # Arrival spread of the Gray tick bits on the routed block, with its trees
 # and extracted parasitics at both corners
 gray-skew-final: $(BUILD)/final/$(DESIGN).def
@@ -228,7 +239,7 @@ gray-skew-final: $(BUILD)/final/$(DESIGN).def
 # the project's own checks on the routed block. Each step runs even if an
 # earlier one failed.
 SIGNOFF_STEPS := signoff-full clock-report clock-report-fails scan-shift-final scan-shift-fails xcheck xcheck-fails \
-                 check-floorplan gray-skew-final
+                 controller-sim controller-sim-final controller-sim-fails check-floorplan gray-skew-final
 
 signoff:
 	@passed=0; failed=0; \
@@ -326,7 +337,7 @@ gray-skew: $(BUILD)/place/placed.odb
 
 # Each step runs even if an earlier one failed, so that one CI run shows them all
 CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails \
-            scan-shift scan-shift-fails xcheck xcheck-fails gray-skew
+            scan-shift scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-fails gray-skew
 
 ci:
 	@passed=0; failed=0; \
@@ -340,4 +351,4 @@ ci:
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence \
 	    $(BUILD)/check $(BUILD)/picture $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/clocks \
-	    $(BUILD)/clocks_fails build/scan build/xcheck
+	    $(BUILD)/clocks_fails build/scan build/xcheck build/controller

@@ -113,6 +113,20 @@ modes  = ["capture"]
 reason = "In capture the tester holds the AXI4-Lite inputs still from the last shift pulse, and the axi domain takes at most one slow scan_clk pulse."
 
 # ==============================================================================
+# Ports without logic
+# ==============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["a_tx_tuser", "b_tx_tuser"]
+reason = "The block never marks a frame it sends as errored, so tx tuser is tied low (interface specification, section 3)."
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "Registers sit at word addresses and address bits 1:0 are ignored (interface specification, section 8)."
+
+# ==============================================================================
 # Scan
 # ==============================================================================
 
