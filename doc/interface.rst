@@ -923,6 +923,10 @@ capture   the edge after launch       the same
 ========  ==========================  ========================================================
 
 Each controller switches its clock mux only while both of its inputs are low,
-so no pulse is shorter than a functional high phase. The slow pulse of step 5
+so no pulse is shorter than a functional high phase. The axi root is a plain
+mux switched by test_mode, so a change of test_mode while axi_clk is high gives
+the axi domain a short pulse. At entry the state is lost anyway, and at exit
+all resets are asserted, so the pulse does no harm, but the tester should
+change test_mode while axi_clk is low. The slow pulse of step 5
 reaches only the axi domain, because the fast domains' muxes then select their
 closed gates.

@@ -534,6 +534,11 @@ tree                            2.75 ns     trunk and branches to every sink
 total, each fast clock          3.50 ns     matches the MACs' trees
 ==============================  ==========  ===============================================
 
+The way from the pin to the controller (the outside driver and the port
+buffer) has no budget of its own and takes about 0.3 ns at ss, so it must come
+out of the margins of the other two parts. The clock report gives it as the
+input, and holds the total to 3.5 ns.
+
 Skew is at most 0.6 ns on core_clk and 0.5 ns on ts_clk. The SRAM clock pins
 are balanced with the registers, never ahead of them.
 

@@ -190,9 +190,6 @@ proc build_core_tree {root_inst} {
     }
 
     # leaves and branches inside each area
-    foreach side {west centre east} {
-        set branches($side) {}
-    }
     foreach region $regions {
         lassign $region name x0 y0 x1 y1
         set width [expr {$x1 - $x0}]
@@ -203,10 +200,9 @@ proc build_core_tree {root_inst} {
             lappend leaves [drive_group core_leaf_${name}_$index $::clock_leaf_cell $group]
             incr index
         }
-        set side [lindex [split $name _] 0]
         set index 0
         foreach group [tree_groups $leaves $::clock_branch_size $width $height] {
-            lappend branches($side) [drive_group core_branch_${name}_$index $::clock_branch_cell $group]
+            lappend branches($name) [drive_group core_branch_${name}_$index $::clock_branch_cell $group]
             incr index
         }
         puts [format "clock_tree: %-16s %5d sinks %4d leaves" $name [llength $sinks($name)] [llength $leaves]]
@@ -222,23 +218,30 @@ proc build_core_tree {root_inst} {
     [$driver findITerm A] connect $root_net
     set root_net [[$driver findITerm X] getNet]
 
-    # trunks by side, from north to south, and their root buffers
-    foreach side {west centre east} {
-        set count [llength $branches($side)]
-        set per_trunk [expr {int(ceil(double($count) / [dict get $::clock_trunks $side]))}]
-        set sorted [lsort -real -decreasing -index 2 $branches($side)]
+    # trunks inside each free area, from north to south, and their roots
+    foreach part [lsort [array names branches]] {
+        if {$part eq "centre"} {
+            set kind centre
+        } elseif {[string match *_outer $part]} {
+            set kind outer
+        } else {
+            set kind channel
+        }
+        set count [llength $branches($part)]
+        set per_trunk [expr {int(ceil(double($count) / [dict get $::clock_trunks $kind]))}]
+        set sorted [lsort -real -decreasing -index 2 $branches($part)]
         set trunks {}
         set index 0
         for {set first 0} {$first < $count} {incr first $per_trunk} {
             set group [lrange $sorted $first [expr {$first + $per_trunk - 1}]]
-            lappend trunks [drive_group core_trunk_${side}_$index $::clock_branch_cell $group \
+            lappend trunks [drive_group core_trunk_${part}_$index $::clock_branch_cell $group \
                 [list $::clock_trunk_pull $root_x $root_y $regions]]
             incr index
         }
-        set per_root [expr {int(ceil(double([llength $trunks]) / [dict get $::clock_side_roots $side]))}]
+        set per_root [expr {int(ceil(double([llength $trunks]) / [dict get $::clock_roots_per_area $kind]))}]
         set index 0
         for {set first 0} {$first < [llength $trunks]} {incr first $per_root} {
-            set root [tree_buffer core_root_${side}_$index $::clock_branch_cell $root_x $root_y]
+            set root [tree_buffer core_root_${part}_$index $::clock_branch_cell $root_x $root_y]
             set root_output [[$root findITerm X] getNet]
             foreach trunk [lrange $trunks $first [expr {$first + $per_root - 1}]] {
                 [lindex $trunk 0] connect $root_output

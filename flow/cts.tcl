@@ -21,10 +21,12 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-# Clock ports: the cells of each controller stand beside its pin. Placed for
-# their data, the controllers stood 300 um from the pins, and the weak
-# outside driver took 1 ns to reach the gates. Ports without a controller
-# beside them get a buffer at the pin.
+# Clock ports: each gets a buffer at its pin, and the cells of its controller
+# stand beside that buffer. Placed for their data, the controllers stood
+# 300 um from the pins, and the weak outside driver took 1 ns to reach the
+# gates. Without the buffer the tree is 0.1 ns shorter, but sign-off wants a
+# buffer between each port and its logic, and a tree ahead of the
+# controller's own registers.
 foreach {port cells} $clock_port_cells {
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -33,9 +35,6 @@ foreach {port cells} $clock_port_cells {
         if {[string match $cells [$inst getName]]} {
             $inst setLocation $x $y
         }
-    }
-    if {$port ni $clock_port_buffered} {
-        continue
     }
     set buffer [insert_buffer -net $port -buffer_cell $clock_port_buffer \
         -buffer_name ${port}_port -net_name ${port}_buffered -location [list [um $x] [um $y]]]
@@ -118,25 +117,28 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
-# axi_clk paths to core_clk are timed at 12.8 ns, and in shift mode scan_clk
-# reaches all three domains through their muxes, so the smaller trees are
-# delayed to the core_clk tree's mean arrival by delay cells after their
-# muxes. Left early, the ts_clk tree ended 3.4 ns before the core_clk tree in
-# shift mode, which broke hold on the tick crossing and the scan_clk port
-# skew. Arrivals are read on global routes, and the mux selects are held at
-# the fast clocks while the trees are measured.
+# axi_clk paths to core_clk are timed at 12.8 ns, so the axi_clk tree is
+# delayed to the core_clk tree's mean arrival by delay cells after its mux,
+# with the muxes selecting the fast clocks. ts_clk is asynchronous to core_clk
+# outside test mode, but in shift mode scan_clk reaches all three trees
+# through their muxes, and a ts_clk tree 3.4 ns ahead of core_clk broke hold
+# on the tick crossing and the scan_clk port skew. Its delay cells therefore
+# stand on the scan_clk input of its mux, and it is measured with the muxes
+# selecting scan_clk, which leaves its func insertion delay as built.
+# Arrivals are read on global routes.
 set selects {}
 foreach {clock root} $clock_roots {
     lappend selects $root/S
 }
-set_case_analysis 0 [get_pins $selects]
 
 set core_root [[[$block findInst [dict get $clock_roots core_clk]] findITerm X] getNet]
 set core_sinks [tree_sinks $core_root]
-foreach clock {ts_clk axi_clk} {
+foreach {clock select} {axi_clk 0 ts_clk 1} {
+    set_case_analysis $select [get_pins $selects]
     set mux [$block findInst [dict get $clock_roots $clock]]
     set sinks [tree_sinks [[$mux findITerm X] getNet]]
     lassign [$mux getLocation] mux_x mux_y
+    set where [list -load_pins [list [$mux getName]/A1]]
     set delays {}
     foreach {cell step} $clock_balance_cells {
         for {set count 0} {$count < 16} {incr count} {
@@ -147,10 +149,16 @@ foreach clock {ts_clk axi_clk} {
                 break
             }
             set name ${clock}_balance
+            if {!$select} {
+                set where [list -net [[[$mux findITerm X] getNet] getName]]
+            }
             global_route -start_incremental
-            set delay [insert_buffer -net [[[$mux findITerm X] getNet] getName] -buffer_cell $cell \
+            set delay [insert_buffer {*}$where -buffer_cell $cell \
                 -buffer_name $name -net_name ${name}_clock -location [list [um $mux_x] [um $mux_y]]]
             global_route -end_incremental
+            if {$select} {
+                set where [list -load_pins [list [$delay getName]/A]]
+            }
 
             # A cell that puts the tree later than core_clk by more than
             # half its step is taken out again, and the next smaller one tried.
@@ -162,6 +170,12 @@ foreach clock {ts_clk axi_clk} {
                 remove_buffers [list $delay_name]
                 global_route -end_incremental
                 puts [format "cts: %s took %s to %.3f ns after core_clk; taken out" $clock $delay_name [expr {-$after}]]
+                if {$select} {
+                    set where [list -load_pins [list [$mux getName]/A1]]
+                    if {[llength $delays]} {
+                        set where [list -load_pins [list [[lindex $delays end] getName]/A]]
+                    }
+                }
                 break
             }
             lappend delays $delay

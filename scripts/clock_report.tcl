@@ -154,8 +154,10 @@ proc controller_entry {root clock} {
     return ""
 }
 
-# Arrivals are late ones, derates included, at this corner. The controller's
-# share is its gate and mux; the tree is the rest, port buffer included.
+# Arrivals are late ones, derates included, at this corner. The input is the
+# way from the port to the controller (outside driver and port buffer), the
+# controller its gate and mux, and the tree the rest, from the root mux to the
+# latest sink. The latency, which counts all three, is held to the total.
 set domain_arrivals [dict create]
 foreach {domain root} $clock_roots {
     set mux [$block findInst $root]
@@ -198,8 +200,9 @@ foreach {domain root} $clock_roots {
     dict set domain_arrivals $domain [list $clock $earliest $latest]
 
     set what "$domain tree on $clock ([llength $values] sinks)"
+    judge $what $clock input [arrival $entry]
     judge $what $clock controller $controller
-    judge $what $clock tree [expr {$latest - $controller}]
+    judge $what $clock tree [expr {$latest - $root_arrival}]
     judge $what $clock latency $latest
     judge $what $clock skew [expr {$latest - $earliest}]
 }
