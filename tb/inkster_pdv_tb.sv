@@ -3196,6 +3196,7 @@ module inkster_pdv_tb;
                                  output bit [31:0] tod_ns, output realtime first_pulse,
                                  output realtime second_pulse, output bit intact);
     bit [31:0] words [$];
+    realtime   entry;
     realtime   shift_start;
     realtime   shift_end;
     realtime   fall;
@@ -3209,9 +3210,12 @@ module inkster_pdv_tb;
 
     stall_frame(words);
 
-    // entry, at a fixed phase of every clock
+    // Entry, at a fixed phase of every clock. The tx ports carry chain data
+    // from here until the exit reset ends, and neither is watched meanwhile.
     do @(negedge core_clk); while (cycle % 50 != 0);
     #1;
+    tx_watch  = '{0, 0};
+    entry     = $realtime;
     test_mode = 1'b1;
     scan_en   = 1'b1;
     wait_cycles(20);
@@ -3271,6 +3275,7 @@ module inkster_pdv_tb;
     axi_rst_n    = 1'b1;
     axi_abort    = 1'b0;
     core_release = cycle;
+    tx_watch     = '{1, 1};
     time_base_restart();
     wait_cycles(10);
 
@@ -3297,6 +3302,11 @@ module inkster_pdv_tb;
           fail($sformatf("scan %s: capture pulse at %0.3f ns after scan_en rose", name, scan_times[i]));
         if (first_pulse < 0.0) first_pulse  = scan_times[i] - fall;
         else                   second_pulse = scan_times[i] - fall;
+      end else if (scan_times[i] <= entry + 16 * CORE_PERIOD_NS) begin
+        // A netlist shifts on the core_clk edges that still pass while the
+        // controller switches to scan_clk, which entry allows for 16 cycles.
+        if (!on_core_edge(scan_times[i]))
+          fail($sformatf("scan %s: entry pulse at %0.3f ns is not on a core_clk edge", name, scan_times[i]));
       end else if (!on_scan_edge(scan_times[i])) begin
         fail($sformatf("scan %s: core pulse at %0.3f ns is on no scan_clk edge", name, scan_times[i]));
       end
@@ -3306,7 +3316,6 @@ module inkster_pdv_tb;
       fail($sformatf("scan %s: capture pulses %0.3f ns apart", name, second_pulse - first_pulse));
 
     // ts pulses, read with ts_clk restarted at a fixed phase
-    tx_watch[1] = 1'b1;
     do @(negedge core_clk); while (cycle % 50 != 25);
     ts_clock_run = 1'b1;
     reg_write(TOD_CMD, 32'h2);
