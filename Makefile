@@ -59,7 +59,7 @@ FORCE:
 # ==============================================================================
 
 .PHONY: gray-skew picture-placed views bench synth floorplan place cts route final gds clock-report clock-report-fails signoff-layout early check-floorplan check-floorplan-fails picture equivalence ci clean \
-        signoff signoff-full scan-shift-final gray-skew-final controller-sim controller-sim-final
+        signoff signoff-full scan-shift-final gray-skew-final controller-sim controller-sim-final proof proof-fails
 
 views: $(SRAM_LEF) $(SRAM_LIB)
 
@@ -227,6 +227,43 @@ controller-sim-final: $(BUILD)/final/$(DESIGN).def
 	$(call controller_sim_routed,$(BUILD)/final/$(DESIGN).v,build/controller/final)
 	@$(call passed,build/controller/final)
 
+# k-induction proof that the copies of the core time value trail the time
+# base by their lag, bit for bit, on smtbmc with z3. $(1) task, $(2) run
+# folder; the exit status goes to $(2).status.
+define prove
+	mkdir -p $(dir $(2))
+	status=0; \
+	sby -f -d $(2) tests/proof/time_copy.sby $(1) > $(2).log 2>&1 || status=$$?; \
+	echo $$status > $(2).status; \
+	grep -E 'summary: (engine|counterexample|  failed)|DONE' $(2).log
+endef
+
+proof:
+	$(call prove,prove,build/proof/prove)
+	$(call prove,short_reset,build/proof/short_reset)
+	for task in prove short_reset; do \
+	    test "$$(cat build/proof/$$task.status)" = 0 && grep -q 'DONE (PASS, rc=0)' build/proof/$$task.log \
+	        || { echo "proof: task $$task did not pass"; exit 1; }; \
+	done
+	echo "proof: both tasks passed"
+
+# Every mutant but compare must fail from reset with a trace. The compare
+# mutant only acts once now[48:34] reaches 15'h7FFE, about 2^16 cycles out of
+# reset, so the proof can only end undecided there, with an induction trace.
+proof-fails:
+	sh tests/proof/mutate.sh rtl/pdv_time_copy.sv build/proof/mutants
+	$(call prove,middle,build/proof/middle)
+	$(call prove,top,build/proof/top)
+	$(call prove,stage,build/proof/stage)
+	$(call prove,compare,build/proof/compare)
+	for task in middle top stage; do \
+	    test "$$(cat build/proof/$$task.status)" = 2 && grep -q 'counterexample trace \[basecase\]' build/proof/$$task.log \
+	        || { echo "proof-fails: mutant $$task gave no counterexample"; exit 1; }; \
+	done
+	test "$$(cat build/proof/compare.status)" = 4 && grep -q 'counterexample trace \[induction\]' build/proof/compare.log \
+	    || { echo "proof-fails: mutant compare was not refused by induction"; exit 1; }
+	echo "proof-fails: the proof failed on every mutant, as it must"
+
 # Arrival spread of the Gray tick bits on the routed block, with its trees
 # and extracted parasitics at both corners
 gray-skew-final: $(BUILD)/final/$(DESIGN).def
@@ -239,7 +276,7 @@ gray-skew-final: $(BUILD)/final/$(DESIGN).def
 # the project's own checks on the routed block. Each step runs even if an
 # earlier one failed.
 SIGNOFF_STEPS := signoff-full clock-report clock-report-fails scan-shift-final scan-shift-fails xcheck xcheck-fails \
-                 controller-sim controller-sim-final controller-sim-fails check-floorplan gray-skew-final
+                 controller-sim controller-sim-final controller-sim-fails proof proof-fails check-floorplan gray-skew-final
 
 signoff:
 	@passed=0; failed=0; \
@@ -337,7 +374,7 @@ gray-skew: $(BUILD)/place/placed.odb
 
 # Each step runs even if an earlier one failed, so that one CI run shows them all
 CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails \
-            scan-shift scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-fails gray-skew
+            scan-shift scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-fails proof proof-fails gray-skew
 
 ci:
 	@passed=0; failed=0; \
@@ -351,4 +388,4 @@ ci:
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence \
 	    $(BUILD)/check $(BUILD)/picture $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/clocks \
-	    $(BUILD)/clocks_fails build/scan build/xcheck build/controller
+	    $(BUILD)/clocks_fails build/scan build/xcheck build/controller build/proof

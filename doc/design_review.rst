@@ -148,8 +148,8 @@ The findings of the review are given in the following table.
        gets no capture coverage.
      - minor
      - The protocol allows one slow scan_clk pulse after the fast ones.
-     - +test=scan, from shift through capture and back (the slow axi pulse is
-       not yet in it)
+     - +test=scan, from shift through capture and back, and the controller
+       simulation (make controller-sim), which gives the slow axi pulse
 
 2. Later reading of the plan
 ============================
@@ -213,3 +213,60 @@ fixed in the specification.
      - Alignment goes to the nearest whole second, adding one second when ns is
        at least 500,000,000.
      - +test=tod
+
+3. Review of later changes
+==========================
+
+Two changes came after the plan was reviewed: the copies of the core time value
+beside the parsers and rewriters (plan, section 5.1), and the core_clk tree
+built by location with the ts_clk and axi_clk trees delayed to it (plan,
+section 7.2). They were reviewed in the same way, from the requirements and the
+plan alone. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The ts_clk tree, delayed after its mux to the core_clk tree's mean
+       arrival, ends at that mean plus its own spread plus the balancing
+       residual. With core_clk at its 3.5 ns limit and a mean 0.2 ns earlier,
+       ts_clk reaches 3.61 to 3.67 ns, over its own limit.
+     - serious
+     - ts_clk is asynchronous to core_clk outside test mode, so its delay
+       cells stand on the scan_clk input of its mux and only shift mode sees
+       them. Its func insertion delay stays as built.
+     - the clock report's ts_clk latency in func and capture, and sign-off's
+       scan_clk port skew in shift, on the routed block
+   * - R3-2
+     - The settings gave a trunk a delay cell only when it was early by the
+       margin and half a step (0.40 ns), which the plan stated as 0.25 ns. A
+       trunk 0.39 ns early then leaves only 0.21 ns of the 0.6 ns skew limit
+       for the spread inside it.
+     - minor
+     - The plan states the rule as built: a cell only where the gap holds the
+       margin and a whole step, because a trunk read early on global routes
+       once made the latest sink with its cell.
+     - the clock report's core_clk skew at ss and ff in every mode
+   * - R3-3
+     - Trunks were grouped by height on each side, so one trunk took branches
+       of an outer channel and of the channels across the strip, and its wire
+       ran around the SRAMs. About 1,070 um of wire before the branches leaves
+       no room under the 0.5 ns slew limit at the far branches.
+     - minor
+     - Each free area has trunks of its own.
+     - the clock report's slew at every tree pin, and sign-off's electrical
+       check
+   * - R3-4
+     - The top part of the accumulator (now[63:49]) first moves after about
+       8.6 s, so no bench run reaches it, and a mutant there survives.
+     - minor
+     - A k-induction proof that each copy equals the time base's value one
+       cycle earlier, on smtbmc with z3.
+     - the proof of the time copies (tests/proof)
+

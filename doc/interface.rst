@@ -894,7 +894,9 @@ ts_clk.
 Step   Pins
 =====  ================================================================================
 1      Entry. With scan_clk low, raise test_mode and scan_en. Wait at least 16 core_clk
-       cycles (204.8 ns) before the first shift edge. The state of the block is lost.
+       cycles (204.8 ns) before the first shift edge. Up to three core_clk edges still
+       reach the core domain, with scan_en high, while its controller takes scan_en
+       through its synchronizer. The state of the block is lost.
 2      Shift. scan_en high, scan_clk at 40 ns, scan_in and scan_out within 16 ns of
        scan_clk.
 3      After the last shift edge, with scan_clk low, lower scan_en. scan_clk stays low.
