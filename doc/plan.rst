@@ -551,22 +551,27 @@ The levels are given in the following table.
 Level    Drives                               Placed
 =======  ===================================  =====================================
 driver   the root buffers                     beside the root mux
-root     one or three trunks                  beside the root mux
-trunk    the branches of one part of a side   0.45 of the way from its branches
+root     one trunk (sides) or three (center)  beside the root mux
+trunk    the branches of one part of an area  0.45 of the way from its branches
                                               towards the root
-branch   6 leaves                             center of its leaves
-leaf     24 sinks                             center of its sinks
+branch   8 leaves                             center of its leaves
+leaf     18 sinks                             center of its sinks
 =======  ===================================  =====================================
 
-The west and east sides have four trunks each, with a root for every trunk,
-because one root for two trunks broke the 0.5 ns slew limit on the wires to
-the far corners. The center has six trunks under two roots. A trunk whose
-latest sink comes more than 0.25 ns before the tree's latest gets delay cells
-ahead of it. The ts_clk and axi_clk trees are built by the tree builder and
-then delayed, by delay cells after their muxes, to the mean arrival of the
-core_clk tree. Paths between axi_clk and core_clk are timed, and in shift mode
-scan_clk reaches all three trees through their muxes, so the trees must end
-together in every mode.
+Each free area has trunks of its own: three in each outer channel, one in each
+channel across a strip and six in the center, with a root for each trunk at
+the sides and two roots for the center. Trunks that took branches of an outer
+channel and of the channels across the strip together broke the 0.5 ns slew
+limit at the far branches. A trunk gets a delay cell (clkbuf_4, about 0.3 ns)
+only where its latest sink comes at least 0.45 ns before the tree's latest
+(a margin of 0.15 ns and a whole cell), so that the cell does not make the
+latest sink even where global routes read the trunk 0.3 ns early. The axi_clk tree is built by the tree builder and then delayed, by delay
+cells after its mux, to the mean arrival of the core_clk tree, because paths
+between the two are timed. The ts_clk tree is asynchronous to core_clk outside
+test mode, but in shift mode scan_clk reaches all three trees through their
+muxes, so its delay cells stand on the scan_clk input of its mux. The trees
+then end together in shift mode, and the ts_clk insertion delay in func and
+capture stays as built.
 
 8. Timing plan
 ==============

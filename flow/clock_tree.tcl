@@ -234,14 +234,14 @@ proc build_core_tree {root_inst} {
         set index 0
         for {set first 0} {$first < $count} {incr first $per_trunk} {
             set group [lrange $sorted $first [expr {$first + $per_trunk - 1}]]
-            lappend trunks [drive_group core_trunk_${part}_$index $::clock_branch_cell $group \
+            lappend trunks [drive_group core_trunk_${part}_$index $::clock_trunk_cell $group \
                 [list $::clock_trunk_pull $root_x $root_y $regions]]
             incr index
         }
         set per_root [expr {int(ceil(double([llength $trunks]) / [dict get $::clock_roots_per_area $kind]))}]
         set index 0
         for {set first 0} {$first < [llength $trunks]} {incr first $per_root} {
-            set root [tree_buffer core_root_${part}_$index $::clock_branch_cell $root_x $root_y]
+            set root [tree_buffer core_root_${part}_$index $::clock_trunk_cell $root_x $root_y]
             set root_output [[$root findITerm X] getNet]
             foreach trunk [lrange $trunks $first [expr {$first + $per_root - 1}]] {
                 [lindex $trunk 0] connect $root_output

@@ -39,6 +39,22 @@ foreach {port cells} $clock_port_cells {
     set buffer [insert_buffer -net $port -buffer_cell $clock_port_buffer \
         -buffer_name ${port}_port -net_name ${port}_buffered -location [list [um $x] [um $y]]]
     set_dont_touch $buffer
+
+    # The port buffer drives the controller's gate and mux, and one more
+    # buffer for the controller's registers, which halves its load.
+    set registers {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+            && ![string match *dlclkp* [[$inst getMaster] getName]]} {
+            lappend registers [$inst getName]/CLK
+        }
+    }
+    if {[llength $registers]} {
+        set register_buffer [insert_buffer -load_pins $registers -buffer_cell $clock_register_buffer \
+            -buffer_name ${port}_registers -net_name ${port}_registers_clock -location [list [um $x] [um $y]]]
+        set_dont_touch $register_buffer
+    }
 }
 legalize
 

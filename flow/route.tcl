@@ -9,6 +9,58 @@ source flow/summary.tcl
 set out $::env(FLOW_OUT)
 
 # ==============================================================================
+# Buffers at shared SRAM inputs
+# ==============================================================================
+
+# A write bus that serves two banks jumps between their pins on met4 across
+# the write channel. Sign-off's antenna check failed such a net (met4 side
+# area ratio 798 against 400) that the router's own check passed, and a diode
+# on the net did not count for the far pin (820 against 400). Each SRAM input
+# whose net reaches more than one SRAM therefore gets a buffer of its own,
+# legalized to the nearest free site, so that every SRAM pin ends a short net.
+set pin_buffer_master [[ord::get_db] findMaster $sram_input_buffer]
+set buffers 0
+set input_buffers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set macros 0
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] isBlock]} {
+                incr macros
+            }
+        }
+        if {$macros < 2} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set name sram_input_$buffers
+        set buffer [odb::dbInst_create $block $pin_buffer_master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set pin_net [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$buffer findITerm X] connect $pin_net
+        [$buffer findITerm A] connect $net
+        lappend input_buffers $name
+        incr buffers
+    }
+}
+global_connect
+legalize
+foreach name $input_buffers {
+    set_dont_touch $name
+}
+puts "route: $buffers buffers at shared SRAM inputs"
+
+# ==============================================================================
 # Global routing
 # ==============================================================================
 
@@ -78,5 +130,17 @@ detailed_route \
     -top_routing_layer [lindex $signal_layers end] \
     -verbose 1
 check_antennas -report_file $out/antenna.rpt
+
+# ==============================================================================
+# Repair on extracted wires
+# ==============================================================================
+
+# Repairs on global routes left up to four pins 0.1 ns over the slew limit
+# once the wires were drawn.
+define_process_corner -ext_model_index 0 $slow_corner
+repair_routed_timing -rounds 2 -skip_hold \
+    -extract_args [list -ext_model_file [dict get $extraction_rules $slow_corner]] \
+    -design_args [list -slew_margin 10 -cap_margin 10]
+check_antennas -report_file $out/antenna_repaired.rpt
 
 save_stage route
