@@ -492,7 +492,10 @@ foreach net_name [list $power_net $ground_net] {
     result [expr {$count > 0 && $inside == 0}] pins/supply/$net_name "$count pins, $inside away from the west and east edges"
 }
 
-# Signal wires, once routed, stay on the signal layers
+# Signal wires, once routed, stay on or below the top signal layer (li1
+# serves pin access under met1)
+set top_level [[[ord::get_db] getTech] findLayer [lindex $target_signal_layers end]]
+set top_level [$top_level getRoutingLevel]
 set high_wires 0
 set end_decode [expr {[info exists ::odb::dbWireDecoder_END_DECODE] ? $::odb::dbWireDecoder_END_DECODE : 12}]
 foreach net [$block getNets] {
@@ -510,7 +513,7 @@ foreach net [$block getNets] {
             continue
         }
         set layer [$decoder getLayer]
-        if {$layer ne "NULL" && [$layer getName] ni $target_signal_layers} {
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
             incr high_wires
             break
         }
