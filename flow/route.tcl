@@ -58,6 +58,21 @@ legalize
 foreach name $input_buffers {
     set_dont_touch $name
 }
+
+# SRAM inputs stay below met4 up to their pins: with 0.06 um2 of gate on
+# each input, 15 um of met4 breaks sign-off's side area ratio.
+set sram_input_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend sram_input_nets [[$iterm getNet] getName]
+        }
+    }
+}
+set_net_routing -layers $sram_input_layers [lsort -unique $sram_input_nets]
 puts "route: $buffers buffers at shared SRAM inputs"
 
 # ==============================================================================
@@ -141,6 +156,45 @@ define_process_corner -ext_model_index 0 $slow_corner
 repair_routed_timing -rounds 2 -skip_hold \
     -extract_args [list -ext_model_file [dict get $extraction_rules $slow_corner]] \
     -design_args [list -slew_margin 10 -cap_margin 10]
+
+# ==============================================================================
+# Diodes at SRAM inputs
+# ==============================================================================
+
+# The SRAM view gives its inputs 0.06 um2 of gate, so 15 um of met4 next to
+# a pin breaks sign-off's side area ratio, while the router's own check
+# passes it (a repair buffer's net at din0[13], 626 against 400). Every SRAM
+# input net gets a diode at its pin, placed after the last repair, and the
+# touched nets are routed again.
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diodes 0
+global_route -start_incremental
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        incr diodes
+    }
+}
+global_connect
+legalize
+global_route -end_incremental
+detailed_route \
+    -output_drc $out/drc_diodes.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] \
+    -verbose 1
+puts "route: $diodes diodes at SRAM inputs"
 check_antennas -report_file $out/antenna_repaired.rpt
 
 save_stage route
