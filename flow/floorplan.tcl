@@ -86,8 +86,8 @@ set strip_blocked [expr {$strip_width * ($strip_top + $sram_halo - $core_bottom 
 
 set needed_area [expr {$projected_area / $util_target}]
 if {[llength $outline_fixed] == 2} {
-    lassign $outline_fixed die_width die_height
-    set core_width [expr {$die_width - $margin_left - $margin_right}]
+    lassign $outline_fixed fixed_width fixed_height
+    set core_width [expr {$fixed_width - [snap_up $margin_left $site_width] - $margin_right}]
 } else {
     set core_width [snap_up [expr {($needed_area + 2 * $strip_blocked) / $core_height}] $site_width]
 }
@@ -99,6 +99,9 @@ set core_left [snap_up $margin_left $site_width]
 set core_right [expr {$core_left + $core_width}]
 set die_width [expr {$core_right + $margin_right}]
 set die_height [expr {$core_top + $margin_top}]
+if {[llength $outline_fixed] == 2 && (abs($die_width - $fixed_width) > 0.005 || abs($die_height - $fixed_height) > 0.005)} {
+    error [format "floorplan: outline %.2f x %.2f um differs from the fixed %.2f x %.2f um" $die_width $die_height $fixed_width $fixed_height]
+}
 
 set west_x [snap [expr {$core_left + $outer_width + $sram_halo}] $site_width]
 set east_x [snap [expr {$core_right - $outer_width - $sram_halo - $sram_width}] $site_width]
