@@ -290,8 +290,10 @@ value would have to cross an SRAM strip. Each of them keeps its own copy of now
 (``pdv_time_copy``, instance ``u_time``) instead. The copy takes the time base's
 33-bit increment through a chain of registers that reset to zero and adds it
 with the same accumulator and reset values as the time base. A copy behind L
-registers therefore equals now L cycles earlier, bit for bit, in every cycle
-out of reset. The parser sends the delay generator a one-bit event for every
+registers therefore equals now L cycles earlier, bit for bit, once the reset
+has lasted L cycles. The parser and rewriter copies have L = 1, so they hold
+in every cycle out of reset, and a k-induction proof shows it (tests/proof,
+make proof). The parser sends the delay generator a one-bit event for every
 word that it stamps, and the delay generator takes that word's stamp from its
 own register of ``now_q``. Every unit in a direction thus stamps and compares
 with the value that ``now_q`` carries. The copies are given in the following
@@ -470,35 +472,39 @@ rows in each strip     1,000     11,100       91,645            12%
 
 The first synthesis of every accepted size gave 36,867 cells at FLOWS = 2,
 39,279 at 3 and 41,606 at 4, so the block is built with FLOWS = 2, the size
-nearest the planned 38,000 cells (run record 01). Placement, with scan flops,
-repair buffers and sizing, grows the cell area about 1.45 times over synthesis,
-far beyond the 450,000 um2 assumed in section 6.3. The flow therefore derives
-the outline from the measured synthesis area times 1.5, with the channels on
-the SRAM routing grid (59.56 um), and sizes each outer channel by the parser
-and rewriter share of the cell area. The figures of the placed block are given
-in the following table (run record 04).
+nearest the planned 38,000 cells (run record 01). The copies of the core time
+value (section 5.1) took it to 38,165. Placement, with scan flops, repair
+buffers and sizing, grows the cell area about 1.45 times over synthesis, far
+beyond the 450,000 um2 assumed in section 6.3. The flow therefore derived the
+outline from the measured synthesis area times 1.5, with the channels on the
+SRAM routing grid (59.56 um), and sized each outer channel by the parser and
+rewriter share of the cell area. The figures of the frozen layout are given in
+the following table (run record 07).
 
 =====================================  ===========================  ===================
 Figure                                 Value                        Run
 =====================================  ===========================  ===================
-cells after synthesis                  36,867 (10,427 registers)    01
-cells per unit after synthesis         run record 01, second table  01
-cell area after synthesis              410,963 um2                  04
-cell area after placement and repair   599,980 um2 (51,583 cells)   04
-core outline                           1,984.44 x 1,906.72 um       04
-die outline                            1,996.88 x 1,937.20 um       04
-channel widths                         2 x 106.72 outer, 364.80     04
-                                       centre, 2 x 703.10 strip
-utilization by this plan's definition  46.7%                        04
-local use, outer channels              52.1% west, 53.9% east       04
-local use, centre channel              49.0%                        04
-cell area after clock tree and repair  not yet measured on this
-                                       RTL (636,996 um2 on a trial
-                                       route of earlier RTL)        03
+cells after synthesis                  38,165                       07
+cell area after clock tree, repair     626,901 um2 (54,133 cells)   07
+and routing
+core outline                           2,015.72 x 1,906.72 um       07
+die outline                            2,028.16 x 1,937.20 um       07
+channel widths                         2 x 118.68 outer, 372.16     07
+                                       center, 2 x 703.10 strip
+utilization by this plan's definition  46.6%                        07
+local use, outer channels              51.7% west, 52.4% east       07
+local use, center channel              50.8%                        07
+SRAMs' share of the core               59.2%                        07
 =====================================  ===========================  ===================
 
-The outline is not frozen yet. It is fixed at RTL freeze from the measured area
-after the clock tree and repair.
+6.5 RTL freeze
+--------------
+
+The RTL is frozen at commit d6ea7da, whose layout (commit 64e6826, run record
+07) passed sign-off in every mode at ss, tt and ff. The die outline is fixed
+at 2,028.16 x 1,937.20 um in the flow's settings. From here on every RTL change
+needs a reason from a report, a review or a failing test, and is recorded with
+it.
 
 7. Clocking
 ===========

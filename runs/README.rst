@@ -8,8 +8,11 @@ Runs
 Each run that decided something has a record in this folder. The following
 table gives their main figures. WNS and TNS are the setup figures of core_clk,
 the worst clock, at ss_100C_1v60 with 5% OCV and 3% setup uncertainty, with
-ideal clocks before the tree. Hold is the worst hold slack over ss and
-ff_n40C_1v95. Area is the standard-cell area without SRAMs, taps or fill.
+ideal clocks before the tree, and with the built trees and extracted
+parasitics from run 05 on (runs 06 and 07 as sign-off reads them, over every
+mode). Hold is the worst hold slack over ss and ff_n40C_1v95 (and tt in
+sign-off). DRC is the router's marker count, or sign-off's KLayout DRC where
+it ran. Area is the standard-cell area without SRAMs, taps or fill.
 
 =====  ====================================  =============  =========  =========  =============  ==========  ==========  ============
 Run    Design                                Stage reached  WNS (ns)   TNS (ns)   Hold (ns)      Overflow    DRC         Area (um2)
@@ -20,6 +23,9 @@ Run    Design                                Stage reached  WNS (ns)   TNS (ns) 
 03     FLOWS = 4, RTL of 19:00 to 19:30      final (trial)  -0.044     -0.080     -2.81 (shift)  27,461      598, 293    636,996
                                                                                                  tracks      shorts
 04     FLOWS = 2, commit f268983             placement      +0.386     0.00                                              599,980
+05     time copies, own tree, ef2fead        final          +0.344     0.00       +0.097 (ff)    none        0           621,570
+06     cbb3f54, full sign-off                final          +0.389     0.00       +0.074         none        0           620,317
+07     frozen RTL, commit 64e6826            sign-off PASS  +0.376     0.00       +0.093 (ff)    none        0           626,901
 =====  ====================================  =============  =========  =========  =============  ==========  ==========  ============
 
 Records:
@@ -32,6 +38,13 @@ Records:
   in the read channels and the insertion delay.
 - 04-trial-netlist.rst: the trial netlist as CI builds it, through placement,
   with the early sign-off, equivalence and the project's own checks.
+- 05-time-copies-and-tree.rst: the copies of the core time value that ended
+  the routing overflow, the core_clk tree built by location, and the first
+  full sign-off, which failed on net names.
+- 06-second-signoff.rst: the first full sign-off of the whole routed layout
+  and its failures.
+- 07-signoff-pass.rst: SIGNOFF PASS on the frozen RTL, the project's own checks
+  and the frozen layout's figures.
 
-The pictures in images/ are made by ``make picture-placed``
-(scripts/picture.tcl, reduced to 400 pixels).
+The pictures in images/ are made by ``make picture-placed`` (placed) and
+``make picture`` (routed), with scripts/picture.tcl, reduced to 400 pixels.
