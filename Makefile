@@ -59,7 +59,7 @@ FORCE:
 # ==============================================================================
 
 .PHONY: gray-skew picture-placed views bench synth floorplan place cts route final gds clock-report clock-report-fails signoff-layout early check-floorplan check-floorplan-fails picture equivalence ci clean \
-        signoff signoff-full scan-shift-final gray-skew-final controller-sim controller-sim-final proof proof-fails
+        handoff signoff signoff-full scan-shift-final gray-skew-final controller-sim controller-sim-final proof proof-fails
 
 views: $(SRAM_LEF) $(SRAM_LIB)
 
@@ -205,6 +205,26 @@ signoff-layout: $(BUILD)/final/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks,placement,routing,antenna,grid,macros \
 	    --out build/signoff/layout -j $(THREADS)
 
+# Hand-off views: GDS, abstract LEF, a Liberty model for each corner (each
+# written in a session of its own), netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(BUILD)/final/$(DESIGN).gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/environment.sdc $(HANDOFF)/constraints/
+	sed '/^set_driving_cell/d' constraints/environment.sdc > $(HANDOFF)/environment.sdc
+	sed 's|\[file join \[file dirname \[info script\]\] environment.sdc\]|$(HANDOFF)/environment.sdc|' \
+	    constraints/func.sdc > $(HANDOFF)/model.sdc
+	! grep -q set_driving_cell $(HANDOFF)/model.sdc $(HANDOFF)/environment.sdc
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/model.sdc FLOW_DB=$(BUILD)/final/$(DESIGN).odb FLOW_OUT=$(HANDOFF) \
+	        $(call layout,flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) || exit 1; \
+	done
+	rm $(HANDOFF)/model.sdc $(HANDOFF)/environment.sdc
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/*.spef $(HANDOFF)/
+	ls $(HANDOFF)
+
 # Full sign-off of the routed block: every check, every mode, both corners
 signoff-full: $(BUILD)/final/$(DESIGN).gds
 	mkdir -p build/signoff
@@ -276,7 +296,7 @@ gray-skew-final: $(BUILD)/final/$(DESIGN).def
 # the project's own checks on the routed block. Each step runs even if an
 # earlier one failed.
 SIGNOFF_STEPS := signoff-full clock-report clock-report-fails scan-shift-final scan-shift-fails xcheck xcheck-fails \
-                 controller-sim controller-sim-final controller-sim-fails proof proof-fails check-floorplan gray-skew-final
+                 controller-sim controller-sim-final controller-sim-fails proof proof-fails check-floorplan gray-skew-final handoff
 
 signoff:
 	@passed=0; failed=0; \
