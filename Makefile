@@ -408,4 +408,4 @@ ci:
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence \
 	    $(BUILD)/check $(BUILD)/picture $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/clocks \
-	    $(BUILD)/clocks_fails build/scan build/xcheck build/controller build/proof
+	    $(BUILD)/clocks_fails $(BUILD)/handoff build/scan build/xcheck build/controller build/proof
