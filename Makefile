@@ -59,7 +59,7 @@ FORCE:
 # ==============================================================================
 
 .PHONY: gray-skew picture-placed views bench synth floorplan place cts route final gds clock-report clock-report-fails signoff-layout early check-floorplan check-floorplan-fails picture equivalence ci clean \
-        handoff signoff signoff-full scan-shift-final gray-skew-final controller-sim controller-sim-final proof proof-fails
+        handoff signoff signoff-full signoff-record scan-shift-final gray-skew-final controller-sim controller-sim-final proof proof-fails
 
 views: $(SRAM_LEF) $(SRAM_LIB)
 
@@ -225,8 +225,15 @@ handoff: $(BUILD)/final/$(DESIGN).gds
 	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/*.spef $(HANDOFF)/
 	ls $(HANDOFF)
 
-# Full sign-off of the routed block: every check, every mode, both corners
+# Full sign-off of the routed block: every check, every mode, every corner.
+# Its main figures must lie within 2% of runs/signoff.csv; after a change that
+# moves them, make signoff-record writes them anew, to be committed.
 signoff-full: $(BUILD)/final/$(DESIGN).gds
+	mkdir -p build/signoff
+	signoff run signoff/$(DESIGN).toml --out build/signoff/full -j $(THREADS) > build/signoff/full.log 2>&1; \
+	    status=$$?; tail -n 40 build/signoff/full.log; exit $$status
+
+signoff-record: $(BUILD)/final/$(DESIGN).gds
 	mkdir -p build/signoff
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff/full -j $(THREADS) > build/signoff/full.log 2>&1; \
 	    status=$$?; tail -n 40 build/signoff/full.log; exit $$status
