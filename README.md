@@ -24,7 +24,7 @@ in [runs/](runs/README.rst)), with the project's own checks passing on the
 same layout. The RTL is frozen at commit d6ea7da and the die outline at
 2,028.16 x 1,937.20 um (doc/plan.rst, section 6.5). The figures below come
 from run 07 unless the table says otherwise. The clean rebuild by
-`make signoff` and CI on the final commit are reported in the last section.
+`make signoff` and CI are reported under "Rebuild and CI".
 
 The following table gives the targets against the measured results.
 
@@ -104,6 +104,19 @@ Build output goes to `build/`, which is never committed.
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table and run records |
 | `tools/` | tool command lines, synthesis scripts and versions |
+
+## Rebuild and CI
+
+`make signoff` on a fresh clone of commit 5a343de, whose RTL, constraints and
+flow are those of run 07, rebuilt the block to GDS and ended with
+`signoff: 14 passed, 0 failed` in 22 min 14 s. Its sign-off gave
+`SIGNOFF PASS inkster_pdv: 29 passed`, and its routed DEF and recorded figures
+equal those of run 07. Later commits add the hand-off views (`make handoff`,
+now the last step of `make signoff`), the comparison of the recorded figures,
+and documents.
+
+CI (`bash .ci/run`, which runs `make ci`) on a fresh clone of commit dc79d17
+with an empty HOME ended with `ci: 17 passed, 0 failed` in 8 min 13 s.
 
 ## Known weaknesses
 
