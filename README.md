@@ -113,7 +113,9 @@ flow are those of run 07, rebuilt the block to GDS and ended with
 `SIGNOFF PASS inkster_pdv: 29 passed`, and its routed DEF and recorded figures
 equal those of run 07. Later commits add the hand-off views (`make handoff`,
 now the last step of `make signoff`), the comparison of the recorded figures,
-and documents.
+and documents. `make signoff-full` in that comparing form, on the same layout
+at commit 0a5316f, gave `SIGNOFF PASS inkster_pdv: 30 passed`, its record
+check matching 19 figures with runs/signoff.csv.
 
 CI (`bash .ci/run`, which runs `make ci`) on a fresh clone of commit dc79d17
 with an empty HOME ended with `ci: 17 passed, 0 failed` in 8 min 13 s.
