@@ -332,11 +332,37 @@ in units of 2^-16 ns and modulo 2^64, where D is the frame's delay in ns
 the release on the cycle grid.
 
 A committed frame that is at the head of its flow becomes eligible in the first
-cycle, from its commit on, in which now >= T, compared as unsigned 64-bit
-values. A frame reaches the head of its flow once every earlier frame of its
-flow has been released. The core time value wraps after 2^48 ns (about 78
-hours) without a core reset, and a frame whose target lies beyond the wrap can
-then be released early.
+cycle, from its commit on, in which now - T, taken modulo 2^64 as a signed
+64-bit value, is not negative. A frame reaches the head of its flow once every
+earlier frame of its flow has been released.
+
+The core time value wraps after 2^64 units (2^48 ns, about 78.2 hours) without
+a core reset, and the compare holds across the wrap as long as the true
+difference now - T lies between -2^63 and 2^63 - 1 units. The following table
+gives this range in ns at the reset increments (section 9.5), at which now
+advances by 65,536 units per ns (0xA0000 per 10 ns tick, or 0xCCCCD per
+cycle before the first tick step).
+
+=======================================  ==================================
+Condition                                Range
+=======================================  ==================================
+T ahead of now, at any cycle             at most 2^47 ns (about 39.1 hours)
+Wait at the head of the flow after T     less than 2^47 ns
+=======================================  ==================================
+
+No legal delay leaves this range. At its commit a frame's target lies ahead of
+now by at most D + 96 ns, and D is below 2^32 ns (section 6), so T - now is
+below 2^32 + 96 ns, about 4.3 s, far inside 2^47 ns. A frame that waits at the
+head of its flow for 2^47 ns or more after its target, which needs tx tready
+held low for over 39 hours, is not eligible again until the difference wraps
+once more.
+
+Release 1.0 (global register REVISION reads 0) compared now >= T as unsigned
+64-bit values. There a frame committed less than its delay before the wrap got
+a small T after the modulo and was released at once, and a frame whose T lay
+between the last value of now before the wrap and 2^64 was not released until
+the next wrap, so its flow stopped and its later frames were dropped as the
+buffer filled.
 
 When the heads of several flows are eligible in one cycle, they are released
 round robin, starting with the flow after the one released last.
@@ -576,7 +602,12 @@ Address  Name        Bits   Type   Reset         Content
 0x004    PARAMS      3:0    RO     FLOWS         flows per direction
                      15:8   RO     24            slots per direction
 0x008    SCRATCH     31:0   RW     0             no function
+0x00C    REVISION    31:0   RO     1             design revision
 =======  ==========  =====  =====  ============  ===================================
+
+REVISION is 1 from ECO 1 (release 1.1) on, whose release compare holds across
+the wrap of the core time value (section 5.2). A release 1.0 block reads 0 at
+this address, as at any reserved word.
 
 9.4 Time-of-day registers
 -------------------------
