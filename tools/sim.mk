@@ -49,30 +49,30 @@ passed = test "$$(cat $(1)/status)" = 0 && [[ "$$(tail -n 1 $(1)/sim.log)" == PA
 .PHONY: scan-shift-fails xcheck-fails
 
 # Expected chain lengths, from the placement's chain report
-build/scan/chains.f: $(BUILD)/place/placed.odb tests/scan/chain_lengths.py
+$(CHECKS)/scan/chains.f: $(BUILD)/place/placed.odb tests/scan/chain_lengths.py
 	mkdir -p $(@D)
 	python3 tests/scan/chain_lengths.py $(BUILD)/place/scan_chains.rpt $(BUILD)/place/$(DESIGN).v $@ \
-	    > build/scan/chains.log
+	    > $(CHECKS)/scan/chains.log
 
 # $(1) netlist, $(2) run folder
 define scan_shift
-	$(call simulate,scan_shift_tb,$(1) tests/scan/scan_shift_tb.sv -f build/scan/chains.f,$(2))
+	$(call simulate,scan_shift_tb,$(1) tests/scan/scan_shift_tb.sv -f $(CHECKS)/scan/chains.f,$(2))
 	$(call verdict,$(2),scan shift)
 endef
 
 # The check must fail on a copy of the stitched netlist with one chain cut,
 # and on one with two scan inputs swapped.
-scan-shift-fails: build/scan/chains.f
+scan-shift-fails: $(CHECKS)/scan/chains.f
 	for mode in cut swap; do \
-	    python3 tests/scan/break_chain.py $$mode $(BUILD)/place/$(DESIGN).v build/scan/$$mode.v; \
-	    if cmp -s $(BUILD)/place/$(DESIGN).v build/scan/$$mode.v; then echo "scan-shift-fails: $$mode changed nothing"; exit 1; fi; \
+	    python3 tests/scan/break_chain.py $$mode $(BUILD)/place/$(DESIGN).v $(CHECKS)/scan/$$mode.v; \
+	    if cmp -s $(BUILD)/place/$(DESIGN).v $(CHECKS)/scan/$$mode.v; then echo "scan-shift-fails: $$mode changed nothing"; exit 1; fi; \
 	done
-	$(call scan_shift,build/scan/cut.v,build/scan/cut)
-	$(call scan_shift,build/scan/swap.v,build/scan/swap)
+	$(call scan_shift,$(CHECKS)/scan/cut.v,$(CHECKS)/scan/cut)
+	$(call scan_shift,$(CHECKS)/scan/swap.v,$(CHECKS)/scan/swap)
 	for mode in cut swap; do \
-	    if $(call passed,build/scan/$$mode); then \
+	    if $(call passed,$(CHECKS)/scan/$$mode); then \
 	        echo "scan-shift-fails: the check passed the netlist with scan inputs $$mode"; exit 1; fi; \
-	    grep -qE '^FAIL scan shift: [1-9][0-9]* of 8 chains broken' build/scan/$$mode/verdict; \
+	    grep -qE '^FAIL scan shift: [1-9][0-9]* of 8 chains broken' $(CHECKS)/scan/$$mode/verdict; \
 	done
 	echo "scan-shift-fails: the check failed on both broken netlists, as it must"
 
@@ -88,18 +88,18 @@ endef
 
 # The check must fail on the RTL with the reset of axil_bvalid taken out, and
 # must name that output.
-XCHECK_MUTANT := build/xcheck/mutant/pdv_regs.sv
+XCHECK_MUTANT := $(CHECKS)/xcheck/mutant/pdv_regs.sv
 
 xcheck-fails:
 	test -n "$(filter rtl/pdv_regs.sv,$(RTL_FILES))"
 	mkdir -p $(dir $(XCHECK_MUTANT))
 	awk '!cut && /^ +axil_bvalid   <= 1.b0;/ { cut = 1; next } { print }' rtl/pdv_regs.sv > $(XCHECK_MUTANT)
 	test "$$(diff rtl/pdv_regs.sv $(XCHECK_MUTANT) | grep -c '^<')" = 1
-	$(call xcheck_run,$(patsubst rtl/pdv_regs.sv,$(XCHECK_MUTANT),$(RTL_FILES)),build/xcheck/mutant/run)
-	if $(call passed,build/xcheck/mutant/run); then \
+	$(call xcheck_run,$(patsubst rtl/pdv_regs.sv,$(XCHECK_MUTANT),$(RTL_FILES)),$(CHECKS)/xcheck/mutant/run)
+	if $(call passed,$(CHECKS)/xcheck/mutant/run); then \
 	    echo "xcheck-fails: the check passed the RTL without the reset of axil_bvalid"; exit 1; fi
-	grep -qE '^FAIL xcheck: [1-9]' build/xcheck/mutant/run/verdict
-	grep -q '^unknown: axil_bvalid in' build/xcheck/mutant/run/sim.log
+	grep -qE '^FAIL xcheck: [1-9]' $(CHECKS)/xcheck/mutant/run/verdict
+	grep -q '^unknown: axil_bvalid in' $(CHECKS)/xcheck/mutant/run/sim.log
 	echo "xcheck-fails: the check failed and named axil_bvalid, as it must"
 
 # ==============================================================================
@@ -125,24 +125,24 @@ endef
 # the capture pulse. Each must be named in the first failure.
 CONTROLLER_RTL := rtl/pdv_clock_controller.sv
 
-controller_mutant = $(patsubst $(CONTROLLER_RTL),build/controller/$(1)/pdv_clock_controller.sv,$(RTL_FILES))
+controller_mutant = $(patsubst $(CONTROLLER_RTL),$(CHECKS)/controller/$(1)/pdv_clock_controller.sv,$(RTL_FILES))
 
 controller-sim-fails:
 	test -n "$(filter $(CONTROLLER_RTL),$(RTL_FILES))"
 	for mode in late switch; do \
-	    mkdir -p build/controller/$$mode; \
-	    python3 tests/controller/mutate.py $$mode $(CONTROLLER_RTL) build/controller/$$mode/pdv_clock_controller.sv; \
+	    mkdir -p $(CHECKS)/controller/$$mode; \
+	    python3 tests/controller/mutate.py $$mode $(CONTROLLER_RTL) $(CHECKS)/controller/$$mode/pdv_clock_controller.sv; \
 	done
-	$(call controller_sim,$(call controller_mutant,late),build/controller/late/run)
-	$(call controller_sim,$(call controller_mutant,switch),build/controller/switch/run)
+	$(call controller_sim,$(call controller_mutant,late),$(CHECKS)/controller/late/run)
+	$(call controller_sim,$(call controller_mutant,switch),$(CHECKS)/controller/switch/run)
 	for mode in late switch; do \
-	    if $(call passed,build/controller/$$mode/run); then \
+	    if $(call passed,$(CHECKS)/controller/$$mode/run); then \
 	        echo "controller-sim-fails: the check passed the controller with mutant $$mode"; exit 1; fi; \
 	done
 	grep -qE '^FAIL controller: [1-9][0-9]* failures, the first: capture 1: core root pulses at edges 12, expected 11' \
-	    build/controller/late/run/verdict
+	    $(CHECKS)/controller/late/run/verdict
 	grep -qE '^FAIL controller: [1-9][0-9]* failures, the first: capture 1: glitch, core root high for 0.000 ns' \
-	    build/controller/switch/run/verdict
+	    $(CHECKS)/controller/switch/run/verdict
 	echo "controller-sim-fails: the check failed on both broken controllers, as it must"
 
 # ==============================================================================
@@ -154,7 +154,7 @@ controller-sim-fails:
 # Each corner's folder holds a copy of the routed netlist, the SDF that the
 # timer wrote from it and the leaves that it chose (Makefile, SDF rule).
 TIMED_CORNERS := ss_100C_1v60 ff_n40C_1v95
-TIMED_DIR     := build/controller_timed
+TIMED_DIR     := $(CHECKS)/controller_timed
 
 # The kit's cell models without FUNCTIONAL carry the specify paths that the
 # SDF annotates. Timing checks only report, so a sampled edge near a data
