@@ -15,6 +15,10 @@ SHELL  := /bin/bash
 DESIGN := inkster_pdv
 BUILD  := build/flow
 
+# Outputs of the checks, and the sign-off configuration of the layout in BUILD
+CHECKS         := build
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
 # Sources come from design.json; the layout reads the constraints of all modes
 # at once. Both may be given on the command line.
 DESIGN_JSON := design.json
@@ -40,6 +44,7 @@ SRAM_LIB  := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 
 include tools/tools.mk
 include tools/sim.mk
+include eco/eco.mk
 
 # Routed delays and clock leaves of one corner, from a copy of the routed
 # layout, for the clock controller simulation with delays
@@ -256,7 +261,7 @@ clock-report-fails: $(BUILD)/final/$(DESIGN).def
 # Sign-off of the routed layout, timing, electrical and layout groups
 signoff-layout: $(BUILD)/final/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks,placement,routing,antenna,grid,macros \
-	    --out build/signoff/layout -j $(THREADS)
+	    --out $(CHECKS)/signoff/layout -j $(THREADS)
 
 # Hand-off views: GDS, abstract LEF, a Liberty model for each corner (each
 # written in a session of its own), netlist, parasitics and constraints
@@ -316,30 +321,30 @@ handoff-sdc-compare-corners:
 # Its main figures must lie within 2% of runs/signoff.csv; after a change that
 # moves them, make signoff-record writes them anew, to be committed.
 signoff-full: $(BUILD)/final/$(DESIGN).gds
-	mkdir -p build/signoff
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full -j $(THREADS) > build/signoff/full.log 2>&1; \
-	    status=$$?; tail -n 40 build/signoff/full.log; exit $$status
+	mkdir -p $(CHECKS)/signoff
+	signoff run $(SIGNOFF_CONFIG) --out $(CHECKS)/signoff/full -j $(THREADS) > $(CHECKS)/signoff/full.log 2>&1; \
+	    status=$$?; tail -n 40 $(CHECKS)/signoff/full.log; exit $$status
 
 signoff-record: $(BUILD)/final/$(DESIGN).gds
-	mkdir -p build/signoff
-	signoff run signoff/$(DESIGN).toml --record --out build/signoff/full -j $(THREADS) > build/signoff/full.log 2>&1; \
-	    status=$$?; tail -n 40 build/signoff/full.log; exit $$status
+	mkdir -p $(CHECKS)/signoff
+	signoff run $(SIGNOFF_CONFIG) --record --out $(CHECKS)/signoff/full -j $(THREADS) > $(CHECKS)/signoff/full.log 2>&1; \
+	    status=$$?; tail -n 40 $(CHECKS)/signoff/full.log; exit $$status
 
 # Scan shift through every chain of the routed netlist
-scan-shift-final: build/scan/chains.f $(BUILD)/final/$(DESIGN).def
-	$(call scan_shift,$(BUILD)/final/$(DESIGN).v,build/scan/final)
-	@$(call passed,build/scan/final)
+scan-shift-final: $(CHECKS)/scan/chains.f $(BUILD)/final/$(DESIGN).def
+	$(call scan_shift,$(BUILD)/final/$(DESIGN).v,$(CHECKS)/scan/final)
+	@$(call passed,$(CHECKS)/scan/final)
 
 # Clock controllers from shift through capture and back, on the RTL
 controller-sim:
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or names none"; exit 1; }
-	$(call controller_sim,$(RTL_FILES),build/controller/rtl)
-	@$(call passed,build/controller/rtl)
+	$(call controller_sim,$(RTL_FILES),$(CHECKS)/controller/rtl)
+	@$(call passed,$(CHECKS)/controller/rtl)
 
 # The same on the routed netlist
 controller-sim-final: $(BUILD)/final/$(DESIGN).def
-	$(call controller_sim_routed,$(BUILD)/final/$(DESIGN).v,build/controller/final)
-	@$(call passed,build/controller/final)
+	$(call controller_sim_routed,$(BUILD)/final/$(DESIGN).v,$(CHECKS)/controller/final)
+	@$(call passed,$(CHECKS)/controller/final)
 
 # k-induction proof that the copies of the core time value trail the time
 # base by their lag, bit for bit, on smtbmc with z3. $(1) task, $(2) run
@@ -353,15 +358,15 @@ define prove
 endef
 
 proof:
-	$(call prove,prove,build/proof/prove)
-	$(call prove,short_reset,build/proof/short_reset)
-	$(call prove,late_start,build/proof/late_start)
-	$(call prove,late_cover,build/proof/late_cover)
+	$(call prove,prove,$(CHECKS)/proof/prove)
+	$(call prove,short_reset,$(CHECKS)/proof/short_reset)
+	$(call prove,late_start,$(CHECKS)/proof/late_start)
+	$(call prove,late_cover,$(CHECKS)/proof/late_cover)
 	for task in prove short_reset late_start; do \
-	    test "$$(cat build/proof/$$task.status)" = 0 && grep -q 'DONE (PASS, rc=0)' build/proof/$$task.log \
+	    test "$$(cat $(CHECKS)/proof/$$task.status)" = 0 && grep -q 'DONE (PASS, rc=0)' $(CHECKS)/proof/$$task.log \
 	        || { echo "proof: task $$task did not pass"; exit 1; }; \
 	done
-	test "$$(cat build/proof/late_cover.status)" = 0 && grep -q 'reached cover statement' build/proof/late_cover.log \
+	test "$$(cat $(CHECKS)/proof/late_cover.status)" = 0 && grep -q 'reached cover statement' $(CHECKS)/proof/late_cover.log \
 	    || { echo "proof: the late start did not reach the carry into the top part"; exit 1; }
 	echo "proof: all 4 tasks passed"
 
@@ -369,13 +374,13 @@ proof:
 # once now[48:34] reaches 15'h7FFE, about 2^16 cycles out of reset, so its
 # task starts late, just below that carry.
 proof-fails:
-	sh tests/proof/mutate.sh rtl/pdv_time_copy.sv build/proof/mutants
-	$(call prove,middle,build/proof/middle)
-	$(call prove,top,build/proof/top)
-	$(call prove,stage,build/proof/stage)
-	$(call prove,compare,build/proof/compare)
+	sh tests/proof/mutate.sh rtl/pdv_time_copy.sv $(CHECKS)/proof/mutants
+	$(call prove,middle,$(CHECKS)/proof/middle)
+	$(call prove,top,$(CHECKS)/proof/top)
+	$(call prove,stage,$(CHECKS)/proof/stage)
+	$(call prove,compare,$(CHECKS)/proof/compare)
 	for task in middle top stage compare; do \
-	    test "$$(cat build/proof/$$task.status)" = 2 && grep -q 'counterexample trace \[basecase\]' build/proof/$$task.log \
+	    test "$$(cat $(CHECKS)/proof/$$task.status)" = 2 && grep -q 'counterexample trace \[basecase\]' $(CHECKS)/proof/$$task.log \
 	        || { echo "proof-fails: mutant $$task gave no counterexample"; exit 1; }; \
 	done
 	echo "proof-fails: the proof failed on every mutant, as it must"
@@ -394,7 +399,7 @@ gray-skew-final: $(BUILD)/final/$(DESIGN).def
 SIGNOFF_STEPS := handoff signoff-full clock-report clock-budget clock-report-fails sram-timing sram-timing-fails \
                  scan-shift-final scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-final controller-sim-fails \
                  controller-sim-timed controller-sim-timed-fails proof proof-fails check-floorplan-final gray-skew-final \
-                 handoff-sdc-compare
+                 handoff-sdc-compare $(ECO_SIGNOFF_STEPS)
 
 signoff:
 	@passed=0; failed=0; \
@@ -469,15 +474,15 @@ $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha256
 # Scan shift through every chain of the placed netlist
 .PHONY: scan-shift xcheck
 
-scan-shift: build/scan/chains.f
-	$(call scan_shift,$(BUILD)/place/$(DESIGN).v,build/scan/stitched)
-	@$(call passed,build/scan/stitched)
+scan-shift: $(CHECKS)/scan/chains.f
+	$(call scan_shift,$(BUILD)/place/$(DESIGN).v,$(CHECKS)/scan/stitched)
+	@$(call passed,$(CHECKS)/scan/stitched)
 
 # No unknown control output after each reset, in four-state simulation of the RTL
 xcheck:
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or names none"; exit 1; }
-	$(call xcheck_run,$(RTL_FILES),build/xcheck/rtl)
-	@$(call passed,build/xcheck/rtl)
+	$(call xcheck_run,$(RTL_FILES),$(CHECKS)/xcheck/rtl)
+	@$(call passed,$(CHECKS)/xcheck/rtl)
 
 # ==============================================================================
 # CI and cleaning
@@ -485,7 +490,7 @@ xcheck:
 
 # Sign-off on the sources alone: lock, design, testbench, coverage and mutants
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CHECKS)/signoff/bench
 
 # Arrival spread of the Gray tick bits at their first synchronizer stages,
 # both corners, on the placed layout with ideal clocks
@@ -497,7 +502,8 @@ gray-skew: $(BUILD)/place/placed.odb
 
 # Each step runs even if an earlier one failed, so that one CI run shows them all
 CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails \
-            scan-shift scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-fails proof proof-fails gray-skew
+            scan-shift scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-fails proof proof-fails gray-skew \
+            eco-bench wrap-sim wrap-sim-release
 
 ci:
 	@passed=0; failed=0; \
@@ -511,4 +517,4 @@ ci:
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence \
 	    $(BUILD)/check $(BUILD)/picture $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/clocks \
-	    $(BUILD)/clocks_fails $(BUILD)/handoff build/scan build/xcheck build/controller build/controller_timed build/proof
+	    $(BUILD)/clocks_fails $(BUILD)/handoff $(CHECKS)/scan $(CHECKS)/xcheck $(CHECKS)/controller $(CHECKS)/controller_timed $(CHECKS)/proof
