@@ -17,6 +17,11 @@ synthesize = gatesyn tools/synth.tcl flow/settings $(1) "$(2)" $(3) $(THREADS) 2
 # Synthesis with every unit kept apart, for the cell count per unit
 synthesize_units = gatesyn tools/synth_units.tcl flow/settings $(1) "$(2)" $(3) $(THREADS) 2> $(3)/synth.log
 
+# Synthesis of one module alone at the slow corner, for a cell count: $(1) top,
+# $(2) sources, $(3) netlist
+synthesize_alone = gatesyn --top $(1) --lib $(SLOW_LIB) --lef $(word 1,$(CELL_LEFS)) --threads $(THREADS) \
+    --same-polarity -o $(3) $(2) 2> $(3).log
+
 # Synthesis ends with its summary message: $(1) output folder
 synthesis_finished = grep FLOW-040 $(1)/synth.log
 
