@@ -52,9 +52,15 @@ $(ECO_PATCH): $(ECO)/patch/inputs.sha256
 	    eco/changed_registers.txt $@ $(@D)/cones.rpt
 
 # The ECO on release 1.0's routed database, then fill, views and parasitics
-ECO_FINAL := $(ECO)/flow/final
+ECO_FLOW  := $(ECO)/flow
+ECO_FINAL := $(ECO_FLOW)/final
 
 eco-layout: $(ECO_FINAL)/$(DESIGN).def
+
+# In the makes of the checks below, BUILD is the ECO's folder and release
+# 1.0's rules of the final stage name the same files: these rules are then
+# left out.
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_FLOW)))
 
 $(ECO_FINAL)/inputs.sha256: FORCE $(ECO_PATCH) $(BUILD)/final/$(DESIGN).def
 	$(call stamp,$(ECO_PATCH) $(BUILD)/final/$(DESIGN).odb $(SDC_FILES) $(SDC_INCLUDES) flow/eco1.tcl flow/settings flow/setup.tcl flow/corners.tcl flow/legalize.tcl flow/summary.tcl flow/extract.tcl eco/removed_toml.py signoff/$(DESIGN)_eco1.removed.toml,$(TOOL_VERSIONS))
@@ -81,6 +87,7 @@ $(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).def scripts/gds_merge.py
 	    -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	    -rd lefs="$(CELL_LEFS) $(abspath $(SRAM_LEF))" -rd gds="$(CELL_GDS) $(SRAM_GDS)" > $(@D)/gds_merge.log
 	tail -2 $(@D)/gds_merge.log
+endif
 
 # ==============================================================================
 # Checks of the ECO's layout
@@ -90,8 +97,6 @@ $(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).def scripts/gds_merge.py
 # a make of its own with the ECO's folders. Release 1.0's views, synthesis
 # and placement stand beside the ECO's final folder, and no stage of the
 # layout is made again there.
-ECO_FLOW := $(ECO)/flow
-
 $(ECO_FLOW)/views $(ECO_FLOW)/synth $(ECO_FLOW)/place:
 	mkdir -p $(ECO_FLOW)
 	ln -sfn $(abspath $(BUILD))/$(notdir $@) $@
@@ -118,6 +123,27 @@ eco-paths: $(ECO_FINAL)/$(DESIGN).def
 	PATHS_DEF=$< PATHS_SPEF_DIR=$(ECO_FINAL) PATHS_REPORT=$(ECO)/check/eco_paths.rpt \
 	    openroad -no_splash -exit scripts/eco_paths.tcl > $(ECO)/check/eco_paths.log
 	grep '^ECO paths' $(ECO)/check/eco_paths.rpt
+
+# Cells of one release compare alone, the basis of the spare cells that a
+# metal-only version of the ECO would have needed
+.PHONY: eco-spare-estimate
+
+eco-spare-estimate:
+	mkdir -p $(ECO)/spares
+	$(call synthesize_alone,release_compare,eco/release_compare.sv,$(ECO)/spares/release_compare.v)
+	grep -o 'sky130_fd_sc_hd__[a-z0-9_]*' $(ECO)/spares/release_compare.v | sort | uniq -c | sort -rn \
+	    > $(ECO)/spares/release_compare.rpt
+	echo "eco-spare-estimate: $$(awk '{n += $$1} END {print n}' $(ECO)/spares/release_compare.rpt) cells a compare"
+	cat $(ECO)/spares/release_compare.rpt
+
+# Picture of the ECO's layout with its new cells marked
+.PHONY: eco-picture
+
+eco-picture: $(ECO_FINAL)/$(DESIGN).def scripts/picture.tcl scripts/picture_marks.py
+	mkdir -p $(ECO)/picture
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) PICTURE_DEF=$< PICTURE_PNG=$(ECO)/picture/layout.png \
+	    openroad -no_splash -exit scripts/picture.tcl > $(ECO)/picture/picture.log
+	python3 scripts/picture_marks.py $(ECO)/picture/layout.png $(BUILD)/final/$(DESIGN).def $< $(ECO)/picture/$(DESIGN).png
 
 # Steps of make signoff for ECO 1, after release 1.0's
 ECO_SIGNOFF_STEPS := $(addprefix eco-,$(ECO_CHECKS)) eco-paths wrap-sim wrap-sim-release wrap-sim-final wrap-sim-release-final

@@ -16,4 +16,9 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock "Instances/Physical/*" "Misc/Instances/Names"} {
     lappend hidden -display_option [list $control false]
 }
-save_image -width 1200 {*}$hidden $::env(PICTURE_PNG)
+# The die alone, so that a place maps to a pixel by scale
+set die [[ord::get_db_block] getDieArea]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
+               [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
+save_image -width 1200 -area $area {*}$hidden $::env(PICTURE_PNG)
