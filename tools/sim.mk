@@ -195,20 +195,40 @@ define annotated
 	else $(call guard_failed,$(1),SDF not annotated in full: $${line:-no annotation line}); fi
 endef
 
-# Timing checks at the controllers' own cells fail the run, except at the
-# first stage of the scan_en synchronizers, which samples scan_en as it
-# comes. Checks elsewhere (start from unknown values, entry, other
-# synchronizers) are counted. $(1) run folder
+# Every timing check must have a known cause, or it fails the run. A check at
+# the controllers' own cells fails the run, except at the first stage of the
+# scan_en synchronizers. The causes that are allowed elsewhere are the start
+# from unknown values before reset, the first stage of a synchronizer, which
+# samples another clock's data as it comes, and the fast edges that still
+# reach the domains at entry while the rise of scan_en settles at the scan
+# cells (the state is lost at entry). Each check's cause is written to
+# timing_checks_causes.rpt. $(1) run folder
 define controller_checks
 	@if [ ! -f $(1)/timing_checks.rpt ]; then $(call guard_failed,$(1),no timing check report); exit 0; fi; \
 	watch=$$(sed -n 's/^watching from \([0-9]*\) ps$$/\1/p' $(1)/sim.log); \
-	total=$$(tail -n +2 $(1)/timing_checks.rpt | wc -l); \
-	later=$$(tail -n +2 $(1)/timing_checks.rpt | awk -F'\t' -v watch="$${watch:-0}" '$$1 >= watch' | wc -l); \
-	tail -n +2 $(1)/timing_checks.rpt | awk -F'\t' '$$2 ~ /\.u_clk_(core|ts|axi)\./ && $$2 !~ /u_scan_en_sync\.stage1/' \
-	    > $(1)/controller_checks.rpt; \
-	echo "timing checks: $$total violations, $$later after reset, $$(wc -l < $(1)/controller_checks.rpt) at the controllers' cells"; \
+	entry=$$(sed -n 's/^entry edges from \([0-9]*\) ps to \([0-9]*\) ps$$/\1 \2/p' $(1)/sim.log); \
+	if [ -z "$$watch" ] || [ -z "$$entry" ]; then $(call guard_failed,$(1),no reset or entry window in sim.log); exit 0; fi; \
+	if [ "$$(head -n 1 $(1)/timing_checks.rpt)" != "$$(printf 't\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by')" ]; then \
+	    $(call guard_failed,$(1),unknown header in the timing check report); exit 0; fi; \
+	tail -n +2 $(1)/timing_checks.rpt | awk -F'\t' -v OFS='\t' -v watch=$$watch -v entry="$$entry" ' \
+	    BEGIN { split(entry, window, " ") } \
+	    NF != 8 || $$1 !~ /^[0-9]+$$/ || $$5 !~ /^[0-9]+$$/ || $$6 !~ /^[0-9]+$$/ { print "unparsed", $$0; next } \
+	    { first = $$5 < $$6 ? $$5 : $$6; last = $$5 < $$6 ? $$6 : $$5 } \
+	    $$2 ~ /\.u_clk_(core|ts|axi)\./ && $$2 !~ /u_scan_en_sync\.stage1/ { print "controller", $$0; next } \
+	    $$1 < watch { print "start", $$0; next } \
+	    $$2 ~ /_sync\.stage1\$$/ { print "synchronizer", $$0; next } \
+	    first >= window[1] && last <= window[2] { print "entry", $$0; next } \
+	    { print "unknown", $$0 }' > $(1)/timing_checks_causes.rpt; \
+	count() { awk -F'\t' -v cause="$$1" '$$1 == cause' $(1)/timing_checks_causes.rpt | wc -l; }; \
+	awk -F'\t' '$$1 == "controller"' $(1)/timing_checks_causes.rpt | cut -f2- > $(1)/controller_checks.rpt; \
+	awk -F'\t' '$$1 == "unknown" || $$1 == "unparsed"' $(1)/timing_checks_causes.rpt > $(1)/unknown_checks.rpt; \
+	echo "timing checks: $$(wc -l < $(1)/timing_checks_causes.rpt) violations, $$(count start) before reset," \
+	    "$$(count synchronizer) at first synchronizer stages, $$(count entry) at entry," \
+	    "$$(count controller) at the controllers' cells, $$(wc -l < $(1)/unknown_checks.rpt) without a known cause"; \
 	if [ -s $(1)/controller_checks.rpt ]; then \
-	    $(call guard_failed,$(1),timing checks at the controllers: $$(cut -f2,4 $(1)/controller_checks.rpt | head -2 | paste -sd ' ')); fi
+	    $(call guard_failed,$(1),timing checks at the controllers: $$(cut -f2,4 $(1)/controller_checks.rpt | head -2 | paste -sd ' ')); \
+	elif [ -s $(1)/unknown_checks.rpt ]; then \
+	    $(call guard_failed,$(1),timing checks without a known cause: $$(cut -f3,5,6 $(1)/unknown_checks.rpt | head -2 | paste -sd ' ')); fi
 endef
 
 timed_passed = test "$$(cat $(1)/status)" = 0 && [[ "$$(head -n 1 $(1)/verdict)" == PASS* ]]
@@ -232,21 +252,23 @@ controller-sim-timed: $(foreach corner,$(TIMED_CORNERS),$(TIMED_DIR)/$(corner)/$
 # The check must fail at ss on each bad input and name it first: test_mode,
 # the axi mux select, moved while axi_clk is high; the core mux select 40 ns
 # late, inside a launch pulse; a setup limit of 12 ns at a register of the
-# core controller; an SDF cell that the netlist lacks.
+# core controller, and of 12.7 ns at a core register outside the controllers;
+# an SDF cell that the netlist lacks.
 TIMED_FAILS := $(TIMED_DIR)/fails
 TIMED_SS    := $(TIMED_DIR)/ss_100C_1v60/$(DESIGN).sdf
 
 controller-sim-timed-fails: $(TIMED_SS)
 	rm -rf $(TIMED_FAILS)
 	mkdir -p $(TIMED_FAILS)
-	for mode in slow_select tight_setup lost_cell; do \
+	for mode in slow_select tight_setup tight_outside lost_cell; do \
 	    python3 tests/controller/bad_sdf.py $$mode $(TIMED_SS) $(TIMED_FAILS)/$$mode.sdf || exit 1; \
 	done
 	$(call controller_sim_timed,ss_100C_1v60,$(TIMED_SS),$(TIMED_FAILS)/axi_high,+mode_edge_in_axi_high)
 	$(call controller_sim_timed,ss_100C_1v60,$(TIMED_FAILS)/slow_select.sdf,$(TIMED_FAILS)/slow_select)
 	$(call controller_sim_timed,ss_100C_1v60,$(TIMED_FAILS)/tight_setup.sdf,$(TIMED_FAILS)/tight_setup)
+	$(call controller_sim_timed,ss_100C_1v60,$(TIMED_FAILS)/tight_outside.sdf,$(TIMED_FAILS)/tight_outside)
 	$(call controller_sim_timed,ss_100C_1v60,$(TIMED_FAILS)/lost_cell.sdf,$(TIMED_FAILS)/lost_cell)
-	for mode in axi_high slow_select tight_setup lost_cell; do \
+	for mode in axi_high slow_select tight_setup tight_outside lost_cell; do \
 	    if $(call timed_passed,$(TIMED_FAILS)/$$mode); then \
 	        echo "controller-sim-timed-fails: the check passed the bad input $$mode"; exit 1; fi; \
 	done
@@ -256,6 +278,8 @@ controller-sim-timed-fails: $(TIMED_SS)
 	    | grep -qE '^FAIL controller timed: [1-9][0-9]* failures, the first: capture [0-9]+: short pulse, core root high for'
 	head -n 1 $(TIMED_FAILS)/tight_setup/verdict \
 	    | grep -qE '^FAIL controller timed: timing checks at the controllers: \S*u_clk_core\.gate_enable_q\S*\s+\$$setup'
+	head -n 1 $(TIMED_FAILS)/tight_outside/verdict \
+	    | grep -qE '^FAIL controller timed: timing checks without a known cause: \S*u_timebase\.g_tick_sync\[0\]\.u_sync\.q\S*\s+\$$setup'
 	head -n 1 $(TIMED_FAILS)/lost_cell/verdict \
 	    | grep -qE '^FAIL controller timed: SDF not annotated in full: .*cells [0-9]+/[0-9]+ matched \(1 not found'
 	echo "controller-sim-timed-fails: the check failed on every bad input, as it must"
