@@ -15,8 +15,14 @@ SELECT_DELAY_NS = 40.0
 # which its own sequencer breaks in every capture
 SETUP_LIMIT_NS = 12.0
 
+# The data of the second stage of the tick synchronizer of bit 0 moves one
+# clock-to-output delay after the edge, so this limit leaves less than that
+# delay of the 12.8 ns cycle and every move of the bit breaks it.
+OUTSIDE_SETUP_LIMIT_NS = 12.7
+
 SELECT_WIRE = re.compile(r"^(\s*\(INTERCONNECT \S+ u_clk_core\\\.u_mux\\\.u_cell\.S )(.*\))\)\s*$")
 GATE_REGISTER = re.compile(r"^\s*\(INSTANCE u_clk_core\\\.gate_enable_q\S*\)\s*$")
+TICK_REGISTER = re.compile(r"^\s*\(INSTANCE u_timebase\\\.g_tick_sync\\\[0\\\]\\\.u_sync\\\.q\S*\)\s*$")
 MUX_CELL = re.compile(r"^(\s*\(INSTANCE )(u_clk_core\\\.u_mux\\\.u_cell)(\)\s*)$")
 SETUP = re.compile(r"^(\s*\(SETUP \([a-z]+ D\) \(posedge CLK\) ).*$")
 TRIPLE = re.compile(r"\(([-0-9.]*):([-0-9.]*):([-0-9.]*)\)")
@@ -38,20 +44,30 @@ def slow_select(lines):
     return [number]
 
 
-# tight_setup: setup limits of the core gate enable register near a cycle
-def tight_setup(lines):
+# Setup limits of D near a cycle at the register that the pattern names
+def tighten(lines, register, limit_ns):
     changed = []
     inside = False
     for number, line in enumerate(lines):
-        if GATE_REGISTER.match(line):
+        if register.match(line):
             inside = True
         elif line.strip().startswith("(INSTANCE"):
             inside = False
         elif inside and SETUP.match(line):
-            limit = f"({SETUP_LIMIT_NS:.4f}::{SETUP_LIMIT_NS:.4f})"
+            limit = f"({limit_ns:.4f}::{limit_ns:.4f})"
             lines[number] = SETUP.match(line).group(1) + limit + ")\n"
             changed.append(number)
     return changed
+
+
+# tight_setup: setup limits of the core gate enable register near a cycle
+def tight_setup(lines):
+    return tighten(lines, GATE_REGISTER, SETUP_LIMIT_NS)
+
+
+# tight_outside: setup limits of a core register outside the controllers
+def tight_outside(lines):
+    return tighten(lines, TICK_REGISTER, OUTSIDE_SETUP_LIMIT_NS)
 
 
 # lost_cell: the core mux under a name that the netlist lacks
@@ -66,6 +82,7 @@ def lost_cell(lines):
 MUTANTS = {
     "slow_select": slow_select,
     "tight_setup": tight_setup,
+    "tight_outside": tight_outside,
     "lost_cell": lost_cell,
 }
 

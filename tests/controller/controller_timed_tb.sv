@@ -699,6 +699,34 @@ module controller_timed_tb;
              counts[CORE], counts[TS], counts[AXI], slot[CORE], slot[TS], phase_text);
   endfunction
 
+  // Fast edges that still reach the domains after scan_en rises at entry,
+  // while scan_en settles at the scan cells. The window ends 1 ns after the
+  // last rise at any point, and the run's timing checks inside it are put
+  // down to entry.
+  function automatic void entry_edges(real start, real stop);
+    real observed[$];
+    real last;
+    int  counts[DOMAINS];
+
+    last = -1.0;
+    for (int index = 0; index < POINTS; index++) begin
+      select(point_rises[index], start, stop, observed);
+      if (index % POSITIONS == LATE) begin
+        counts[index / POSITIONS] = observed.size();
+      end
+      if (observed.size() > 0 && observed[$] > last) begin
+        last = observed[$];
+      end
+    end
+    if (last < 0.0) begin
+      fail("entry: no clock edge after scan_en rose");
+      return;
+    end
+    $display("entry edges from %0d ps to %0d ps", longint'(start * 1000.0), longint'((last + MARGIN_NS) * 1000.0));
+    $display("entry: %0d core, %0d ts and %0d axi edges at the late leaves after scan_en rose", counts[CORE],
+             counts[TS], counts[AXI]);
+  endfunction
+
   // ==========================================================================
   // Protocol steps
   // ==========================================================================
@@ -801,8 +829,10 @@ module controller_timed_tb;
     wait_mode_edge(3.0);
     test_mode = 1'b1;
     scan_en   = 1'b1;
+    start     = $realtime;
     repeat (SETTLE_CYCLES + 4) @(posedge core_clk);
     #3.0;
+    entry_edges(start, $realtime);
 
     // Shift and capture, every pair of bits on both controllers
     for (int number = 0; number < CAPTURES; number++) begin
