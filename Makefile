@@ -264,17 +264,26 @@ signoff-layout: $(BUILD)/final/$(DESIGN).def
 	    --out $(CHECKS)/signoff/layout -j $(THREADS)
 
 # Hand-off views: GDS, abstract LEF, a Liberty model for each corner (each
-# written in a session of its own), netlist, parasitics and constraints
+# written in a session of its own), netlist, parasitics and constraints. Each
+# mode's constraints come as one file for a timer that loads both corners in
+# one session and one file for each corner alone, whose port budgets name the
+# reference pins that the project's constraints pick at that corner.
 HANDOFF := $(BUILD)/handoff
 
 handoff: $(BUILD)/final/$(DESIGN).gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/constraints
 	for mode in func shift capture; do \
-	    HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF)/constraints HANDOFF_DEF=$(BUILD)/final/$(DESIGN).def \
-	    HANDOFF_SPEF_DIR=$(BUILD)/final openroad -no_splash -exit scripts/handoff_sdc.tcl \
-	        > $(HANDOFF)/handoff_sdc_$$mode.log 2>&1 || { tail -3 $(HANDOFF)/handoff_sdc_$$mode.log; exit 1; }; \
+	    for corner in both ss_100C_1v60 ff_n40C_1v95; do \
+	        { HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/constraints \
+	          HANDOFF_DEF=$(BUILD)/final/$(DESIGN).def HANDOFF_SPEF_DIR=$(BUILD)/final \
+	          openroad -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF)/handoff_sdc_$$mode.$$corner.log 2>&1 \
+	          || touch $(HANDOFF)/handoff_sdc_$$mode.$$corner.failed; } & \
+	    done; wait; \
 	done
+	if ls $(HANDOFF)/*.failed > /dev/null 2>&1; then \
+	    for failed in $(HANDOFF)/*.failed; do tail -3 $${failed%.failed}.log; done; exit 1; fi
+	test $$(ls $(HANDOFF)/constraints/*.sdc | wc -l) -eq 9
 	sed '/^set_driving_cell/d' constraints/environment.sdc > $(HANDOFF)/environment.sdc
 	sed 's|\[file join \[file dirname \[info script\]\] environment.sdc\]|$(HANDOFF)/environment.sdc|' \
 	    constraints/func.sdc > $(HANDOFF)/model.sdc
@@ -310,12 +319,23 @@ handoff-sdc-compare:
 	grep 'PORT SLACK COMPARE FAIL' $(BUILD)/handoff_compare/bad.log
 
 # The same comparison with one corner loaded in each session, as sign-off
-# times. Each mode's file names one reference pin for its port delays, where
-# the project's constraints pick one at each corner, so the slacks of some
-# ports differ by a few picoseconds; this target reports them.
+# times, against the file of each mode and corner, and the comparison fails on
+# a changed input delay in the file of one corner
 handoff-sdc-compare-corners:
-	COMPARE_SESSIONS=corner COMPARE_HANDOFF=$(HANDOFF)/constraints COMPARE_OUT=$(BUILD)/handoff_compare/corner \
+	rm -rf $(BUILD)/handoff_compare_corners
+	mkdir -p $(BUILD)/handoff_compare_corners/bad
+	COMPARE_SESSIONS=corner COMPARE_HANDOFF=$(HANDOFF)/constraints COMPARE_OUT=$(BUILD)/handoff_compare_corners/corner \
 	    openroad -no_splash -exit scripts/port_slack_compare.tcl
+	cp $(HANDOFF)/constraints/*.sdc $(BUILD)/handoff_compare_corners/bad/
+	sed -i 's/^\(set_input_delay -clock ts_clk .* -max\) 5\.0 /\1 5.1 /' $(BUILD)/handoff_compare_corners/bad/func_ff_n40C_1v95.sdc
+	! cmp -s $(HANDOFF)/constraints/func_ff_n40C_1v95.sdc $(BUILD)/handoff_compare_corners/bad/func_ff_n40C_1v95.sdc
+	if COMPARE_SESSIONS=corner COMPARE_MODES=func COMPARE_HANDOFF=$(BUILD)/handoff_compare_corners/bad \
+	    COMPARE_OUT=$(BUILD)/handoff_compare_corners/bad_run openroad -no_splash -exit scripts/port_slack_compare.tcl \
+	    > $(BUILD)/handoff_compare_corners/bad.log 2>&1; then \
+	    echo "handoff-sdc-compare-corners: the comparison passed a changed tref input delay"; exit 1; fi
+	grep -q '^func ff_n40C_1v95 tref_pps: setup' $(BUILD)/handoff_compare_corners/bad.log
+	echo "handoff-sdc-compare-corners: the comparison failed as it must:"
+	grep 'PORT SLACK COMPARE FAIL' $(BUILD)/handoff_compare_corners/bad.log
 
 # Full sign-off of the routed block: every check, every mode, every corner.
 # Its main figures must lie within 2% of runs/signoff.csv; after a change that
@@ -399,7 +419,7 @@ gray-skew-final: $(BUILD)/final/$(DESIGN).def
 SIGNOFF_STEPS := handoff signoff-full clock-report clock-budget clock-report-fails sram-timing sram-timing-fails \
                  scan-shift-final scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-final controller-sim-fails \
                  controller-sim-timed controller-sim-timed-fails proof proof-fails check-floorplan-final gray-skew-final \
-                 handoff-sdc-compare $(ECO_SIGNOFF_STEPS)
+                 handoff-sdc-compare handoff-sdc-compare-corners $(ECO_SIGNOFF_STEPS)
 
 signoff:
 	@passed=0; failed=0; \

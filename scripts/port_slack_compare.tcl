@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------------------
 #
 # openroad -no_splash -exit scripts/port_slack_compare.tcl, from the project root.
-# Environment: COMPARE_HANDOFF (folder with the hand-off func.sdc, shift.sdc
-# and capture.sdc), COMPARE_OUT (work folder, report in COMPARE_OUT/ports.rpt),
+# Environment: COMPARE_HANDOFF (folder with the hand-off SDC, MODE.sdc for
+# sessions of both corners and MODE_CORNER.sdc for sessions of one corner),
+# COMPARE_OUT (work folder, report in COMPARE_OUT/ports.rpt),
 # COMPARE_DEF and COMPARE_SPEF_DIR (default: the routed block), COMPARE_MODES
 # (default all three), COMPARE_SESSIONS (corner: one corner in each timer
 # session, as sign-off times; both: both corners in one), COMPARE_JOBS (timer
@@ -122,8 +123,21 @@ foreach file [list $def_file {*}[lmap corner $corners { file join $spef_dir $cor
         fail "cannot read $file"
     }
 }
+# Hand-off file of a mode for a session of the given corners
+proc handoff_file {mode session_corners} {
+    if {[llength $session_corners] > 1} {
+        return [file join $::handoff $mode.sdc]
+    }
+    return [file join $::handoff ${mode}_$session_corners.sdc]
+}
+
+set session_groups [expr {$grouping eq "both" ? [list $corners] : $corners}]
 foreach mode $modes {
-    foreach file [list constraints/$mode.sdc $handoff/$mode.sdc] {
+    set files [list constraints/$mode.sdc]
+    foreach group $session_groups {
+        lappend files [handoff_file $mode $group]
+    }
+    foreach file $files {
         if {![file readable $file]} {
             fail "cannot read $file"
         }
@@ -136,15 +150,10 @@ foreach stale [glob -nocomplain [file join $out *.tsv]] {
 }
 set sessions {}
 foreach mode $modes {
-    foreach {side sdc_file} [list project constraints/$mode.sdc handoff $handoff/$mode.sdc] {
-        if {$grouping eq "both"} {
-            set result [file join $out $mode.$side.tsv]
-            lappend sessions [list $corners [file normalize $sdc_file] $result]
-        } else {
-            foreach corner $corners {
-                set result [file join $out $mode.$corner.$side.tsv]
-                lappend sessions [list $corner [file normalize $sdc_file] $result]
-            }
+    foreach group $session_groups {
+        set name [expr {$grouping eq "both" ? $mode : "$mode.$group"}]
+        foreach {side sdc_file} [list project constraints/$mode.sdc handoff [handoff_file $mode $group]] {
+            lappend sessions [list $group [file normalize $sdc_file] [file join $out $name.$side.tsv]]
         }
     }
 }
