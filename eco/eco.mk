@@ -107,7 +107,8 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_FLOW) CHECKS=$(ECO) \
            -o $(ECO_FLOW)/synth/$(DESIGN).v
 
 ECO_CHECKS := handoff signoff-full clock-report clock-budget sram-timing scan-shift-final xcheck \
-              controller-sim-final controller-sim-timed check-floorplan-final gray-skew-final handoff-sdc-compare
+              controller-sim-final controller-sim-timed check-floorplan-final gray-skew-final handoff-sdc-compare \
+              handoff-sdc-compare-corners
 
 .PHONY: $(addprefix eco-,$(ECO_CHECKS)) eco-signoff-record
 

@@ -275,6 +275,17 @@ foreach name [dict keys $start_cells] {
     }
 }
 
+# The nets on the pins stay as they are, so that the abstract's antenna
+# figures, which follow the gates on them, do not change.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+        lappend port_nets $net
+    }
+}
+
 global_route -end_incremental
 estimate_parasitics -global_routing
 write_summary $out/patched.rpt
@@ -287,6 +298,9 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 legalize
+foreach net $port_nets {
+    $net setDoNotTouch 0
+}
 
 # ==============================================================================
 # Routing
