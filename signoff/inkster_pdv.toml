@@ -139,16 +139,9 @@ reason = "Mux-D scan flops are swapped in after the floorplan and stitched by lo
 [power]
 mode = "func"
 
-# Hand-off views, written by make handoff from the routed layout and
-# committed in handoff/
+# Hand-off views. The committed views are those of ECO 1 (see
+# inkster_pdv_eco1.toml); its pins and outline are frozen, so the abstract
+# built from release 1.0's layout must equal the committed one.
 [[rebuilt]]
 committed = "handoff/inkster_pdv.lef"
 built     = "build/flow/handoff/inkster_pdv.lef"
-
-[[rebuilt]]
-committed = "handoff/inkster_pdv_*.lib"
-built     = "build/flow/handoff/inkster_pdv_*.lib"
-
-[[rebuilt]]
-committed = "handoff/constraints/*.sdc"
-built     = "build/flow/handoff/constraints/*.sdc"
