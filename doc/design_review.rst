@@ -270,3 +270,51 @@ plan alone. The findings are given in the following table.
        cycle earlier, on smtbmc with z3.
      - the proof of the time copies (tests/proof)
 
+
+4. Review of release 1.0
+========================
+
+Release 1.0 was reviewed after its hand-off in the same way. The findings are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The release compare took now >= T as unsigned 64-bit values. A frame
+       committed less than its delay before the wrap of the core time value
+       (2^48 ns after a core reset) got a small T and left at once. A frame
+       whose T lay between the last value of now before the wrap and 2^64 was
+       not released for another 78 hours, so its flow stopped and the buffer
+       filled.
+     - serious
+     - ECO 1: eligibility on the sign of now - T modulo 2^64 (interface
+       specification, section 5.2), and REVISION = 1 so that software can
+       tell the two releases apart.
+     - the wrap bench on the patched RTL and on the ECO's routed netlist,
+       which fails in both ways on release 1.0's RTL and routed netlist
+   * - R4-2
+     - The timed controller simulation counted 19 timing-check violations
+       outside the controllers and named no cause.
+     - minor
+     - Every check now gets a cause (before reset, first stage of a
+       synchronizer, the scan entry window, a controller), and one without a
+       known cause fails the run. None pointed to a fault of the design or of
+       the tester's timing.
+     - the timed controller simulation, and its bad input with a tight limit
+       at a time-base synchronizer
+   * - R4-3
+     - Timed one corner a session, as a chip team times them, the hand-off
+       constraints gave port slacks up to 0.0136 ns off the block's, since
+       each mode's file named one reference pin for both corners.
+     - minor
+     - Each mode also gets a file for each corner alone, with the reference
+       pins that the block's constraints pick at that corner.
+     - the hand-off constraint comparison, both corners in a session and one
+       corner a session

@@ -866,3 +866,95 @@ macro grid over each SRAM that ties its met4 supply stripes to met5. met5
 carries power only. The block is fed at the ends of its met5 straps on the east
 and west die edges, as the chip grid will feed it. Static IR drop must stay
 within 3% per rail, with 5 mW counted in each SRAM (40 mW in all).
+
+11. ECO 1
+=========
+
+11.1 Change
+-----------
+
+ECO 1 makes the release compare hold across the wrap of the core time value
+(interface specification, section 5.2) and adds the read-only REVISION
+register, which reads 1 (section 9.3). It is made on the routed database of
+release 1.0, whose RTL, scripts and layout stay as they are, so that ``make``
+still rebuilds release 1.0. The RTL, model and testbench changes are patches
+in ``eco/``, which ``make`` applies to a copy under ``build/eco/src``.
+
+11.2 Method
+-----------
+
+No tool computes a functional patch, so the ECO works register by register.
+The registers whose next state the patch changes are listed in
+``eco/changed_registers.txt``: the release pick of each direction (valid, slot
+and flow), which the eligibility compare of every flow feeds, and bit 0 of the
+register read data, which REVISION sets. Synthesis of the patched RTL maps
+unchanged logic differently as well, so no gate of release 1.0 is matched by
+structure. Instead the whole data cone of each listed register is copied from
+the patched netlist, gate for gate, down to registers, SRAMs and ports, which
+the routed layout holds under the same names. Equivalence of the final netlist
+with the patched netlist, register by register, then shows that the list is
+complete.
+
+The ECO script (``flow/eco1.tcl``) then takes the steps of the following table
+on release 1.0's routed database.
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     remove the filler cells and start an incremental global route
+2     create the copied gates and connect them, and move each listed register's
+      data input onto its new cone
+3     remove every gate whose outputs are no longer read, back to the registers
+4     place each new gate at the mean place of its neighbours, counting a
+      shared register output by its register, and legalize with every start
+      cell locked
+5     repair slew, capacitance, setup and hold with every start cell held
+      (no start cell is resized or moved), then route the changed nets
+6     repair antennas and route again where a new net breaks a rule
+7     fill, write the database, DEF and netlist, extract both corners
+====  ==========================================================================
+
+11.3 Targets
+------------
+
+The ECO's own targets are goals of its sign-off configuration, derived from
+the plan as the following table gives them.
+
+==============  =======  ======================================================
+Figure          Bound    Basis
+==============  =======  ======================================================
+cells_added     1,600    915 copied gates, and at most 75% more for the
+                         buffers that repair puts on their nets
+cells_removed   600      the gates of the old cones that nothing else reads
+cells_moved     0        start cells are locked throughout
+cells_resized   0        start cells are held in repair
+nets_rerouted   4,000    about 1,500 new nets, 470 leaf nets that gain loads,
+                         the nets of the removed gates and the neighbours that
+                         the router moves aside
+==============  =======  ======================================================
+
+11.4 Spare cells
+----------------
+
+Release 1.0 has no spare cells, so ECO 1 changes every layer. A metal-only
+version would have needed spare gates for four 64-bit compares and the
+revision bit. Synthesized alone at the slow corner (``make
+eco-spare-estimate``), one compare takes 151 cells: 63 inverters and 88
+two-level gates (o22ai, a2bb2oi, a22oi, a21oi, o21ai, a222oi and others),
+so 604 cells for the four. Spread as a spare-cell plan, that is about 1.6% of
+the block's 38,000 cells, all of them in the centre channel beside the two
+delay generators, in the kinds of the following table.
+
+==================================  =====  ====================================
+Kind                                Cells  Use
+==================================  =====  ====================================
+inverter (inv_1)                    252    the subtrahend's bits
+and-or-invert, or-and-invert        264    carry tree of the subtraction
+(a21oi, a22oi, a2bb2oi, a221oi,
+a222oi, o21ai, o21bai, o22ai,
+o2bb2ai, o221ai)
+and-or, or-and, or2, xor2, nand2,   88     ends of the carry tree and the sign
+nor2                                       bit
+revision decode                     3      address 0x00C into read data bit 0,
+                                           an estimate, not synthesized
+==================================  =====  ====================================
