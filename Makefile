@@ -302,15 +302,17 @@ handoff: $(BUILD)/final/$(DESIGN).gds
 
 # The hand-off constraints give the same port slacks as the project's on the
 # routed block, and the comparison fails on a changed input delay
+COMPARE_LAYOUT = COMPARE_DEF=$(BUILD)/final/$(DESIGN).def COMPARE_SPEF_DIR=$(BUILD)/final
+
 handoff-sdc-compare:
 	rm -rf $(BUILD)/handoff_compare
 	mkdir -p $(BUILD)/handoff_compare/bad
-	COMPARE_SESSIONS=both COMPARE_HANDOFF=$(HANDOFF)/constraints COMPARE_OUT=$(BUILD)/handoff_compare/both \
+	$(COMPARE_LAYOUT) COMPARE_SESSIONS=both COMPARE_HANDOFF=$(HANDOFF)/constraints COMPARE_OUT=$(BUILD)/handoff_compare/both \
 	    openroad -no_splash -exit scripts/port_slack_compare.tcl
 	cp $(HANDOFF)/constraints/*.sdc $(BUILD)/handoff_compare/bad/
 	sed -i 's/^\(set_input_delay -clock ts_clk .* -max\) 5\.0 /\1 5.1 /' $(BUILD)/handoff_compare/bad/func.sdc
 	! cmp -s $(HANDOFF)/constraints/func.sdc $(BUILD)/handoff_compare/bad/func.sdc
-	if COMPARE_SESSIONS=both COMPARE_MODES=func COMPARE_HANDOFF=$(BUILD)/handoff_compare/bad \
+	if $(COMPARE_LAYOUT) COMPARE_SESSIONS=both COMPARE_MODES=func COMPARE_HANDOFF=$(BUILD)/handoff_compare/bad \
 	    COMPARE_OUT=$(BUILD)/handoff_compare/bad_run openroad -no_splash -exit scripts/port_slack_compare.tcl \
 	    > $(BUILD)/handoff_compare/bad.log 2>&1; then \
 	    echo "handoff-sdc-compare: the comparison passed a changed tref input delay"; exit 1; fi
@@ -324,12 +326,12 @@ handoff-sdc-compare:
 handoff-sdc-compare-corners:
 	rm -rf $(BUILD)/handoff_compare_corners
 	mkdir -p $(BUILD)/handoff_compare_corners/bad
-	COMPARE_SESSIONS=corner COMPARE_HANDOFF=$(HANDOFF)/constraints COMPARE_OUT=$(BUILD)/handoff_compare_corners/corner \
+	$(COMPARE_LAYOUT) COMPARE_SESSIONS=corner COMPARE_HANDOFF=$(HANDOFF)/constraints COMPARE_OUT=$(BUILD)/handoff_compare_corners/corner \
 	    openroad -no_splash -exit scripts/port_slack_compare.tcl
 	cp $(HANDOFF)/constraints/*.sdc $(BUILD)/handoff_compare_corners/bad/
 	sed -i 's/^\(set_input_delay -clock ts_clk .* -max\) 5\.0 /\1 5.1 /' $(BUILD)/handoff_compare_corners/bad/func_ff_n40C_1v95.sdc
 	! cmp -s $(HANDOFF)/constraints/func_ff_n40C_1v95.sdc $(BUILD)/handoff_compare_corners/bad/func_ff_n40C_1v95.sdc
-	if COMPARE_SESSIONS=corner COMPARE_MODES=func COMPARE_HANDOFF=$(BUILD)/handoff_compare_corners/bad \
+	if $(COMPARE_LAYOUT) COMPARE_SESSIONS=corner COMPARE_MODES=func COMPARE_HANDOFF=$(BUILD)/handoff_compare_corners/bad \
 	    COMPARE_OUT=$(BUILD)/handoff_compare_corners/bad_run openroad -no_splash -exit scripts/port_slack_compare.tcl \
 	    > $(BUILD)/handoff_compare_corners/bad.log 2>&1; then \
 	    echo "handoff-sdc-compare-corners: the comparison passed a changed tref input delay"; exit 1; fi
