@@ -16,10 +16,12 @@ set out $::env(FLOW_OUT)
 # the registers and ports of shared nets counted by their driver alone.
 set placement_passes   12
 
-# Repair of the new logic only: every start cell is held
+# Repair of the new logic only: every start cell and net is held. The setup
+# margin keeps the new paths above release 1.0's worst slack (0.387 ns), so
+# that the ECO does not set the block's worst path.
 set eco_slew_margin    25
 set eco_cap_margin     10
-set eco_setup_margin   0.10
+set eco_setup_margin   0.50
 set eco_hold_margin    0.10
 
 # Rounds of antenna repair and detailed routing after the first route
@@ -275,16 +277,32 @@ foreach name [dict keys $start_cells] {
     }
 }
 
-# The nets on the pins stay as they are, so that the abstract's antenna
-# figures, which follow the gates on them, do not change.
-set port_nets {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-        $net setDoNotTouch 1
-        lappend port_nets $net
+# Repair may change only the nets that the patch touched, so that every
+# other path of release 1.0 keeps its signed-off timing. The nets on the pins
+# are held as well, so that the abstract's antenna figures, which follow the
+# gates on them, do not change.
+set eco_nets [dict create]
+foreach name $touched_nets {
+    dict set eco_nets $name 1
+}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set eco_nets [[$iterm getNet] getName] 1
+        }
     }
 }
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    if {![dict exists $eco_nets [$net getName]] || [llength [$net getBTerms]]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "eco1: [dict size $eco_nets] nets open to repair, [llength $held_nets] held"
 
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -298,7 +316,7 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 legalize
-foreach net $port_nets {
+foreach net $held_nets {
     $net setDoNotTouch 0
 }
 
