@@ -20,16 +20,16 @@ inkster_pdv_eco1,bench_correction_error_ns,10
 inkster_pdv_eco1,bench_delay_error_ns,10
 inkster_pdv_eco1,bench_release_latency_cycles,9
 inkster_pdv_eco1,bench_throughput_permille,1000
-inkster_pdv_eco1,cell_area_um2,634146
+inkster_pdv_eco1,cell_area_um2,632646
 inkster_pdv_eco1,core_area_um2,3.84341e+06
 inkster_pdv_eco1,die_area_um2,3.92895e+06
 inkster_pdv_eco1,excepted_endpoints,4722
 inkster_pdv_eco1,exceptions,41
-inkster_pdv_eco1,hold_slack_ns,0.11036
+inkster_pdv_eco1,hold_slack_ns,0.110356
 inkster_pdv_eco1,max_delays_ns,73.9
 inkster_pdv_eco1,period_ns,12.8
-inkster_pdv_eco1,power_mw,148.232
-inkster_pdv_eco1,setup_slack_ns,0.387194
+inkster_pdv_eco1,power_mw,148.131
+inkster_pdv_eco1,setup_slack_ns,0.387189
 inkster_pdv_eco1,synth_cells,38336
 inkster_pdv_eco1,timed_endpoints,70019
-inkster_pdv_eco1,wire_length_um,3.08949e+06
+inkster_pdv_eco1,wire_length_um,3.08895e+06
