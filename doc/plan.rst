@@ -908,8 +908,10 @@ Step  Action
 4     place each new gate at the mean place of its neighbours, counting a
       shared register output by its register, and legalize with every start
       cell locked
-5     repair slew, capacitance, setup and hold with every start cell held
-      (no start cell is resized or moved), then route the changed nets
+5     repair slew, capacitance, setup and hold of the nets that the patch
+      touched, with every start cell and every other net held, to a setup
+      margin of 0.5 ns, above release 1.0's worst slack of 0.387 ns, then
+      route the changed nets
 6     repair antennas and route again where a new net breaks a rule
 7     fill, write the database, DEF and netlist, extract both corners
 ====  ==========================================================================

@@ -27,6 +27,7 @@ Run    Design                                Stage reached  WNS (ns)   TNS (ns) 
 06     cbb3f54, full sign-off                final          +0.389     0.00       +0.074         none        0           620,317
 07     frozen RTL, commit 64e6826            sign-off PASS  +0.376     0.00       +0.093 (ff)    none        0           626,901
 08     frozen RTL, commit 0ac8faa            sign-off PASS  +0.387     0.00       +0.110 (ff)    none        0           628,314
+09     ECO 1 on run 08, commit e407628       sign-off PASS  +0.387     0.00       +0.110 (ff)    none        0           632,646
 =====  ====================================  =============  =========  =========  =============  ==========  ==========  ============
 
 Records:
@@ -50,6 +51,9 @@ Records:
   exceptions cut to 41, read registers on the routed layout, the timed
   controller simulation, SRAM-bound figures and the hand-off views; release
   1.0.
+- 09-eco1.rst: ECO 1 on release 1.0's routed database, the release compare
+  across the wrap of the core time value and REVISION; release 1.1.
 
-The pictures in images/ are made by ``make picture-placed`` (placed) and
-``make picture`` (routed), with scripts/picture.tcl, reduced to 400 pixels.
+The pictures in images/ are made by ``make picture-placed`` (placed),
+``make picture`` (routed) and ``make eco-picture`` (the ECO's layout, its new
+cells marked in red), with scripts/picture.tcl, reduced to 400 pixels.
