@@ -11,9 +11,13 @@ west edge and MAC B on its east edge. AXI4-Lite, the time reference, the clocks
 and the resets enter on the north edge, and scan and test_mode on the south
 edge. Signals use met1 to met4, and met5 carries power only.
 
-Every figure in this datasheet comes from the layout of run 08 (the frozen RTL
-of commit d6ea7da, release 1.0), and each table names the report or script it was taken
-from. Positions are given for the block placed in orientation N, in um from
+Every figure in this datasheet comes from the layout of run 09, which is ECO 1
+on the layout of release 1.0 (run 08, frozen RTL of commit d6ea7da), and each
+table names the report or script it was taken from. ECO 1 makes the release
+compare hold across the wrap of the core time value and adds the REVISION
+register, which reads 1 (interface specification, sections 5.2 and 9.3).
+Pins, outline, clock trees and the place of every other cell are those of
+release 1.0. Positions are given for the block placed in orientation N, in um from
 the south-west corner of the die. The main figures of the block are given in
 the following table.
 
@@ -22,10 +26,10 @@ Figure                              Value
 ==================================  ==========================================
 die                                 2,028.16 x 1,937.20 um
 core                                2,015.72 x 1,906.72 um
-cells                               38,165 after synthesis; 628,314 um2 routed (no SRAMs, taps or fill)
+cells                               38,336 after synthesis; 632,646 um2 routed (no SRAMs, taps or fill)
 signal pins                         301
 supply                              VDD and VSS, 1.80 V nominal
-power, bench workload at tt         147.9 mW (estimate, 5 mW per SRAM)
+power, bench workload at tt         148.1 mW (estimate, 5 mW per SRAM)
 timing corners                      ss_100C_1v60 and ff_n40C_1v95
 ==================================  ==========================================
 
@@ -40,7 +44,8 @@ section 2.1, as the following table shows. A group's pins are interleaved with
 those of the other groups on its edge, and the pitch is the smallest distance
 between two pins of the group. Positions are pin centres, along x on the north
 and south edges and along y on the west and east edges. The table is printed
-by ``scripts/pin_table.py`` from the routed DEF of run 08.
+by ``scripts/pin_table.py`` from the routed DEF of run 08, whose pins run 09
+keeps.
 
 =====  ==================  =====  ====  =========  ========  ===============
 Edge   Group               Layer  Pins  From (um)  To (um)   Min. pitch (um)
@@ -122,7 +127,8 @@ run in test mode, as the Inkster-PDV test protocol gives.
 The insertion delay of each clock, from its pin to the clock pins of the
 block's registers and SRAMs, is given in the following table for balancing the
 MACs and the register master. The figures are those of the project's clock
-report in func mode on the extracted layout of run 08, with 5% OCV. They count
+report in func mode on the extracted layout of run 09, with 5% OCV (the trees
+and figures of run 08). They count
 from the input of a sky130_fd_sc_hd__buf_2 that drives the pin, as the block's
 constraints model the chip's driver.
 
@@ -158,7 +164,7 @@ registers.
 ==============
 
 The chip times the block's ports with the Liberty models written by ``make
-handoff`` from the layout of run 08, with the func constraints less their
+eco-handoff`` from the layout of run 09, with the func constraints less their
 driving cells. The functional port groups are summarized in the two tables
 below, printed by ``scripts/liberty_ports.py`` at a clock and data transition of
 0.1 ns and an output load of 0.020 pF. Setup and hold are the worst over the
@@ -177,7 +183,7 @@ port A transmit     core_clk    2.181       1.838      4.070                4.84
 port B receive      core_clk    2.900       2.031      4.199                4.264
 port B transmit     core_clk    2.326       1.994      4.232                5.597
 register requests   axi_clk     0.460       2.266      -                    -
-register responses  axi_clk     -           -          3.952                4.748
+register responses  axi_clk     -           -          3.952                4.763
 time reference      ts_clk      -0.531      1.252      -                    -
 resets              own clock   -1.820      -          -                    -
 ==================  ==========  ==========  =========  ===================  ===================
@@ -192,7 +198,7 @@ port A transmit     core_clk    0.620       0.721      1.462                1.71
 port B receive      core_clk    0.925       0.797      1.500                1.504
 port B transmit     core_clk    0.668       0.787      1.506                1.977
 register requests   axi_clk     0.011       0.872      -                    -
-register responses  axi_clk     -           -          1.412                1.667
+register responses  axi_clk     -           -          1.412                1.670
 time reference      ts_clk      -0.266      0.477      -                    -
 resets              own clock   -0.640      -          -                    -
 ==================  ==========  ==========  =========  ===================  ===================
@@ -243,7 +249,8 @@ across the whole die and end on the west and east die edges. Each strap end is
 a supply pin of 1.6 x 1.6 um on met5. The chip grid must connect to every
 strap end on both edges, because the block's IR drop was measured with all of
 them fed. The strap ends are given in the following table, printed by
-``scripts/pin_table.py`` from the routed DEF of run 08. Strap k of a net lies at
+``scripts/pin_table.py`` from the routed DEF of run 08, whose grid run 09
+keeps. Strap k of a net lies at
 the first position plus k times the pitch.
 
 ===  ==========  =====  =============  ==========  =========  ========  ==========
@@ -257,15 +264,15 @@ VSS  west, east  met5   70             1.60        38.08      1,914.88  27.20
 -----------
 
 The specification allows a static IR drop of 3% of the supply on each rail.
-Sign-off of run 08 measured the block's own share from ideal supplies at every
+Sign-off of run 09 measured the block's own share from ideal supplies at every
 strap end, with 5 mW in each SRAM. The rest of the 3% is left to the chip grid
 up to the strap ends, as the following table gives at 1.80 V.
 
 =====  ===========================  ===========================
-Rail   Block, run 08                Left to the chip grid
+Rail   Block, run 09                Left to the chip grid
 =====  ===========================  ===========================
 VDD    0.236% (4.24 mV)             2.764% (49.8 mV)
-VSS    0.238% (4.29 mV)             2.762% (49.7 mV)
+VSS    0.239% (4.29 mV)             2.761% (49.7 mV)
 =====  ===========================  ===========================
 
 The block's largest drop lies near the middle of the north edge, beside the
@@ -290,8 +297,8 @@ and must not be laid over the block.
 The test modes, the scan chains with their clock-control bits and the tester's
 steps are given in the Inkster-PDV test protocol. The released netlist has the
 scan chains in the following table, traced in the routed netlist of run 08 by
-``scripts/scan_chains.py``. The scan shift simulation of run 08 confirmed the
-same lengths on that netlist. Chains 0 and 6 include the two clock-control
+``scripts/scan_chains.py``. ECO 1 adds and removes no flip-flop, and the scan
+shift simulation of run 09 confirmed the same lengths on its netlist. Chains 0 and 6 include the two clock-control
 bits of their controller.
 
 =====  ======  =========================  ========
@@ -312,7 +319,8 @@ The eight chains hold 10,919 cells in all.
 9. Hand-off views
 =================
 
-``make handoff`` writes the views in the following table for the chip team.
+``make eco-handoff`` writes the views in the following table for the chip team
+from the layout of run 09 (``make handoff`` writes release 1.0's).
 
 ===========  ==================================================================
 View         Content
@@ -322,5 +330,16 @@ LEF          abstract with pins, met5 strap ends and obstructions
 Liberty      timing model at ss_100C_1v60 and at ff_n40C_1v95, func mode
 netlist      gate-level Verilog with the scan chains stitched
 SPEF         parasitics of the routed block at each of the two corners
-SDC          constraints for func, shift and capture, and their environment
+SDC          constraints for func, shift and capture, each for both corners
+             and for each corner alone, and their environment
 ===========  ==================================================================
+
+Each mode's constraints come in three files. ``MODE.sdc`` is for a timer that
+loads both corners in one session, and ``MODE_ss_100C_1v60.sdc`` and
+``MODE_ff_n40C_1v95.sdc`` are for a timer that loads one corner at a time.
+They differ only in the reference register of the port budgets, which the
+block's constraints pick near the mean clock arrival at each corner. Loaded
+the other way round, the port slacks differ from the block's by up to 0.014
+ns. Each file, timed as it is meant, gives the block's port slacks within 1 ps
+(``make eco-handoff-sdc-compare`` and ``eco-handoff-sdc-compare-corners``,
+1,818 slacks each).
