@@ -370,8 +370,8 @@ The following was not shown by this simulation:
 6.2 Timed simulation on the routed netlist
 ------------------------------------------
 
-The controllers are also simulated on the routed netlist of run 08 with its
-delays (tests/controller/controller_timed_tb.sv, ``make
+The controllers are also simulated on the routed netlist of run 08, and of
+run 09 (ECO 1), with its delays (tests/controller/controller_timed_tb.sv, ``make
 controller-sim-timed``). The timer writes an SDF file for each corner from the
 extracted parasitics, and the simulator annotates every cell, path, wire and
 timing check of it (53,844 cells, 118,752 paths, 144,832 wires, 163,074
@@ -381,7 +381,8 @@ against core_clk, with and without the axi pulse of step 5, and exit. It
 watches each domain at its root and at its earliest and latest leaf (chosen by
 the timer's clock arrivals at that corner), measures every high and low
 phase, and fails on a missing, extra, off-slot or short pulse, on an unknown
-value, and on a timing check that fails at a cell of a controller. At exit it
+value, and on a timing check that fails at a cell of a controller or that has
+no known cause. At exit it
 lowers test_mode 3.4 ns before axi_clk rises. Both corners passed (``PASS
 controller timed: 32 captures, 9 points``), and every capture gave exactly the
 pulses of section 4.3 at the root and both leaves. Compile and run take 3 to
@@ -410,16 +411,25 @@ pin at ss (1.875 ns at ff) and the ts synchronizer 5.007 ns after it (1.755 ns
 at ff). Where it fell within the setup or hold window of an edge, the bench
 allowed either slot (edge 10 or 11); that happened in 1 (core) and 2 (ts) of
 the 32 captures at ss and in 2 and 1 at ff, and every other capture took the
-slot that the synchronizer's inputs gave. Timing checks outside the
-controllers' cells are counted and not judged (19 after reset at ss, none at
-ff).
+slot that the synchronizer's inputs gave. Every timing check that fails is given a cause: before reset, at the first
+stage of a synchronizer, in the scan entry window (the core_clk edges that
+still pass after scan_en rises, while scan_en takes up to 13.7 ns at ss to
+reach the furthest SCE pin), or at a controller's cell. A check at a
+controller's cell, or one that no cause covers, fails the run. Every failed
+check was a setup check. On the layout of run 09 the run reported 26 at ss
+(16 before reset, 4 at first synchronizer stages, 6 in the entry window) and
+20 at ff (all at first synchronizer stages of the Gray tick count, 18 of them
+at exit, where the first ts_clk edge clears the count through its synchronous
+reset). Run 08's layout gave 28 at ss and 19 at ff, of the same causes.
 
-The check is seen to fail on four bad inputs at ss (``make
+The check is seen to fail on five bad inputs at ss (``make
 controller-sim-timed-fails``): test_mode moved while axi_clk is high (a short
 axi pulse at entry, 5.103 ns), the core mux select delayed by 40 ns into a
 launch pulse (a 3.954 ns core pulse), a setup limit of 12 ns at a register of
-the core controller (a failed timing check), and an SDF that names a cell
-missing from the netlist (annotation not complete).
+the core controller (a failed timing check), a setup limit of 12.7 ns at the
+first stage of a Gray tick synchronizer outside the controllers (a timing
+check without a known cause), and an SDF that names a cell missing from the
+netlist (annotation not complete).
 
 On the layout before the select of the axi mux got a net of its own, the same
 exit gave the axi domain a first high phase of 11.998 ns against 13.111 ns at
