@@ -2,7 +2,67 @@
 Inkster-PDV release notes
 =============================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
+1.0 (run 09, runs/09-eco1.rst). Release 1.0's RTL, scripts and layout are
+unchanged, and ``make`` still rebuilds them. The ECO's RTL, model and
+testbench changes are patches in ``eco/``.
+
+1.1 Changes
+-----------
+
+The changes are given in the following table.
+
+==========================  ======================================================
+Change                      Content
+==========================  ======================================================
+release compare             a committed head frame is eligible once now - T,
+                            modulo 2^64 and read as signed, is not negative, so
+                            the compare holds across the wrap of the core time
+                            value (interface specification, section 5.2);
+                            release 1.0 released some frames at once and stalled
+                            others for 78 hours there
+REVISION                    new read-only global register at 0x00C, reads 1
+                            (release 1.0 reads 0 there)
+hand-off constraints        each mode also has a file for each corner alone, which
+                            gives the block's port slacks exactly when a timer
+                            loads one corner a session
+timed controller            every failed timing check gets a cause, and one
+simulation                  without a known cause fails the run
+==========================  ======================================================
+
+ECO 1 copied 915 gates of the changed cones into release 1.0's routed
+database, removed 561 gates that they left dead, and placed, repaired and
+routed only the new logic and the nets that it touched. No start cell moved or
+changed size, and pins, outline and clock trees are release 1.0's. Its own
+sign-off configuration, ``signoff/inkster_pdv_eco1.toml``, holds the same
+limits as the block's, a [frozen] table against release 1.0's routed DEF, and
+the ECO's targets as goals.
+
+1.2 Main figures
+----------------
+
+The main figures of run 09 are given in the following table, beside run 08's.
+Those marked (est.) rest on the SRAM's typical-only timing view or its assumed
+power.
+
+=========================================  ==================  ==================
+Figure                                     Run 08              Run 09
+=========================================  ==================  ==================
+cells after synthesis                      38,165              38,336
+cells added, removed, moved, resized       -                   1,298, 561, 0, 0
+nets rerouted                              -                   3,116
+setup, worst over modes and corners        +0.387 ns (est.)    +0.387 ns (est.)
+setup through the new logic, ss            -                   +1.081 ns (est.)
+hold, worst over modes and corners         +0.110 ns (est.)    +0.110 ns (est.)
+core_clk insertion and skew at ss          3.350, 0.488 ns     3.350, 0.488 ns
+static IR drop                             0.238% (est.)       0.239% (est.)
+power, bench workload at tt                147.9 mW (est.)     148.1 mW (est.)
+=========================================  ==================  ==================
+
+2. Release 1.0
 ==============
 
 Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
@@ -10,7 +70,7 @@ Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
 outline of 2,028.16 x 1,937.20 um. The layout is that of run 08 (runs/,
 08-closure.rst).
 
-1.1 Release rebuild
+2.1 Release rebuild
 -------------------
 
 ``make signoff`` on a fresh clone of commit 4e9650e, with an empty HOME and
@@ -50,7 +110,7 @@ hand-off SDC against the project's     PASS, port slacks equal within 1 ps; fail
 CI (``make ci``) on a fresh clone of commit b096242, which adds one README
 line to the release, ended with ``ci: 17 passed, 0 failed`` in 10 min 12 s.
 
-2. Contents
+3. Contents
 ===========
 
 The release holds the items of the following table. The small views are
@@ -76,8 +136,8 @@ documents are the plan (doc/plan.rst), the interface specification
 integration datasheet (doc/integration.rst) and the test protocol
 (doc/test_protocol.rst).
 
-3. Main figures
-===============
+4. Main figures of release 1.0
+==============================
 
 The main figures of run 08 are given in the following table. Those marked
 (est.) rest on the SRAM's typical-only timing view or its assumed power.
@@ -95,7 +155,7 @@ power, bench workload at tt                147.9 mW (est.)
 exceptions, excepted endpoints             41, 4,722
 =========================================  ==========================================
 
-4. Known weaknesses and open items
+5. Known weaknesses and open items
 ==================================
 
 - The hand-off constraints, timed one corner a session, give port slacks up to

@@ -164,29 +164,27 @@ Before and after
 Both columns are sign-off's figures, run 08 from its record run and run 09 from
 this run's. The clock figures are the project's clock report at ss in func.
 
-=========================================  ==============  ==============
-Figure                                     Run 08          Run 09
-=========================================  ==============  ==============
-setup, func, ss / ff (ns)                  +0.387 / +1.161  +0.387 / +1.161
-setup, shift, ss / ff (ns)                 +6.465 / +8.758  +6.465 / +8.758
-setup, capture, ss / ff (ns)               +0.387 / +1.161  +0.387 / +1.161
-hold, func, ss / ff (ns)                   +0.517 / +0.112  +0.517 / +0.113
-hold, shift, ss / ff (ns)                  +0.565 / +0.110  +0.569 / +0.110
-hold, capture, ss / ff (ns)                +0.565 / +0.149  +0.569 / +0.149
-core_clk insertion delay, skew (ns)        3.350, 0.488    3.350, 0.488
-ts_clk insertion delay, skew (ns)          2.172, 0.101    2.172, 0.101
-clock pin slew at tt (ps)                  121.1           121.1
-Gray tick spread, ss / ff (ns)             1.267 / 0.859   1.267 / 0.859
-static IR drop (%, est.)                   0.238           0.239
-power, bench workload at tt (mW, est.)     147.9           148.1
-cell area (um2)                            628,314         632,646
-wire length (um)                           3,037,046       3,088,947
-DRC, 236 KLayout rules                     clean           clean
-LVS                                        182,655         182,927
-                                           instances,      instances,
-                                           clean           clean
-antennas                                   clean           clean
-=========================================  ==============  ==============
+======================================  ========================  ========================
+Figure                                  Run 08                    Run 09
+======================================  ========================  ========================
+setup, func, ss / ff (ns)               +0.387 / +1.161           +0.387 / +1.161
+setup, shift, ss / ff (ns)              +6.465 / +8.758           +6.465 / +8.758
+setup, capture, ss / ff (ns)            +0.387 / +1.161           +0.387 / +1.161
+hold, func, ss / ff (ns)                +0.517 / +0.112           +0.517 / +0.113
+hold, shift, ss / ff (ns)               +0.565 / +0.110           +0.569 / +0.110
+hold, capture, ss / ff (ns)             +0.565 / +0.149           +0.569 / +0.149
+core_clk insertion delay, skew (ns)     3.350, 0.488              3.350, 0.488
+ts_clk insertion delay, skew (ns)       2.172, 0.101              2.172, 0.101
+clock pin slew at tt (ps)               121.1                     121.1
+Gray tick spread, ss / ff (ns)          1.267 / 0.859             1.267 / 0.859
+static IR drop (%, est.)                0.238                     0.239
+power, bench workload at tt (mW, est.)  147.9                     148.1
+cell area (um2)                         628,314                   632,646
+wire length (um)                        3,037,046                 3,088,947
+DRC, 236 KLayout rules                  clean                     clean
+LVS                                     182,655 instances, clean  182,927 instances, clean
+antennas                                clean                     clean
+======================================  ========================  ========================
 
 The worst setup and hold paths of the block are unchanged, and the new logic
 keeps 1.081 ns of setup margin. The port timing of the hand-off models is that
@@ -217,25 +215,29 @@ reported::
 The causes were traced on release 1.0's layout, which gave 28 at ss (8 after
 reset) and 19 at ff (all after reset), as the following table gives them.
 
-===========  ===================================================  ==========================================================
-Corner       Cells and pin                                        Cause
-===========  ===================================================  ==========================================================
-ss           20 registers of u_ab's parser, buffer and            Before reset: scan_en, low from time zero, reaches SCE
-             rewriter, SCE, 8.8 to 9.3 ns                          8.8 to 9.3 ns later, at the first core_clk edge.
-ss           u_timebase.g_tick_sync[2].u_sync.stage1, D, 469.9 ns  The Gray tick count from ts_clk at its first synchronizer
-                                                                  stage, an asynchronous crossing.
-ss           6 registers of u_ab's rewriter and buffer, SCE,      Scan entry: scan_en rose at 611.0 ns and reached these SCE
-             623.3 to 623.7 ns                                     pins 12.3 to 12.7 ns later, in the first of the core_clk
-                                                                  edges that still pass after entry. The state is lost at
-                                                                  entry and the first load overwrites it.
-ss           u_clk_ts.u_scan_en_sync.stage1, D, 8,410.3 ns        The fall of scan_en at a capture, at the first stage of
-                                                                  its synchronizer, where the bench takes either slot.
-ff           18 bits of u_timebase.g_tick_sync, stage1, D,        Scan exit with the resets low: the first ts_clk edge
-             20,896.9 ns                                           clears the Gray count through its synchronous reset, every
-                                                                  set bit at once, and the first stages sample it.
-ff           u_timebase.g_tick_sync[1].u_sync.stage1, D,          A Gray tick step after exit at its first synchronizer
-             21,217.0 ns                                           stage.
-===========  ===================================================  ==========================================================
+======  ========================================  ==================================================
+Corner  Cells, pin, time                          Cause
+======  ========================================  ==================================================
+ss      20 registers of u_ab's parser, buffer     Before reset: scan_en, low from time zero, reaches
+        and rewriter, SCE, 8.8 to 9.3 ns          SCE 8.8 to 9.3 ns later, at the first core_clk
+                                                  edge.
+ss      u_timebase.g_tick_sync[2].u_sync.stage1,  The Gray tick count from ts_clk at its first
+        D, 469.9 ns                               synchronizer stage, an asynchronous crossing.
+ss      6 registers of u_ab's rewriter and        Scan entry: scan_en rose at 611.0 ns and reached
+        buffer, SCE, 623.3 to 623.7 ns            these SCE pins 12.3 to 12.7 ns later, in the first
+                                                  of the core_clk edges that still pass after entry.
+                                                  The state is lost at entry and the first load
+                                                  overwrites it.
+ss      u_clk_ts.u_scan_en_sync.stage1, D,        The fall of scan_en at a capture, at the first
+        8,410.3 ns                                stage of its synchronizer, where the bench takes
+                                                  either slot.
+ff      18 bits of u_timebase.g_tick_sync,        Scan exit with the resets low: the first ts_clk
+        stage1, D, 20,896.9 ns                    edge clears the Gray count through its synchronous
+                                                  reset, every set bit at once, and the first stages
+                                                  sample it.
+ff      u_timebase.g_tick_sync[1].u_sync.stage1,  A Gray tick step after exit at its first
+        D, 21,217.0 ns                            synchronizer stage.
+======  ========================================  ==================================================
 
 None is a fault of the design or of the bench's timing. The bench raises
 test_mode and scan_en 3.0 ns after axi_clk falls, which the test protocol
