@@ -935,7 +935,24 @@ nets_rerouted   4,000    about 1,500 new nets, 470 leaf nets that gain loads,
                          the router moves aside
 ==============  =======  ======================================================
 
-11.4 Spare cells
+11.4 Verification
+-----------------
+
+The patched testbench reads REVISION in its register run. The wrap case needs
+the core time value a few microseconds before the wrap, which no port can set
+in a short run, and the signoff bench may not reach inside the design, so it is
+a bench of its own (``tests/wrap`` in the patched copy, ``make wrap-sim*``). It
+adds one shift to the time base and to every copy of the core time value two
+cycles before a frame's last word, so that the frame's target lies 3 ns before
+the wrap, and checks every frame against the patched model. On the RTL the
+registers are forced at the falling edge before the edge and released. On a
+netlist, whose flip-flops keep the RTL's register names, an include generated
+from the netlist forces each flip-flop's D pin to its next value plus the shift
+for one rising edge. Each cycle the bench checks that every copy equals the
+time base its lag earlier. Release 1.0's RTL and routed netlist must fail it
+in both ways of section 5.2 of the interface specification.
+
+11.5 Spare cells
 ----------------
 
 Release 1.0 has no spare cells, so ECO 1 changes every layer. A metal-only

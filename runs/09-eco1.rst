@@ -263,7 +263,7 @@ Metal-only version
 
 Release 1.0 has no spare cells. A metal-only version of this ECO would have
 needed about 604 spare gates for the four compares and a few for the revision
-bit (plan, section 11.4), in the centre channel beside the two delay
+bit (plan, section 11.5), in the centre channel beside the two delay
 generators. That is far more than a spare-cell plan of 1 to 2% spread over the
 whole block offers near one unit, so a plan for later changes of this kind
 should put a cluster of spare inverters and two-level AOI and OAI gates
