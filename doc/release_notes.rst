@@ -41,7 +41,30 @@ sign-off configuration, ``signoff/inkster_pdv_eco1.toml``, holds the same
 limits as the block's, a [frozen] table against release 1.0's routed DEF, and
 the ECO's targets as goals.
 
-1.2 Main figures
+1.2 Release rebuild
+-------------------
+
+Release 1.1 is commit 122b2c9. ``make signoff`` on a fresh clone of it, with an
+empty HOME and 8 threads, rebuilt release 1.0 from the RTL to GDS with a
+routed DEF byte-identical to run 08's, made ECO 1 on that database with a
+routed DEF byte-identical to run 09's, built the hand-off views of both and ran
+the sign-off command and the project's checks on both layouts. It ended with
+``signoff: 40 passed, 0 failed`` in 78 min 32 s. The sign-off verdicts were::
+
+   SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS inkster_pdv_eco1: 32 passed; not applicable: levels, faults
+
+Under ECO 1's configuration the committed hand-off views equalled the fresh
+ones (12 of 12), the [frozen] check passed (7 of 7) with the ECO's goals (10 of
+10), and the 19 recorded figures matched. The wrap bench passed on the ECO's
+routed netlist and failed in both ways on release 1.0's RTL and routed
+netlist. Every check of the release 1.0 table below passed again on both
+layouts.
+
+CI (``make ci``) on a fresh clone of commit da5eaf6, which adds only documents
+to the release, ended with ``ci: 20 passed, 0 failed`` in 9 min 42 s.
+
+1.3 Main figures
 ----------------
 
 The main figures of run 09 are given in the following table, beside run 08's.
@@ -113,9 +136,10 @@ line to the release, ended with ``ci: 17 passed, 0 failed`` in 10 min 12 s.
 3. Contents
 ===========
 
-The release holds the items of the following table. The small views are
-committed in ``handoff/``, and sign-off compares them with a fresh build. The
-others are built by ``make handoff`` into ``build/flow/handoff``.
+The release holds the items of the following table, built from ECO 1's layout
+by ``make eco-handoff`` into ``build/eco/flow/handoff`` (``make handoff``
+builds release 1.0's into ``build/flow/handoff``). The small views are
+committed in ``handoff/``, and sign-off compares them with a fresh build.
 
 ===============================  ====================================  ===========
 View                             File                                  Committed
@@ -126,8 +150,10 @@ timing model, ss_100C_1v60       inkster_pdv_ss_100C_1v60.lib          yes
 timing model, ff_n40C_1v95       inkster_pdv_ff_n40C_1v95.lib          yes
 scan-stitched netlist            inkster_pdv.v                         no
 parasitics, each corner          ss_100C_1v60.spef, ff_n40C_1v95.spef  no
-constraints, plain SDC           constraints/func.sdc, shift.sdc,      yes
-                                 capture.sdc
+constraints, plain SDC, both     constraints/func.sdc, shift.sdc,      yes
+corners in one session           capture.sdc
+constraints, plain SDC, one      constraints/MODE_ss_100C_1v60.sdc,    yes
+corner a session                 MODE_ff_n40C_1v95.sdc
 ===============================  ====================================  ===========
 
 The RTL, testbench, constraints and flow are in the repository, and the
@@ -158,10 +184,6 @@ exceptions, excepted endpoints             41, 4,722
 5. Known weaknesses and open items
 ==================================
 
-- The hand-off constraints, timed one corner a session, give port slacks up to
-  0.0136 ns off the project's constraints (a_tx_tkeep[1], func, ff), because
-  each mode's file names one reference pin for both corners. With both corners
-  loaded the slacks are equal. The item stands in signoff/pending.
 - The SRAM has a typical timing view only, used at every corner with a 10%
   derate.
 - One mutant of the parser survives the bench, visible only with an rx gap
@@ -169,7 +191,12 @@ exceptions, excepted endpoints             41, 4,722
 - Equivalence runs with registers free and scan_en held low.
 - The failure case of the time-copy proof starts from a settled state whose
   reachability is argued, not proven.
-- The timed controller simulation judges timing checks at the controllers'
-  cells only.
+- The timed controller simulation grants the synchronizer cause by instance
+  name and does not judge timing checks before reset.
+- The wrap bench runs one scenario of 11 frames at the reset increments in the
+  project's simulator only, so sign-off's gate-level runs and mutants do not
+  use it, and its stall figure is a lower bound.
+- Release 1.1's hand-off constraints for each corner close release 1.0's open
+  item of 0.0136 ns.
 - The locked limits give a planned size of 76,000 cells, twice the
   specification's 38,000. Nothing fails under that figure.

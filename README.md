@@ -160,17 +160,27 @@ Build output goes to `build/`, which is never committed.
 
 ## Rebuild and CI
 
-Release 1.0 is commit 4e9650e. `make signoff` on a fresh clone of it, with an
-empty HOME, rebuilt the block to GDS with a routed DEF byte-identical to run
-08's, built the hand-off views, and ended with `signoff: 21 passed, 0 failed`
-in 40 min 6 s at 8 threads. Its sign-off gave `SIGNOFF PASS inkster_pdv: 31
-passed`, with the committed hand-off views equal to the fresh ones (rebuilt,
-6 of 6) and the recorded figures matched (record, 19 of 19). Later commits
-change only the README and the release notes.
+Release 1.1 is commit 122b2c9. `make signoff` on a fresh clone of it, with an
+empty HOME and 8 threads, rebuilt release 1.0 from the RTL to GDS with a
+routed DEF byte-identical to run 08's, made ECO 1 on it with a routed DEF
+byte-identical to run 09's, built the hand-off views of both, and ran the
+sign-off command and the project's checks on both layouts. It ended with
+`signoff: 40 passed, 0 failed` in 78 min 32 s. The two sign-off verdicts were:
 
-CI (`bash .ci/run`, which runs `make ci`) on a fresh clone of commit b096242
-(the release with a README line) with an empty HOME ended with
-`ci: 17 passed, 0 failed` in 10 min 12 s.
+    SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS inkster_pdv_eco1: 32 passed; not applicable: levels, faults
+
+For ECO 1 the committed hand-off views equalled the fresh ones (rebuilt, 12
+of 12), the [frozen] check and the ECO's goals passed, and the recorded
+figures matched (record, 19 of 19). In the same run the wrap bench passed on
+the ECO's routed netlist and failed in both ways on release 1.0's RTL and
+routed netlist. Later commits change only the README and the release notes.
+
+CI (`bash .ci/run`, which runs `make ci`) on a fresh clone of commit da5eaf6,
+which adds only documents to the release, with an empty HOME ended with
+`ci: 20 passed, 0 failed` in 9 min 42 s.
+
+Release 1.0 is commit 4e9650e; its rebuild is given in the release notes.
 
 ## Known weaknesses
 
