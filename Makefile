@@ -45,6 +45,7 @@ SRAM_LIB  := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 include tools/tools.mk
 include tools/sim.mk
 include eco/eco.mk
+include tests/wrap/wrap.mk
 
 # Routed delays and clock leaves of one corner, from a copy of the routed
 # layout, for the clock controller simulation with delays
@@ -421,7 +422,7 @@ gray-skew-final: $(BUILD)/final/$(DESIGN).def
 SIGNOFF_STEPS := handoff signoff-full clock-report clock-budget clock-report-fails sram-timing sram-timing-fails \
                  scan-shift-final scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-final controller-sim-fails \
                  controller-sim-timed controller-sim-timed-fails proof proof-fails check-floorplan-final gray-skew-final \
-                 handoff-sdc-compare handoff-sdc-compare-corners $(ECO_SIGNOFF_STEPS)
+                 handoff-sdc-compare handoff-sdc-compare-corners wrap-sim wrap-sim-fails wrap-sim-final
 
 signoff:
 	@passed=0; failed=0; \
@@ -525,7 +526,7 @@ gray-skew: $(BUILD)/place/placed.odb
 # Each step runs even if an earlier one failed, so that one CI run shows them all
 CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails \
             scan-shift scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-fails proof proof-fails gray-skew \
-            eco-bench wrap-sim wrap-sim-release
+            wrap-sim wrap-sim-fails
 
 ci:
 	@passed=0; failed=0; \

@@ -465,6 +465,7 @@ module pdv_delay #(
   // --------------------------------------------------------------------------
 
   logic [FLOWS-1:0] eligible;
+  logic [63:0]      since_target [FLOWS];
   logic [FLOWS-1:0] after_start;
   logic [2:0]       last_flow_q;
   logic [2:0]       start_flow;
@@ -475,11 +476,14 @@ module pdv_delay #(
 
   assign start_flow = transfer ? release_flow_q : last_flow_q;
 
+  // The target is reached when now - T, modulo 2^64, is not negative as a
+  // signed value, so that the compare holds across the wrap of now.
   always_comb begin
     for (int f = 0; f < FLOWS; f++) begin
-      eligible[f]    = head_ready_q[f] && (now >= head_target_q[f]) &&
-                       !(transfer && release_flow_q == 3'(f));
-      after_start[f] = 3'(f) > start_flow;
+      since_target[f] = now - head_target_q[f];
+      eligible[f]     = head_ready_q[f] && !since_target[f][63] &&
+                        !(transfer && release_flow_q == 3'(f));
+      after_start[f]  = 3'(f) > start_flow;
     end
   end
 

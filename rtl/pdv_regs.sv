@@ -60,6 +60,9 @@ module pdv_regs #(
   localparam logic [31:0] ID     = 32'h5044_5631;
   localparam logic [31:0] PARAMS = {16'd0, 8'd24, 4'd0, 4'(FLOWS)};
 
+  // ECO 1: release compare across the wrap of the core time value
+  localparam logic [31:0] REVISION = 32'd1;
+
   typedef enum logic [1:0] {
     IDLE     = 2'd0,
     WAIT_TOD = 2'd1,
@@ -180,6 +183,7 @@ module pdv_regs #(
       6'h00:   global_value = ID;
       6'h01:   global_value = PARAMS;
       6'h02:   global_value = scratch;
+      6'h03:   global_value = REVISION;
       default: global_value = 32'd0;
     endcase
   end

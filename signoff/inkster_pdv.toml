@@ -139,9 +139,8 @@ reason = "Mux-D scan flops are swapped in after the floorplan and stitched by lo
 [power]
 mode = "func"
 
-# Hand-off views. The committed views are those of ECO 1 (see
-# inkster_pdv_eco1.toml); its pins and outline are frozen, so the abstract
-# built from release 1.0's layout must equal the committed one.
+# Hand-off views. The committed abstract must equal the one that make handoff
+# builds from this layout.
 [[rebuilt]]
 committed = "handoff/inkster_pdv.lef"
 built     = "build/flow/handoff/inkster_pdv.lef"

@@ -28,6 +28,7 @@ module inkster_pdv_tb;
   localparam bit [15:0] REG_ID           = 16'h0000;
   localparam bit [15:0] REG_PARAMS       = 16'h0004;
   localparam bit [15:0] REG_SCRATCH      = 16'h0008;
+  localparam bit [15:0] REG_REVISION     = 16'h000C;
   localparam bit [15:0] TOD_CTRL         = 16'h0100;
   localparam bit [15:0] TOD_INCR         = 16'h0104;
   localparam bit [15:0] TOD_LOAD_SEC_HI  = 16'h0108;
@@ -2107,7 +2108,7 @@ module inkster_pdv_tb;
     bit [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h0123_4567};
     bit [15:0] unmapped [10] = '{16'h0300, 16'h0FFC, 16'h3000, 16'h7FFC, 16'h8000, 16'hFFFC,
                                  16'h1400, 16'h17FC, 16'h2400, 16'h27FC};
-    bit [15:0] reserved [$] = '{16'h000C, 16'h00FC, 16'h0128, 16'h01FC, 16'h0214, 16'h02FC,
+    bit [15:0] reserved [$] = '{16'h0010, 16'h00FC, 16'h0128, 16'h01FC, 16'h0214, 16'h02FC,
                                 16'h100C, 16'h103C, 16'h1040, 16'h1044, 16'h10FC, 16'h1104,
                                 16'h1208, 16'h1308};
     bit [1:0]  write_response;
@@ -2132,6 +2133,9 @@ module inkster_pdv_tb;
     queue_expect(REG_SCRATCH, 32'h1234_5678, "SCRATCH written with no strobes");
     queue_write(REG_ID, 32'h0);
     queue_expect(REG_ID, 32'h5044_5631, "ID after a write");
+    queue_expect(REG_REVISION, 32'd1, "REVISION");
+    queue_write(REG_REVISION, 32'hFFFF_FFFF);
+    queue_expect(REG_REVISION, 32'd1, "REVISION after a write");
     foreach (unmapped[i]) begin
       queue_answer(0, unmapped[i], DECERR, "unmapped");
       queue_answer(1, unmapped[i], DECERR, "unmapped");
