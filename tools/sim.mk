@@ -253,7 +253,9 @@ controller-sim-timed: $(foreach corner,$(TIMED_CORNERS),$(TIMED_DIR)/$(corner)/$
 # the axi mux select, moved while axi_clk is high; the core mux select 40 ns
 # late, inside a launch pulse; a setup limit of 12 ns at a register of the
 # core controller, and of 12.7 ns at a core register outside the controllers;
-# an SDF cell that the netlist lacks.
+# an SDF cell that the netlist lacks, which is named among the verdict's first
+# lines, since the delays it leaves out also break a removal check of the
+# core reset synchronizer.
 TIMED_FAILS := $(TIMED_DIR)/fails
 TIMED_SS    := $(TIMED_DIR)/ss_100C_1v60/$(DESIGN).sdf
 
@@ -280,6 +282,6 @@ controller-sim-timed-fails: $(TIMED_SS)
 	    | grep -qE '^FAIL controller timed: timing checks at the controllers: \S*u_clk_core\.gate_enable_q\S*\s+\$$setup'
 	head -n 1 $(TIMED_FAILS)/tight_outside/verdict \
 	    | grep -qE '^FAIL controller timed: timing checks without a known cause: \S*u_timebase\.g_tick_sync\[0\]\.u_sync\.q\S*\s+\$$setup'
-	head -n 1 $(TIMED_FAILS)/lost_cell/verdict \
-	    | grep -qE '^FAIL controller timed: SDF not annotated in full: .*cells [0-9]+/[0-9]+ matched \(1 not found'
+	grep -qE '^FAIL controller timed: SDF not annotated in full: .*cells [0-9]+/[0-9]+ matched \(1 not found' \
+	    $(TIMED_FAILS)/lost_cell/verdict
 	echo "controller-sim-timed-fails: the check failed on every bad input, as it must"
