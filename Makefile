@@ -118,7 +118,7 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha256
 place: $(BUILD)/place/placed.odb
 
 PLACE_SCRIPTS := flow/settings flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl scripts/hierarchy.tcl \
-                 flow/place.tcl flow/place_reports.tcl
+                 flow/place.tcl flow/place_reports.tcl flow/spares.tcl flow/clock_tree.tcl
 
 $(BUILD)/place/inputs.sha256: FORCE $(BUILD)/floorplan/floorplan.odb
 	$(call stamp,$(BUILD)/floorplan/floorplan.odb $(BUILD)/synth/hierarchy.v $(SDC_FILES) $(SDC_INCLUDES) $(PLACE_SCRIPTS),$(TOOL_VERSIONS))
@@ -171,12 +171,12 @@ $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/inputs.sha256
 	FLOW_DB=$(BUILD)/route/route.odb FLOW_SDC="$(SDC_FILES)" FLOW_OUT=$(@D) \
 	    $(call layout,flow/finish.tcl,$(@D)/finish.log)
 	if test -f $(BUILD)/route/trial_route; then cp $(BUILD)/route/trial_route $(@D); else rm -f $(@D)/trial_route; fi
-	rm -f $(@D)/ss_100C_1v60.spef $(@D)/ff_n40C_1v95.spef
-	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	rm -f $(@D)/ss_100C_1v60.spef $(@D)/ff_n40C_1v95.spef $(@D)/tt_025C_1v80.spef
+	for corner in ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80; do \
 	    FLOW_DEF=$@ FLOW_CORNER=$$corner FLOW_SPEF=$(@D)/$$corner.spef \
 	        openroad -no_splash -exit flow/extract.tcl > $(@D)/extract_$$corner.log 2>&1 & \
 	done; wait
-	test -s $(@D)/ss_100C_1v60.spef && test -s $(@D)/ff_n40C_1v95.spef
+	test -s $(@D)/ss_100C_1v60.spef && test -s $(@D)/ff_n40C_1v95.spef && test -s $(@D)/tt_025C_1v80.spef
 	! grep -E '^(\[ERROR|Error)' $(@D)/extract_*.log
 	cat $(@D)/summary.rpt
 
@@ -192,10 +192,12 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/gds_merge.py
 	    -rd lefs="$(CELL_LEFS) $(abspath $(SRAM_LEF))" -rd gds="$(CELL_GDS) $(SRAM_GDS)" > $(@D)/gds_merge.log
 	tail -2 $(@D)/gds_merge.log
 
-# Insertion delay, skew and clock slew of every mode at both corners, on the
-# final layout with its extracted parasitics
+# Insertion delay, skew and clock slew of every mode at both corners, and the
+# slew at every clock pin at the typical corner, on the final layout with its
+# extracted parasitics
 CLOCK_MODES   := func shift capture
 CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+CLOCK_REPORT_CORNERS := $(CLOCK_CORNERS) tt_025C_1v80
 CLOCK_CHECK = CLOCK_DEF=$(BUILD)/final/$(DESIGN).def CLOCK_SPEF=$(BUILD)/final/$(2).spef CLOCK_MODE=$(1) CLOCK_CORNER=$(2) \
               CLOCK_REPORT=$(BUILD)/clocks/$(1).$(2).rpt openroad -no_splash -exit scripts/clock_report.tcl \
               > $(BUILD)/clocks/$(1).$(2).log 2>&1
@@ -203,13 +205,13 @@ CLOCK_CHECK = CLOCK_DEF=$(BUILD)/final/$(DESIGN).def CLOCK_SPEF=$(BUILD)/final/$
 clock-report: $(BUILD)/final/$(DESIGN).def
 	rm -rf $(BUILD)/clocks
 	mkdir -p $(BUILD)/clocks
-	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_REPORT_CORNERS),\
 	    { $(call CLOCK_CHECK,$(mode),$(corner)) || touch $(BUILD)/clocks/$(mode).$(corner).failed; } &)) wait
-	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_REPORT_CORNERS); do \
 	    cat $(BUILD)/clocks/$$mode.$$corner.rpt || echo "no report for $$mode $$corner"; echo; \
 	done; done > $(BUILD)/clocks/clock_report.rpt
 	cat $(BUILD)/clocks/clock_report.rpt
-	test $$(ls $(BUILD)/clocks/*.rpt | wc -l) -eq 7
+	test $$(ls $(BUILD)/clocks/*.rpt | wc -l) -eq 10
 	! ls $(BUILD)/clocks/*.failed 2> /dev/null
 
 # Setup and hold slack of the paths into and out of the SRAMs, apart from the
@@ -247,7 +249,8 @@ clock-budget: $(BUILD)/final/$(DESIGN).def
 	    openroad -no_splash -exit scripts/clock_budget.tcl > $(BUILD)/clocks/budget.log 2>&1
 	cat $(BUILD)/clocks/budget.rpt
 
-# The clock report must fail on a ts_clk skew limit that no tree meets
+# The clock report must fail on a ts_clk skew limit that no tree meets, and on
+# a clock-pin slew limit at the typical corner that no tree meets
 clock-report-fails: $(BUILD)/final/$(DESIGN).def
 	mkdir -p $(BUILD)/clocks_fails
 	if CLOCK_LIMITS="ts_clk {skew 0.001}" CLOCK_DEF=$(BUILD)/final/$(DESIGN).def \
@@ -256,8 +259,15 @@ clock-report-fails: $(BUILD)/final/$(DESIGN).def
 	    > $(BUILD)/clocks_fails/tight.log 2>&1; then \
 	    echo "clock-report-fails: the report passed a skew limit of 1 ps"; exit 1; fi
 	grep -q "ts_clk tree on ts_clk.*skew.*over 0.001" $(BUILD)/clocks_fails/tight.rpt
+	if CLOCK_PIN_SLEW=0.050 CLOCK_DEF=$(BUILD)/final/$(DESIGN).def \
+	    CLOCK_SPEF=$(BUILD)/final/tt_025C_1v80.spef CLOCK_MODE=func CLOCK_CORNER=tt_025C_1v80 \
+	    CLOCK_REPORT=$(BUILD)/clocks_fails/pin_slew.rpt openroad -no_splash -exit scripts/clock_report.tcl \
+	    > $(BUILD)/clocks_fails/pin_slew.log 2>&1; then \
+	    echo "clock-report-fails: the report passed a clock-pin slew limit of 50 ps"; exit 1; fi
+	grep -q "clock pin slew .* over 0.050 at tt_025C_1v80" $(BUILD)/clocks_fails/pin_slew.rpt
 	echo "clock-report-fails: the report failed as it must:"
 	grep "over 0.001" $(BUILD)/clocks_fails/tight.rpt
+	grep "clock pin slew" $(BUILD)/clocks_fails/pin_slew.rpt
 
 # Sign-off of the routed layout, timing, electrical and layout groups
 signoff-layout: $(BUILD)/final/$(DESIGN).def
@@ -300,6 +310,34 @@ handoff: $(BUILD)/final/$(DESIGN).gds
 	head -n 1 $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_*.lib | grep -c 'generated by flow/handoff.tcl' | grep -qx 3
 	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/ss_100C_1v60.spef $(BUILD)/final/ff_n40C_1v95.spef $(HANDOFF)/
 	ls $(HANDOFF)
+
+# The abstract's outline and pins equal release 1.1's (antenna figures and
+# obstructions aside), and the comparison fails on a pin moved by one track
+LEF_PINS := tests/cases/release_1_1_pins.txt
+
+.PHONY: lef-compare lef-compare-fails
+
+lef-compare:
+	@test -f $(HANDOFF)/$(DESIGN).lef || { echo "lef-compare: no $(HANDOFF)/$(DESIGN).lef; make handoff first"; exit 1; }
+	mkdir -p $(CHECKS)/lef_compare
+	python3 scripts/lef_pins.py $(HANDOFF)/$(DESIGN).lef | tail -n +2 > $(CHECKS)/lef_compare/built.txt
+	tail -n +2 $(LEF_PINS) > $(CHECKS)/lef_compare/release.txt
+	diff $(CHECKS)/lef_compare/release.txt $(CHECKS)/lef_compare/built.txt > $(CHECKS)/lef_compare/diff.txt \
+	    || { echo "lef-compare: outline or pins differ from release 1.1's"; head -20 $(CHECKS)/lef_compare/diff.txt; exit 1; }
+	echo "lef-compare: outline and $$(grep -vc '^$(DESIGN) ' $(CHECKS)/lef_compare/built.txt) pin shapes equal release 1.1's"
+
+lef-compare-fails:
+	@test -f $(HANDOFF)/$(DESIGN).lef || { echo "lef-compare-fails: no $(HANDOFF)/$(DESIGN).lef; make handoff first"; exit 1; }
+	mkdir -p $(CHECKS)/lef_compare_fails
+	awk '/^  PIN tref_pps$$/ {pin = 1} pin && /^ *RECT / && !done {$$2 = $$2 + 0.46; $$4 = $$4 + 0.46; done = 1} {print}' \
+	    $(HANDOFF)/$(DESIGN).lef > $(CHECKS)/lef_compare_fails/moved.lef
+	! cmp -s $(HANDOFF)/$(DESIGN).lef $(CHECKS)/lef_compare_fails/moved.lef
+	python3 scripts/lef_pins.py $(CHECKS)/lef_compare_fails/moved.lef | tail -n +2 > $(CHECKS)/lef_compare_fails/built.txt
+	if tail -n +2 $(LEF_PINS) | diff - $(CHECKS)/lef_compare_fails/built.txt > $(CHECKS)/lef_compare_fails/diff.txt; then \
+	    echo "lef-compare-fails: the comparison passed an abstract with tref_pps moved"; exit 1; fi
+	grep -q '^> tref_pps ' $(CHECKS)/lef_compare_fails/diff.txt
+	echo "lef-compare-fails: the comparison failed as it must:"
+	cat $(CHECKS)/lef_compare_fails/diff.txt
 
 # The hand-off constraints give the same port slacks as the project's on the
 # routed block, and the comparison fails on a changed input delay
@@ -364,10 +402,73 @@ controller-sim:
 	$(call controller_sim,$(RTL_FILES),$(CHECKS)/controller/rtl)
 	@$(call passed,$(CHECKS)/controller/rtl)
 
-# The same on the routed netlist
+# The same on the routed netlist. The gated leaves that the bench watches are
+# found below their gates, originals or copies, in the netlist itself.
+GATED_TABLE_GATE := u_ab.u_delay.g_table[5].u_gate.u_cell
+GATED_SRAM_GATE  := u_ab.u_buffer.u_bank0.u_port0_gate.u_cell
+
 controller-sim-final: $(BUILD)/final/$(DESIGN).def
-	$(call controller_sim_routed,$(BUILD)/final/$(DESIGN).v,$(CHECKS)/controller/final)
+	mkdir -p $(CHECKS)/controller/final_leaves
+	python3 tests/controller/gated_leaves.py $(BUILD)/final/$(DESIGN).v $(CHECKS)/controller/final_leaves/gated_leaves.vh \
+	    '$(GATED_TABLE_GATE)' '$(GATED_SRAM_GATE)'
+	$(call controller_sim_routed,+incdir+$(CHECKS)/controller/final_leaves $(BUILD)/final/$(DESIGN).v,$(CHECKS)/controller/final)
 	@$(call passed,$(CHECKS)/controller/final)
+
+# The gated-leaf checks must fail on the RTL with the test enable of the SRAM
+# port 0 gates held low, which closes them in shift, and with the bench
+# holding the watched table gate open in capture, holding it shut, and
+# shutting it 2 ns into a pulse. Each must be named in the first failure.
+# controller-sim-fails runs this first.
+GATE_RTL := rtl/pdv_sram_512x32.sv
+
+.PHONY: controller-sim-gated-fails
+controller-sim-fails: controller-sim-gated-fails
+
+controller-sim-gated-fails:
+	test -n "$(filter $(GATE_RTL),$(RTL_FILES))"
+	mkdir -p $(CHECKS)/controller/closed
+	python3 tests/controller/mutate.py closed $(GATE_RTL) $(CHECKS)/controller/closed/$(notdir $(GATE_RTL))
+	$(call controller_sim,$(patsubst $(GATE_RTL),$(CHECKS)/controller/closed/$(notdir $(GATE_RTL)),$(RTL_FILES)),$(CHECKS)/controller/closed/run)
+	$(call controller_sim,$(RTL_FILES) +gate_fault=open,$(CHECKS)/controller/open/run)
+	$(call controller_sim,$(RTL_FILES) +gate_fault=shut,$(CHECKS)/controller/shut/run)
+	$(call controller_sim,$(RTL_FILES) +gate_fault=cut,$(CHECKS)/controller/cut/run)
+	for mode in closed open shut cut; do \
+	    if $(call passed,$(CHECKS)/controller/$$mode/run); then \
+	        echo "controller-sim-gated-fails: the check passed the bad input $$mode"; exit 1; fi; \
+	done
+	grep -qE '^FAIL controller: [1-9][0-9]* failures, the first: shift 0: core SRAM leaf pulses at none ns, scan_clk at' \
+	    $(CHECKS)/controller/closed/run/verdict
+	grep -qE '^FAIL controller: [1-9][0-9]* failures, the first: capture 1: core table leaf passed the first pulse after scan_en fell' \
+	    $(CHECKS)/controller/open/run/verdict
+	grep -qE '^FAIL controller: [1-9][0-9]* failures, the first: capture 5: core table leaf missed the first pulse after scan_en fell' \
+	    $(CHECKS)/controller/shut/run/verdict
+	grep -qE '^FAIL controller: [1-9][0-9]* failures, the first: capture 5: glitch, core table leaf high for 2.000 ns' \
+	    $(CHECKS)/controller/cut/run/verdict
+	echo "controller-sim-gated-fails: the gated-leaf check failed on every bad input, as it must"
+
+# With the routed delays at ss, the gated-leaf check must fail with the
+# bench holding the table leaf's gate open in capture, and with it shut 2 ns
+# into a pulse, and name each first. controller-sim-timed-fails runs this
+# first.
+TIMED_GATED_FAILS := $(TIMED_DIR)/gated_fails
+
+.PHONY: controller-sim-timed-gated-fails
+controller-sim-timed-fails: controller-sim-timed-gated-fails
+
+controller-sim-timed-gated-fails: $(TIMED_SS)
+	rm -rf $(TIMED_GATED_FAILS)
+	mkdir -p $(TIMED_GATED_FAILS)
+	$(call controller_sim_timed,ss_100C_1v60,$(TIMED_SS),$(TIMED_GATED_FAILS)/open,+gate_fault=open)
+	$(call controller_sim_timed,ss_100C_1v60,$(TIMED_SS),$(TIMED_GATED_FAILS)/cut,+gate_fault=cut)
+	for mode in open cut; do \
+	    if $(call timed_passed,$(TIMED_GATED_FAILS)/$$mode); then \
+	        echo "controller-sim-timed-gated-fails: the check passed the bad input $$mode"; exit 1; fi; \
+	done
+	head -n 1 $(TIMED_GATED_FAILS)/open/verdict \
+	    | grep -qE '^FAIL controller timed: [1-9][0-9]* failures, the first: capture 1: core table leaf passed the first pulse after scan_en fell'
+	head -n 1 $(TIMED_GATED_FAILS)/cut/verdict \
+	    | grep -qE '^FAIL controller timed: [1-9][0-9]* failures, the first: capture 5: short pulse, core table leaf high for'
+	echo "controller-sim-timed-gated-fails: the gated-leaf check failed on every bad input, as it must"
 
 # k-induction proof that the copies of the core time value trail the time
 # base by their lag, bit for bit, on smtbmc with z3. $(1) task, $(2) run
@@ -422,7 +523,7 @@ gray-skew-final: $(BUILD)/final/$(DESIGN).def
 SIGNOFF_STEPS := handoff signoff-full clock-report clock-budget clock-report-fails sram-timing sram-timing-fails \
                  scan-shift-final scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-final controller-sim-fails \
                  controller-sim-timed controller-sim-timed-fails proof proof-fails check-floorplan-final gray-skew-final \
-                 handoff-sdc-compare handoff-sdc-compare-corners wrap-sim wrap-sim-fails wrap-sim-final
+                 handoff-sdc-compare handoff-sdc-compare-corners lef-compare lef-compare-fails wrap-sim wrap-sim-fails wrap-sim-final
 
 signoff:
 	@passed=0; failed=0; \
@@ -461,6 +562,31 @@ check-floorplan-fails: $(BUILD)/place/placed.odb
 	grep -q "u_ab.u_buffer.u_bank1.u_macro" $(BUILD)/check/turned.rpt
 	echo "check-floorplan-fails: the check failed as it must:"
 	grep FAIL $(BUILD)/check/turned.rpt
+
+# The clock gate rules must each fail on a copy of the placed layout: with the
+# SCE of gate u_port0_gate of AB bank 0 moved onto the gate's own enable, and
+# with the first stage of Gray tick synchronizer 0 clocked by that gate
+.PHONY: check-floorplan-gates-fails
+GATE_CHECKS := $(CHECKS)/check_gates
+
+check-floorplan-gates-fails: $(BUILD)/place/placed.odb
+	mkdir -p $(GATE_CHECKS)
+	sed -E '/^NETS/,/^END NETS/ { s/ \( u_ab\.u_buffer\.u_bank0\.u_port0_gate\.u_cell SCE \)//; s/(\( u_ab\.u_buffer\.u_bank0\.u_port0_gate\.u_cell GATE \))/\1 ( u_ab.u_buffer.u_bank0.u_port0_gate.u_cell SCE )/ }' \
+	    $(BUILD)/place/placed.def > $(GATE_CHECKS)/sce_on_enable.def
+	grep -qF '( u_ab.u_buffer.u_bank0.u_port0_gate.u_cell GATE ) ( u_ab.u_buffer.u_bank0.u_port0_gate.u_cell SCE )' $(GATE_CHECKS)/sce_on_enable.def
+	test $$(grep -cF '( u_ab.u_buffer.u_bank0.u_port0_gate.u_cell SCE )' $(GATE_CHECKS)/sce_on_enable.def) -eq 1
+	if $(call CHECK_FLOORPLAN,$(GATE_CHECKS)/sce_on_enable.def,$(GATE_CHECKS)/sce_on_enable.rpt) > $(GATE_CHECKS)/sce_on_enable.log; then \
+	    echo "check-floorplan-gates-fails: the check passed a layout with a clock gate's SCE on its enable"; exit 1; fi
+	grep -E '^FAIL +clock_gates/test_enable ' $(GATE_CHECKS)/sce_on_enable.rpt | grep -qF 'u_ab.u_buffer.u_bank0.u_port0_gate.u_cell'
+	sed -E '/^NETS/,/^END NETS/ { s/ \( u_timebase\.g_tick_sync\\\[0\\\]\.u_sync\.stage1\$$_DFF_P_ CLK \)//; s/(\( u_ab\.u_buffer\.u_bank0\.u_port0_gate\.u_cell GCLK \))/\1 ( u_timebase.g_tick_sync\\[0\\].u_sync.stage1$$_DFF_P_ CLK )/ }' \
+	    $(BUILD)/place/placed.def > $(GATE_CHECKS)/sync_gated.def
+	grep -qF '( u_ab.u_buffer.u_bank0.u_port0_gate.u_cell GCLK ) ( u_timebase.g_tick_sync\[0\].u_sync.stage1$$_DFF_P_ CLK )' $(GATE_CHECKS)/sync_gated.def
+	test $$(grep -cF '( u_timebase.g_tick_sync\[0\].u_sync.stage1$$_DFF_P_ CLK )' $(GATE_CHECKS)/sync_gated.def) -eq 1
+	if $(call CHECK_FLOORPLAN,$(GATE_CHECKS)/sync_gated.def,$(GATE_CHECKS)/sync_gated.rpt) > $(GATE_CHECKS)/sync_gated.log; then \
+	    echo "check-floorplan-gates-fails: the check passed a layout with a synchronizer first stage behind a clock gate"; exit 1; fi
+	grep -E '^FAIL +clock_gates/ungated_flops ' $(GATE_CHECKS)/sync_gated.rpt | grep -qF 'u_timebase.g_tick_sync[0].u_sync.stage1'
+	echo "check-floorplan-gates-fails: the check failed as it must:"
+	grep FAIL $(GATE_CHECKS)/sce_on_enable.rpt $(GATE_CHECKS)/sync_gated.rpt
 
 # Layout picture of the routed block
 picture: $(BUILD)/picture/$(DESIGN).png
@@ -524,7 +650,7 @@ gray-skew: $(BUILD)/place/placed.odb
 	cat $(BUILD)/check/gray_skew.rpt
 
 # Each step runs even if an earlier one failed, so that one CI run shows them all
-CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails \
+CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails check-floorplan-gates-fails \
             scan-shift scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-fails proof proof-fails gray-skew \
             wrap-sim wrap-sim-fails
 

@@ -4,6 +4,7 @@
     "rtl/pdv_sync.sv",
     "rtl/pdv_reset_sync.sv",
     "rtl/pdv_clock_gate.sv",
+    "rtl/pdv_scan_clock_gate.sv",
     "rtl/pdv_clock_mux.sv",
     "rtl/pdv_clock_controller.sv",
     "rtl/pdv_sram_512x32.sv",

@@ -318,3 +318,97 @@ given in the following table.
        pins that the block's constraints pick at that corner.
      - the hand-off constraint comparison, both corners in a session and one
        corner a session
+
+5. Review of the clock-gating plan
+==================================
+
+The clock gating of release 2.0 changes the clock architecture, so its plan
+(plan, sections 12 and 13, with sections 7 to 10 that it touches) was reviewed
+in the same way before the layout work, by a reviewer given only the
+requirements and the plan. The reviewer worked the insertion delay and skew
+with a gate in the tree, the enable's setup and hold in every mode, shift
+through gated registers, capture with live enables and the first pulse after
+scan_en falls, a reset of a gated register with its enable low, an enable
+behind SRAM read data, the power derivation and the spare cells. Enable
+timing, shift, the first pulse, reset, SRAM read data and the power
+derivation (42.2 mW, about 106 mW against the 125 mW goal) showed no fault.
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - A gate's clock pin is a clock pin of the kit's Liberty, where the leaf
+       buffer input that it replaces is not, so the branch nets now end on
+       clock pins. A branch with the plan's loads (0.12 to 0.25 pF) puts 140
+       to 260 ps on them at tt, over sign-off's 150 ps, and sign-off's
+       clock-pin slew check counts register clock pins alone.
+     - serious
+     - The clock report holds every clock pin of the tree, gates and SRAM
+       pins included, to 150 ps at tt in every mode, and the final stage
+       extracts the typical corner for it. Run 13 showed the case at 7 SRAM
+       port gates in the strips' read channels (up to 175 ps); the channels'
+       branches now take 4 leaves.
+     - the clock report at tt (make clock-report), and its bad input with a
+       clock-pin limit of 50 ps (make clock-report-fails); runs 13 and later
+   * - G-2
+     - The plan derived no insertion delay or skew with a gate in the tree.
+       A gate at the latest branch takes 0.48 to 0.52 ns, 0.08 to 0.12 ns
+       over the leaf buffer, which puts a gated leaf there at 3.43 to 3.47 ns
+       of insertion delay and 0.565 to 0.61 ns of skew.
+     - minor
+     - Section 7.3 gives the stage table of the gated layout, with the latest
+       gated sink beside the latest and earliest sinks, and the clock report
+       holds the insertion delay and skew of every mode at both corners.
+     - make clock-budget and make clock-report on the final layout
+   * - G-3
+     - The tree's levels were not derived again. The gated registers move
+       from about 200 leaf buffers of 18 sinks to 464 gates of at most 8,
+       about 29 more branches in the center alone, five more a trunk, where
+       41 fF more on a center trunk had broken the 0.5 ns slew limit before.
+     - serious
+     - The center has 11 trunks on 4 roots, the outer channels 4 trunks on 4
+       roots, and three root drivers. Run 11, on release 1.1's six center
+       trunks, read 0.588 ns of slew at a center trunk and 3.555 ns of
+       insertion delay.
+     - the clock report on the final layout (trunk slew and insertion
+       delay); runs 11 and later
+   * - G-4
+     - Section 12.5 said both capture pulses' enables come from the state
+       loaded in shift. The capture pulse's enable comes from the state after
+       launch, so a table entry whose commit is shifted in gets the launch
+       pulse and not the capture pulse.
+     - minor
+     - Reworded.
+     - the controller simulations, which hold each watched gate's enable
+       high or low for the launch and the capture pulse apart
+   * - G-5
+     - Section 12.5 said the SRAM selects clear at the first edge in reset.
+       The synchronous reset is itself a register, so they clear at the
+       second, and a port gate can pass one edge in between.
+     - minor
+     - Reworded. The select and the SRAM's chip select are one register, so
+       the edge is passed with the port selected as before.
+     - the testbench's core reset runs (reset_core, reset_min)
+   * - G-6
+     - A cluster of one compare is half of what ECO 1 changed in each
+       direction (two compares at FLOWS = 2), and lacks some kinds that the
+       compare maps to (a221oi, o21bai, o2bb2ai, o221ai).
+     - minor
+     - The target is one compare in each delay generator, now stated; a
+       change of ECO 1's size takes the cluster and the groups nearby. The
+       compare is remapped onto the cluster's kinds.
+     - the plan's spare table against make eco-spare-estimate
+   * - G-7
+     - Spare cells serve no function of release 2.0, where the requirements
+       want every cell to serve the function.
+     - minor
+     - The plan states that the spares serve the next metal-only change and
+       are the only such cells.
+     - \-

@@ -45,8 +45,9 @@ total                                                                           
 Every SRAM is behind the wrapper ``pdv_sram_512x32``, whose macro instance is
 ``u_macro``. The wrapper registers both read ports, so read data is valid after
 the edge that follows the access edge. Clock gates, clock muxes and
-synchronizers are also kit cells behind wrappers (``pdv_clock_gate``,
-``pdv_clock_mux``, ``pdv_sync``), and nothing else instantiates a kit cell.
+synchronizers are also kit cells behind wrappers (``pdv_clock_gate`` and
+``pdv_scan_clock_gate``, ``pdv_clock_mux``, ``pdv_sync``), and nothing else
+instantiates a kit cell.
 
 2. Clocks and crossings
 =======================
@@ -550,37 +551,49 @@ are balanced with the registers, never ahead of them.
 
 The core_clk tree is built by location in five levels, each level grouped
 inside one free area of the core (an outer channel, the center channel, or one
-channel across a strip), so that no group spans an SRAM strip. The levels are
-given in the following table.
+channel across a strip), so that no group spans an SRAM strip. Release 2.0's
+tree, with the clock gates of section 12 as leaves, has the levels of the
+following table.
 
 =======  ============================================  ==========  =====================================
 Level    Drives                                        Cell        Placed
 =======  ============================================  ==========  =====================================
-driver   half of the root buffers (two drivers)        clkbuf_16   beside the root mux
-root     one trunk (sides) or three (center)           buf_16 in   beside the root mux
-                                                       the outer
+driver   half of the center and channel roots (two     clkbuf_16   beside the root mux
+         drivers), or the roots of one outer channel
+         (one side driver each)
+root     one trunk (outer channels and strip           buf_16 in   beside the root mux, or at the north
+         channels) or three (center)                   the center  end of its outer channel
+                                                       and outer
                                                        channels,
                                                        else
                                                        clkbuf_16
 trunk    the branches of one part of an area           buf_16      0.45 of the way from its branches
-                                                                   towards the root
-branch   8 leaves                                      clkbuf_16   center of its leaves
-leaf     18 sinks                                      clkbuf_16   center of its sinks
+                                                                   towards its root
+branch   8 leaves (outer), 6 (center) or 4 (strip      clkbuf_16   center of its leaves
+         channels), within a 300 um span
+leaf     18 sinks (leaf buffer) or 6 sinks (clock      clkbuf_16,  center of its sinks
+         gate and each of its copies)                  sdlclkp_4
 =======  ============================================  ==========  =====================================
 
 Each free area has trunks of its own: three in each outer channel, one in each
-channel across a strip and six in the center, with a root for each trunk at
-the sides and two roots for the center. Trunks that took branches of an outer
-channel and of the channels across the strip together broke the 0.5 ns slew
-limit at the far branches. The trunks and the outer roots drive the longest
-wires with slow input slews, where buf_16 is 0.05 to 0.08 ns faster than
-clkbuf_16 at ss. The other roots and the branches stay clkbuf_16, whose input
-is smaller: as buf_16 the seven branches of a center trunk took its slew to
-0.52 ns. The nets of the root drivers, roots and trunks are routed at three
-times the minimum spacing on met3 and met4, because a third to two fifths of
-their capacitance was coupling to neighbouring wires, and the far end of the
-longest trunk net read 0.525 ns of slew in sign-off's extraction at minimum
-spacing.
+channel across a strip and 18 in the center, with a root for each trunk but in
+the center, which has six. Trunks that took branches of an outer channel and
+of the channels across the strip together broke the 0.5 ns slew limit at the
+far branches. The roots of an outer channel stand at its north end and take
+the clock from a side driver of their own beside the mux; pulled towards the
+mux instead, the outer trunks stood in the strips and the center, and their
+wires crossed a strip through its channels, 1.5 to 1.7 mm to the branches.
+The trunks and the outer and center roots drive the longest wires with slow
+input slews, where buf_16 is 0.05 to 0.08 ns faster than clkbuf_16 at ss. The
+other roots, the drivers and the branches stay clkbuf_16, whose input is
+smaller: as buf_16 the seven branches of a center trunk took its slew to 0.52
+ns, and a third root driver took the controller to 0.757 ns. A branch group
+that spans more than 300 um (half the perimeter of its box) is split in two,
+because the clock pins of the gates are held to 150 ps at tt. The nets of the
+drivers, roots and trunks are routed at three times the minimum spacing on
+met3 and met4, because a third to two fifths of their capacitance was
+coupling to neighbouring wires, and the far end of the longest trunk net read
+0.525 ns of slew in sign-off's extraction at minimum spacing.
 
 The tree is balanced twice. After it is built, a trunk gets a delay cell
 (clkbuf_4, about 0.3 ns) where its latest sink comes at least 0.45 ns before
@@ -977,3 +990,232 @@ nor2                                       bit
 revision decode                     3      address 0x00C into read data bit 0,
                                            an estimate, not synthesized
 ==================================  =====  ====================================
+
+12. Clock gating
+================
+
+12.1 Where the power goes
+-------------------------
+
+Release 1.1 gates no clock. Every register with an enable is a flip-flop with
+a feedback mux and takes every core_clk edge, and each SRAM port takes every
+edge whether it is selected or not. The breakdown of run 10 (the rolled-in RTL
+laid out with release 1.1's settings, sign-off's power at tt on the bench
+workload) is the baseline of this section, and is given in the following
+table together with the share of each group of cells, summed from sign-off's
+power of each instance.
+
+=============================================  ===========  ==============================================
+Part                                           Power (mW)   Remark
+=============================================  ===========  ==============================================
+flip-flops (10,937)                            37.18        3.10 uW each when idle, their clock pins alone
+SRAMs, by their Liberty (8 macros, 16 ports)   34.68        2.16 mW each port, selected or not
+SRAMs, counted on top (5 mW each)              40.00        fixed, not changed by gating
+core_clk leaf buffers (552)                    15.93        1.62 uW for each sink they drive
+core_clk branches, trunks and roots            5.24
+other clock cells (ts, axi, scan, balance)     3.37
+other logic                                    11.75        includes the feedback muxes
+total                                          148.15       run 10
+=============================================  ===========  ==============================================
+
+The goal of release 2.0 is at most 125 mW at the same workload, 23 mW less.
+The 40 mW counted on top of the SRAMs cannot change, so the saving must come
+from the other 108 mW.
+
+12.2 Energy of a clock edge
+---------------------------
+
+The figures below are the kit's (sky130_fd_sc_hd at tt_025C_1v80, internal
+power at the middle of each table) and the SRAM's Liberty, and they set the
+saving of each gate.
+
+=================================  ==================  ==========================================
+Cell or pin                        Energy a cycle      At 78.125 MHz
+=================================  ==================  ==========================================
+sdfxtp clock pin                   0.040 pJ            3.10 uW for every flip-flop, loaded or not
+leaf buffer and leaf net, a sink   0.021 pJ            1.62 uW (run 10's leaf power over its sinks)
+sdlclkp_4 clock pin                0.027 pJ            2.13 uW for every gate, open or closed
+SRAM clock pin, one port           27.6 pJ             2.16 mW (13.8 pJ on each edge)
+=================================  ==================  ==========================================
+
+A register behind a gate that is open in a share s of the cycles therefore
+saves (3.10 + 1.62) x (1 - s) uW, and each gate costs 2.13 uW. An SRAM port
+behind a gate saves 2.16 x (1 - s) mW. The SRAM's clock energy does not depend
+on its select, so an unselected port costs as much as a selected one. A gate
+drives at most 6 sinks (section 12.4), so a group of n registers takes
+ceil(n / 6) gates, and every group of 2 or more registers that loads in under
+half of the cycles repays its gates.
+
+12.3 Register groups
+--------------------
+
+The groups with an enable are given in the following table, with their width,
+domain and share of cycles in which they load on the bench workload. The
+workload runs 21,842 core cycles (279.6 us) and each direction takes about 447
+frames, one every 49 cycles. The shares marked with a run number were read on
+that run's gated layout, as the share of cycles in which the gate's enable is
+high in sign-off's activity; the others are counted from the workload's
+frames.
+
+=========================================  =====  ======  ==========  =====  ==============  =================================
+Group                                      Bits   Domain  Loads       Gates  Saving (mW)     Decision
+=========================================  =====  ======  ==========  =====  ==============  =================================
+buffer SRAM ports, 6 banks x 2             12     core    about 30%   12     18.1            gated at the macro's pins
+profile SRAM port 0, 2 macros              2      core    about 4%    2      4.1             gated at the macro's pins
+profile SRAM port 1, 2 macros (unused)     2      core    never       \-     4.1             clocked by port 0's gate
+target table entries, 2 x 24 x 64          3,072  core    0.1% each   528    13.4            gated, a gate for each entry
+head target of each flow, 2 x 2 x 64       256    core    about 1%    44     1.1             gated, a gate for each flow
+buffer read registers, 6 x 32              192    core    about 30%   \-     0.6             not gated, see below
+profile read registers, 2 x 32             64     core    about 4%    \-     0.3             not gated, see below
+per-frame words of the parsers, rewriters  about  core    about 2%    \-     about 6.9       not gated in release 2.0
+and delay generators (stamps, stored and   1,500                             (estimate)
+new correctionField, sums, skid buffer)
+configuration registers (asymmetry, ToD    about  core,   only on     \-     about 2.4       not gated in release 2.0
+load and increment, match rules)           500    ts      writes                 (estimate)
+synchronizers, reset synchronizers         \-     all     every       \-     \-              never gated
+                                                          cycle
+clock controllers' own flops               \-     core,   every       \-     \-              never gated
+                                                  ts      cycle
+time base, its copies, ToD count, tick     \-     core,   every       \-     \-              never gated
+count                                             ts      cycle
+=========================================  =====  ======  ==========  =====  ==============  =================================
+
+The gated groups add up to about 41 mW, which takes run 10's 148 mW to about
+107 mW, 18 mW under the goal. The profile SRAM's unused port 1 takes the
+gated clock of its port 0, so that its clock pin stays on a clock (a pin tied
+low is an unclocked register pin to the timer) and takes an edge only with a
+port 0 access. The read registers over the SRAM pins are left ungated: they
+stand in the strips' read channels, whose part of the tree is one trunk and
+one branch, and the 24 gates that they needed there made a gated read
+register the latest sink of the tree at 3.690 ns (run 12, against 3.5 ns)
+for a saving of 0.9 mW.
+
+The groups left ungated would save about 10 mW more. Synthesis infers a
+gate from an enable only where the enable's cone holds no register whose
+reset comes through the reset synchronizers' test bypass, which is nearly
+every enable of this block. With inference turned on in the synthesis
+script, run 10's RTL got gates for 128 of 4,062 candidate bits, the rest
+reported late or untimed, and a copy with the bypass taken out of the reset
+synchronizer got them for 5,850 (trial syntheses, not part of the flow). So
+every gate of release 2.0
+stands in the RTL behind the wrapper ``pdv_scan_clock_gate``. The gated
+groups carry 80% of the expected saving of all groups together, and the rest
+stay for a later release.
+
+12.4 Gates in the tree
+----------------------
+
+Each gate is ``sky130_fd_sc_hd__sdlclkp`` behind ``pdv_scan_clock_gate``: a
+latch that holds the enable while the clock is low, and a test enable (SCE)
+that holds the gate open. The test enable of every gate is the scan_en port,
+so shift reaches every register behind a gate, and capture runs with the
+enables live. No synchronizer, reset synchronizer or clock controller flop
+stands behind a gate, and the floorplan check holds both rules.
+
+Every enable comes from registers in the cycle before its edge: the SRAM port
+selects are registered, and the table and head targets load on the registered
+commit and refill. No enable depends on SRAM read data. The gate's setup is
+therefore a register-to-gate path of at most a 5-bit compare, against a whole
+period less the gate's early clock.
+
+The gates are the leaf level of the core_clk tree. A branch buffer drives
+leaf buffers and gates alike, and each gate drives its registers, or its SRAM
+clock pin, directly. A gate with more than 6 sinks gets copies in the tree
+stage, each with the same enable and test enable and driving up to 6 of its
+sinks by location, and every gate takes the sdlclkp_4 cell. At ss,
+sdlclkp_4 takes about 0.44 ns into 6 sinks, against 0.35 to 0.42 ns for a
+leaf clkbuf_16 into 18, so a gated leaf arrives a few hundredths of a
+nanosecond after a buffered one at the same branch. With copies of 8, the
+registers behind one copy spread far enough to read 151 ps at their clock
+pins at tt (run 21). The gated groups stand in the center
+channel, near the root, and at the SRAM clock pins, away from the latest
+sinks in the south of the outer channels.
+
+The 3,072 table and 256 head-target registers move from about 185 leaf
+buffers to 572 gates (52 in the RTL and 520 copies), which with the SRAM port
+gates whose clock pins face the center make 580 gate leaves there. The
+center channel then has 712 leaves where it had 311. Run 11, with copies of 8
+on release 1.1's six center trunks (about 12 branches a trunk), read 0.588 ns
+of slew at the first center trunk (limit 0.5 ns) and 3.555 ns of insertion
+delay. The center now has 18 trunks on 6 roots, with branches of 6 leaves,
+about 7 branches a trunk as before. A gate's clock
+pin is a clock pin of the kit's Liberty, so the branch nets that end on gates
+are held to the clock-pin slew limit at tt (150 ps) as the register clock
+pins are, and sign-off and the clock report measure them with the rest.
+
+12.5 Test
+---------
+
+In shift, scan_en holds every gate open, so every register behind a gate
+shifts with its chain, and the SRAM ports take the shift clock as they did in
+release 1.1. In capture, scan_en is low and each gate passes a launch or
+capture pulse only where its enable is high in the low phase before it. The
+launch pulse's enable comes from the state loaded in shift, and the capture
+pulse's enable from the state after the launch. The latch holds the enable through the high phase,
+so a gate passes a whole pulse or none. The first fast pulse after scan_en
+falls comes after the controller's fixed wait of fast cycles, by which time
+each gate's latch has taken its enable in a low phase. No register behind a gate has a reset (the
+table and head targets and the read registers), so no reset ever waits for a
+gated edge. The SRAM port selects take the core reset on an edge (they
+change only on edges, as the SRAM's control pins must), from the second edge
+in reset, since the synchronous reset is itself a register; the select and
+the SRAM's chip select are the same register, so a port gate that passes an
+edge before then passes it with the port selected as before. The table and
+head-target enables come from the commit and refill valids, which the reset
+clears at once.
+
+The floorplan check holds every gate's test enable on the scan_en tree and
+keeps synchronizers, reset synchronizers and controller flops off gated
+clocks. The controller simulations watch gated leaves (a table register and
+an SRAM clock pin, and on the routed netlist the earliest and latest gated
+registers) beside the ungated ones, with each watched gate's enable held high
+or low for each pulse.
+
+12.6 Insertion budget with gates
+--------------------------------
+
+The core_clk insertion delay stage by stage, with a gate as the leaf of the
+latest sink, is given in section 7.3 for the gated layout.
+
+13. Spare cells
+===============
+
+Release 2.0 carries spare cells, so that a change the size of one 64-bit
+release compare in each delay generator can be made in metal alone. Spares
+are the only cells of the block that serve no function of release 2.0: they
+serve the next change. Section 11.5 sizes one compare at 151 cells (63
+inverters, 66 and-or-invert or or-and-invert gates and 22 other gates).
+ECO 1 as a whole changed two compares in each direction, which takes the
+cluster and about as many cells again from the groups nearby. A cluster of
+one compare, with muxes and flip-flops, stands beside each delay generator,
+and small groups stand on a grid through every free area, about 1% of the
+block's cells. The kinds and counts are given in the following table.
+
+==========================================  =========  =========  ===========================================
+Kind                                        Cluster    Each of    Use
+                                            (each of   38 groups
+                                            2)
+==========================================  =========  =========  ===========================================
+inv_1                                       64         3          inversions, a subtrahend's bits
+a21oi_1, a22oi_1, a2bb2oi_1, a222oi_1       44         1          carry and select terms (a21oi only in the
+                                                                  groups)
+o21ai_1, o22ai_1                            24         1          carry terms (o21ai only in the groups)
+nand2_1, nor2_1                             16         4          decodes and enables
+xor2_1, or2_1                               8          \-         sign and sum bits
+mux2_1                                      8          1          a new select of an existing word
+dfxtp_1                                     4          1 in 4     a new state bit or a retimed bit
+conb_1 (tie low)                            14         1          ties the inputs of up to 12 spares
+==========================================  =========  =========  ===========================================
+
+The groups are shared out over the free areas by area: the center channel,
+the two outer channels, the read channels and the north margin. The write
+channels are hard placement blockages and get none. Every data input of a
+spare is tied low through a tie cell, and every output is open. The spare
+flip-flops hang on the core_clk root net, so that the tree gives them a
+clock and an ECO that uses one needs no new clock wire; with a clock pin tied
+low they were unclocked registers, which the constraint check refuses. The
+spares are made after global placement, named ``spare_AREA_N_M`` or
+``spare_u_ab_u_delay_M``, held from repair (all but the flip-flops, whose
+clock pins the tree builder moves) and fixed after their first legal
+placement, so that neither repair, the tree nor routing moves or uses them.
+They count in the utilization.

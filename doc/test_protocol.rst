@@ -30,10 +30,24 @@ u_clk_axi         axi clock mux, selected by test_mode             no
 u_rst_core,       reset synchronizers, bypassed in test mode       yes, as domain registers
 u_rst_ts,
 u_rst_axi
+clock gates       latch-based gates with a test enable (sdlclkp)   the registers behind them are, in their
+(``*_gate``)      at the SRAM clock pins and at the delay          domain's chains
+                  generators' target table and head targets;
+                  test enable on scan_en
 ================  ===============================================  ============================================
 
 The sequencers and the scan_en synchronizers of the controllers are not
 scanned. They run on core_clk and ts_clk throughout test mode.
+
+The clock gates of the core domain stand at the leaves of its tree. Their
+test enable is scan_en, so in shift every gate is open and every register
+behind one shifts with its chain. In capture scan_en is low and each gate
+passes a launch or capture pulse only where its enable, latched in the low
+phase before the pulse, is high: the launch pulse's enable comes from the
+state loaded in shift, and the capture pulse's from the state after launch.
+A gate passes a whole pulse or none. The SRAM ports are behind gates too, so
+an SRAM port takes a capture pulse only where the pattern selects it. No
+synchronizer and no controller flip-flop is behind a gate.
 
 2. Modes
 ========

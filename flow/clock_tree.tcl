@@ -115,6 +115,26 @@ proc tree_groups {items size width height} {
     return $groups
 }
 
+# Groups split in two, again and again, until each spans at most limit um
+# (half the perimeter of its box)
+proc compact_groups {groups limit} {
+    set result {}
+    foreach group $groups {
+        set xs [lmap item $group {lindex $item 1}]
+        set ys [lmap item $group {lindex $item 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $group] < 2 || $width + $height <= $limit} {
+            lappend result $group
+            continue
+        }
+        set half [expr {int(ceil([llength $group] / 2.0))}]
+        set parts [tree_groups $group $half [expr {$width + 1.0}] [expr {$height + 1.0}]]
+        lappend result {*}[compact_groups $parts $limit]
+    }
+    return $result
+}
+
 # The output net takes a name of its own: a net named like its driver breaks
 # the netlist and the parasitics that sign-off reads.
 proc tree_buffer {name master_name x y} {
@@ -156,6 +176,81 @@ proc drive_group {name master_name group {toward {}}} {
 }
 
 # ==============================================================================
+# Clock gates
+# ==============================================================================
+
+# A clock gate on the root net is a leaf of the tree: the branch buffers drive
+# it beside the leaf buffers, and it drives its registers or its SRAM clock pin
+# directly. A gate with more sinks than clock_gate_group_size gets copies, one
+# for each group of its sinks by location, each with the gate's enable and
+# test enable. Every gate takes the leaf gate cell. Returns the gates' clock
+# inputs as items {iterm x y}.
+proc clock_gate_leaves {root_net} {
+    set master [[ord::get_db] findMaster $::clock_gate_cell]
+    set gates {}
+    foreach iterm [$root_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    set leaves {}
+    set copies 0
+    foreach gate $gates {
+        $gate swapMaster $master
+        set output [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm [um $x] [um $y]]
+            }
+        }
+        set xs [lmap item $sinks {lindex $item 1}]
+        set ys [lmap item $sinks {lindex $item 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1.0}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1.0}]
+        set index 0
+        foreach group [tree_groups $sinks $::clock_gate_group_size $width $height] {
+            if {$index == 0} {
+                set inst $gate
+                set net $output
+            } else {
+                set inst [odb::dbInst_create $::block $master [$gate getName]_copy$index]
+                set net [odb::dbNet_create $::block [$gate getName]_copy${index}_clock]
+                $net setSigType CLOCK
+                [$inst findITerm CLK] connect $root_net
+                foreach pin {GATE SCE} {
+                    [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                [$inst findITerm GCLK] connect $net
+                foreach item $group {
+                    set iterm [lindex $item 0]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr copies
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach item $group {
+                set sum_x [expr {$sum_x + [lindex $item 1]}]
+                set sum_y [expr {$sum_y + [lindex $item 2]}]
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            $inst setLocation [dbu $x] [dbu $y]
+            $inst setPlacementStatus PLACED
+            lappend ::tree_cells $inst
+            lappend leaves [list [$inst findITerm CLK] $x $y]
+            incr index
+        }
+    }
+    puts [format "clock_tree: %d clock gates, %d copies, %d gate leaves" [llength $gates] $copies [llength $leaves]]
+    return $leaves
+}
+
+# ==============================================================================
 # Tree
 # ==============================================================================
 
@@ -166,11 +261,14 @@ proc build_core_tree {root_inst} {
     set root_net [[$root_inst findITerm X] getNet]
     set regions [tree_regions]
 
-    # sinks by free area
+    # sinks and gate leaves by free area
     foreach region $regions {
         set sinks([lindex $region 0]) {}
+        set gate_leaves([lindex $region 0]) {}
     }
-    foreach iterm [$root_net getITerms] {
+    set gate_items [clock_gate_leaves $root_net]
+    set gate_pins [lmap item $gate_items {lindex $item 0}]
+    foreach iterm [concat [$root_net getITerms]] {
         if {![$iterm isInputSignal]} {
             continue
         }
@@ -186,7 +284,11 @@ proc build_core_tree {root_inst} {
                 set nearest [lindex $region 0]
             }
         }
-        lappend sinks($nearest) [list $iterm $x $y]
+        if {[lsearch -exact $gate_pins $iterm] >= 0} {
+            lappend gate_leaves($nearest) [list $iterm $x $y]
+        } else {
+            lappend sinks($nearest) [list $iterm $x $y]
+        }
     }
 
     # leaves and branches inside each area
@@ -194,18 +296,21 @@ proc build_core_tree {root_inst} {
         lassign $region name x0 y0 x1 y1
         set width [expr {$x1 - $x0}]
         set height [expr {$y1 - $y0}]
-        set leaves {}
+        set leaves $gate_leaves($name)
         set index 0
         foreach group [tree_groups $sinks($name) $::clock_leaf_size $width $height] {
             lappend leaves [drive_group core_leaf_${name}_$index $::clock_leaf_cell $group]
             incr index
         }
+        set kind [expr {$name eq "centre" ? "centre" : ([string match *_outer $name] ? "outer" : "channel")}]
         set index 0
-        foreach group [tree_groups $leaves $::clock_branch_size $width $height] {
-            lappend branches($name) [drive_group core_branch_${name}_$index $::clock_branch_cell $group]
+        set groups [tree_groups $leaves [dict get $::clock_branch_sizes $kind] $width $height]
+        foreach group [compact_groups $groups $::clock_branch_span] {
+            lappend branches($name) [drive_group core_branch_${name}_$index [dict get $::clock_branch_cells $kind] $group]
             incr index
         }
-        puts [format "clock_tree: %-16s %5d sinks %4d leaves" $name [llength $sinks($name)] [llength $leaves]]
+        puts [format "clock_tree: %-16s %5d sinks %4d leaves, %3d of them gates" $name [llength $sinks($name)] \
+            [llength $leaves] [llength $gate_leaves($name)]]
     }
 
     # Buffers beside the mux drive the root buffers, so that the mux itself
@@ -235,24 +340,50 @@ proc build_core_tree {root_inst} {
         set count [llength $branches($part)]
         set per_trunk [expr {int(ceil(double($count) / [dict get $::clock_trunks $kind]))}]
         set sorted [lsort -real -decreasing -index 2 $branches($part)]
+
+        # The roots of an outer channel stand at its north end, fed by a
+        # driver of their own beside the mux, and its trunks are pulled
+        # towards them along the channel. Pulled towards the mux, the trunks
+        # stood in the strips and the center, and their wires crossed the
+        # strip through its channels, 1.5 to 1.7 mm to the branches.
+        set feed_x $root_x
+        set feed_y $root_y
+        set feed_nets $driver_nets
+        if {$kind eq "outer"} {
+            foreach region $regions {
+                if {[lindex $region 0] eq $part} {
+                    lassign $region name x0 y0 x1 y1
+                    set feed_x [expr {($x0 + $x1) / 2.0}]
+                    set feed_y [expr {$y1 - $::clock_root_offset}]
+                }
+            }
+            set side_driver [tree_buffer core_side_driver_$part $::clock_side_driver_cell $root_x $root_y]
+            [$side_driver findITerm A] connect $root_net
+            set feed_nets [list [[$side_driver findITerm X] getNet]]
+        }
+
         set trunks {}
         set index 0
         for {set first 0} {$first < $count} {incr first $per_trunk} {
             set group [lrange $sorted $first [expr {$first + $per_trunk - 1}]]
             lappend trunks [drive_group core_trunk_${part}_$index $::clock_trunk_cell $group \
-                [list $::clock_trunk_pull $root_x $root_y $regions]]
+                [list [dict get $::clock_trunk_pull $kind] $feed_x $feed_y $regions]]
             incr index
         }
         set per_root [expr {int(ceil(double([llength $trunks]) / [dict get $::clock_roots_per_area $kind]))}]
         set index 0
         for {set first 0} {$first < [llength $trunks]} {incr first $per_root} {
-            set root [tree_buffer core_root_${part}_$index [dict get $::clock_root_cells $kind] $root_x $root_y]
+            set root [tree_buffer core_root_${part}_$index [dict get $::clock_root_cells $kind] $feed_x $feed_y]
             set root_output [[$root findITerm X] getNet]
             foreach trunk [lrange $trunks $first [expr {$first + $per_root - 1}]] {
                 [lindex $trunk 0] connect $root_output
             }
-            [$root findITerm A] connect [lindex $driver_nets [expr {$root_count % $::clock_root_drivers}]]
-            incr root_count
+            if {$kind eq "outer"} {
+                [$root findITerm A] connect [lindex $feed_nets 0]
+            } else {
+                [$root findITerm A] connect [lindex $driver_nets [expr {$root_count % $::clock_root_drivers}]]
+                incr root_count
+            }
             incr index
         }
     }
@@ -283,6 +414,8 @@ proc latest_sink_arrival {net} {
         set inst [$iterm getInst]
         if {[string match core_* [$inst getName]] || [string match *_balance_* [$inst getName]]} {
             set latest [expr {max($latest, [latest_sink_arrival [[$inst findITerm X] getNet]])}]
+        } elseif {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+            set latest [expr {max($latest, [latest_sink_arrival [[$inst findITerm GCLK] getNet]])}]
         } else {
             set pin [$inst getName]/[[$iterm getMTerm] getName]
             set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
@@ -350,7 +483,8 @@ proc tree_sinks {net} {
         if {[string match *diode* [$master getName]]} {
             continue
         }
-        if {![$master isBlock] && [string match *buf* [$master getName]]} {
+        if {![$master isBlock] && ([string match *buf* [$master getName]]
+                || [string match $::clock_gate_pattern [$master getName]])} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend sinks {*}[tree_sinks [$output getNet]]

@@ -127,7 +127,7 @@ legalize
 create_ndr -name $clock_wire_rule -spacing $clock_wire_spacing
 set spaced_nets 0
 foreach inst $core_tree {
-    if {![regexp {^core_(root|trunk)_} [$inst getName]]} {
+    if {![regexp {^core_(root|trunk|side_driver)_} [$inst getName]]} {
         continue
     }
     assign_ndr -ndr $clock_wire_rule -net [[[$inst findITerm X] getNet] getName]
@@ -180,7 +180,11 @@ foreach {clock select} {axi_clk 0 ts_clk 1} {
             estimate_parasitics -global_routing
             set gap [expr {[mean_arrival $core_sinks] - [mean_arrival $sinks]}]
             puts [format "cts: %s arrives %.3f ns before core_clk" $clock $gap]
-            if {$gap < $step / 2.0} {
+            # A cell goes in only where the gap holds its whole step, so no
+            # cell leaves the tree later than core_clk; the fine cells, and
+            # the trims of the route stage, take the rest. At half a step a
+            # coarse cell left axi_clk 0.39 ns late.
+            if {$gap < $step} {
                 break
             }
             set name ${clock}_balance

@@ -36,6 +36,7 @@ proc join_regions {} {
     }
 }
 
+source flow/spares.tcl
 estimate_parasitics -placement
 
 # Every switching port gets a buffer; scan_en gets a tree within the fanout
@@ -49,9 +50,19 @@ repair_design
 set_placement_padding -masters $::padded_masters -left 1 -right 1
 join_regions
 detailed_placement
+
+# Spare cells stay where they were first placed legally
+foreach inst $spare_cells {
+    $inst setPlacementStatus FIRM
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# Rebuffering by timing repair can leave a net over the fanout limit (a scan
+# enable net drove 26 pins once spare cells stood in the channels).
+repair_design
 
 join_regions
 detailed_placement
@@ -76,7 +87,9 @@ with_output_to_variable setup_text {
 set channel [open $out/check_setup.rpt w]
 puts $channel $setup_text
 close $channel
-if {[regexp -line {^Warning} $setup_text]} {
+
+set warnings [regexp -all -line {^Warning} $setup_text]
+if {$warnings} {
     lappend failures "check_setup: see check_setup.rpt"
 }
 

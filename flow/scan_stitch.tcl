@@ -64,6 +64,11 @@ proc clock_root {inst} {
                 return $domain
             }
         }
+        # a clock gate passes its clock input on
+        if {[string match $::clock_gate_pattern [[$driver getMaster] getName]]} {
+            set net [net_of $driver CLK]
+            continue
+        }
         set inputs {}
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {

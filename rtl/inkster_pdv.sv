@@ -300,6 +300,7 @@ module inkster_pdv #(
     .BASE  (16'h1000)
   ) u_ab (
     .clk        (clk_core),
+    .scan_en    (scan_en),
     .rst_n      (rst_core_n),
     .rst_sync_n (rst_core_sync_n),
     .now        (now),
@@ -330,6 +331,7 @@ module inkster_pdv #(
     .BASE  (16'h2000)
   ) u_ba (
     .clk        (clk_core),
+    .scan_en    (scan_en),
     .rst_n      (rst_core_n),
     .rst_sync_n (rst_core_sync_n),
     .now        (now),

@@ -6,6 +6,7 @@ module pdv_buffer #(
   parameter logic [15:0] BASE = 16'h1000
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        rst_sync_n,
 
@@ -373,6 +374,7 @@ module pdv_buffer #(
 
   pdv_sram_512x32 u_bank0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .port0_enable  (write_enable_q[0]),
     .port0_write   (1'b1),
     .port0_mask    (4'hF),
@@ -386,6 +388,7 @@ module pdv_buffer #(
 
   pdv_sram_512x32 u_bank1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .port0_enable  (write_enable_q[1]),
     .port0_write   (1'b1),
     .port0_mask    (4'hF),
@@ -399,6 +402,7 @@ module pdv_buffer #(
 
   pdv_sram_512x32 u_bank2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .port0_enable  (write_enable_q[2]),
     .port0_write   (1'b1),
     .port0_mask    (4'hF),

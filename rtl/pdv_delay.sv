@@ -7,6 +7,7 @@ module pdv_delay #(
   parameter logic [15:0] BASE  = 16'h1000
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        rst_sync_n,
 
@@ -281,8 +282,11 @@ module pdv_delay #(
     end
   end
 
-  pdv_sram_512x32 u_profile (
+  pdv_sram_512x32 #(
+    .PORT1 (1'b0)
+  ) u_profile (
     .clk           (clk),
+    .scan_en       (scan_en),
     .port0_enable  (profile_enable_q),
     .port0_write   (profile_write_q),
     .port0_mask    (profile_mask_q),
@@ -386,10 +390,23 @@ module pdv_delay #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (commit_valid) begin
-      target_table_q[commit_slot_q] <= target_q;
+  // Each target table entry is clocked only when a frame commits to its slot.
+  logic [SLOTS-1:0] table_clk;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_table
+    pdv_scan_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (commit_valid && commit_slot_q == 5'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (table_clk[s])
+    );
+
+    always_ff @(posedge table_clk[s]) begin
+      target_table_q[s] <= target_q;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (link_write) begin
       next_table_q[link_slot] <= commit_slot_q;
     end
@@ -448,15 +465,29 @@ module pdv_delay #(
     end
   end
 
-  // head target copies
-  always_ff @(posedge clk) begin
+  // Head target copies, each clocked only when its flow's head changes
+  logic [FLOWS-1:0] head_commit;
+  logic [FLOWS-1:0] head_load;
+  logic [FLOWS-1:0] head_clk;
+
+  always_comb begin
     for (int f = 0; f < FLOWS; f++) begin
-      if (commit_valid && commit_flow_q == 3'(f) &&
-          (!nonempty_q[f] || (transfer && release_flow_q == 3'(f) && head_q[f] == tail_q[f]))) begin
-        head_target_q[f] <= target_q;
-      end else if (refill_valid_q && refill_flow_q == 3'(f)) begin
-        head_target_q[f] <= refill_target;
-      end
+      head_commit[f] = commit_valid && commit_flow_q == 3'(f) &&
+                       (!nonempty_q[f] || (transfer && release_flow_q == 3'(f) && head_q[f] == tail_q[f]));
+      head_load[f]   = head_commit[f] || (refill_valid_q && refill_flow_q == 3'(f));
+    end
+  end
+
+  for (genvar f = 0; f < FLOWS; f++) begin : g_head
+    pdv_scan_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (head_load[f]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk[f])
+    );
+
+    always_ff @(posedge head_clk[f]) begin
+      head_target_q[f] <= head_commit[f] ? target_q : refill_target;
     end
   end
 

@@ -7,6 +7,7 @@ module pdv_direction #(
   parameter logic [15:0] BASE  = 16'h1000
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        rst_sync_n,
   input  logic [63:0] now,
@@ -134,6 +135,7 @@ module pdv_direction #(
     .BASE  (BASE)
   ) u_delay (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .rst_sync_n    (rst_sync_n),
     .now           (now_q),
@@ -160,6 +162,7 @@ module pdv_direction #(
     .BASE (BASE)
   ) u_buffer (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .rst_sync_n    (rst_sync_n),
     .pw_valid      (pw_valid),

@@ -563,13 +563,34 @@ proc source_of {net} {
     return NULL
 }
 
+# Back from a clock net as source_of goes, and on through each clock gate from
+# GCLK to CLK, to the root of the clock; the last word lists the gates passed.
+set gate_cells sky130_fd_sc_hd__sdlclkp_*
+proc clock_source_of {net} {
+    set gates {}
+    set inversions 0
+    while {1} {
+        set source [source_of $net]
+        if {$source eq "NULL"} {
+            return NULL
+        }
+        lassign $source kind object links
+        incr inversions $links
+        if {$kind ne "cell" || ![string match $::gate_cells [[$object getMaster] getName]] || $object in $gates} {
+            return [list $kind $object $inversions $gates]
+        }
+        lappend gates $object
+        set net [[$object findITerm CLK] getNet]
+    }
+}
+
 proc domain_of {inst} {
     set net [[$inst findITerm CLK] getNet]
     if {[dict exists $::net_domain $net]} {
         return [dict get $::net_domain $net]
     }
     set domain ""
-    set source [source_of $net]
+    set source [clock_source_of $net]
     if {[lindex $source 0] eq "cell"} {
         set name [plain [[lindex $source 1] getName]]
         foreach {candidate root} $::scan_domains {
@@ -731,6 +752,80 @@ foreach net [$block getNets] {
 }
 result [expr {$off_tree == 0 && $widest <= $scan_enable_max_fanout}] scan_enable/tree \
     "$off_tree SCE pins not fed by $scan_enable_port as it is, widest net of the tree drives $widest (at most $scan_enable_max_fanout)"
+
+# ==============================================================================
+# Clock gates
+# ==============================================================================
+
+set gates {}
+set copies 0
+foreach inst [$block getInsts] {
+    if {[string match $gate_cells [[$inst getMaster] getName]]} {
+        lappend gates $inst
+        if {[regexp {_copy\d+$} [$inst getName]]} {
+            incr copies
+        }
+    }
+}
+
+# Test enable: every gate's SCE on the scan enable tree
+set gates_off_tree {}
+foreach inst $gates {
+    set source [source_of [[$inst findITerm SCE] getNet]]
+    if {[lrange $source 0 1] ne [list port $scan_enable_port] || [lindex $source 2] % 2} {
+        lappend gates_off_tree [plain [$inst getName]]
+    }
+}
+result [expr {[llength $gates] && ![llength $gates_off_tree]}] clock_gates/test_enable \
+    "[llength $gates] clock gates ($copies copies), [llength $gates_off_tree] with SCE not fed by $scan_enable_port as it is[expr {[llength $gates_off_tree] ? ": [join [lrange $gates_off_tree 0 4] {, }]" : ""}]"
+
+# Synchronizers, reset synchronizers and clock controllers
+set reset_sync_module pdv_reset_sync
+set controller_patterns {u_clk_core.* u_clk_ts.*}
+set root_clocked [dict create]
+foreach kind {sync reset} module [list $sync_module $reset_sync_module] {
+    set root_clocked_count($kind) 0
+    foreach path [module_paths $::env(CHECK_HIERARCHY) $design_top $module] {
+        if {[dict exists $by_parent $path]} {
+            foreach inst [dict get $by_parent $path] {
+                dict set root_clocked $inst $kind
+                incr root_clocked_count($kind)
+            }
+        }
+    }
+}
+set root_clocked_count(controller) 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach pattern $controller_patterns {
+        if {[string match $pattern [plain [$inst getName]]]} {
+            dict set root_clocked $inst controller
+            incr root_clocked_count(controller)
+            break
+        }
+    }
+}
+
+# No clock gate between any of them and its clock root
+set gated {}
+set untraced {}
+foreach inst [dict keys $root_clocked] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm CLK_N]
+    }
+    set source [expr {$pin eq "NULL" ? "NULL" : [clock_source_of [$pin getNet]]}]
+    if {$source eq "NULL"} {
+        lappend untraced [plain [$inst getName]]
+    } elseif {[llength [lindex $source 3]]} {
+        lappend gated "[plain [$inst getName]] behind [plain [[lindex $source 3 0] getName]]"
+    }
+}
+set problems [concat $gated [lmap name $untraced {string cat $name " untraced"}]]
+result [expr {$root_clocked_count(sync) && $root_clocked_count(reset) && $root_clocked_count(controller) && ![llength $problems]}] clock_gates/ungated_flops \
+    "$root_clocked_count(sync) synchronizer, $root_clocked_count(reset) reset synchronizer and $root_clocked_count(controller) clock controller flip-flops, [llength $gated] behind a clock gate, [llength $untraced] untraced[expr {[llength $problems] ? ": [join [lrange $problems 0 4] {, }]" : ""}]"
 
 # ==============================================================================
 # Report

@@ -58,7 +58,7 @@ foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival > 1e6} {
+    if {$arrival eq "" || abs($arrival) > 1e6} {
         continue
     }
     lappend sinks [list [get_full_name $pin] $arrival]
@@ -69,6 +69,25 @@ if {![llength $sinks]} {
 set sinks [lsort -real -index 1 $sinks]
 set earliest [lindex $sinks 0]
 set latest [lindex $sinks end]
+
+# The latest sink behind a clock gate, whose gate stands in the tree in place
+# of a leaf buffer
+proc behind_gate {pin_name} {
+    set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match *sdlclkp* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set latest_gated {}
+for {set index [expr {[llength $sinks] - 1}]} {$index >= 0} {incr index -1} {
+    if {[behind_gate [lindex $sinks $index 0]]} {
+        set latest_gated [lindex $sinks $index]
+        break
+    }
+}
 
 set block [ord::get_db_block]
 
@@ -142,7 +161,11 @@ proc master_of {name} {
 set lines {}
 lappend lines "clock $clock, mode $mode, corner $corner, [llength $sinks] sinks, extracted wires"
 lappend lines "layout $::env(BUDGET_DEF)"
-foreach {title sink} [list "latest sink" $latest "earliest sink" $earliest] {
+set reported [list "latest sink" $latest "earliest sink" $earliest]
+if {[llength $latest_gated]} {
+    lappend reported "latest gated sink" $latest_gated
+}
+foreach {title sink} $reported {
     lassign $sink sink_name sink_arrival
     set path [clock_path $sink_name]
     lassign [location [lindex $path 0]] start_x start_y

@@ -4,7 +4,8 @@
 #
 # openroad -exit scripts/clock_report.tcl
 # Environment: CLOCK_DEF, CLOCK_MODE, CLOCK_CORNER, CLOCK_REPORT; CLOCK_SPEF if
-# extracted parasitics exist; CLOCK_LIMITS to tighten a limit ("ts_clk {skew 0.1}").
+# extracted parasitics exist; CLOCK_LIMITS to tighten a limit ("ts_clk {skew 0.1}"),
+# CLOCK_PIN_SLEW the clock-pin slew limit at the typical corner.
 # Exits 1 where a figure is over its limit or cannot be measured.
 
 source flow/settings
@@ -22,6 +23,8 @@ if {$corner eq $slow_corner} {
     read_liberty $slow_lib
 } elseif {$corner eq $fast_corner} {
     read_liberty $fast_lib
+} elseif {$corner eq $typical_corner} {
+    read_liberty $typical_lib
 } else {
     error "clock_report: unknown corner $corner"
 }
@@ -120,7 +123,7 @@ proc tree_sinks {net} {
         if {[string match *diode* [[$inst getMaster] getName]]} {
             continue
         }
-        if {[is_repeater $inst]} {
+        if {[is_repeater $inst] || [is_tree_gate $iterm]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend sinks {*}[tree_sinks [$output getNet]]
@@ -131,6 +134,12 @@ proc tree_sinks {net} {
         }
     }
     return $sinks
+}
+
+# A clock gate of the tree passes its clock input on to its own leaves
+proc is_tree_gate {iterm} {
+    set name [[[$iterm getInst] getMaster] getName]
+    return [expr {[string match *sdlclkp* $name] && [[$iterm getMTerm] getName] eq "CLK"}]
 }
 
 proc arrival {pin} {
@@ -306,6 +315,61 @@ foreach clock [all_clocks] {
 }
 if {!$slew_pins} {
     lappend failures "no clock network pins found"
+}
+
+# At the typical corner every clock pin of the tree, of registers, SRAMs and
+# clock gates alike, is held to the clock-pin slew limit
+if {[info exists ::env(CLOCK_PIN_SLEW)]} {
+    set typical_clock_pin_slew $::env(CLOCK_PIN_SLEW)
+}
+if {$corner eq $typical_corner} {
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    set over 0
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_name $source]]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                continue
+            }
+            array unset ::visited
+            foreach iterm [network_pins [$bterm getNet]] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                if {[info exists seen($pin)] || ![get_property [get_pins $pin] is_clock]} {
+                    continue
+                }
+                set seen($pin) 1
+                set slew [get_property [get_pins $pin] slew_max]
+                if {![string is double -strict $slew]} {
+                    lappend failures "no slew at clock pin $pin"
+                    continue
+                }
+                incr count
+                if {$slew > $worst} {
+                    set worst $slew
+                    set worst_pin $pin
+                }
+                if {$slew > $typical_clock_pin_slew} {
+                    incr over
+                    if {$over <= 20} {
+                        lappend slew_lines [format "  clock pin over: %-50s %6.3f ns" $pin $slew]
+                    }
+                }
+            }
+        }
+    }
+    lappend slew_lines [format "clock pins %6d pins, worst %.3f ns at %s, limit %.3f at %s" $count $worst $worst_pin \
+        $typical_clock_pin_slew $typical_corner]
+    if {!$count} {
+        lappend failures "no clock pins found"
+    } elseif {$over} {
+        lappend failures [format "clock pin slew %.3f ns at %s over %.3f at %s, %d pins over" $worst $worst_pin \
+            $typical_clock_pin_slew $typical_corner $over]
+    }
 }
 
 # ==============================================================================

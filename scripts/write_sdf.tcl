@@ -4,8 +4,9 @@
 #
 # openroad -no_splash -exit scripts/write_sdf.tcl, from the project root, one
 # corner per session. Environment: SDF_DEF, SDF_SPEF, SDF_CORNER, SDF_OUT,
-# SDF_LEAVES (Verilog include naming each domain's earliest and latest leaf).
-# Exits 1 where a file, a root or an arrival is missing.
+# SDF_LEAVES (Verilog include naming each domain's earliest and latest leaf,
+# and the core domain's gated leaves).
+# Exits 1 where a file, a root, a clock gate or an arrival is missing.
 
 source flow/settings
 
@@ -114,6 +115,52 @@ proc register_pins {net} {
     return $pins
 }
 
+proc is_clock_gate {inst} {
+    return [string match $::clock_gate_pattern [[$inst getMaster] getName]]
+}
+
+# Clock gates on a net, through the tree's repeaters
+proc clock_gates {net} {
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend gates {*}[clock_gates [$output getNet]]
+                }
+            }
+        } elseif {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# SRAM clock pins below a net, through the tree's repeaters
+proc macro_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pins {*}[macro_pins [$output getNet]]
+                }
+            }
+        } elseif {[[$inst getMaster] isBlock] && [regexp {^clk[0-9]$} [[$iterm getMTerm] getName]]} {
+            lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
 proc arrival {pin} {
     set value [get_property [get_pins $pin] arrival_max_rise]
     if {![string is double -strict $value] || abs($value) > 1e6} {
@@ -160,6 +207,86 @@ foreach {domain root} $clock_roots {
     }
     puts [format "%-8s %d register clock pins below %s" $domain [llength $registers] $root]
 }
+
+# ==============================================================================
+# Gated leaves of the core domain
+# ==============================================================================
+
+# Register and SRAM clock pins behind the clock gates, found by walking from
+# each gate's output. The earliest and latest gated registers, the latest
+# register behind a target table gate on another enable than the latest
+# gated register, and the latest SRAM clock pin behind a port gate are
+# written with the gate, original or copy, that drives them.
+set core_root [dict get $clock_roots core_clk]
+set gates [clock_gates [[[$block findInst $core_root] findITerm X] getNet]]
+if {![llength $gates]} {
+    fail "no clock gates below $core_root"
+}
+
+# A gate whose enable is constant low passes no clock with scan_en low, so
+# its pins have no arrival here and are left out.
+proc gated_leaf {gate name master pin} {
+    set value [get_property [get_pins $name/$pin] arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        incr ::closed_pins
+        return {}
+    }
+    set enable [[$gate findITerm GATE] getNet]
+    return [list [list $name [expr {$value - $::root_arrival}] $master $pin [$gate getName] [$enable getName]]]
+}
+
+set root_arrival [arrival $core_root/X]
+set closed_pins 0
+set gated {}
+set gated_macros {}
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    foreach register [register_pins $output] {
+        lappend gated {*}[gated_leaf $gate {*}$register CLK]
+    }
+    foreach macro [macro_pins $output] {
+        lappend gated_macros {*}[gated_leaf $gate {*}$macro]
+    }
+}
+if {![llength $gated]} {
+    fail "no registers behind the clock gates below $core_root"
+}
+
+# Latest of the leaves whose gate matches a pattern, on another enable net
+# than the one given
+proc latest {leaves pattern {other_enable ""}} {
+    set found {}
+    foreach leaf $leaves {
+        if {[regexp $pattern [plain [lindex $leaf 4]]] && [lindex $leaf 5] ne $other_enable} {
+            lappend found $leaf
+        }
+    }
+    return [lindex [lsort -real -index 1 $found] end]
+}
+
+set sorted [lsort -real -index 1 $gated]
+set table_leaf [latest $gated {\.g_table\[[0-9]+\]\.u_gate\.u_cell} [lindex $sorted end 5]]
+set sram_leaf [latest $gated_macros {_port[01]_gate\.u_cell}]
+if {![llength $table_leaf]} {
+    fail "no registers behind a target table gate"
+}
+if {![llength $sram_leaf]} {
+    fail "no SRAM clock pins behind a port gate"
+}
+foreach {position leaf} [list GATED_EARLY [lindex $sorted 0] GATED_LATE [lindex $sorted end] \
+                             TABLE $table_leaf SRAM $sram_leaf] {
+    lassign $leaf name value master pin gate enable
+    lappend lines "`define CORE_${position}_LEAF \\[plain $name] .$pin"
+    lappend lines "`define CORE_${position}_NAME \"[plain $name]/$pin\""
+    lappend lines "`define CORE_${position}_DELAY [format %.3f $value]"
+    lappend lines "`define CORE_${position}_GATE \\[plain $gate] "
+    lappend lines "`define CORE_${position}_GATE_NAME \"[plain $gate]\""
+    lappend lines "`define CORE_${position}_ENABLE_NAME \"[plain $enable]\""
+    puts [format "core_clk %-11s leaf %-60s %-26s %.3f ns after the root, behind %s" $position $name/$pin $master \
+        $value $gate]
+}
+puts [format "core_clk %d clock gates, %d register and %d SRAM clock pins behind them, %d more without arrival" \
+    [llength $gates] [llength $gated] [llength $gated_macros] $closed_pins]
 
 # First stage of each controller's scan_en synchronizer, whose sampling edge
 # sets the launch slot

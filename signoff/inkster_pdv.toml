@@ -139,6 +139,12 @@ reason = "Mux-D scan flops are swapped in after the floorplan and stitched by lo
 [power]
 mode = "func"
 
+# Release 2.0 goal: power at the bench workload at tt, after clock gating
+# (plan, section 12)
+[[goal]]
+figure = "power_mw"
+max    = 125
+
 # Hand-off views. The committed abstract must equal the one that make handoff
 # builds from this layout.
 [[rebuilt]]

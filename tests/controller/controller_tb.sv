@@ -27,6 +27,9 @@ module controller_tb;
   localparam real TOLERANCE_NS      = 0.001;
   localparam real SAMPLE_WINDOW_NS  = 0.5;
   localparam real MARGIN_NS         = 1.0;
+  localparam int  ENABLE_CYCLES     = 2;
+  localparam real SWITCH_NS         = 1.0;
+  localparam real CUT_NS            = 2.0;
 
   // ==========================================================================
   // Clocks and ports
@@ -158,6 +161,106 @@ module controller_tb;
   real   functional_half[ROOTS] = '{CORE_HALF_NS, TS_HALF_NS, AXI_HALF_NS};
 
   // ==========================================================================
+  // Gated leaves
+  // ==========================================================================
+
+  // Core leaves behind clock gates: a target table entry's registers and an
+  // SRAM port. On the routed netlist the register and the gate that drives
+  // it, original or copy, are read from the netlist (Makefile).
+  localparam int GATED = 2;
+  localparam int TABLE = 0;
+  localparam int SRAM  = 1;
+
+`ifdef ROUTED
+`include "gated_leaves.vh"
+`else
+`define CORE_TABLE_LEAF      u_ab.u_delay.table_clk[5]
+`define CORE_TABLE_NAME      "u_ab.u_delay.table_clk[5]"
+`define CORE_TABLE_GATE      u_ab.u_delay.g_table[5].u_gate.u_cell
+`define CORE_TABLE_GATE_NAME "u_ab.u_delay.g_table[5].u_gate.u_cell"
+`define CORE_SRAM_LEAF       u_ab.u_buffer.u_bank0.u_macro.clk0
+`define CORE_SRAM_NAME       "u_ab.u_buffer.u_bank0.u_macro/clk0"
+`define CORE_SRAM_GATE       u_ab.u_buffer.u_bank0.u_port0_gate.u_cell
+`define CORE_SRAM_GATE_NAME  "u_ab.u_buffer.u_bank0.u_port0_gate.u_cell"
+`endif
+
+  wire [GATED-1:0] gated_leaf;
+  wire [GATED-1:0] gate_clock;
+
+  assign gated_leaf[TABLE] = dut.`CORE_TABLE_LEAF ;
+  assign gate_clock[TABLE] = dut.`CORE_TABLE_GATE .CLK;
+  assign gated_leaf[SRAM]  = dut.`CORE_SRAM_LEAF ;
+  assign gate_clock[SRAM]  = dut.`CORE_SRAM_GATE .CLK;
+
+  string gated_name[GATED] = '{"core table leaf", "core SRAM leaf"};
+  string gated_pin [GATED] = '{`CORE_TABLE_NAME, `CORE_SRAM_NAME};
+  string gate_name [GATED] = '{`CORE_TABLE_GATE_NAME, `CORE_SRAM_GATE_NAME};
+
+  // The bench forces each gate's enable over bounded windows: high in func
+  // mode and at entry and exit, and in each capture one value for the launch
+  // slot and one for the capture slot. The value is switched 1 ns after the
+  // launch pulse falls at the gate, so that the latch takes it in the low
+  // phase before the capture pulse. A force on the GATE pin holds the whole
+  // net that drives it, and so every gate on that net.
+  logic [GATED-1:0] gate_enable    = '1;
+  logic [GATED-1:0] capture_enable = '0;
+  bit   [GATED-1:0] switch_armed   = '0;
+  logic [1:0]       slot_enables[GATED];
+  string            gate_fault = "";
+  bit               cut_armed  = 1'b0;
+
+  task automatic force_enables();
+    force dut.`CORE_TABLE_GATE .GATE = gate_enable[TABLE];
+    force dut.`CORE_SRAM_GATE .GATE  = gate_enable[SRAM];
+  endtask
+
+  task automatic release_enables();
+    switch_armed = '0;
+    release dut.`CORE_TABLE_GATE .GATE;
+    release dut.`CORE_SRAM_GATE .GATE;
+  endtask
+
+  // Bad inputs of the gated-leaf check, on the table leaf's gate in capture
+  // (+gate_fault=): held open (open) or shut (shut) whatever its enable, or
+  // shut 2 ns into the first pulse that it passes (cut). The force acts on
+  // the cell model's latched enable (m0n), because a force on SCE would hold
+  // scan_en itself.
+  task automatic inject_fault();
+    case (gate_fault)
+      "open": force dut.`CORE_TABLE_GATE .m0n = 1'b1;
+      "shut": force dut.`CORE_TABLE_GATE .m0n = 1'b0;
+      "cut":  cut_armed = 1'b1;
+      "":     ;
+      default: fail($sformatf("unknown gate fault %s", gate_fault));
+    endcase
+  endtask
+
+  task automatic clear_fault();
+    cut_armed = 1'b0;
+    if (gate_fault != "") begin
+      release dut.`CORE_TABLE_GATE .m0n;
+    end
+  endtask
+
+  always @(posedge dut.`CORE_TABLE_GATE .GCLK) begin
+    if (cut_armed) begin
+      cut_armed = 1'b0;
+      #(CUT_NS);
+      force dut.`CORE_TABLE_GATE .m0n = 1'b0;
+    end
+  end
+
+  for (genvar leaf = 0; leaf < GATED; leaf++) begin : enable_switch
+    always @(negedge gate_clock[leaf]) begin
+      if (switch_armed[leaf]) begin
+        switch_armed[leaf] = 1'b0;
+        #(SWITCH_NS);
+        gate_enable[leaf] = capture_enable[leaf];
+      end
+    end
+  end
+
+  // ==========================================================================
   // Failures
   // ==========================================================================
 
@@ -235,6 +338,49 @@ module controller_tb;
     scan_rises.push_back($realtime);
   end
 
+  // Gated leaves: each rise with the high time that follows it. No high or
+  // low phase may be shorter than a functional phase of core_clk, whatever
+  // the enable.
+  real gated_rises[GATED][$];
+  real gated_highs[GATED][$];
+  real gated_fall [GATED];
+  bit  gated_fell [GATED];
+
+  function automatic void gated_edge(int leaf, logic value);
+    real now;
+    real length;
+
+    now = $realtime;
+    if (value === 1'b1) begin
+      if (gated_fell[leaf] && now - gated_fall[leaf] < CORE_HALF_NS - TOLERANCE_NS) begin
+        fail($sformatf("%s: glitch, %s low for %0.3f ns before %0.3f ns", stage, gated_name[leaf],
+                       now - gated_fall[leaf], now));
+      end
+      gated_rises[leaf].push_back(now);
+      gated_highs[leaf].push_back(-1.0);
+    end else if (value === 1'b0) begin
+      if (gated_rises[leaf].size() > 0) begin
+        length = now - gated_rises[leaf][$];
+        gated_highs[leaf][$] = length;
+        if (length < CORE_HALF_NS - TOLERANCE_NS) begin
+          fail($sformatf("%s: glitch, %s high for %0.3f ns at %0.3f ns", stage, gated_name[leaf], length, now));
+        end
+      end
+      if (now > 0.0) begin
+        gated_fall[leaf] = now;
+        gated_fell[leaf] = 1'b1;
+      end
+    end else if (now > 0.0) begin
+      fail($sformatf("%s: %s unknown (%b) at %0.3f ns", stage, gated_name[leaf], value, now));
+    end
+  endfunction
+
+  for (genvar leaf = 0; leaf < GATED; leaf++) begin : gated_monitor
+    always @(gated_leaf[leaf]) begin
+      gated_edge(leaf, gated_leaf[leaf]);
+    end
+  end
+
   // ==========================================================================
   // Window helpers
   // ==========================================================================
@@ -275,6 +421,32 @@ module controller_tb;
         rises.push_back(root_rises[index][position]);
         highs.push_back(pulse_highs[index][position]);
         lows.push_back(pulse_lows[index][position]);
+      end
+    end
+  endfunction
+
+  // Pulses of a gated leaf that rise within a window
+  function automatic void gated_pulses(int leaf, real start, real stop, output real rises[$], output real highs[$]);
+    rises = {};
+    highs = {};
+    for (int position = 0; position < gated_rises[leaf].size(); position++) begin
+      if (gated_rises[leaf][position] > start && gated_rises[leaf][position] < stop) begin
+        rises.push_back(gated_rises[leaf][position]);
+        highs.push_back(gated_highs[leaf][position]);
+      end
+    end
+  endfunction
+
+  // Edge numbers of the given times on a clock's edges within a window, 0 for
+  // a time on no edge
+  function automatic void edge_numbers(real times[$], real edges[$], output int numbers[$]);
+    numbers = {};
+    foreach (times[position]) begin
+      numbers.push_back(0);
+      foreach (edges[edge_index]) begin
+        if (near(times[position], edges[edge_index])) begin
+          numbers[position] = edge_index + 1;
+        end
       end
     end
   endfunction
@@ -335,7 +507,17 @@ module controller_tb;
                        time_list(observed[0:2]), time_list(expected[0:2])));
       end
     end
-    $display("%s: every root on its functional clock for %0d core cycles", name, FUNCTIONAL_CYCLES);
+
+    // gated leaves, enables forced high
+    for (int leaf = 0; leaf < GATED; leaf++) begin
+      select(gated_rises[leaf], start + MARGIN_NS, stop - MARGIN_NS, observed);
+      select(source_rises[CORE], start + MARGIN_NS, stop - MARGIN_NS, expected);
+      if (expected.size() == 0 || !same_times(observed, expected)) begin
+        fail($sformatf("%s: %s rose %0d times, core_clk %0d times; first %s against %s", name, gated_name[leaf],
+                       observed.size(), expected.size(), time_list(observed[0:2]), time_list(expected[0:2])));
+      end
+    end
+    $display("%s: every root and gated leaf on its functional clock for %0d core cycles", name, FUNCTIONAL_CYCLES);
   endfunction
 
   // Shift: every root follows scan_clk, pulse for pulse.
@@ -362,6 +544,22 @@ module controller_tb;
         end
       end
     end
+
+    // The test enable holds every gate open, so the gated leaves take the
+    // same pulses as the roots.
+    for (int leaf = 0; leaf < GATED; leaf++) begin
+      gated_pulses(leaf, start, stop, observed, highs);
+      if (!same_times(observed, expected)) begin
+        fail($sformatf("shift %0d: %s pulses at %s ns, scan_clk at %s ns", number, gated_name[leaf],
+                       time_list(observed), time_list(expected)));
+      end
+      foreach (observed[position]) begin
+        if (!near(highs[position], SCAN_HALF_NS)) begin
+          fail($sformatf("shift %0d: %s high for %0.3f ns at %0.3f ns, scan_clk for %0.3f ns", number,
+                         gated_name[leaf], highs[position], observed[position], SCAN_HALF_NS));
+        end
+      end
+    end
   endfunction
 
   // The bits shift only while test_mode and scan_en are both high
@@ -375,6 +573,7 @@ module controller_tb;
   endfunction
 
   int distinct_phases[string];
+  int core_slot;
 
   // Capture: on each fast root exactly the programmed pulses, each one full
   // high phase of its fast clock, launch in its slot and capture on the
@@ -443,6 +642,9 @@ module controller_tb;
             slot[index] = launch;
           end
         end
+        if (index == CORE) begin
+          core_slot = slot[CORE];
+        end
         if (!matched) begin
           wanted = {};
           if (bits[index][1]) begin
@@ -481,6 +683,116 @@ module controller_tb;
     $display("capture %2d: L/C core %b%b ts %b%b axi %0d | pulses %0d %0d %0d | slot %0d %0d | ts edge 1 - core edge 1 %s ns | shortest high%s ns, low%s ns",
              number, bits[CORE][1], bits[CORE][0], bits[TS][1], bits[TS][0], axi_pulse,
              counts[CORE], counts[TS], counts[AXI], slot[CORE], slot[TS], phase, high_text, low_text);
+  endfunction
+
+  // Gated leaves in capture: launch and capture pulses of the core root, each
+  // passed whole where the gate's enable for its slot was high and not at all
+  // where it was low. The first root pulse after scan_en fell is counted
+  // apart, since it is the first that the gate takes without its test enable.
+  int passed_pulses [GATED][2];
+  int blocked_pulses[GATED][2];
+  int first_passed  [GATED];
+  int first_blocked [GATED];
+
+  function automatic void check_gated_capture(int number, logic [1:0] bits, real start, real stop);
+    real root_rises[$];
+    real root_highs[$];
+    real root_lows[$];
+    real observed[$];
+    real highs[$];
+    real edges[$];
+    int  numbers[$];
+    int  root_numbers[$];
+    int  wanted[$];
+    int  counts[GATED];
+    int  launch;
+    int  first;
+    int  kind;
+    bit  passed;
+    bit  whole;
+
+    launch = core_slot > 0 ? core_slot : LAUNCH_EDGE;
+    select(source_rises[CORE], start, stop, edges);
+    pulses(CORE, start, stop, root_rises, root_highs, root_lows);
+    edge_numbers(root_rises, edges, root_numbers);
+
+    for (int leaf = 0; leaf < GATED; leaf++) begin
+      gated_pulses(leaf, start, stop, observed, highs);
+      edge_numbers(observed, edges, numbers);
+      counts[leaf] = observed.size();
+
+      // first root pulse after the fall of scan_en
+      if (root_numbers.size() > 0) begin
+        first  = root_numbers[0];
+        kind   = first == launch ? 0 : 1;
+        passed = numbers.size() > 0 && numbers[0] == first;
+        whole  = passed && near(highs[0], CORE_HALF_NS);
+        if (slot_enables[leaf][1 - kind] === 1'b1) begin
+          first_passed[leaf]++;
+          if (!whole) begin
+            fail($sformatf("capture %0d: %s missed the first pulse after scan_en fell (edge %0d, enable high): pulses at edges %s, highs %s ns",
+                           number, gated_name[leaf], first, edge_list(numbers), time_list(highs)));
+          end
+        end else begin
+          first_blocked[leaf]++;
+          if (numbers.size() > 0 && numbers[0] <= first) begin
+            fail($sformatf("capture %0d: %s passed the first pulse after scan_en fell (edge %0d, enable low): pulses at edges %s",
+                           number, gated_name[leaf], first, edge_list(numbers)));
+          end
+        end
+      end
+
+      wanted = {};
+      for (int slot = 0; slot < 2; slot++) begin
+        if (bits[1 - slot]) begin
+          if (slot_enables[leaf][1 - slot] === 1'b1) begin
+            wanted.push_back(launch + slot);
+            passed_pulses[leaf][slot]++;
+          end else begin
+            blocked_pulses[leaf][slot]++;
+          end
+        end
+      end
+      if (numbers != wanted) begin
+        fail($sformatf("capture %0d: %s pulses at edges %s, expected %s (L %b, C %b, enable %b at launch, %b at capture)",
+                       number, gated_name[leaf], edge_list(numbers), edge_list(wanted), bits[1], bits[0],
+                       slot_enables[leaf][1], slot_enables[leaf][0]));
+      end
+      foreach (highs[position]) begin
+        if (!near(highs[position], CORE_HALF_NS)) begin
+          fail($sformatf("capture %0d: %s high for %0.3f ns at edge %s, not one high phase of %0.3f ns", number,
+                         gated_name[leaf], highs[position], edge_list(numbers[position:position]), CORE_HALF_NS));
+        end
+      end
+    end
+
+    $display("capture %2d: gated leaves | enables at launch/capture table %b%b SRAM %b%b | pulses %0d %0d", number,
+             slot_enables[TABLE][1], slot_enables[TABLE][0], slot_enables[SRAM][1], slot_enables[SRAM][0],
+             counts[TABLE], counts[SRAM]);
+  endfunction
+
+  // Exit: the first pulse of the core root after scan_en fell reaches each
+  // gated leaf whole, enables forced high.
+  function automatic void check_gated_exit(real start, real stop);
+    real root_rises[$];
+    real root_highs[$];
+    real root_lows[$];
+    real observed[$];
+    real highs[$];
+
+    pulses(CORE, start, stop, root_rises, root_highs, root_lows);
+    if (root_rises.size() == 0) begin
+      fail("exit: no core root pulse after scan_en fell");
+      return;
+    end
+    for (int leaf = 0; leaf < GATED; leaf++) begin
+      gated_pulses(leaf, start, stop, observed, highs);
+      if (observed.size() == 0 || !near(observed[0], root_rises[0]) || !near(highs[0], CORE_HALF_NS)) begin
+        fail($sformatf("exit: %s rises at %s ns, high for %s ns, after scan_en fell; core root first at %0.3f ns",
+                       gated_name[leaf], time_list(observed[0:1]), time_list(highs[0:1]), root_rises[0]));
+      end
+    end
+    $display("exit: first core pulse after scan_en fell at %0.3f ns, whole at both gated leaves", root_rises[0]);
   endfunction
 
   // ==========================================================================
@@ -522,7 +834,23 @@ module controller_tb;
     scan_en = 1'b0;
     start   = $realtime;
 
-    #(SETTLE_CYCLES * CORE_PERIOD_NS + 10.0);
+    // Gate enables, a pair for each leaf that every setting of L and C meets
+    // in some capture, held from two cycles after the fall of scan_en until
+    // the pulses are over
+    #(ENABLE_CYCLES * CORE_PERIOD_NS);
+    for (int leaf = 0; leaf < GATED; leaf++) begin
+      slot_enables[leaf]   = 2'((number / 4 + leaf) % 4);
+      gate_enable[leaf]    = bits[CORE][1] ? slot_enables[leaf][1] : slot_enables[leaf][0];
+      capture_enable[leaf] = slot_enables[leaf][0];
+      switch_armed[leaf]   = bits[CORE][1];
+    end
+    force_enables();
+    inject_fault();
+    #((SETTLE_CYCLES - ENABLE_CYCLES) * CORE_PERIOD_NS);
+    release_enables();
+    clear_fault();
+
+    #(10.0);
     if (axi_pulse) begin
       scan_clk = 1'b1;
       #(SCAN_HALF_NS);
@@ -535,6 +863,7 @@ module controller_tb;
     scan_en = 1'b1;
     #(SETTLE_CYCLES * CORE_PERIOD_NS + 5.0);
     check_capture(number, bits, axi_pulse, start, $realtime);
+    check_gated_capture(number, bits[CORE], start, $realtime);
     check_bits(stage, bits);
   endtask
 
@@ -560,6 +889,11 @@ module controller_tb;
     real        start;
 
     mode_edge_in_axi_high = $test$plusargs("mode_edge_in_axi_high");
+    void'($value$plusargs("gate_fault=%s", gate_fault));
+
+    // Gates open from the start through entry
+    gate_enable = '1;
+    force_enables();
 
     // Functional mode after reset
     repeat (RESET_CYCLES) @(posedge axi_clk);
@@ -578,6 +912,7 @@ module controller_tb;
     scan_en   = 1'b1;
     repeat (SETTLE_CYCLES + 4) @(posedge core_clk);
     #3.0;
+    release_enables();
 
     // Shift and capture, every pair of bits on both controllers
     for (int number = 0; number < CAPTURES; number++) begin
@@ -592,18 +927,25 @@ module controller_tb;
     // Step 7: exit
     #(SCAN_HALF_NS);
     stage   = "exit";
+    gate_enable = '1;
+    force_enables();
     reset_n = 1'b0;
     wait_mode_edge(CORE_HALF_NS + 3.0);
     scan_en   = 1'b0;
     test_mode = 1'b0;
+    start     = $realtime;
     repeat (RESET_CYCLES) @(posedge axi_clk);
     #3.0;
+    check_gated_exit(start, $realtime);
     reset_n = 1'b1;
     start   = $realtime;
     stage   = "after exit";
     repeat (FUNCTIONAL_CYCLES) @(posedge core_clk);
     #3.0;
     check_functional(stage, start, $realtime);
+    @(negedge core_clk);
+    #3.0;
+    release_enables();
 
     // ========================================================================
     // Verdict
@@ -611,6 +953,15 @@ module controller_tb;
 
     if (distinct_phases.num() < 2) begin
       fail($sformatf("stimulus: ts_clk met core_clk at %0d phase only", distinct_phases.num()));
+    end
+    for (int leaf = 0; leaf < GATED; leaf++) begin
+      $display("%s (%s, gate %s): launch pulses %0d passed, %0d held back; capture pulses %0d passed, %0d held back; first pulse after scan_en fell %0d passed, %0d held back",
+               gated_name[leaf], gated_pin[leaf], gate_name[leaf], passed_pulses[leaf][0], blocked_pulses[leaf][0],
+               passed_pulses[leaf][1], blocked_pulses[leaf][1], first_passed[leaf], first_blocked[leaf]);
+      if (passed_pulses[leaf][0] == 0 || blocked_pulses[leaf][0] == 0 || passed_pulses[leaf][1] == 0
+          || blocked_pulses[leaf][1] == 0 || first_passed[leaf] == 0 || first_blocked[leaf] == 0) begin
+        fail($sformatf("stimulus: %s did not meet both enable values in both slots", gated_name[leaf]));
+      end
     end
     $display("%0d captures at %0d phases of ts_clk against core_clk, %0d shifts", CAPTURES,
              distinct_phases.num(), CAPTURES + 1);

@@ -16,7 +16,13 @@ module controller_timed_tb;
   localparam int  ROOT              = 0;
   localparam int  EARLY             = 1;
   localparam int  LATE              = 2;
-  localparam int  POINTS            = DOMAINS * POSITIONS;
+  localparam int  UNGATED           = DOMAINS * POSITIONS;
+  localparam int  GATED             = 4;
+  localparam int  TABLE             = UNGATED;
+  localparam int  SRAM              = UNGATED + 1;
+  localparam int  GATED_EARLY       = UNGATED + 2;
+  localparam int  GATED_LATE        = UNGATED + 3;
+  localparam int  POINTS            = UNGATED + GATED;
   localparam int  CAPTURES          = 32;
   localparam int  LAUNCH_EDGE       = 10;
   localparam int  SETTLE_CYCLES     = 16;
@@ -32,6 +38,9 @@ module controller_timed_tb;
   localparam real STROBE_NS         = 10.0;
   localparam real MARGIN_NS         = 1.0;
   localparam real LATENCY_MAX_NS    = 5.0;
+  localparam int  ENABLE_CYCLES     = 2;
+  localparam real SWITCH_NS         = 1.0;
+  localparam real CUT_NS            = 2.0;
 
   // Pulses through the same cells keep their width to the picosecond, since
   // the annotated delays do not depend on the edge rate. The bands around a
@@ -147,7 +156,10 @@ module controller_timed_tb;
   // ==========================================================================
 
   // Each domain at its root and at the clock pins of its earliest and latest
-  // register, which the timer chose on the same layout and corner.
+  // register, which the timer chose on the same layout and corner, and the
+  // core domain also behind its clock gates: a register behind a target
+  // table gate, an SRAM clock pin behind a port gate, and the earliest and
+  // latest gated registers.
   wire [POINTS-1:0] point;
 
   assign point[CORE * POSITIONS + ROOT]  = dut.\u_clk_core.u_mux.u_cell .X;
@@ -159,23 +171,34 @@ module controller_timed_tb;
   assign point[AXI * POSITIONS + ROOT]   = dut.\u_clk_axi.u_cell .X;
   assign point[AXI * POSITIONS + EARLY]  = dut.`AXI_EARLY_LEAF ;
   assign point[AXI * POSITIONS + LATE]   = dut.`AXI_LATE_LEAF ;
+  assign point[TABLE]                    = dut.`CORE_TABLE_LEAF ;
+  assign point[SRAM]                     = dut.`CORE_SRAM_LEAF ;
+  assign point[GATED_EARLY]              = dut.`CORE_GATED_EARLY_LEAF ;
+  assign point[GATED_LATE]               = dut.`CORE_GATED_LATE_LEAF ;
 
   string point_name[POINTS] = '{
     "core root", "core early leaf", "core late leaf",
     "ts root", "ts early leaf", "ts late leaf",
-    "axi root", "axi early leaf", "axi late leaf"
+    "axi root", "axi early leaf", "axi late leaf",
+    "core table leaf", "core SRAM leaf", "core gated early", "core gated late"
   };
   string pin_name[POINTS] = '{
     "u_clk_core.u_mux.u_cell/X", `CORE_EARLY_NAME, `CORE_LATE_NAME,
     "u_clk_ts.u_mux.u_cell/X", `TS_EARLY_NAME, `TS_LATE_NAME,
-    "u_clk_axi.u_cell/X", `AXI_EARLY_NAME, `AXI_LATE_NAME
+    "u_clk_axi.u_cell/X", `AXI_EARLY_NAME, `AXI_LATE_NAME,
+    `CORE_TABLE_NAME, `CORE_SRAM_NAME, `CORE_GATED_EARLY_NAME, `CORE_GATED_LATE_NAME
   };
   real timer_delay[POINTS] = '{
     0.0, `CORE_EARLY_DELAY, `CORE_LATE_DELAY,
     0.0, `TS_EARLY_DELAY, `TS_LATE_DELAY,
-    0.0, `AXI_EARLY_DELAY, `AXI_LATE_DELAY
+    0.0, `AXI_EARLY_DELAY, `AXI_LATE_DELAY,
+    `CORE_TABLE_DELAY, `CORE_SRAM_DELAY, `CORE_GATED_EARLY_DELAY, `CORE_GATED_LATE_DELAY
   };
   string domain_name[DOMAINS] = '{"core", "ts", "axi"};
+
+  function automatic int domain_of(int index);
+    return index < UNGATED ? index / POSITIONS : CORE;
+  endfunction
 
   // First stage of each controller's scan_en synchronizer
   wire [1:0] sync_data;
@@ -193,6 +216,107 @@ module controller_timed_tb;
   assign held_bits[TS]   = {dut.\u_clk_ts.launch , dut.\u_clk_ts.capture };
 
   wire [DOMAINS-1:0] functional_source = {axi_clk, ts_clk, core_clk};
+
+  // ==========================================================================
+  // Gate enables
+  // ==========================================================================
+
+  // Gate in front of each gated point, the net on its enable pin, and the
+  // clock at the gate
+  string gate_name[GATED] = '{
+    `CORE_TABLE_GATE_NAME, `CORE_SRAM_GATE_NAME, `CORE_GATED_EARLY_GATE_NAME, `CORE_GATED_LATE_GATE_NAME
+  };
+  string enable_name[GATED] = '{
+    `CORE_TABLE_ENABLE_NAME, `CORE_SRAM_ENABLE_NAME, `CORE_GATED_EARLY_ENABLE_NAME, `CORE_GATED_LATE_ENABLE_NAME
+  };
+  wire [GATED-1:0] gate_clock;
+
+  assign gate_clock[0] = dut.`CORE_TABLE_GATE .CLK;
+  assign gate_clock[1] = dut.`CORE_SRAM_GATE .CLK;
+  assign gate_clock[2] = dut.`CORE_GATED_EARLY_GATE .CLK;
+  assign gate_clock[3] = dut.`CORE_GATED_LATE_GATE .CLK;
+
+  // The bench forces each gate's enable over bounded windows: high in func
+  // mode and at entry and exit, and in each capture one value for the launch
+  // slot and one for the capture slot. The value is switched 1 ns after the
+  // launch pulse falls at the gate, in the low phase before the capture
+  // pulse, well clear of the latch's setup and hold. A force on the GATE pin
+  // holds the whole net that drives it, so points whose gates share an
+  // enable net share one enable: each takes that of the first such point
+  // (its leader).
+  logic [GATED-1:0] gate_enable    = '1;
+  logic [GATED-1:0] capture_enable = '0;
+  bit   [GATED-1:0] switch_armed   = '0;
+  logic [1:0]       slot_enables[GATED];
+  int               leader      [GATED];
+  string            gate_fault = "";
+  bit               cut_armed  = 1'b0;
+
+  function automatic void find_leaders();
+    for (int gated = 0; gated < GATED; gated++) begin
+      leader[gated] = gated;
+      for (int other = gated - 1; other >= 0; other--) begin
+        if (enable_name[other] == enable_name[gated]) begin
+          leader[gated] = leader[other];
+        end
+      end
+    end
+  endfunction
+
+  task automatic force_enables();
+    force dut.`CORE_TABLE_GATE .GATE = gate_enable[leader[0]];
+    force dut.`CORE_SRAM_GATE .GATE = gate_enable[leader[1]];
+    force dut.`CORE_GATED_EARLY_GATE .GATE = gate_enable[leader[2]];
+    force dut.`CORE_GATED_LATE_GATE .GATE = gate_enable[leader[3]];
+  endtask
+
+  task automatic release_enables();
+    switch_armed = '0;
+    release dut.`CORE_TABLE_GATE .GATE;
+    release dut.`CORE_SRAM_GATE .GATE;
+    release dut.`CORE_GATED_EARLY_GATE .GATE;
+    release dut.`CORE_GATED_LATE_GATE .GATE;
+  endtask
+
+  // Bad inputs of the gated-leaf check, on the table leaf's gate in capture
+  // (+gate_fault=): held open (open) or shut (shut) whatever its enable, or
+  // shut 2 ns into the first pulse that it passes (cut). The force acts on
+  // the cell model's latched enable (m0n), because a force on SCE would hold
+  // scan_en itself.
+  task automatic inject_fault();
+    case (gate_fault)
+      "open": force dut.`CORE_TABLE_GATE .m0n = 1'b1;
+      "shut": force dut.`CORE_TABLE_GATE .m0n = 1'b0;
+      "cut":  cut_armed = 1'b1;
+      "":     ;
+      default: fail($sformatf("unknown gate fault %s", gate_fault));
+    endcase
+  endtask
+
+  task automatic clear_fault();
+    cut_armed = 1'b0;
+    if (gate_fault != "") begin
+      release dut.`CORE_TABLE_GATE .m0n;
+    end
+  endtask
+
+  always @(posedge dut.`CORE_TABLE_GATE .GCLK) begin
+    if (cut_armed) begin
+      cut_armed = 1'b0;
+      #(CUT_NS);
+      force dut.`CORE_TABLE_GATE .m0n = 1'b0;
+    end
+  end
+
+  for (genvar gated = 0; gated < GATED; gated++) begin : enable_switch
+    always @(negedge gate_clock[gated]) begin
+      if (switch_armed[gated]) begin
+        switch_armed[gated] = 1'b0;
+        #(SWITCH_NS);
+        gate_enable[gated] = capture_enable[gated];
+      end
+    end
+  end
 
   // ==========================================================================
   // Failures
@@ -216,6 +340,7 @@ module controller_timed_tb;
   // ==========================================================================
 
   real   point_rises [POINTS][$];
+  real   point_highs [POINTS][$];
   real   last_rise   [POINTS];
   real   last_fall   [POINTS];
   bit    seen_rise   [POINTS];
@@ -291,11 +416,13 @@ module controller_timed_tb;
         phase(index, 1'b0, now - last_fall[index], now);
       end
       point_rises[index].push_back(now);
+      point_highs[index].push_back(-1.0);
       last_rise[index] = now;
       seen_rise[index] = 1'b1;
     end else if (value === 1'b0) begin
       if (seen_rise[index]) begin
         phase(index, 1'b1, now - last_rise[index], now);
+        point_highs[index][$] = now - last_rise[index];
       end
       last_fall[index] = now;
       seen_fall[index] = 1'b1;
@@ -455,7 +582,7 @@ module controller_timed_tb;
     for (int index = 0; index < POINTS; index++) begin
       int domain;
 
-      domain  = index / POSITIONS;
+      domain  = domain_of(index);
       latency = first_offset(point_rises[index], source_rises[domain], start + MARGIN_NS, found);
       if (!found) begin
         fail($sformatf("%s: %s never follows its clock", name, point_name[index]));
@@ -607,6 +734,7 @@ module controller_timed_tb;
   endfunction
 
   int distinct_phases[string];
+  int core_slot;
 
   // Capture: on each fast domain exactly the programmed pulses, launch in
   // its slot and capture on the next edge, the same at the root and at both
@@ -694,9 +822,149 @@ module controller_timed_tb;
       distinct_phases[phase_text] = 1;
     end
 
+    core_slot = slot[CORE];
     $display("capture %2d: L/C core %b%b ts %b%b axi %0d | pulses root/early/late core %s ts %s axi %s | slot %0d %0d | ts edge 1 - core edge 1 %s ns",
              number, bits[CORE][1], bits[CORE][0], bits[TS][1], bits[TS][0], axi_pulse,
              counts[CORE], counts[TS], counts[AXI], slot[CORE], slot[TS], phase_text);
+  endfunction
+
+  // Gated points in capture: launch and capture pulses of the core root, each
+  // passed whole where the gate's enable for its slot was high and not at all
+  // where it was low. The first root pulse after scan_en fell is counted
+  // apart, since it is the first that the gate takes without its test enable.
+  int passed_pulses [GATED][2];
+  int blocked_pulses[GATED][2];
+  int first_passed  [GATED];
+  int first_blocked [GATED];
+
+  function automatic bit whole(int index, real high);
+    return high >= reference_high[index] - TOLERANCE_NS;
+  endfunction
+
+  function automatic void check_gated_capture(int number, logic [1:0] bits, real start, real stop);
+    real   edges[$];
+    real   root_rises[$];
+    real   observed[$];
+    real   highs[$];
+    int    root_numbers[$];
+    int    numbers[$];
+    int    wanted[$];
+    int    launch;
+    int    first;
+    int    kind;
+    bit    passed;
+    string counts;
+
+    launch = core_slot > 0 ? core_slot : LAUNCH_EDGE;
+    select(source_rises[CORE], start, stop, edges);
+    select(point_rises[CORE * POSITIONS + ROOT], start, stop, root_rises);
+    root_numbers = {};
+    foreach (root_rises[rise]) begin
+      root_numbers.push_back(edge_number(edges, root_rises[rise] - functional_latency[CORE * POSITIONS + ROOT]));
+    end
+
+    counts = "";
+    for (int gated = 0; gated < GATED; gated++) begin
+      int         index;
+      logic [1:0] enables;
+
+      index   = UNGATED + gated;
+      enables = slot_enables[gated];
+      observed = {};
+      highs    = {};
+      numbers  = {};
+      for (int rise = 0; rise < point_rises[index].size(); rise++) begin
+        if (point_rises[index][rise] > start && point_rises[index][rise] < stop) begin
+          observed.push_back(point_rises[index][rise]);
+          highs.push_back(point_highs[index][rise]);
+          numbers.push_back(edge_number(edges, point_rises[index][rise] - functional_latency[index]));
+        end
+      end
+      counts = {counts, gated == 0 ? "" : "/", $sformatf("%0d", observed.size())};
+
+      // first root pulse after the fall of scan_en
+      if (root_numbers.size() > 0) begin
+        first  = root_numbers[0];
+        kind   = first == launch ? 0 : 1;
+        passed = numbers.size() > 0 && numbers[0] == first;
+        if (enables[1 - kind] === 1'b1) begin
+          first_passed[gated]++;
+          if (!passed || !whole(index, highs[0])) begin
+            fail($sformatf("capture %0d: %s missed the first pulse after scan_en fell (edge %0d, enable high): pulses at edges %s, highs %s ns",
+                           number, point_name[index], first, edge_list(numbers), time_list(highs)));
+          end
+        end else begin
+          first_blocked[gated]++;
+          if (numbers.size() > 0 && numbers[0] <= first) begin
+            fail($sformatf("capture %0d: %s passed the first pulse after scan_en fell (edge %0d, enable low): pulses at edges %s",
+                           number, point_name[index], first, edge_list(numbers)));
+          end
+        end
+      end
+
+      wanted = {};
+      for (int slot = 0; slot < 2; slot++) begin
+        if (bits[1 - slot]) begin
+          if (enables[1 - slot] === 1'b1) begin
+            wanted.push_back(launch + slot);
+            passed_pulses[gated][slot]++;
+          end else begin
+            blocked_pulses[gated][slot]++;
+          end
+        end
+      end
+      if (numbers != wanted) begin
+        fail($sformatf("capture %0d: %s pulses at edges %s, expected %s (L %b, C %b, enable %b at launch, %b at capture)",
+                       number, point_name[index], edge_list(numbers), edge_list(wanted), bits[1], bits[0], enables[1],
+                       enables[0]));
+      end
+      foreach (highs[position]) begin
+        if (!whole(index, highs[position])) begin
+          fail($sformatf("capture %0d: %s high for %0.3f ns at edge %0d, its functional high phase is %0.3f ns",
+                         number, point_name[index], highs[position], numbers[position], reference_high[index]));
+        end
+      end
+    end
+
+    $display("capture %2d: gated table/SRAM/early/late | enables at launch and capture %b%b %b%b %b%b %b%b | pulses %s",
+             number, slot_enables[0][1], slot_enables[0][0], slot_enables[1][1], slot_enables[1][0],
+             slot_enables[2][1], slot_enables[2][0], slot_enables[3][1], slot_enables[3][0], counts);
+  endfunction
+
+  // Exit: the first pulse of the core root after scan_en fell reaches every
+  // gated point from the same core_clk edge, whole, enables forced high.
+  function automatic void check_gated_exit(real start, real stop);
+    real root_rises[$];
+    real observed[$];
+    real source;
+    int  root;
+
+    root = CORE * POSITIONS + ROOT;
+    select(point_rises[root], start, stop, root_rises);
+    if (root_rises.size() == 0) begin
+      fail("exit: no core root pulse after scan_en fell");
+      return;
+    end
+    source = root_rises[0] - functional_latency[root];
+    for (int index = UNGATED; index < POINTS; index++) begin
+      int position;
+
+      select(point_rises[index], start, stop, observed);
+      position = -1;
+      for (int rise = 0; rise < point_rises[index].size(); rise++) begin
+        if (position < 0 && point_rises[index][rise] > start) begin
+          position = rise;
+        end
+      end
+      if (observed.size() == 0 || !near(observed[0] - functional_latency[index], source, EDGE_TOLERANCE_NS)
+          || position < 0 || !whole(index, point_highs[index][position])) begin
+        fail($sformatf("exit: %s rises at %s ns, high for %0.3f ns, after scan_en fell; core_clk edge at %0.3f ns",
+                       point_name[index], time_list(observed[0:0]), position < 0 ? 0.0 : point_highs[index][position],
+                       source));
+      end
+    end
+    $display("exit: first core pulse after scan_en fell from the core_clk edge at %0.3f ns, whole at every gated point",
+             source);
   endfunction
 
   // Fast edges that still reach the domains after scan_en rises at entry,
@@ -711,7 +979,7 @@ module controller_timed_tb;
     last = -1.0;
     for (int index = 0; index < POINTS; index++) begin
       select(point_rises[index], start, stop, observed);
-      if (index % POSITIONS == LATE) begin
+      if (index < UNGATED && index % POSITIONS == LATE) begin
         counts[index / POSITIONS] = observed.size();
       end
       if (observed.size() > 0 && observed[$] > last) begin
@@ -766,7 +1034,24 @@ module controller_timed_tb;
     scan_en = 1'b0;
     start   = $realtime;
 
-    #(SETTLE_CYCLES * CORE_PERIOD_NS + 10.0);
+    // Gate enables, a pair for each enable net that every setting of L and C
+    // meets in some capture, held from two cycles after the fall of scan_en,
+    // when the root is low and the test enable is down at every gate, until
+    // the pulses are over
+    #(ENABLE_CYCLES * CORE_PERIOD_NS);
+    for (int gated = 0; gated < GATED; gated++) begin
+      slot_enables[gated]   = 2'((number / 4 + leader[gated]) % 4);
+      gate_enable[gated]    = bits[CORE][1] ? slot_enables[gated][1] : slot_enables[gated][0];
+      capture_enable[gated] = slot_enables[gated][0];
+      switch_armed[gated]   = bits[CORE][1] && leader[gated] == gated;
+    end
+    force_enables();
+    inject_fault();
+    #((SETTLE_CYCLES - ENABLE_CYCLES) * CORE_PERIOD_NS);
+    release_enables();
+    clear_fault();
+
+    #(10.0);
     if (axi_pulse) begin
       scan_clk = 1'b1;
       #(SCAN_HALF_NS);
@@ -779,6 +1064,7 @@ module controller_timed_tb;
     scan_en = 1'b1;
     #(SETTLE_CYCLES * CORE_PERIOD_NS + 5.0);
     check_capture(number, bits, axi_pulse, start, $realtime);
+    check_gated_capture(number, bits[CORE], start, $realtime);
     check_bits(stage, bits);
   endtask
 
@@ -806,7 +1092,13 @@ module controller_timed_tb;
     real        start;
 
     mode_edge_in_axi_high = $test$plusargs("mode_edge_in_axi_high");
+    void'($value$plusargs("gate_fault=%s", gate_fault));
     void'($value$plusargs("exit_delay_ns=%f", exit_delay_ns));
+
+    // Gates open from the start through entry
+    find_leaders();
+    gate_enable = '1;
+    force_enables();
 
     // Functional mode after reset
     repeat (RESET_CYCLES) @(posedge axi_clk);
@@ -833,6 +1125,7 @@ module controller_timed_tb;
     repeat (SETTLE_CYCLES + 4) @(posedge core_clk);
     #3.0;
     entry_edges(start, $realtime);
+    release_enables();
 
     // Shift and capture, every pair of bits on both controllers
     for (int number = 0; number < CAPTURES; number++) begin
@@ -847,12 +1140,16 @@ module controller_timed_tb;
     // Step 7: exit
     #(SCAN_HALF_NS);
     stage   = "exit";
+    gate_enable = '1;
+    force_enables();
     reset_n = 1'b0;
     wait_mode_edge(exit_delay_ns);
     scan_en   = 1'b0;
     test_mode = 1'b0;
+    start     = $realtime;
     repeat (RESET_CYCLES) @(posedge axi_clk);
     #3.0;
+    check_gated_exit(start, $realtime);
     in_test = 1'b0;
     reset_n = 1'b1;
     start   = $realtime;
@@ -860,6 +1157,11 @@ module controller_timed_tb;
     repeat (FUNCTIONAL_CYCLES) @(posedge core_clk);
     #3.0;
     check_functional(stage, start, $realtime, 1'b0);
+
+    // The enables go back to the design in a low phase of every gate's clock
+    @(negedge core_clk);
+    #3.0;
+    release_enables();
 
     // ========================================================================
     // Summary
@@ -881,7 +1183,19 @@ module controller_timed_tb;
       $display("scan_en fall reaches the %s synchronizer %0.3f ns after the pin, at most; %0d of %0d captures allowed either slot",
                domain_name[index], scan_en_delay[index], either_slot[index], CAPTURES);
     end
+    for (int gated = 0; gated < GATED; gated++) begin
+      $display("%s behind %s, enable %s (as %s): launch pulses %0d passed, %0d held back; capture pulses %0d passed, %0d held back; first pulse after scan_en fell %0d passed, %0d held back",
+               point_name[UNGATED + gated], gate_name[gated], enable_name[gated], point_name[UNGATED + leader[gated]],
+               passed_pulses[gated][0], blocked_pulses[gated][0], passed_pulses[gated][1], blocked_pulses[gated][1],
+               first_passed[gated], first_blocked[gated]);
+    end
     $display("");
+    for (int gated = 0; gated < GATED; gated++) begin
+      if (passed_pulses[gated][0] == 0 || blocked_pulses[gated][0] == 0 || passed_pulses[gated][1] == 0
+          || blocked_pulses[gated][1] == 0 || first_passed[gated] == 0 || first_blocked[gated] == 0) begin
+        fail($sformatf("stimulus: %s did not meet both enable values in both slots", point_name[UNGATED + gated]));
+      end
+    end
 
     if (distinct_phases.num() < 2) begin
       fail($sformatf("stimulus: ts_clk met core_clk at %0d phase only", distinct_phases.num()));

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# mutate.py : broken copies of the clock controller
+# mutate.py : broken copies of the clock controller and a clock gate
 # ------------------------------------------------------------------------------
 
 import sys
@@ -35,11 +35,28 @@ SWITCH_AFTER = """\
         end
 """
 
-# late: capture pulse one fast edge after its slot
+CLOSED_BEFORE = """\
+  pdv_scan_clock_gate u_port0_gate (
+    .clk         (clk),
+    .enable      (port0_enable),
+    .test_enable (scan_en),
+"""
+
+CLOSED_AFTER = """\
+  pdv_scan_clock_gate u_port0_gate (
+    .clk         (clk),
+    .enable      (port0_enable),
+    .test_enable (1'b0),
+"""
+
+# late: capture pulse one fast edge after its slot (clock controller)
 # switch: mux back to scan_clk at the edge that starts the capture pulse
+# (clock controller)
+# closed: SRAM port 0 gate with its test enable held low (SRAM wrapper)
 MUTANTS = {
     "late": (LATE_BEFORE, LATE_AFTER),
     "switch": (SWITCH_BEFORE, SWITCH_AFTER),
+    "closed": (CLOSED_BEFORE, CLOSED_AFTER),
 }
 
 
