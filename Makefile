@@ -104,7 +104,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
 FLOORPLAN_SCRIPTS := flow/settings flow/setup.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl \
-                     flow/scan_swap.tcl flow/read_registers.tcl
+                     flow/scan_swap.tcl flow/read_registers.tcl flow/pins.txt
 
 $(BUILD)/floorplan/inputs.sha256: FORCE $(BUILD)/synth/$(DESIGN).v
 	$(call stamp,$(BUILD)/synth/$(DESIGN).v $(SDC_FILES) $(SDC_INCLUDES) $(FLOORPLAN_SCRIPTS) $(SRAM_LEF) $(SRAM_LIB),$(TOOL_VERSIONS))
@@ -313,7 +313,7 @@ handoff: $(BUILD)/final/$(DESIGN).gds
 
 # The abstract's outline and pins equal release 1.1's (antenna figures and
 # obstructions aside), and the comparison fails on a pin moved by one track
-LEF_PINS := tests/cases/release_1_1_pins.txt
+LEF_PINS := flow/pins.txt
 
 .PHONY: lef-compare lef-compare-fails
 

@@ -211,7 +211,8 @@ proc clock_gate_leaves {root_net} {
         set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1.0}]
         set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1.0}]
         set index 0
-        foreach group [tree_groups $sinks $::clock_gate_group_size $width $height] {
+        set groups [tree_groups $sinks $::clock_gate_group_size $width $height]
+        foreach group [compact_groups $groups $::clock_gate_span] {
             if {$index == 0} {
                 set inst $gate
                 set net $output
@@ -338,7 +339,7 @@ proc build_core_tree {root_inst} {
             set kind channel
         }
         set count [llength $branches($part)]
-        set per_trunk [expr {int(ceil(double($count) / [dict get $::clock_trunks $kind]))}]
+        set per_trunk [dict get $::clock_branches_per_trunk $kind]
         set sorted [lsort -real -decreasing -index 2 $branches($part)]
 
         # The roots of an outer channel stand at its north end, fed by a
@@ -370,7 +371,7 @@ proc build_core_tree {root_inst} {
                 [list [dict get $::clock_trunk_pull $kind] $feed_x $feed_y $regions]]
             incr index
         }
-        set per_root [expr {int(ceil(double([llength $trunks]) / [dict get $::clock_roots_per_area $kind]))}]
+        set per_root [dict get $::clock_trunks_per_root $kind]
         set index 0
         for {set first 0} {$first < [llength $trunks]} {incr first $per_root} {
             set root [tree_buffer core_root_${part}_$index [dict get $::clock_root_cells $kind] $feed_x $feed_y]

@@ -309,37 +309,28 @@ foreach zone $read_zones {
 # Pins
 # ==============================================================================
 
-# Clock pins side by side at the middle of the north edge
-set middle [expr {$die_width / 2.0}]
-set count [llength $clock_pins]
-foreach pin $clock_pins {
-    set index [lsearch $clock_pins $pin]
-    set pin_x [expr {[snap [expr {$middle + ($index - ($count - 1) / 2.0) * $clock_pin_pitch}] 0.46] + 0.23}]
-    place_pin -pin_name $pin -layer $pin_ver_layer -location [list $pin_x $die_height] -force_to_die_boundary
-}
-
-# The north and south pins stay over the centre channel, clear of the strips
-set centre_low [expr {$west_x + $sram_width + $sram_halo}]
-set centre_high [expr {$east_x - $sram_halo}]
-foreach {side patterns} $pin_sides {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            set name [get_name $port]
-            if {$name ni $clock_pins} {
-                lappend names $name
-            }
-        }
+# The chip's floorplan was made around release 1.1's abstract, so every
+# signal pin stands where that release put it: the table holds each pin's
+# layer and shape, read from that abstract.
+set channel [open $pin_table r]
+set placed 0
+foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match #* $line]} {
+        continue
     }
-    if {$side in {top bottom}} {
-        set region $side:[format %.2f $centre_low]-[format %.2f $centre_high]
-    } else {
-        set region $side:*
+    lassign $line name direction use layer x0 y0 x1 y1
+    if {$name eq $design_top || $use in {POWER GROUND}} {
+        continue
     }
-    set_io_pin_constraint -pin_names $names -region $region
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
 }
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_keepout
+close $channel
+set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+if {$placed != $signal_ports} {
+    error "floorplan: $placed pins placed from $pin_table, for $signal_ports signal ports"
+}
 
 # ==============================================================================
 # Taps, power grid, scan flops, read registers
