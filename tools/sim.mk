@@ -199,7 +199,9 @@ endef
 # the controllers' own cells fails the run, except at the first stage of the
 # scan_en synchronizers. The causes that are allowed elsewhere are the start
 # from unknown values before reset, the first stage of a synchronizer, which
-# samples another clock's data as it comes, and the fast edges that still
+# samples another clock's data as it comes, the release of a reset, which
+# the tester makes at any time against the clock, at the removal and recovery
+# checks of the two flops of a reset synchronizer, and the fast edges that still
 # reach the domains at entry while the rise of scan_en settles at the scan
 # cells (the state is lost at entry). Each check's cause is written to
 # timing_checks_causes.rpt. $(1) run folder
@@ -217,13 +219,15 @@ define controller_checks
 	    $$2 ~ /\.u_clk_(core|ts|axi)\./ && $$2 !~ /u_scan_en_sync\.stage1/ { print "controller", $$0; next } \
 	    $$1 < watch { print "start", $$0; next } \
 	    $$2 ~ /_sync\.stage1\$$/ { print "synchronizer", $$0; next } \
+	    $$2 ~ /\.u_rst_(core|ts|axi)\.release_stage\[[01]\]/ && $$4 ~ /(removal|recovery)/ { print "reset_release", $$0; next } \
 	    first >= window[1] && last <= window[2] { print "entry", $$0; next } \
 	    { print "unknown", $$0 }' > $(1)/timing_checks_causes.rpt; \
 	count() { awk -F'\t' -v cause="$$1" '$$1 == cause' $(1)/timing_checks_causes.rpt | wc -l; }; \
 	awk -F'\t' '$$1 == "controller"' $(1)/timing_checks_causes.rpt | cut -f2- > $(1)/controller_checks.rpt; \
 	awk -F'\t' '$$1 == "unknown" || $$1 == "unparsed"' $(1)/timing_checks_causes.rpt > $(1)/unknown_checks.rpt; \
 	echo "timing checks: $$(wc -l < $(1)/timing_checks_causes.rpt) violations, $$(count start) before reset," \
-	    "$$(count synchronizer) at first synchronizer stages, $$(count entry) at entry," \
+	    "$$(count synchronizer) at first synchronizer stages, $$(count reset_release) at reset release," \
+	    "$$(count entry) at entry," \
 	    "$$(count controller) at the controllers' cells, $$(wc -l < $(1)/unknown_checks.rpt) without a known cause"; \
 	if [ -s $(1)/controller_checks.rpt ]; then \
 	    $(call guard_failed,$(1),timing checks at the controllers: $$(cut -f2,4 $(1)/controller_checks.rpt | head -2 | paste -sd ' ')); \
