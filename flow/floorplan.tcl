@@ -311,7 +311,8 @@ foreach zone $read_zones {
 
 # The chip's floorplan was made around release 1.1's abstract, so every
 # signal pin stands where that release put it: the table holds each pin's
-# layer and shape, read from that abstract.
+# layer and shape, read from that abstract, and each shape is drawn as it is
+# there (a pin 0.485 um deep has no centre on the 1 nm grid).
 set channel [open $pin_table r]
 set placed 0
 foreach line [split [read $channel] \n] {
@@ -322,8 +323,16 @@ foreach line [split [read $channel] \n] {
     if {$name eq $design_top || $use in {POWER GROUND}} {
         continue
     }
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "floorplan: $pin_table names $name, which is no port"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $bpin setPlacementStatus FIRM
     incr placed
 }
 close $channel

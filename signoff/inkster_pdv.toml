@@ -145,8 +145,52 @@ mode = "func"
 figure = "power_mw"
 max    = 125
 
-# Hand-off views. The committed abstract must equal the one that make handoff
+# Hand-off views. The committed views must equal those that make handoff
 # builds from this layout.
 [[rebuilt]]
 committed = "handoff/inkster_pdv.lef"
 built     = "build/flow/handoff/inkster_pdv.lef"
+
+[[rebuilt]]
+committed = "handoff/inkster_pdv_ss_100C_1v60.lib"
+built     = "build/flow/handoff/inkster_pdv_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "handoff/inkster_pdv_ff_n40C_1v95.lib"
+built     = "build/flow/handoff/inkster_pdv_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "handoff/constraints/func.sdc"
+built     = "build/flow/handoff/constraints/func.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/func_ss_100C_1v60.sdc"
+built     = "build/flow/handoff/constraints/func_ss_100C_1v60.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/func_ff_n40C_1v95.sdc"
+built     = "build/flow/handoff/constraints/func_ff_n40C_1v95.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/shift.sdc"
+built     = "build/flow/handoff/constraints/shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/shift_ss_100C_1v60.sdc"
+built     = "build/flow/handoff/constraints/shift_ss_100C_1v60.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/shift_ff_n40C_1v95.sdc"
+built     = "build/flow/handoff/constraints/shift_ff_n40C_1v95.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/capture.sdc"
+built     = "build/flow/handoff/constraints/capture.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/capture_ss_100C_1v60.sdc"
+built     = "build/flow/handoff/constraints/capture_ss_100C_1v60.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/capture_ff_n40C_1v95.sdc"
+built     = "build/flow/handoff/constraints/capture_ff_n40C_1v95.sdc"
