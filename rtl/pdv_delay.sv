@@ -341,13 +341,16 @@ module pdv_delay #(
   // D5: target table and flow queues
   // --------------------------------------------------------------------------
 
-  logic [63:0] target_table_q [SLOTS];
+  // The target and head-target registers are packed, since each entry is
+  // written on a clock of its own, which a reader takes for a memory with one
+  // write port a clock if the array is unpacked.
+  logic [SLOTS-1:0][63:0] target_table_q;
   logic [4:0]  next_table_q   [SLOTS];
   logic        nonempty_q     [FLOWS];
   logic        head_ready_q   [FLOWS];
   logic [4:0]  head_q         [FLOWS];
   logic [4:0]  tail_q         [FLOWS];
-  logic [63:0] head_target_q  [FLOWS];
+  logic [FLOWS-1:0][63:0] head_target_q;
 
   logic        commit_valid;
   logic        transfer;
