@@ -257,9 +257,10 @@ controller-sim-timed: $(foreach corner,$(TIMED_CORNERS),$(TIMED_DIR)/$(corner)/$
 # the axi mux select, moved while axi_clk is high; the core mux select 40 ns
 # late, inside a launch pulse; a setup limit of 12 ns at a register of the
 # core controller, and of 12.7 ns at a core register outside the controllers;
-# an SDF cell that the netlist lacks, which is named among the verdict's first
-# lines, since the delays it leaves out also break a removal check of the
-# core reset synchronizer.
+# an SDF cell that the netlist lacks. The short axi pulse and the lost cell
+# are looked for among the verdict's first lines, since what they do also
+# breaks timing checks (of the axi registers and of the core reset
+# synchronizer), whose guard line can come first.
 TIMED_FAILS := $(TIMED_DIR)/fails
 TIMED_SS    := $(TIMED_DIR)/ss_100C_1v60/$(DESIGN).sdf
 
@@ -278,8 +279,8 @@ controller-sim-timed-fails: $(TIMED_SS)
 	    if $(call timed_passed,$(TIMED_FAILS)/$$mode); then \
 	        echo "controller-sim-timed-fails: the check passed the bad input $$mode"; exit 1; fi; \
 	done
-	head -n 1 $(TIMED_FAILS)/axi_high/verdict \
-	    | grep -qE '^FAIL controller timed: [1-9][0-9]* failures, the first: entry: short pulse, axi root high for'
+	grep -qE '^FAIL controller timed: [1-9][0-9]* failures, the first: entry: short pulse, axi root high for' \
+	    $(TIMED_FAILS)/axi_high/verdict
 	head -n 1 $(TIMED_FAILS)/slow_select/verdict \
 	    | grep -qE '^FAIL controller timed: [1-9][0-9]* failures, the first: capture [0-9]+: short pulse, core root high for'
 	head -n 1 $(TIMED_FAILS)/tight_setup/verdict \
