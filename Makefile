@@ -591,6 +591,17 @@ check-floorplan-gates-fails: $(BUILD)/place/placed.odb
 # Layout picture of the routed block
 picture: $(BUILD)/picture/$(DESIGN).png
 
+# Picture of the routed block with its clock gates and spare cells marked,
+# 400 px wide, for the README and the run records
+.PHONY: picture-marked
+
+picture-marked: $(BUILD)/picture/$(DESIGN).png scripts/picture_marks.py
+	grep -v -E '^\s*- \S+ sky130_fd_sc_hd__sdlclkp|^\s*- spare_' $(BUILD)/final/$(DESIGN).def \
+	    > $(BUILD)/picture/without_marked.def
+	python3 scripts/picture_marks.py $(BUILD)/picture/$(DESIGN).png $(BUILD)/picture/without_marked.def \
+	    $(BUILD)/final/$(DESIGN).def $(BUILD)/picture/marked.png
+	convert $(BUILD)/picture/marked.png -resize 400x -colors 64 $(BUILD)/picture/marked_small.png
+
 # Small picture of the placed layout for the run records, 400 px wide
 picture-placed: $(BUILD)/place/placed.odb scripts/picture.tcl
 	mkdir -p $(BUILD)/picture

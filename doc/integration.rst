@@ -11,14 +11,14 @@ west edge and MAC B on its east edge. AXI4-Lite, the time reference, the clocks
 and the resets enter on the north edge, and scan and test_mode on the south
 edge. Signals use met1 to met4, and met5 carries power only.
 
-Every figure in this datasheet comes from the layout of run 09, which is ECO 1
-on the layout of release 1.0 (run 08, frozen RTL of commit d6ea7da), and each
-table names the report or script it was taken from. ECO 1 makes the release
-compare hold across the wrap of the core time value and adds the REVISION
-register, which reads 1 (interface specification, sections 5.2 and 9.3).
-Pins, outline, clock trees and the place of every other cell are those of
-release 1.0. Positions are given for the block placed in orientation N, in um from
-the south-west corner of the die. The main figures of the block are given in
+Every figure in this datasheet comes from the layout of run 31, which is
+release 2.0, and each table names the report or script it was taken from.
+Release 2.0 has the ports, registers and behaviour of release 1.1 (REVISION
+reads 1), gates the clocks of the SRAM ports and of the delay generators'
+target tables, and carries spare cells for metal-only changes (design plan,
+sections 12 and 13). Its outline and pins are release 1.1's, so the chip's
+floorplan stands. Positions are given for the block placed in orientation N,
+in um from the south-west corner of the die. The main figures of the block are given in
 the following table.
 
 ==================================  ==========================================
@@ -26,10 +26,10 @@ Figure                              Value
 ==================================  ==========================================
 die                                 2,028.16 x 1,937.20 um
 core                                2,015.72 x 1,906.72 um
-cells                               38,336 after synthesis; 632,646 um2 routed (no SRAMs, taps or fill)
+cells                               34,823 after synthesis; 620,189 um2 routed (no SRAMs, taps or fill), 792 spares among them
 signal pins                         301
 supply                              VDD and VSS, 1.80 V nominal
-power, bench workload at tt         148.1 mW (estimate, 5 mW per SRAM)
+power, bench workload at tt         111.3 mW (estimate, 5 mW per SRAM)
 timing corners                      ss_100C_1v60 and ff_n40C_1v95
 ==================================  ==========================================
 
@@ -127,20 +127,20 @@ run in test mode, as the Inkster-PDV test protocol gives.
 The insertion delay of each clock, from its pin to the clock pins of the
 block's registers and SRAMs, is given in the following table for balancing the
 MACs and the register master. The figures are those of the project's clock
-report in func mode on the extracted layout of run 09, with 5% OCV (the trees
-and figures of run 08). They count
+report in func mode on the extracted layout of run 31, with 5% OCV. The core
+sinks include the registers and SRAM pins behind the clock gates. They count
 from the input of a sky130_fd_sc_hd__buf_2 that drives the pin, as the block's
 constraints model the chip's driver.
 
 ========  ============  =====================  ===================  ==========
 Clock     Corner        Earliest sink (ns)     Latest sink (ns)     Skew (ns)
 ========  ============  =====================  ===================  ==========
-core_clk  ss_100C_1v60  2.862                  3.350                0.488
-ts_clk    ss_100C_1v60  2.071                  2.172                0.101
-axi_clk   ss_100C_1v60  3.126                  3.148                0.022
-core_clk  ff_n40C_1v95  1.031                  1.224                0.193
-ts_clk    ff_n40C_1v95  0.745                  0.786                0.041
-axi_clk   ff_n40C_1v95  1.128                  1.139                0.011
+core_clk  ss_100C_1v60  2.766                  3.262                0.496
+ts_clk    ss_100C_1v60  2.210                  2.269                0.059
+axi_clk   ss_100C_1v60  2.900                  2.925                0.025
+core_clk  ff_n40C_1v95  0.989                  1.185                0.196
+ts_clk    ff_n40C_1v95  0.790                  0.810                0.020
+axi_clk   ff_n40C_1v95  1.054                  1.064                0.010
 ========  ============  =====================  ===================  ==========
 
 The axi_clk tree is built to the mean arrival of the core_clk tree, so that the
@@ -148,15 +148,15 @@ two reach the registers together. The port budgets of the interface
 specification, section 2.1, take the outside register's clock at a register of
 the block near the mean arrival, which lies between the earliest and latest
 sink. The clock trees of the MACs and of the register master should therefore
-end at that mean arrival, which the clock report gives as 3.143 ns at ss and
-1.158 ns at ff for core_clk in the terms of the table.
+end at that mean arrival, which the clock report gives as 3.008 ns at ss and
+1.091 ns at ff for core_clk in the terms of the table.
 
 The Liberty models carry the same trees as max_clock_tree_path, counted from
 the pin with no driver ahead of it, so their figures are lower. At a clock
-transition of 0.1 ns their latest rising arrivals are 3.138 (core_clk), 2.024
-(ts_clk) and 2.973 ns (axi_clk) at ss, and 1.161, 0.746 and 1.089 ns at ff,
+transition of 0.1 ns their latest rising arrivals are 3.066 (core_clk), 2.133
+(ts_clk) and 2.744 ns (axi_clk) at ss, and 1.127, 0.774 and 1.011 ns at ff,
 printed by ``scripts/liberty_ports.py``. Their min_clock_tree_path of core_clk
-and ts_clk (about 0.52 ns at ss) belongs to the flip-flops clocked ahead of the
+and ts_clk (about 0.53 ns at ss) belongs to the flip-flops clocked ahead of the
 clock controllers (the sequencers and their scan_en synchronizers), not to the
 registers.
 
@@ -164,7 +164,7 @@ registers.
 ==============
 
 The chip times the block's ports with the Liberty models written by ``make
-eco-handoff`` from the layout of run 09, with the func constraints less their
+handoff`` from the layout of run 31, with the func constraints less their
 driving cells. The functional port groups are summarized in the two tables
 below, printed by ``scripts/liberty_ports.py`` at a clock and data transition of
 0.1 ns and an output load of 0.020 pF. Setup and hold are the worst over the
@@ -178,14 +178,14 @@ The ss_100C_1v60 model gives the figures in the following table.
 ==================  ==========  ==========  =========  ===================  ===================
 Group               Clock       Setup (ns)  Hold (ns)  Clock to out, min    Clock to out, max
 ==================  ==========  ==========  =========  ===================  ===================
-port A receive      core_clk    2.140       2.133      4.382                4.510
-port A transmit     core_clk    2.181       1.838      4.070                4.840
-port B receive      core_clk    2.900       2.031      4.199                4.264
-port B transmit     core_clk    2.326       1.994      4.232                5.597
-register requests   axi_clk     0.460       2.266      -                    -
-register responses  axi_clk     -           -          3.952                4.763
-time reference      ts_clk      -0.531      1.252      -                    -
-resets              own clock   -1.820      -          -                    -
+port A receive      core_clk    1.006       1.907      4.147                4.290
+port A transmit     core_clk    2.382       1.781      4.020                4.992
+port B receive      core_clk    1.791       1.946      4.117                4.175
+port B transmit     core_clk    2.384       1.791      4.168                5.709
+register requests   axi_clk     0.755       1.980      -                    -
+register responses  axi_clk     -           -          3.730                4.459
+time reference      ts_clk      -0.680      1.367      -                    -
+resets              own clock   -2.066      -          -                    -
 ==================  ==========  ==========  =========  ===================  ===================
 
 The ff_n40C_1v95 model gives the figures in the following table.
@@ -193,14 +193,14 @@ The ff_n40C_1v95 model gives the figures in the following table.
 ==================  ==========  ==========  =========  ===================  ===================
 Group               Clock       Setup (ns)  Hold (ns)  Clock to out, min    Clock to out, max
 ==================  ==========  ==========  =========  ===================  ===================
-port A receive      core_clk    0.659       0.828      1.549                1.575
-port A transmit     core_clk    0.620       0.721      1.462                1.710
-port B receive      core_clk    0.925       0.797      1.500                1.504
-port B transmit     core_clk    0.668       0.787      1.506                1.977
-register requests   axi_clk     0.011       0.872      -                    -
-register responses  axi_clk     -           -          1.412                1.670
-time reference      ts_clk      -0.266      0.477      -                    -
-resets              own clock   -0.640      -          -                    -
+port A receive      core_clk    0.248       0.741      1.471                1.500
+port A transmit     core_clk    0.704       0.679      1.432                1.741
+port B receive      core_clk    0.517       0.749      1.461                1.463
+port B transmit     core_clk    0.694       0.701      1.490                1.994
+register requests   axi_clk     0.111       0.766      -                    -
+register responses  axi_clk     -           -          1.337                1.564
+time reference      ts_clk      -0.301      0.516      -                    -
+resets              own clock   -0.710      -          -                    -
 ==================  ==========  ==========  =========  ===================  ===================
 
 The receive groups hold the rx inputs and rx tready, and the transmit groups
@@ -209,8 +209,8 @@ tuser outputs are constant 0, and axil_awaddr[1:0] and axil_araddr[1:0] are
 ignored. The setup arc of each reset pin comes from a bound of one period of
 its clock on the path to its synchronizer. The reset release is synchronized
 inside the block (section 5), so the chip may treat the reset pins as
-asynchronous. The ss model gives core_clk a minimum period of 12.098 ns, and
-its input capacitance is at most 0.037 pF on any functional pin.
+asynchronous. The ss model gives core_clk a minimum period of 11.940 ns, and
+its input capacitance is at most 0.044 pF on any functional pin.
 
 The models are written for func mode only. The test pins are timed in shift
 against scan_clk, as the Inkster-PDV test protocol gives.
@@ -249,8 +249,8 @@ across the whole die and end on the west and east die edges. Each strap end is
 a supply pin of 1.6 x 1.6 um on met5. The chip grid must connect to every
 strap end on both edges, because the block's IR drop was measured with all of
 them fed. The strap ends are given in the following table, printed by
-``scripts/pin_table.py`` from the routed DEF of run 08, whose grid run 09
-keeps. Strap k of a net lies at
+``scripts/pin_table.py`` from the routed DEF of run 08; release 2.0 keeps its
+grid. Strap k of a net lies at
 the first position plus k times the pitch.
 
 ===  ==========  =====  =============  ==========  =========  ========  ==========
@@ -264,21 +264,48 @@ VSS  west, east  met5   70             1.60        38.08      1,914.88  27.20
 -----------
 
 The specification allows a static IR drop of 3% of the supply on each rail.
-Sign-off of run 09 measured the block's own share from ideal supplies at every
+Sign-off of run 31 measured the block's own share from ideal supplies at every
 strap end, with 5 mW in each SRAM. The rest of the 3% is left to the chip grid
 up to the strap ends, as the following table gives at 1.80 V.
 
 =====  ===========================  ===========================
 Rail   Block, run 09                Left to the chip grid
 =====  ===========================  ===========================
-VDD    0.236% (4.24 mV)             2.764% (49.8 mV)
-VSS    0.239% (4.29 mV)             2.761% (49.7 mV)
+VDD    0.196% (3.54 mV)             2.804% (50.5 mV)
+VSS    0.206% (3.70 mV)             2.794% (50.3 mV)
 =====  ===========================  ===========================
 
 The block's largest drop lies near the middle of the north edge, beside the
 clock roots, about 1,000 um from either fed edge, so the block's figure holds
 only if both edges are fed. The SRAM power is an assumed 5 mW each, so these
 figures are estimates.
+
+6.3 Power
+---------
+
+Sign-off of run 31 gives the block's power at tt on the testbench's workload,
+both ports at line rate, as the following table shows. The SRAM figures are
+their Liberty's clock energy and the 5 mW counted on top of each, so the
+figures are estimates. The clock gates stop the clock of every SRAM port in
+the cycles that do not access it, and of the delay generators' target tables
+and head targets (3,328 registers) in the cycles that do not load them.
+
+==========================================  ==========  ======================
+Part                                        Power (mW)  Release 1.1 (run 09)
+==========================================  ==========  ======================
+total                                       111.3       148.1
+internal                                    48.97       84.59
+switching                                   22.22       23.40
+leakage                                     0.14        0.14
+clock network                               23.92       23.56
+sequential                                  26.91       37.22
+combinational                               12.42       12.67
+SRAMs, 8.09 of it their Liberty's           48.09       74.68
+==========================================  ==========  ======================
+
+A workload with more frames per second opens the gates more often: each SRAM
+port adds up to 2.16 mW, and each table entry's 64 registers about 0.3 mW, at
+full use.
 
 7. Routing over the block
 =========================
@@ -296,10 +323,12 @@ and must not be laid over the block.
 
 The test modes, the scan chains with their clock-control bits and the tester's
 steps are given in the Inkster-PDV test protocol. The released netlist has the
-scan chains in the following table, traced in the routed netlist of run 08 by
-``scripts/scan_chains.py``. ECO 1 adds and removes no flip-flop, and the scan
-shift simulation of run 09 confirmed the same lengths on its netlist. Chains 0 and 6 include the two clock-control
-bits of their controller.
+scan chains in the following table, traced in the routed netlist of run 31 by
+``scripts/scan_chains.py``, which the scan shift simulation confirms. Chains 0
+and 6 include the two clock-control bits of their controller. The registers
+behind the clock gates are in the chains like any other: each gate's test
+enable is scan_en, so every gate is open in shift. The spare flip-flops are in
+no chain, since they hold nothing.
 
 =====  ======  =========================  ========
 Chain  Domain  Pins                       Length
@@ -319,8 +348,10 @@ The eight chains hold 10,919 cells in all.
 9. Hand-off views
 =================
 
-``make eco-handoff`` writes the views in the following table for the chip team
-from the layout of run 09 (``make handoff`` writes release 1.0's).
+``make handoff`` writes the views in the following table for the chip team
+from the layout of run 31. The LEF's outline and pins equal release 1.1's
+(``make lef-compare``); its antenna figures changed on 274 of the 303 pins,
+since the wires behind the pins were routed anew.
 
 ===========  ==================================================================
 View         Content
@@ -341,5 +372,4 @@ They differ only in the reference register of the port budgets, which the
 block's constraints pick near the mean clock arrival at each corner. Loaded
 the other way round, the port slacks differ from the block's by up to 0.014
 ns. Each file, timed as it is meant, gives the block's port slacks within 1 ps
-(``make eco-handoff-sdc-compare`` and ``eco-handoff-sdc-compare-corners``,
-1,818 slacks each).
+(``make handoff-sdc-compare`` and ``handoff-sdc-compare-corners``).

@@ -607,7 +607,10 @@ Address  Name        Bits   Type   Reset         Content
 
 REVISION is 1 from ECO 1 (release 1.1) on, whose release compare holds across
 the wrap of the core time value (section 5.2). A release 1.0 block reads 0 at
-this address, as at any reserved word.
+this address, as at any reserved word. REVISION names the behaviour at the
+ports and registers, not the layout: a new layout of the same behaviour, such
+as release 2.0 with its clock gates, keeps the revision of the behaviour it
+implements.
 
 9.4 Time-of-day registers
 -------------------------

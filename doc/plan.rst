@@ -629,13 +629,43 @@ phase (section 7.4).
 --------------------
 
 The following table gives the core_clk insertion delay at ss in func mode,
-stage by stage, from the pin to the latest and to the earliest sink of the
-tree, on the extracted layout of run 08. Each stage's wire delay is that of the
-net ahead of its input, and the distance is that wire's length from pin to pin
-(Manhattan). The latest sink stands 2,512 um from the pin (968 um across and
-1,544 um down), in the south of the east outer channel, and the earliest
-1,323 um from it, in the north of the same channel. The table is printed by
-``make clock-budget``.
+stage by stage, on the extracted layout of run 31 (release 2.0), to the
+latest sink and to the latest sink behind a clock gate. Each stage's wire
+delay is that of the net ahead of its input, and the distance is that wire's
+length from pin to pin (Manhattan). The latest sink stands 2,531 um from the
+pin, in the south of the west outer channel, and the latest gated sink, a
+target table register of direction BA in the center, 1,661 um from it. The
+table is printed by ``make clock-budget``.
+
+===============  ==========  ========  ========  ========  ==========  ========  ========  ========
+Stage            Cell        Latest                        Cell        Latest gated
+---------------  ----------  ----------------------------  ----------  ----------------------------
+\                \           wire      cell      distance  \           wire      cell      distance
+                             (ns)      (ns)      (um)                  (ns)      (ns)      (um)
+===============  ==========  ========  ========  ========  ==========  ========  ========  ========
+port buffer      clkbuf_8    0.054     0.223     24        clkbuf_8    0.054     0.223     24
+clock gate       dlclkp_4    0.000     0.324     8         dlclkp_4    0.000     0.324     8
+root mux         mux2_8      0.000     0.373     18        mux2_8      0.000     0.373     18
+driver           clkbuf_16   0.003     0.447     26        clkbuf_16   0.003     0.368     24
+                 (side)
+root             buf_16      0.031     0.436     955       buf_16      0.003     0.439     11
+trunk            buf_16      0.024     0.454     839       buf_16      0.034     0.539     948
+branch           clkbuf_16   0.026     0.477     636       clkbuf_16   0.038     0.416     731
+leaf             clkbuf_16   0.003     0.381     67        sdlclkp_4   0.001     0.417     20
+sink             sdfrtp_2    0.005     \-        52        sdfxtp_1    0.001     \-        67
+total                        0.147     3.115               \           0.135     3.100
+===============  ==========  ========  ========  ========  ==========  ========  ========  ========
+
+The latest sink arrives at 3.262 ns and the latest gated one at 3.235 ns; the
+earliest sink, a table register behind a gate copy in the center, arrives at
+2.766 ns, so the skew is 0.496 ns against 0.6 ns. The roots of the outer
+channels stand at their north ends (section 7.2), so their long wires are the
+root's and the trunk's, 955 and 839 um, where release 1.1's trunks drove 1.1
+to 1.5 mm; the side driver costs the 0.45 ns that a root driver took before.
+
+Release 1.0's tree had the budget below, on the extracted layout of run 08,
+to the latest sink (2,512 um from the pin, in the south of the east outer
+channel) and the earliest (1,323 um from it).
 
 ===============  ==========  ========  ========  ========  ========  ========  ========
 Stage            Cell        Latest                        Earliest
@@ -693,6 +723,11 @@ spaced wires (spacing x3 only) on the root and trunk   3.350        0.505     ye
 nets, sign-off's extraction in the flow
 trims by branch, with the root mux on core_clk         3.350        0.488     yes
 =====================================================  ===========  ========  ==========================================
+
+The changes of release 2.0, with the gates in the tree, are in run records
+11 and 29: from 3.417 ns of latency with release 1.1's tree on the rolled-in
+RTL (run 10) through 3.555 ns with the first gated tree (run 11) to 3.262 ns
+(run 31).
 
 7.4 Test mode select of the axi mux
 -----------------------------------
@@ -1063,8 +1098,10 @@ Group                                      Bits   Domain  Loads       Gates  Sav
 buffer SRAM ports, 6 banks x 2             12     core    about 30%   12     18.1            gated at the macro's pins
 profile SRAM port 0, 2 macros              2      core    about 4%    2      4.1             gated at the macro's pins
 profile SRAM port 1, 2 macros (unused)     2      core    never       \-     4.1             clocked by port 0's gate
-target table entries, 2 x 24 x 64          3,072  core    0.1% each   528    13.4            gated, a gate for each entry
-head target of each flow, 2 x 2 x 64       256    core    about 1%    44     1.1             gated, a gate for each flow
+target table entries, 2 x 24 x 64          3,072  core    0.1% each   about  13.0            gated, a gate for each entry
+                                                                      700
+head target of each flow, 2 x 2 x 64       256    core    about 1%    about  1.1             gated, a gate for each flow
+                                                                      65
 buffer read registers, 6 x 32              192    core    about 30%   \-     0.6             not gated, see below
 profile read registers, 2 x 32             64     core    about 4%    \-     0.3             not gated, see below
 per-frame words of the parsers, rewriters  about  core    about 2%    \-     about 6.9       not gated in release 2.0
@@ -1080,8 +1117,8 @@ time base, its copies, ToD count, tick     \-     core,   every       \-     \- 
 count                                             ts      cycle
 =========================================  =====  ======  ==========  =====  ==============  =================================
 
-The gated groups add up to about 41 mW, which takes run 10's 148 mW to about
-107 mW, 18 mW under the goal. The profile SRAM's unused port 1 takes the
+The gated groups add up to about 40 mW, which takes run 10's 148 mW to about
+108 mW, 17 mW under the goal. The profile SRAM's unused port 1 takes the
 gated clock of its port 0, so that its clock pin stays on a clock (a pin tied
 low is an unclocked register pin to the timer) and takes an edge only with a
 port 0 access. The read registers over the SRAM pins are left ungated: they
@@ -1132,9 +1169,9 @@ channel, near the root, and at the SRAM clock pins, away from the latest
 sinks in the south of the outer channels.
 
 The 3,072 table and 256 head-target registers move from about 185 leaf
-buffers to 572 gates (52 in the RTL and 520 copies), which with the SRAM port
-gates whose clock pins face the center make 580 gate leaves there. The
-center channel then has 712 leaves where it had 311. Run 11, with copies of 8
+buffers to 765 gates (52 in the RTL and 713 copies, in run 31), which with
+the SRAM port gates whose clock pins face the center make 773 gate leaves
+there. The center channel then has 903 leaves where it had 311. Run 11, with copies of 8
 on release 1.1's six center trunks (about 12 branches a trunk), read 0.588 ns
 of slew at the first center trunk (limit 0.5 ns) and 3.555 ns of insertion
 delay. The center now has 18 trunks on 6 roots, with branches of 6 leaves,

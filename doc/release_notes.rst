@@ -2,7 +2,100 @@
 Inkster-PDV release notes
 =============================
 
-1. Release 1.1
+1. Release 2.0
+==============
+
+Release 2.0 of Inkster-PDV is a new base-layer release of the same block, in
+the same outline and with the same pins, so that the chip's floorplan stands.
+What is seen at the ports and registers is release 1.1's, and REVISION still
+reads 1. It rolls ECO 1 into the RTL, gates the clocks of the SRAM ports and
+of the delay generators' target tables, and carries spare cells for the next
+metal-only change. Its layout is run 31 (runs/29-release-2.0.rst).
+
+1.1 Changes
+-----------
+
+The changes are given in the following table.
+
+======================  ==========================================================
+Change                  Content
+======================  ==========================================================
+ECO 1 in the RTL        the release compare across the wrap of the core time
+                        value and REVISION are in rtl/, the model and the
+                        testbench; ECO 1's patches, make rules and configuration
+                        are retired, and the wrap bench runs on the RTL and the
+                        routed netlist
+clock gates             68 latch-based gates with scan_en as test enable
+                        (sdlclkp), behind the wrapper pdv_scan_clock_gate: every
+                        SRAM port, each of the 48 target table entries and the 4
+                        head targets; 3,328 of 10,937 registers (30.4%) and all 16
+                        SRAM ports stand behind a gate (plan, section 12)
+clock tree              the gates are leaves of the core_clk tree, with copies of
+                        at most 6 sinks (713 copies); the outer channels are fed
+                        from their north end, trunks follow the branch count, and
+                        branch and gate groups are split by span
+spare cells             792 spare cells and 66 tie cells (4,197 um2): a cluster of
+                        one 64-bit compare beside each delay generator and 38
+                        groups through every free area (plan, section 13)
+pins                    held where release 1.1 placed them, from its abstract
+checks                  the clock report holds every clock pin of the tree to 150
+                        ps at tt; the floorplan check holds every gate's test
+                        enable on scan_en and keeps synchronizer and controller
+                        flops off gated clocks; the controller simulations watch
+                        gated leaves; the abstract's outline and pins are
+                        compared with release 1.1's
+power goal              power_mw at most 125 at the bench workload at tt, a goal of
+                        the block's sign-off configuration
+======================  ==========================================================
+
+Antenna figures of the abstract changed on 274 of its 303 pins, since the
+wires behind the pins were routed anew; the outline, every pin's layer and
+shape and the obstructions are release 1.1's.
+
+1.2 Release rebuild
+-------------------
+
+@@REBUILD@@
+
+1.3 Main figures
+----------------
+
+The main figures of release 2.0 (run 31, sign-off and the project's checks)
+are given in the following table beside those of release 1.1 (run 09). The
+full before-and-after table, with run 10 (release 1.1's RTL laid out afresh),
+is in runs/29-release-2.0.rst.
+
+==============================================  ================  ================
+Figure                                          Release 1.1       Release 2.0
+==============================================  ================  ================
+power at tt, bench workload (est.)              148.1 mW          111.3 mW
+gated registers and SRAM ports                  none              3,328 of 10,937
+                                                                  and 16 of 16
+setup, worst (func at ss, est.)                 +0.387 ns         +0.384 ns
+hold, worst (shift at ff, est.)                 +0.110 ns         +0.092 ns
+core_clk insertion delay and skew at ss         3.350, 0.488 ns   3.262, 0.496 ns
+clock pin slew at tt                            121.1 ps          146.2 ps
+utilization, plan's definition                  47.1%             46.1%
+static IR drop (est.)                           0.239%            0.206%
+DRC, LVS, antennas                              clean             clean
+==============================================  ================  ================
+
+1.4 Open items
+--------------
+
+- Groups with an enable that would repay a gate are left ungated: the
+  per-frame words of the parsers, rewriters and delay generators and the
+  configuration registers (about 9 mW by the plan's estimate), and the read
+  registers over the SRAM pins (0.9 mW), whose gates made a read register the
+  tree's latest sink (run 12).
+- The clock network's power did not fall (23.9 mW against 23.5 mW), since
+  the gate copies and the larger center tree take back what the gated leaf
+  nets save.
+- The clock pin slew at tt is 146.2 ps against the 150 ps limit, and the Gray
+  tick spread 1.446 ns at ss against 1.267 ns in release 1.1 (bound 2.8 ns).
+
+
+2. Release 1.1
 ==============
 
 Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
@@ -10,7 +103,7 @@ Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
 unchanged, and ``make`` still rebuilds them. The ECO's RTL, model and
 testbench changes are patches in ``eco/``.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -41,7 +134,7 @@ sign-off configuration, ``signoff/inkster_pdv_eco1.toml``, holds the same
 limits as the block's, a [frozen] table against release 1.0's routed DEF, and
 the ECO's targets as goals.
 
-1.2 Release rebuild
+2.2 Release rebuild
 -------------------
 
 Release 1.1 is commit 122b2c9. ``make signoff`` on a fresh clone of it, with an
@@ -64,7 +157,7 @@ layouts.
 CI (``make ci``) on a fresh clone of commit da5eaf6, which adds only documents
 to the release, ended with ``ci: 20 passed, 0 failed`` in 9 min 42 s.
 
-1.3 Main figures
+2.3 Main figures
 ----------------
 
 The main figures of run 09 are given in the following table, beside run 08's.
@@ -85,7 +178,7 @@ static IR drop                             0.238% (est.)       0.239% (est.)
 power, bench workload at tt                147.9 mW (est.)     148.1 mW (est.)
 =========================================  ==================  ==================
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
@@ -93,7 +186,7 @@ Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
 outline of 2,028.16 x 1,937.20 um. The layout is that of run 08 (runs/,
 08-closure.rst).
 
-2.1 Release rebuild
+3.1 Release rebuild
 -------------------
 
 ``make signoff`` on a fresh clone of commit 4e9650e, with an empty HOME and
@@ -133,13 +226,12 @@ hand-off SDC against the project's     PASS, port slacks equal within 1 ps; fail
 CI (``make ci``) on a fresh clone of commit b096242, which adds one README
 line to the release, ended with ``ci: 17 passed, 0 failed`` in 10 min 12 s.
 
-3. Contents
+4. Contents
 ===========
 
-The release holds the items of the following table, built from ECO 1's layout
-by ``make eco-handoff`` into ``build/eco/flow/handoff`` (``make handoff``
-builds release 1.0's into ``build/flow/handoff``). The small views are
-committed in ``handoff/``, and sign-off compares them with a fresh build.
+The release holds the items of the following table, built from release
+2.0's layout by ``make handoff`` into ``build/flow/handoff``. The small views
+are committed in ``handoff/``, and sign-off compares them with a fresh build.
 
 ===============================  ====================================  ===========
 View                             File                                  Committed
@@ -162,7 +254,7 @@ documents are the plan (doc/plan.rst), the interface specification
 integration datasheet (doc/integration.rst) and the test protocol
 (doc/test_protocol.rst).
 
-4. Main figures of release 1.0
+5. Main figures of release 1.0
 ==============================
 
 The main figures of run 08 are given in the following table. Those marked
@@ -181,7 +273,7 @@ power, bench workload at tt                147.9 mW (est.)
 exceptions, excepted endpoints             41, 4,722
 =========================================  ==========================================
 
-5. Known weaknesses and open items
+6. Known weaknesses and open items
 ==================================
 
 - The SRAM has a typical timing view only, used at every corner with a 10%

@@ -343,10 +343,15 @@ no simulation has tested them.
 -------------------------
 
 The controller simulation (tests/controller, ``make controller-sim`` on the RTL
-and ``make controller-sim-final`` on the routed netlist of run 08) drives the
+and ``make controller-sim-final`` on the routed netlist of run 31) drives the
 block from func mode through entry, 33 loads, 32 captures and exit back to
-func mode, and watches the three root cells (the output of each root mux). It
-uses the cells' functional models without delays. Its results are given in the
+func mode, and watches the three root cells (the output of each root mux) and
+two gated leaves of the core domain: the clock pin of a target table register
+behind its gate, and an SRAM clock pin behind a port gate. For each capture it
+holds each watched gate's enable high or low for the launch and the capture
+pulse apart, by forcing the gate's enable pin, so that every pair of values
+meets every setting of the clock-control bits. It uses the cells' functional
+models without delays. Its results are given in the
 following table. Both runs gave the same results and ended with ``PASS
 controller: 32 captures``.
 
@@ -363,19 +368,27 @@ captures                                  32, every setting of L and C on both c
 fast pulses                               exactly those of section 4.3, launch always at edge 10
 shortest high phase                       6.400 ns core, 5.000 ns ts, 20.000 ns axi
 shortest low phase between two pulses     6.400 ns core, 5.000 ns ts
+gated leaves in shift                     every scan_clk pulse, as at the roots
+gated leaves in capture                   a whole pulse where the enable was high, none where it was low:
+                                          launch 8 passed and 8 held back, capture 8 and 8, the first
+                                          pulse after scan_en fell 12 and 12, at each leaf
 ========================================  ==================================================================
 
 The check is seen to fail on two broken controllers (``make
 controller-sim-fails``). One that gives its capture pulse an edge late fails
 with the core root pulsing at edge 12, and one that switches its mux while a
-clock is high fails with a 0.000 ns glitch on the core root.
+clock is high fails with a 0.000 ns glitch on the core root. The gated-leaf
+checks fail on four bad inputs (``make controller-sim-gated-fails``): an SRAM
+port gate whose test enable is held low (no pulse at its leaf in shift), and a
+table gate forced open, shut or cut short in capture.
 
 The following was not shown by this simulation:
 
 - Without delays, the synchronizer samples late only when scan_en falls within
   0.5 ns of an edge, which no capture did, so the late slot (edge 11) was never
   taken.
-- Only the root cells are watched, not the clock pins at the end of the trees.
+- Only the root cells and two gated leaves are watched; the timed simulation
+  below watches the leaves of every domain.
 - test_mode changes in the low phase of axi_clk in both runs, so the short
   axi pulse of rule 4 is not exercised.
 - The shift in the simulation drives scan_in and strobes scan_out 10 ns before
@@ -384,27 +397,29 @@ The following was not shown by this simulation:
 6.2 Timed simulation on the routed netlist
 ------------------------------------------
 
-The controllers are also simulated on the routed netlist of run 08, and of
-run 09 (ECO 1), with its delays (tests/controller/controller_timed_tb.sv, ``make
+The controllers are also simulated on the routed netlist of run 31 (release
+2.0) with its delays (tests/controller/controller_timed_tb.sv, ``make
 controller-sim-timed``). The timer writes an SDF file for each corner from the
 extracted parasitics, and the simulator annotates every cell, path, wire and
-timing check of it (53,844 cells, 118,752 paths, 144,832 wires, 163,074
-checks). The bench runs the steps of section 4.1: entry, 33 loads, 32 captures
+timing check of it (51,615 cells, 107,529 paths, 135,174 wires). The bench runs the steps of section 4.1: entry, 33 loads, 32 captures
 with every setting of L and C on both controllers at 16 phases of ts_clk
 against core_clk, with and without the axi pulse of step 5, and exit. It
 watches each domain at its root and at its earliest and latest leaf (chosen by
-the timer's clock arrivals at that corner), measures every high and low
-phase, and fails on a missing, extra, off-slot or short pulse, on an unknown
+the timer's clock arrivals at that corner), and in the core domain four gated
+leaves: a table register, an SRAM clock pin, and the earliest and latest
+registers behind a gate. It measures every high and low phase, and fails on a missing, extra, off-slot or short pulse, on an unknown
 value, and on a timing check that fails at a cell of a controller or that has
 no known cause. At exit it
 lowers test_mode 3.4 ns before axi_clk rises. Both corners passed (``PASS
-controller timed: 32 captures, 9 points``), and every capture gave exactly the
-pulses of section 4.3 at the root and both leaves. Compile and run take 3 to
+controller timed: 32 captures, 13 points``), and every capture gave exactly the
+pulses of section 4.3 at the roots and leaves, and at each gated leaf a whole
+pulse where its enable was high and none where it was low. Compile and run take 3 to
 4 s a corner.
 
 The phases in func mode and the shortest phases seen from entry to exit are
-given in the following table, in ns. No shortest phase differs from the
-functional one at any point.
+given in the following table, in ns, as run 08's layout gave them; on run
+31's layout no shortest phase differed from the functional one at any point
+either, gated leaves included.
 
 ===============  ==========  ============  ==========  ============
 Point            ss, high    ss, low       ff, high    ff, low
@@ -420,21 +435,21 @@ axi early leaf   13.152      12.448        12.877      12.723
 axi late leaf    13.148      12.452        12.873      12.727
 ===============  ==========  ============  ==========  ============
 
-The fall of scan_en reaches the core synchronizer at most 5.382 ns after the
-pin at ss (1.875 ns at ff) and the ts synchronizer 5.007 ns after it (1.755 ns
-at ff). Where it fell within the setup or hold window of an edge, the bench
+On run 31's layout the fall of scan_en reaches the core synchronizer at most
+4.633 ns after the pin at ss (1.629 ns at ff) and the ts synchronizer 5.254 ns
+after it (1.816 ns at ff); the clock gates' test enables are on the same tree. Where it fell within the setup or hold window of an edge, the bench
 allowed either slot (edge 10 or 11); that happened in 1 (core) and 2 (ts) of
 the 32 captures at ss and in 2 and 1 at ff, and every other capture took the
 slot that the synchronizer's inputs gave. Every timing check that fails is given a cause: before reset, at the first
 stage of a synchronizer, in the scan entry window (the core_clk edges that
 still pass after scan_en rises, while scan_en takes up to 13.7 ns at ss to
 reach the furthest SCE pin), or at a controller's cell. A check at a
-controller's cell, or one that no cause covers, fails the run. Every failed
-check was a setup check. On the layout of run 09 the run reported 26 at ss
-(16 before reset, 4 at first synchronizer stages, 6 in the entry window) and
-20 at ff (all at first synchronizer stages of the Gray tick count, 18 of them
-at exit, where the first ts_clk edge clears the count through its synchronous
-reset). Run 08's layout gave 28 at ss and 19 at ff, of the same causes.
+controller's cell, or one that no cause covers, fails the run. The release of
+a reset, which the tester makes at any time against the clock, is a cause at
+the removal and recovery checks of the two flops of each reset synchronizer.
+On the layout of run 31 the run reported 3 at ss (2 before reset, 1 at the
+core reset synchronizer's release) and 11 at ff (all at first synchronizer
+stages). Run 09's layout gave 26 at ss and 20 at ff.
 
 The check is seen to fail on five bad inputs at ss (``make
 controller-sim-timed-fails``): test_mode moved while axi_clk is high (a short
@@ -450,5 +465,6 @@ exit gave the axi domain a first high phase of 11.998 ns against 13.111 ns at
 ss, because test_mode then took 4.65 ns to reach the mux. Rule 4 of section 5 comes from
 that run.
 
-The SRAM has a typical view only, used at both corners, and the leaves are
-chosen among flip-flops only, not SRAM clock pins or clock gates.
+The SRAM has a typical view only, used at both corners. The earliest and
+latest leaves of each domain are chosen among flip-flops; the gated leaves
+add an SRAM clock pin.

@@ -28,6 +28,13 @@ Run    Design                                Stage reached  WNS (ns)   TNS (ns) 
 07     frozen RTL, commit 64e6826            sign-off PASS  +0.376     0.00       +0.093 (ff)    none        0           626,901
 08     frozen RTL, commit 0ac8faa            sign-off PASS  +0.387     0.00       +0.110 (ff)    none        0           628,314
 09     ECO 1 on run 08, commit e407628       sign-off PASS  +0.387     0.00       +0.110 (ff)    none        0           632,646
+10     ECO 1 rolled in, commit 2f2c992       sign-off FAIL  +0.384     0.00       +0.012 (ff)    none        0           633,351
+11     first gates in the tree, df78c83      final          +0.378     0.00       +0.136 (ff)    none        0           603,489
+13     read registers ungated                final          +0.377     0.00       +0.117 (ff)    none        0           \-
+24     outer channels fed from north end     final          +0.383     0.00       +0.115 (ff)    none        0           \-
+27     two root drivers, clock report clean  final          +0.385     0.00       +0.101 (ff)    none        0           \-
+30     pins of release 1.1, commit e750f0e   sign-off FAIL  +0.291     0.00       +0.081 (ff)    none        0           621,562
+31     packed tables, commit f1f643c         sign-off PASS  +0.384     0.00       +0.092 (ff)    none        0           620,189
 =====  ====================================  =============  =========  =========  =============  ==========  ==========  ============
 
 Records:
@@ -53,7 +60,17 @@ Records:
   1.0.
 - 09-eco1.rst: ECO 1 on release 1.0's routed database, the release compare
   across the wrap of the core time value and REVISION; release 1.1.
+- 10-baseline.rst: ECO 1 rolled into the RTL and laid out with release 1.1's
+  settings, the power baseline of release 2.0.
+- 11-clock-gating.rst: runs 11 to 28, the clock gates as leaves of the tree,
+  the read registers left ungated, the outer channels fed from their north
+  end, branch and gate groups split by span, and the pins of release 1.1.
+- 29-release-2.0.rst: runs 29 to 31, the trunk count from the branch count,
+  the sign-off of the gated layout, the packed tables that sign-off's RTL
+  reader needs, the before-and-after table; release 2.0.
 
 The pictures in images/ are made by ``make picture-placed`` (placed),
-``make picture`` (routed) and ``make eco-picture`` (the ECO's layout, its new
-cells marked in red), with scripts/picture.tcl, reduced to 400 pixels.
+``make picture`` (routed), ``make eco-picture`` (release 1.1's rules, the
+ECO's new cells marked in red) and ``make picture-marked`` (release 2.0, its
+clock gates and spare cells marked in red), with scripts/picture.tcl, reduced
+to 400 pixels.

@@ -3,19 +3,19 @@ inkster_pdv,bench_correction_error_ns,10
 inkster_pdv,bench_delay_error_ns,10
 inkster_pdv,bench_release_latency_cycles,9
 inkster_pdv,bench_throughput_permille,1000
-inkster_pdv,cell_area_um2,628314
+inkster_pdv,cell_area_um2,620189
 inkster_pdv,core_area_um2,3.84341e+06
 inkster_pdv,die_area_um2,3.92895e+06
-inkster_pdv,excepted_endpoints,4722
+inkster_pdv,excepted_endpoints,4734
 inkster_pdv,exceptions,41
-inkster_pdv,hold_slack_ns,0.110354
+inkster_pdv,hold_slack_ns,0.091546
 inkster_pdv,max_delays_ns,73.9
 inkster_pdv,period_ns,12.8
-inkster_pdv,power_mw,147.947
-inkster_pdv,setup_slack_ns,0.387189
-inkster_pdv,synth_cells,38165
-inkster_pdv,timed_endpoints,70019
-inkster_pdv,wire_length_um,3.03705e+06
+inkster_pdv,power_mw,111.33
+inkster_pdv,setup_slack_ns,0.383713
+inkster_pdv,synth_cells,34823
+inkster_pdv,timed_endpoints,72368
+inkster_pdv,wire_length_um,2.98656e+06
 inkster_pdv_eco1,bench_correction_error_ns,10
 inkster_pdv_eco1,bench_delay_error_ns,10
 inkster_pdv_eco1,bench_release_latency_cycles,9

@@ -23,6 +23,7 @@ CONTROLLERS = ["u_clk_core", "u_clk_ts"]
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 BUFFER      = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER    = re.compile(r"__(inv|clkinv|bufinv)_\d+$")
+CLOCK_GATE  = re.compile(r"__sdlclkp_\d+$")
 SEQUENTIAL  = re.compile(r"__(s?e?df\w*|dlx\w*|dlr\w*|s?dlclkp)_\d+$")
 SCAN_CELL   = re.compile(r"__sdf\w*_\d+$")
 
@@ -159,6 +160,9 @@ def clock_domain(netlist, name, cache):
             domain = DOMAIN_ROOTS[driver]
             break
         master = netlist.master(driver)
+        if CLOCK_GATE.search(master):
+            net = netlist.pin(driver, "CLK")
+            continue
         if not (BUFFER.search(master) or INVERTER.search(master)):
             break
         net = netlist.pin(driver, "A")
