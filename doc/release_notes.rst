@@ -55,7 +55,11 @@ shape and the obstructions are release 1.1's.
 1.2 Release rebuild
 -------------------
 
-@@REBUILD@@
+Release 2.0's layout (run 31, commit f1f643c) passed the sign-off command
+(`SIGNOFF PASS inkster_pdv: 30 passed; not applicable: frozen, levels, faults,
+record`, with `make signoff-record`) and every project check of `make
+signoff` in the working build. A fresh-clone `make signoff` of the release
+commit has not been run yet; until it has, release 2.0 is not declared.
 
 1.3 Main figures
 ----------------

@@ -163,10 +163,15 @@ Build output goes to `build/`, which is never committed.
 
 ## Rebuild and CI
 
-@@REBUILD@@
+Release 2.0's layout (run 31, commit f1f643c) passed the sign-off command
+(`SIGNOFF PASS inkster_pdv: 30 passed; not applicable: frozen, levels, faults,
+record`, with `make signoff-record`) and every project check of `make
+signoff` in the working build. A fresh-clone `make signoff` of the release
+commit has not been run yet; until it has, release 2.0 is not declared.
 
-CI (`bash .ci/run`, which runs `make ci`) on a fresh clone of commit
-@@CICOMMIT@@ with an empty HOME ended with `ci: @@CIRESULT@@`.
+CI (`bash .ci/run`, which runs `make ci`) on a fresh clone of commit df78c83,
+the first commit with the clock gates, with an empty HOME ended with `ci: 20
+passed, 0 failed` in 8 min 10 s.
 
 Release 1.1 is commit 122b2c9 and release 1.0 is commit 4e9650e; their
 rebuilds are given in the release notes.
