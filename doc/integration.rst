@@ -26,7 +26,7 @@ Figure                              Value
 ==================================  ==========================================
 die                                 2,028.16 x 1,937.20 um
 core                                2,015.72 x 1,906.72 um
-cells                               34,823 after synthesis; 620,189 um2 routed (no SRAMs, taps or fill), 792 spares among them
+cells                               34,823 after synthesis; 620,189 um2 routed (no SRAMs, taps or fill), 792 spare and tie cells among them
 signal pins                         301
 supply                              VDD and VSS, 1.80 V nominal
 power, bench workload at tt         111.3 mW (estimate, 5 mW per SRAM)

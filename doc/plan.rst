@@ -1244,9 +1244,23 @@ dfxtp_1                                     4          1 in 4     a new state bi
 conb_1 (tie low)                            14         1          ties the inputs of up to 12 spares
 ==========================================  =========  =========  ===========================================
 
-The groups are shared out over the free areas by area: the center channel,
-the two outer channels, the read channels and the north margin. The write
-channels are hard placement blockages and get none. Every data input of a
+The groups are shared out over the free areas by area, as the following
+table gives for run 31. The write channels are hard placement blockages and
+get none.
+
+===========================================  =========  ======================================
+Region                                       Groups     Cells (with ties)
+===========================================  =========  ======================================
+center channel, clusters                     2          2 x 168 spares, 2 x 14 ties
+center channel, groups                       18
+west and east outer channels                 7 each
+read channels of each strip (2 each) and     1 each,
+the north margin over each profile SRAM      6 in all
+total                                        38 groups  726 spares, 66 ties, 4,197 um2
+===========================================  =========  ======================================
+
+The clusters stand at the mean place of each delay generator's cells after
+global placement (run 31: 1,083, 1,085 um for AB and 962, 628 um for BA). Every data input of a
 spare is tied low through a tie cell, and every output is open. The spare
 flip-flops hang on the core_clk root net, so that the tree gives them a
 clock and an ECO that uses one needs no new clock wire; with a clock pin tied

@@ -34,7 +34,7 @@ clock tree              the gates are leaves of the core_clk tree, with copies o
                         at most 6 sinks (713 copies); the outer channels are fed
                         from their north end, trunks follow the branch count, and
                         branch and gate groups are split by span
-spare cells             792 spare cells and 66 tie cells (4,197 um2): a cluster of
+spare cells             726 spare cells and 66 tie cells (4,197 um2): a cluster of
                         one 64-bit compare beside each delay generator and 38
                         groups through every free area (plan, section 13)
 pins                    held where release 1.1 placed them, from its abstract

@@ -90,7 +90,7 @@ clock gates (RTL, in the layout)                0, 0              0, 0          
 gated registers                                 0                 0                 3,328 of 10,937
                                                                                     (30.4%)
 gated SRAM ports                                0 of 16           0 of 16           16 of 16
-spare cells, tie cells                          0                 0                 792, 66
+spare cells, tie cells                          0                 0                 726, 66
 cells after synthesis                           38,336            38,336            34,823
 cell area (um2, no SRAMs, taps, fill)           632,646           633,351           620,189
 utilization, plan's definition                  47.1%             47.1%             46.1%

@@ -27,7 +27,7 @@ chip's floorplan stands. What is seen at the ports and registers is release
 1.1's, and REVISION still reads 1. It rolls ECO 1 into the RTL, gates the
 clocks of every SRAM port and of the delay generators' target tables and head
 targets with 68 latch-based gates (scan_en as their test enable), and carries
-792 spare cells for the next metal-only change. Power at the bench workload
+726 spare cells for the next metal-only change. Power at the bench workload
 falls from 148.2 mW (run 10, release 1.1's RTL and settings) to 111.3 mW,
 under the goal of 125 mW (doc/plan.rst, sections 12 and 13). Run 31
 (runs/29-release-2.0.rst) is the release layout; `make signoff` on a fresh
@@ -91,8 +91,8 @@ Closed with run 31 (release 2.0):
 - The gating plan was reviewed before the layout work (doc/design_review.rst,
   section 5, findings G-1 to G-7), with a test or run for each finding.
 - Spare cells by plan, section 13: a compare-sized cluster beside each delay
-  generator and 38 groups through every free area, 792 cells (4,197 um2) with
-  66 tie cells.
+  generator and 38 groups through every free area, 726 spares and 66 tie
+  cells (792 cells, 4,197 um2).
 - The outline and pins equal release 1.1's; 274 of the 303 pins have new
   antenna figures (release notes, section 1.1).
 - CI's floorplan and scan check holds every gate's test enable on scan_en and
