@@ -249,6 +249,27 @@ clock-budget: $(BUILD)/final/$(DESIGN).def
 	    openroad -no_splash -exit scripts/clock_budget.tcl > $(BUILD)/clocks/budget.log 2>&1
 	cat $(BUILD)/clocks/budget.rpt
 
+# Enable setup and hold at every clock gate of the tree, on the final layout
+.PHONY: gate-timing
+
+gate-timing: $(BUILD)/final/$(DESIGN).def
+	mkdir -p $(BUILD)/clocks
+	GATE_DEF=$(BUILD)/final/$(DESIGN).def GATE_SPEF_DIR=$(BUILD)/final GATE_REPORT=$(BUILD)/clocks/gate_timing.rpt \
+	    openroad -no_splash -exit scripts/gate_timing.tcl
+
+# The same must fail where each slack must hold 6 ns, which no enable has
+.PHONY: gate-timing-fails
+
+gate-timing-fails: $(BUILD)/final/$(DESIGN).def
+	mkdir -p $(BUILD)/clocks_fails
+	if GATE_MARGIN=6.0 GATE_DEF=$(BUILD)/final/$(DESIGN).def GATE_SPEF_DIR=$(BUILD)/final \
+	    GATE_REPORT=$(BUILD)/clocks_fails/gate_timing.rpt openroad -no_splash -exit scripts/gate_timing.tcl \
+	    > $(BUILD)/clocks_fails/gate_timing.log 2>&1; then \
+	    echo "gate-timing-fails: the check passed a margin of 6 ns"; exit 1; fi
+	grep -q 'FAIL (below 6.000)' $(BUILD)/clocks_fails/gate_timing.rpt
+	echo "gate-timing-fails: the check failed as it must:"
+	grep -m 2 FAIL $(BUILD)/clocks_fails/gate_timing.rpt
+
 # The clock report must fail on a ts_clk skew limit that no tree meets, and on
 # a clock-pin slew limit at the typical corner that no tree meets
 clock-report-fails: $(BUILD)/final/$(DESIGN).def

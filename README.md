@@ -60,7 +60,7 @@ The following table gives the targets against the measured results.
 | Utilization by the plan's definition, spares included | at most 48% | 46.1% (routed; regions at most 51.6%) | 31 |
 | Setup, every mode and corner | no negative slack | +0.384 ns worst, func at ss (est.) | 31 |
 | Hold, every mode and corner | no negative slack | +0.092 ns worst, shift at ff (est.) | 31 |
-| Clock gates' enables, setup and hold | no negative slack | within the setup and hold above (sign-off's gating checks) | 31 |
+| Clock gates' enables, setup and hold, func and capture | no negative slack | +5.283 ns at ss, +0.311 ns at ff (est.) | 31, `make gate-timing` |
 | SRAM-bound setup and hold, worst | no negative slack | 4.589 and 0.178 ns (est.) | 31, `make sram-timing` |
 | Insertion delay at ss, core_clk and ts_clk | at most 3.5 ns | 3.262 and 2.269 ns | 31 |
 | Skew at ss, core_clk and ts_clk | 0.6 and 0.5 ns | 0.496 and 0.059 ns | 31 |
@@ -149,6 +149,9 @@ on the routed layout, the comparison of the hand-off constraints with the
 project's, the comparison of the abstract's outline and pins with release
 1.1's, and the wrap bench on the RTL and the routed netlist, each with its
 failure case where it has one. It ends with `signoff: N passed, N failed`.
+`make gate-timing` (and `gate-timing-fails`) reads the enable setup and hold
+at every clock gate; it came after the release commit and is not among the
+steps of `make signoff`.
 The stages can also be run one by one: `make synth floorplan place cts route
 final gds handoff clock-report picture-marked`.
 
