@@ -1159,7 +1159,8 @@ The gates are the leaf level of the core_clk tree. A branch buffer drives
 leaf buffers and gates alike, and each gate drives its registers, or its SRAM
 clock pin, directly. A gate with more than 6 sinks gets copies in the tree
 stage, each with the same enable and test enable and driving up to 6 of its
-sinks by location, and every gate takes the sdlclkp_4 cell. At ss,
+sinks by location within a box of at most 120 um (half the perimeter), and
+every gate takes the sdlclkp_4 cell. At ss,
 sdlclkp_4 takes about 0.44 ns into 6 sinks, against 0.35 to 0.42 ns for a
 leaf clkbuf_16 into 18, so a gated leaf arrives a few hundredths of a
 nanosecond after a buffered one at the same branch. With copies of 8, the
