@@ -324,8 +324,8 @@ given in the following table.
 
 The clock gating of release 2.0 changes the clock architecture, so its plan
 (plan, sections 12 and 13, with sections 7 to 10 that it touches) was reviewed
-in the same way before the layout work, by a reviewer given only the
-requirements and the plan. The reviewer worked the insertion delay and skew
+in the same way, by a reviewer given only the requirements and the plan,
+after a first trial layout (run 11) and before the rest of the layout work. The reviewer worked the insertion delay and skew
 with a gate in the tree, the enable's setup and hold in every mode, shift
 through gated registers, capture with live enables and the first pulse after
 scan_en falls, a reset of a gated register with its enable low, an enable
