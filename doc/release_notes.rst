@@ -55,11 +55,24 @@ shape and the obstructions are release 1.1's.
 1.2 Release rebuild
 -------------------
 
-Release 2.0's layout (run 31, commit f1f643c) passed the sign-off command
-(`SIGNOFF PASS inkster_pdv: 30 passed; not applicable: frozen, levels, faults,
-record`, with `make signoff-record`) and every project check of `make
-signoff` in the working build. A fresh-clone `make signoff` of the release
-commit has not been run yet; until it has, release 2.0 is not declared.
+Release 2.0 is commit e32bfc2. ``make signoff`` on a fresh clone of it, with an
+empty HOME and 8 threads, rebuilt the block from the RTL to GDS with a routed
+DEF byte-identical to run 31's, built the hand-off views, and ran the sign-off
+command and the project's checks on the routed block. It ended with
+``signoff: 27 passed, 0 failed`` in 45 min 17 s. The sign-off verdict was::
+
+   SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
+
+The committed hand-off views equalled the fresh ones (rebuilt, 12 of 12), the
+goals passed with power at 111.33 mW (at most 125), and the recorded figures
+matched (record, 19 of 19). In the same run the abstract's outline and pins
+equalled release 1.1's, the wrap bench passed on the RTL and the routed
+netlist and failed on the unsigned compare, and the controller simulations
+passed with their gated leaves at ss and ff. CI (``bash .ci/run``, which runs
+``make ci``) on a fresh clone of e32bfc2 with an empty HOME ended with ``ci: 20
+passed, 0 failed`` in 9 min 31 s. Later commits change only documents, the
+tools README and the ``gate-timing`` target, which is not a step of ``make
+signoff``.
 
 1.3 Main figures
 ----------------

@@ -29,9 +29,10 @@ clocks of every SRAM port and of the delay generators' target tables and head
 targets with 68 latch-based gates (scan_en as their test enable), and carries
 726 spare cells for the next metal-only change. Power at the bench workload
 falls from 148.2 mW (run 10, release 1.1's RTL and settings) to 111.3 mW,
-under the goal of 125 mW (doc/plan.rst, sections 12 and 13). Run 31
-(runs/29-release-2.0.rst) is the release layout; `make signoff` on a fresh
-clone of the release commit is given in "Rebuild and CI" below. The release
+under the goal of 125 mW (doc/plan.rst, sections 12 and 13). Release 2.0
+is commit e32bfc2, whose layout is run 31 (runs/29-release-2.0.rst); `make
+signoff` on a fresh clone of it gave `SIGNOFF PASS` and passed every project
+check ("Rebuild and CI" below). The release
 notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 Release 1.1 is commit 122b2c9 (ECO 1 on release 1.0's layout, run 09) and
@@ -166,15 +167,24 @@ Build output goes to `build/`, which is never committed.
 
 ## Rebuild and CI
 
-Release 2.0's layout (run 31, commit f1f643c) passed the sign-off command
-(`SIGNOFF PASS inkster_pdv: 30 passed; not applicable: frozen, levels, faults,
-record`, with `make signoff-record`) and every project check of `make
-signoff` in the working build. A fresh-clone `make signoff` of the release
-commit has not been run yet; until it has, release 2.0 is not declared.
+Release 2.0 is commit e32bfc2. `make signoff` on a fresh clone of it, with an
+empty HOME and 8 threads, rebuilt the block from the RTL to GDS with a routed
+DEF byte-identical to run 31's, built the hand-off views, and ran the sign-off
+command and the project's checks on the routed block. It ended with
+`signoff: 27 passed, 0 failed` in 45 min 17 s. The sign-off verdict was:
 
-CI (`bash .ci/run`, which runs `make ci`) on a fresh clone of commit df78c83,
-the first commit with the clock gates, with an empty HOME ended with `ci: 20
-passed, 0 failed` in 8 min 10 s.
+    SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
+
+The committed hand-off views equalled the fresh ones (rebuilt, 12 of 12), the
+goals passed with power at 111.33 mW (at most 125), and the recorded figures
+matched (record, 19 of 19). In the same run the abstract's outline and pins
+equalled release 1.1's, the wrap bench passed on the RTL and the routed
+netlist and failed on the unsigned compare, and the controller simulations
+passed with their gated leaves at ss and ff. CI (`bash .ci/run`, which runs
+`make ci`) on a fresh clone of e32bfc2 with an empty HOME ended with `ci: 20
+passed, 0 failed` in 9 min 31 s. Later commits change only documents, the
+tools README and the `gate-timing` target, which is not a step of `make
+signoff`.
 
 Release 1.1 is commit 122b2c9 and release 1.0 is commit 4e9650e; their
 rebuilds are given in the release notes.
