@@ -382,7 +382,7 @@ module controller_tb;
   end
 
   // ==========================================================================
-  // Window helpers
+  // Edges in a time window
   // ==========================================================================
 
   function automatic bit near(real first, real second);

@@ -458,7 +458,7 @@ module controller_timed_tb;
   end
 
   // ==========================================================================
-  // Window helpers
+  // Edges in a time window
   // ==========================================================================
 
   function automatic bit near(real first, real second, real tolerance);
