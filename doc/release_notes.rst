@@ -70,7 +70,7 @@ equalled release 1.1's, the wrap bench passed on the RTL and the routed
 netlist and failed on the unsigned compare, and the controller simulations
 passed with their gated leaves at ss and ff. CI (``bash .ci/run``, which runs
 ``make ci``) on a fresh clone of e32bfc2 with an empty HOME ended with ``ci: 20
-passed, 0 failed`` in 9 min 31 s. Later commits change only documents, the
+passed, 0 failed`` in 9 min 31 s. Later commits change only documents, comments, the
 tools README and the ``gate-timing`` target, which is not a step of ``make
 signoff``.
 
