@@ -1026,6 +1026,15 @@ revision decode                     3      address 0x00C into read data bit 0,
                                            an estimate, not synthesized
 ==================================  =====  ====================================
 
+11.6 Roll-in
+------------
+
+Release 2.0 rolls ECO 1 into the RTL, the model and the testbench, and retires
+its patches, make rules and sign-off configuration, which stay in release
+1.1's commit (122b2c9). The ECO's method (flow/eco1.tcl, scripts/eco_cones.py
+and scripts/eco_paths.tcl) stays for the next change, whose spare cells are
+planned in section 13.
+
 12. Clock gating
 ================
 
