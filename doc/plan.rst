@@ -1096,20 +1096,23 @@ half of the cycles repays its gates.
 The groups with an enable are given in the following table, with their width,
 domain and share of cycles in which they load on the bench workload. The
 workload runs 21,842 core cycles (279.6 us) and each direction takes about 447
-frames, one every 49 cycles. The shares marked with a run number were read on
-that run's gated layout, as the share of cycles in which the gate's enable is
-high in sign-off's activity; the others are counted from the workload's
-frames.
+frames, one every 49 cycles. The shares of the gated groups were first
+counted from the frames and then read on run 31's layout, as the share of
+cycles in which each gate's enable is high in sign-off's activity (the mean
+over the group's gates, with the range for the SRAM banks); they are given as
+read. The shares of the ungated groups are counted from the frames.
 
 =========================================  =====  ======  ==========  =====  ==============  =================================
 Group                                      Bits   Domain  Loads       Gates  Saving (mW)     Decision
 =========================================  =====  ======  ==========  =====  ==============  =================================
-buffer SRAM ports, 6 banks x 2             12     core    about 30%   12     18.1            gated at the macro's pins
-profile SRAM port 0, 2 macros              2      core    about 4%    2      4.1             gated at the macro's pins
-profile SRAM port 1, 2 macros (unused)     2      core    never       \-     4.1             clocked by port 0's gate
-target table entries, 2 x 24 x 64          3,072  core    0.1% each   about  13.0            gated, a gate for each entry
+buffer SRAM ports, 6 banks x 2             12     core    30.1%       12     18.1            gated at the macro's pins
+                                                          (0 to
+                                                          45.7%)
+profile SRAM port 0, 2 macros              2      core    1.6%        2      4.3             gated at the macro's pins
+profile SRAM port 1, 2 macros (unused)     2      core    1.6%        2      4.3             gated with port 0's enable
+target table entries, 2 x 24 x 64          3,072  core    0.08% each  about  13.0            gated, a gate for each entry
                                                                       700
-head target of each flow, 2 x 2 x 64       256    core    about 1%    about  1.1             gated, a gate for each flow
+head target of each flow, 2 x 2 x 64       256    core    1.0%        about  1.1             gated, a gate for each flow
                                                                       65
 buffer read registers, 6 x 32              192    core    about 30%   \-     0.6             not gated, see below
 profile read registers, 2 x 32             64     core    about 4%    \-     0.3             not gated, see below
@@ -1126,11 +1129,15 @@ time base, its copies, ToD count, tick     \-     core,   every       \-     \- 
 count                                             ts      cycle
 =========================================  =====  ======  ==========  =====  ==============  =================================
 
-The gated groups add up to about 40 mW, which takes run 10's 148 mW to about
-108 mW, 17 mW under the goal. The profile SRAM's unused port 1 takes the
-gated clock of its port 0, so that its clock pin stays on a clock (a pin tied
-low is an unclocked register pin to the timer) and takes an edge only with a
-port 0 access. The read registers over the SRAM pins are left ungated: they
+The gated groups add up to about 41 mW, which takes run 10's 148 mW to about
+107 mW, 18 mW under the goal. Run 31 measured 111.3 mW: the SRAMs and the
+flip-flops saved what was derived (26.6 and 10.3 mW), and the clock network
+did not, since the gate copies and the larger center tree took back the leaf
+saving (run record 29). The profile SRAM's unused port 1 has a gate
+of its own, beside its pin, with port 0's enable, so that its clock pin stays
+on a clock (a pin tied low is an unclocked register pin to the timer) and
+takes an edge only with a port 0 access; port 0's gate output, run around the
+macro to both pins, read 1.27 ns of slew (run 14). The read registers over the SRAM pins are left ungated: they
 stand in the strips' read channels, whose part of the tree is one trunk and
 one branch, and the 24 gates that they needed there made a gated read
 register the latest sink of the tree at 3.690 ns (run 12, against 3.5 ns)

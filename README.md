@@ -220,8 +220,9 @@ rebuilds are given in the release notes.
   gate-level runs and mutants do not use it. Its stall figure (on the
   unsigned compare) is a lower bound, and no run holds a frame at the head for
   2^47 ns or more.
-- The plan's load shares of the gated groups are counted from the workload's
-  frames, not read from a simulation of each enable.
+- The plan's load shares of the ungated groups are counted from the
+  workload's frames, not read from a simulation of each enable; those of the
+  gated groups are read from sign-off's activity on run 31.
 - The SRAM has a typical timing view only; every figure marked (est.) rests
   on it, and its power is its Liberty's clock energy and the 5 mW counted on
   top.
