@@ -409,22 +409,44 @@ delay also from the 12.8 ns release grid.
 ==================
 
 Flow 0 always has zero delay. Each of flows 1 to FLOWS-1 takes its delay from
-the mode in its FLOW_MODE register, as the following table shows.
+the mode in its FLOW_MODE register, as the following table shows. LENGTH is
+the flow's FLOW_LENGTH, where 0 is taken as 1 and values above 512 as 512.
 
 ======  ==============  =============================================================
 MODE    Name            Delay of the frame
 ======  ==============  =============================================================
-0, 3    zero            0
-1       sequence        profile entry (BASE + p) mod 512, then p = (p + 1) mod LENGTH
+0       zero            0
+1       sequence        profile entry (BASE + p) mod 512, then p = p + 1 if
+                        p + 1 < LENGTH, else p = 0
 2       inverse CDF     one PRNG step, then profile entry (BASE + (state AND
                         (2^K - 1))) mod 512 with the new state
+3       sequence once   profile entry (BASE + p) mod 512, then p = p + 1 if
+                        p + 1 < LENGTH, else p is unchanged
 ======  ==============  =============================================================
 
 Each profile entry is a 32-bit unsigned delay in ns. The profile holds 512
 entries per direction, and the flows share them by their BASE and LENGTH or K.
 
-In sequence mode p is the flow's position, which is 0 after reset and after
-every write of FLOW_MODE. LENGTH 0 is taken as 1, and values above 512 as 512.
+In the two sequence modes p is the flow's position, which is 0 after reset and
+after every write of FLOW_MODE. Sequence mode plays entries BASE to
+BASE + LENGTH - 1 (mod 512) in turn and starts again. Sequence-once mode plays
+them once, one for each frame, and every later frame of the flow takes the last
+of them, entry (BASE + LENGTH - 1) mod 512, until FLOW_MODE is written again.
+With LENGTH 0 or 1 every frame takes entry BASE, and with LENGTH above 512 the
+sequence holds 512 entries and ends at entry (BASE + 511) mod 512.
+
+A write of FLOW_MODE sets p to 0 in every mode, so a change between MODE 1 and
+MODE 3, or a write of the same mode again, starts the sequence from entry BASE
+with the next frame. A write of FLOW_BASE or FLOW_LENGTH leaves p as it is, and
+the next frame takes entry (BASE + p) mod 512 with the new BASE. Where a write
+of FLOW_LENGTH leaves p at or beyond the new LENGTH, the next frame still takes
+entry (BASE + p) mod 512. After it, sequence mode returns to p = 0, and
+sequence-once mode keeps p where it is, so every later frame takes that same
+entry. To play a shorter sequence once from its start, write FLOW_LENGTH and
+then FLOW_MODE.
+
+MODE 3 is sequence once from ECO 2 (release 2.1, REVISION 2) on. Release 2.0
+and earlier (REVISION 1 or 0) give MODE 3 zero delay, like MODE 0.
 
 In inverse-CDF mode the flow's 32-bit PRNG state steps as
 
@@ -602,15 +624,21 @@ Address  Name        Bits   Type   Reset         Content
 0x004    PARAMS      3:0    RO     FLOWS         flows per direction
                      15:8   RO     24            slots per direction
 0x008    SCRATCH     31:0   RW     0             no function
-0x00C    REVISION    31:0   RO     1             design revision
+0x00C    REVISION    31:0   RO     2             design revision
 =======  ==========  =====  =====  ============  ===================================
 
-REVISION is 1 from ECO 1 (release 1.1) on, whose release compare holds across
-the wrap of the core time value (section 5.2). A release 1.0 block reads 0 at
-this address, as at any reserved word. REVISION names the behaviour at the
-ports and registers, not the layout: a new layout of the same behaviour, such
-as release 2.0 with its clock gates, keeps the revision of the behaviour it
-implements.
+REVISION names the behaviour at the ports and registers, not the layout, as
+the following table gives. A new layout of the same behaviour, such as release
+2.0 with its clock gates, keeps the revision of the behaviour it implements.
+
+========  ==================  ================================================
+REVISION  Releases            Behaviour
+========  ==================  ================================================
+0         1.0                 reads 0, as at any reserved word
+1         1.1, 2.0            release compare holds across the wrap of the core
+                              time value (section 5.2)
+2         2.1                 as 1, and MODE 3 is sequence once (section 6)
+========  ==================  ================================================
 
 9.4 Time-of-day registers
 -------------------------
