@@ -249,6 +249,18 @@ clock-budget: $(BUILD)/final/$(DESIGN).def
 	    openroad -no_splash -exit scripts/clock_budget.tcl > $(BUILD)/clocks/budget.log 2>&1
 	cat $(BUILD)/clocks/budget.rpt
 
+# core_clk tree power by level, summed from sign-off's power of each instance
+# of the final layout, and every clock tree against sign-off's clock figure
+.PHONY: clock-power-levels
+
+CLOCK_POWER_DEF     ?= $(BUILD)/final/$(DESIGN).def
+CLOCK_POWER_SIGNOFF ?= $(CHECKS)/signoff/full
+
+clock-power-levels:
+	mkdir -p $(BUILD)/clocks
+	python3 scripts/clock_power_levels.py $(CLOCK_POWER_DEF) $(CLOCK_POWER_SIGNOFF)/power/instances.tsv \
+	    $(CLOCK_POWER_SIGNOFF)/report.json | tee $(BUILD)/clocks/power_levels.rpt
+
 # Enable setup and hold at every clock gate of the tree, on the final layout
 .PHONY: gate-timing
 

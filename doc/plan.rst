@@ -1231,6 +1231,163 @@ or low for each pulse.
 The core_clk insertion delay stage by stage, with a gate as the leaf of the
 latest sink, is given in section 7.3 for the gated layout.
 
+12.7 Clock power by level and the next gate structure
+------------------------------------------------------
+
+The following table gives the clock power of run 31 by level, summed from the
+power of each instance in release 2.0's sign-off of run 31 (commit e32bfc2,
+tt, bench workload), with run 10's sign-off summed the same way. A cell's
+internal power is its own, and its switching power is that of the net it
+drives, clock pin capacitance of its loads included. The internal power of
+the clock pins themselves is not in the table, because sign-off counts it in
+the sequential group for the registers and in the macro group for the SRAMs.
+The table is printed by ``make clock-power-levels``.
+
+====================================  =====  =====  ========  =========  ======  ======  ======  ======
+Level                                 Cells  Sinks  Internal  Switching  Total   uW a    uW a    Run 10
+                                                    (mW)      (mW)       (mW)    cell    sink    (mW)
+====================================  =====  =====  ========  =========  ======  ======  ======  ======
+port buffer and controller            4      9      0.025     0.022      0.047   11.7    \-      0.044
+root and side drivers                 4      \-     0.058     0.133      0.191   47.7    \-      0.070
+roots                                 21     \-     0.344     0.693      1.037   49.4    \-      0.710
+trunks                                39     \-     0.678     1.724      2.402   61.6    \-      1.210
+branches                              201    \-     2.751     2.767      5.518   27.5    \-      3.201
+delay cells of trunks and branches    14     \-     0.033     0.034      0.067   4.8     \-      0.048
+leaf buffers and their nets           367    6,510  5.112     5.757      10.869  29.6    1.67    15.927
+register gates and their nets         765    3,328  1.642     0.005      1.648   2.15    0.50    \-
+SRAM port gates and their nets        16     16     0.049     0.010      0.059   3.71    3.71    \-
+core_clk tree                         1,431  9,863  10.693    11.145     21.838  \-      \-      21.211
+ts_clk tree                           62     \-     0.589     1.187      1.775   \-      \-      1.927
+axi_clk tree                          30     \-     0.123     0.182      0.305   \-      \-      0.348
+scan_clk tree                         5      \-     0.000     0.000      0.000   \-      \-      0.000
+all clock trees                       1,528  \-     11.405    12.514     23.919  \-      \-      23.486
+====================================  =====  =====  ========  =========  ======  ======  ======  ======
+
+Sign-off's clock figure is the same sum taken over every cell that drives a
+clock net of the four clocks, from the port buffers to the clock gates. The
+sums equal sign-off's 23.919 mW for run 31 and 23.486 mW for run 10 to within
+1 uW. The core_clk tree alone is 2.08 mW under sign-off's figure, which is
+the ts_clk and axi_clk trees. The scan clock does not run in the workload,
+and the leakage of all clock cells is 19 nW.
+
+Against run 10, the leaf level fell by 5.06 mW, and the gates (1.71 mW) and
+the larger tree above them (3.98 mW) took it back. The growth is in the center
+channel, whose leaves went from 311 leaf buffers to 903 leaves (130 leaf
+buffers, 765 register gates and 8 port gates), and whose branches, trunks and
+roots went from 39, 6 and 2 to 160, 27 and 9, which is 3.92 mW more. The tree
+outside the center, drivers included, is 0.08 mW lighter in all. With the
+center's growth charged to them, the gated registers still cost 1.67 uW of
+clock tree each (0.50 uW of their gates and 1.18 uW of the growth), as much as
+an ungated register costs at its leaf buffer. The registers behind the gates
+take 0.021 mW as whole cells in all, against 3.48 uW each for the 6,510
+registers behind leaf buffers, which is where the flip-flops' saving of
+section 12.3 shows.
+
+The leaf saving comes back only if the gated registers stop adding cells
+that take every edge. The next base layout therefore takes one gate for each
+enable group, as follows.
+
+* Each of the 52 register gates (48 table entries and 4 head targets, 64
+  registers each) has no copies and drives 8 leaf buffers (clkbuf_16) beside
+  it, each of which drives 8 of its registers, grouped by location. The 16
+  SRAM port gates stay as in run 31.
+* The 26 gates of each delay generator stand together at the center of its
+  table, with their 208 leaf buffers (about 5,900 um2, estimate). The placer
+  spreads each entry's registers over the whole table (516 to 857 um, half
+  the perimeter, in run 31), so that the centers of all the entries and head
+  targets of a delay generator lie within 163 x 9 um (AB) and 42 x 39 um
+  (BA).
+* The gates are fed by trunks of their own beside them, 6 or 7 gates to a
+  trunk, and the trunks by one root for each delay generator. The AB table
+  stands 0.96 mm from the mux, about as far as the root net on the path of
+  run 31's latest sink reaches (955 um, section 7.3), so its root stands
+  beside the mux with the others. The BA table stands 1.41 mm away, so its
+  root stands about halfway, on a root driver's net, since one more driver
+  on the mux would take the controller over its 0.75 ns (section 7.2).
+
+The following table derives the expected clock power from run 31's figures
+of each level in the center channel, where every change falls. The last two
+columns are estimates, and the gated leaf buffers take run 31's figure for a
+center leaf buffer times the share of cycles in which their gate is open
+(section 12.3).
+
+====================================  ======  =======  ============  ==========================================  ==========
+Part of the tree                      Run 31  Run 31   Next base     Basis (uW each)                             Next base
+                                      cells   (mW)     cells (est.)                                              (mW, est.)
+====================================  ======  =======  ============  ==========================================  ==========
+center roots                          9       0.507    4             56.3, run 31's center roots                 0.23
+center trunks                         27      1.744    12            64.6, run 31's center trunks                0.78
+center branches                       160     3.963    23            44.9, run 10's center branches of 8 leaves  1.03
+center delay cells                    9       0.040    9             as run 31                                   0.04
+center leaf buffers, ungated          130     4.002    130           as run 31                                   4.00
+register gates                        765     1.648    52            2.15, run 31's register gates               0.11
+gated leaf buffers                    \-      \-       416           30.8 x 0.08% (384), 30.8 x 1.0% (32)        0.02
+SRAM port gates in the center         8       0.029    8             as run 31                                   0.03
+center channel                        1,108   11.932   654           \                                           6.24
+rest of the core_clk tree             323     9.906    323           as run 31, 0.7 mm more root driver wire     9.94
+ts_clk, axi_clk and scan_clk trees    97      2.080    97            as run 31                                   2.08
+all clock trees                       1,528   23.919   1,074         \                                           18.26
+====================================  ======  =======  ============  ==========================================  ==========
+
+The ungated center leaves (130 leaf buffers and 8 port gates) take 23
+branches of 6, these and the gate trunks take 4 and 8 trunks, and the trunks
+take 2 roots and the 2 gate roots. The root driver's net to the BA gate root
+adds about 0.03 mW, at the switching power of run 31's branch nets with their
+pin loads taken out (0.047 uW a micrometre). The clock figure would fall by
+about 5.7 mW to about 18.3 mW, and the block's power from 111.3 mW to about
+105.7 mW (estimates).
+
+A gated register keeps five cells after the mux (driver, root, trunk, gate,
+leaf buffer, where run 31 has driver, root, trunk, branch, gate), and the
+long wire to the table moves from the trunk to the root. The gate drives
+about 75 fF (eight clkbuf_16 inputs of 7.4 fF and the wire between them)
+where a copy drives about 25 fF, which takes it from about 0.42 ns to about
+0.62 ns at ss by the kit's tables, and the leaf buffer drives about 0.1 pF.
+On these figures the gated registers arrive at most about 0.1 ns later than
+in run 31 (2.766 to 3.235 ns at ss in func), which puts the latest sink near
+3.34 ns and the skew near 0.55 ns, against 3.5 and 0.6 ns (estimates). A leaf
+buffer under each of run 31's gate copies would instead add a sixth cell,
+about 0.35 ns at ss, to every gated path. With run 31's arrivals, 15 gated
+registers then pass 3.5 ns at 0.3 ns more and 971 at 0.4 ns more, so that
+form needs about 0.1 ns taken from the center's upper tree.
+
+A gate's clock pin is held to 150 ps at tt. In run 31 the gate pins, on
+branch nets, read at most 99 ps, while the branch inputs on the trunk nets
+read a median of 0.20 ns and at most 0.26 ns, so a gate cannot simply take a
+branch's place on a trunk net. The gate trunks stand beside their gates, on
+nets of about 50 fF (about 80 ps at a buf_16 output at tt, estimate). The
+leaf nets behind the gates reach over an eighth of the table, about 450 um of
+wire (estimate) against a mean of 170 um for run 31's leaf nets, whose worst
+register pin read 146 ps. A clkbuf_16 drives 0.1 pF with about 120 ps of
+output slew at tt, so the far pins of these nets are the first figure to read
+on a trial layout. If they miss, the fixes are a placement that keeps each
+entry's registers closer together, at a cost to the refill mux that reads
+all 24 entries of each bit, or ten leaf buffers to a gate, whose output slew
+at ss then nears 0.5 ns.
+
+The gate's clock arrives about 0.4 ns earlier than a copy's does in run 31
+(the branch inputs at 2.07 to 2.48 ns at ss, the gate pins at 2.45 to 2.87
+ns), and the enable, launched by registers on the later clock, loses that much
+of its setup window. Run 31's worst enable setup slack is 5.28 ns at ss, at a
+head-target gate copy whose enable is buffered out to all its copies, so about
+4.9 ns remains (estimate), and each enable then drives one gate. The enable
+hold at a register gate gains the same 0.4 ns (every enable hold of run 31 is
+at least 0.31 ns at ff). Paths launched by the gated registers keep at least
+1.83 ns of setup slack at ss in run 31 (into the release compare), and paths
+into them 3.88 ns, which covers a shift of their clock. Hold between gated and
+ungated registers, the scan links above all, moves with the gated registers'
+new insertion delay and with the new groups of 8, so it is repaired again on
+the new tree. In run 31 the scan links between table registers hold by 0.14 ns
+at ff in func, and sign-off's worst hold in shift is 0.092 ns at ff. Test is
+unchanged: scan_en holds every gate open in shift, and in capture a gate
+passes or stops the edge of its whole group.
+
+None of this has been laid out. The figures of run 31 in the three paragraphs
+above (pin slews, arrivals, setup and hold slacks) were read with the timer on
+run 31's extracted layout with the func constraints, at ss, tt and ff, and
+every figure of the next base layout is an estimate from run 31's levels and
+the kit's tables.
+
 13. Spare cells
 ===============
 
