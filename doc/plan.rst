@@ -1191,8 +1191,8 @@ the SRAM port gates whose clock pins face the center make 773 gate leaves
 there. The center channel then has 903 leaves where it had 311. Run 11, with copies of 8
 on release 1.1's six center trunks (about 12 branches a trunk), read 0.588 ns
 of slew at the first center trunk (limit 0.5 ns) and 3.555 ns of insertion
-delay. The center now has 18 trunks on 6 roots, with branches of 6 leaves,
-about 7 branches a trunk as before. A gate's clock
+delay. In run 31 the center has 27 trunks on 9 roots, with branches of 6
+leaves, about 6 branches a trunk. A gate's clock
 pin is a clock pin of the kit's Liberty, so the branch nets that end on gates
 are held to the clock-pin slew limit at tt (150 ps) as the register clock
 pins are, and sign-off and the clock report measure them with the rest.
@@ -1444,3 +1444,138 @@ spares are made after global placement, named ``spare_AREA_N_M`` or
 clock pins the tree builder moves) and fixed after their first legal
 placement, so that neither repair, the tree nor routing moves or uses them.
 They count in the utilization.
+
+14. ECO 2
+=========
+
+14.1 Change
+-----------
+
+ECO 2 turns MODE 3 of a flow from zero delay into sequence once (interface
+specification, section 6): the flow reads profile entry (BASE + p) mod 512 as
+in MODE 1, and p steps as in MODE 1 but stays at its last position where MODE
+1 returns to 0. REVISION reads 2 (section 9.3). The change is made in metal
+alone on release 2.0's routed database: every cell keeps its master and its
+place, fill included, and only the wiring changes. Release 2.0's RTL, scripts
+and layout stay as they are, so that ``make`` still rebuilds release 2.0, and
+the RTL, model and testbench changes are patches in ``eco/``, applied to a
+copy under ``build/eco/src``.
+
+In the RTL the change is three lines of the delay generator and one constant
+of the register block. The profile is read in every mode but 0, where it was
+read in modes 1 and 2, and the position takes its next value in MODE 3 unless
+it stands at its last entry. The last entry is the position at which MODE 1
+returns to 0, ``last_position``, which is p + 1 >= LENGTH or p = 511.
+
+14.2 Logic that changes
+-----------------------
+
+The patched RTL is synthesized with release 2.0's script, and its netlist is
+the reference of the ECO's equivalence check. Its gates are not matched to
+release 2.0's, since synthesis maps unchanged logic differently as well.
+Instead the gates that implement the changed terms were read in release 2.0's
+routed netlist, and the patch is written against them. With FLOWS = 2 each
+direction has one delayed flow, so the change takes the following terms.
+
+==========================  =========================================  ===========================================
+Term                        Release 2.0 (AB / BA)                      Change
+==========================  =========================================  ===========================================
+profile read of flow 1      _04677_ = not (MODE 1 or 2), an o22ai of   read in MODE 1, 2 and 3: not (MODE != 0) in
+                            the mode bits / _05008_ = (MODE 1 or 2),   AB, (MODE != 0) in BA, each a new gate on
+                            an o21ai                                   the same net, whose old driver lets go
+position step of flow 1     _05658_ = nand3 of the frame's draw, MODE  the nand3's input for not mode[1] takes
+                            bit 0 and not MODE bit 1 / _05712_ the     not (mode[1] and last_position), so that
+                            same                                       MODE 3 steps only short of the last entry
+last_position               _05657_ and _05636_ (AB), _05742_ or not   two gates in each direction form
+                            _05722_ (BA): the terms of the position    not (mode[1] and last_position) from these
+                            register's next value                      nets
+REVISION bit 0              _01594_ = upper address bits 0 and         bit 1 of the word address low takes the
+                            (a[1:0] = 00 or 11) or scratch at 10, a    place of (a[1:0] = 01), which drops 11
+                            nor3 with (a[1:0] = 01) on its B pin
+REVISION bit 1              _01603_ = a21oi of not (a = 1), not (a =   not (a = 1 or 3) from two new gates, and
+                            2) and the scratch term                    a[0] in place of (a[1:0] = 01) in the
+                                                                       scratch term
+==========================  =========================================  ===========================================
+
+The term not (a = 1) also feeds bit 11 of the read data (PARAMS holds 24 at
+bits 15:8), so it keeps its gate and bit 1 gets a term of its own. A first
+patch that moved the shared and gate (a[1:0] = 01) onto a[0] alone set bit 11
+at REVISION, which the equivalence check of the patched netlist against the
+patched RTL found at once. The position terms were checked by evaluating the
+release netlist's gates over every p and LENGTH: _05657_ and _05636_ (AB) and
+not _05742_ and _05722_ (BA) equal not last_position in all 524,288 cases.
+
+14.3 Gates and spares
+---------------------
+
+The change takes 8 gates and moves 5 gate pins, as the following table gives.
+Every gate is of a spare kind of section 13.
+
+========  =======  ==========================================  ==================  ===============
+Gate      Kind     Inputs                                      Output              Spare
+========  =======  ==========================================  ==================  ===============
+ab_draw   nor2_1   u_ab mode_q[1][0], mode_q[1][1]             _04677_             centre_13_2
+ab_last   nand2_1  _05657_, _05636_                            eco2_ab_last        centre_15_1
+ab_step   nand2_1  u_ab mode_q[1][1], ab_last                  _17102_ pin B       centre_13_1
+ba_draw   nand2_1  _04944_, _04953_ (both mode bits inverted)  _05008_             centre_14_1
+ba_more   inv_1    _05722_                                     ba_step pin A2      centre_14_0
+ba_step   o21ai_1  _05742_, ba_more, u_ba mode_q[1][1]         _17156_ pin B       centre_14_4
+rev_low   inv_1    _01593_ (upper address bits not 0)          rev_odd pin A       centre_16_0
+rev_odd   nand2_1  rev_low, a[0] (_01556_)                     _13161_ pin A1      centre_16_1
+========  =======  ==========================================  ==================  ===============
+
+The pins that move are _17102_/B and _17156_/B onto the step gates,
+_13152_/B and _13116_/A2 from (a[1:0] = 01) to a[0], and _13161_/A1 onto
+rev_odd. The old drivers of _04677_ and _05008_ (_16135_ and _16466_) keep
+their inputs and drive nothing. No pin loses its driver, so no new tie is
+needed.
+
+A gate takes a spare of its kind from its delay generator's cluster when one
+lies within 150 um of the gate's pins, and otherwise the nearest free spare of
+any group. The clusters stand at the middle of each delay generator's cells,
+in the center channel beside the release compare that they were sized for,
+but the flow registers and the position logic stand by the register bus in
+the north, 400 um (AB) and 900 um (BA) from them, while the center groups 12
+to 16 lie 40 to 130 um away. A cluster spare would have put 0.8 to 2 mm of
+met1 to met3 wire on each new net. The groups carry no or2_1, so the BA
+profile read takes a nand2_1 on the two inverted mode bits. After the ECO the
+clusters are whole (2 x 168 spares), and 8 of the groups' 390 spares are used.
+
+14.4 Nets and layers
+--------------------
+
+The patch touches 26 nets: the 6 new nets, the 14 nets that gain or lose a
+pin, the 2 nets whose driver changes and the 4 tie nets that the spares leave.
+Only these are routed again. The router also moves wires of nets that it was
+not asked to route, so the routing runs in a session of its own on the
+patched DEF, in which every other net is made a special net with its release
+2.0 shapes, which the router never moves. The touched nets are routed there on
+met1 to met3 alone, with the global router's met4 capacity taken away (it
+needs the SRAM pins, which stand on met4, below its top layer), and their
+wiring is spliced into the patched DEF. Every other net keeps release 2.0's
+wiring, and via3, met4, via4 and met5 keep release 2.0's shapes, so that the
+change is cut in the masks from mcon to met3 (li1 only under the new vias'
+enclosures on cell pins).
+
+14.5 Targets
+------------
+
+The ECO's own targets are goals of its sign-off configuration, as the
+following table gives them, with a [frozen] table against release 2.0's
+routed DEF that keeps base_layers, ports, pins, pin_order, outline and
+clock_tree, and the layers via3, met4, via4 and met5.
+
+==============  =====  ======================================================
+Figure          Bound  Basis
+==============  =====  ======================================================
+cells_added     0      spares only
+cells_removed   0      old drivers stay, with their outputs open
+cells_moved     0      no cell is placed again
+cells_resized   0      no master changes
+nets_rerouted   26     the nets that the patch touches (section 14.4)
+==============  =====  ======================================================
+
+The new paths are short register-to-register paths of the core clock. The
+longest adds the last_position gates ahead of the position step, whose nets
+run 100 to 130 um to the group spares. A timing fault on them would be mended
+with spares alone (a larger inverter pair from a group as a buffer).
