@@ -412,3 +412,108 @@ The findings are given in the following table.
      - The plan states that the spares serve the next metal-only change and
        are the only such cells.
      - \-
+
+6. Review of ECO 2
+==================
+
+ECO 2 changes the behaviour of MODE 3 in metal alone, so its plan (plan,
+section 14, with sections 7 to 13 that it touches) and the specification's
+change (interface specification, sections 6 and 9.3) were reviewed by a
+reviewer given only the requirements, the plan and the specification, before
+the layout work was committed. The reviewer worked a flow at its last entry and
+the frames after it, LENGTH 0, 1 and above 512, a FLOW_LENGTH write that
+leaves p at or beyond the new length, FLOW_BASE in MODE 3, changes between
+MODE 1 and MODE 3 mid-sequence, a FLOW_MODE write in the cycle of a draw, the
+profile read with SRAM data half a cycle late, the new paths' setup and hold in
+every mode, the spares in shift and capture and their inputs after untying,
+and the truth table of every new gate (read data bits 0, 1 and 11 of global
+words 0 to 3 for REVISION). None of these showed a fault in the gates. The
+findings, all in the plan's and the specification's text, are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2-1
+     - MODE 3, LENGTH 4, held at entry 3, then FLOW_LENGTH written to 8.
+       The table's rule steps on to entries 4 to 7, while the text said that
+       every later frame takes entry BASE + LENGTH - 1 until FLOW_MODE is
+       written.
+     - minor
+     - Section 6 states the hold as a rule on p (no step while
+       p + 1 >= LENGTH), limits the last-entry sentence to a sequence started
+       by FLOW_MODE with BASE and LENGTH unchanged, and says that a larger
+       LENGTH lets a held flow go on.
+     - bench run once (LENGTH 4 to 9 after a hold), patched copy
+   * - E2-2
+     - MODE 3 at p = 5, then FLOW_LENGTH written to 1: the text said that
+       with LENGTH 0 or 1 every frame takes BASE, while the next paragraph
+       and the gates keep BASE + 5.
+     - minor
+     - The LENGTH 0 or 1 sentence applies to a flow started by FLOW_MODE.
+     - bench run once (FLOW_LENGTH below p), patched copy
+   * - E2-3
+     - Plan 14.2 named the wrong address bit for REVISION bit 0: with a[1]
+       on the NOR's pin PARAMS would read 3, and SCRATCH bit 0 would read 0.
+     - minor
+     - The row names word address bit 0, which the patch uses.
+     - sign-off's equiv of the ECO's netlist with the patched RTL, bench run
+       registers (ID, PARAMS, SCRATCH, REVISION)
+   * - E2-4
+     - The plan did not show that no touched net used via3 or met4 in run 31;
+       rerouting such a net on met1 to met3 would change the frozen layers.
+     - minor
+     - Plan 14.4 lists the 26 nets, none of which reaches above met2 in
+       run 31.
+     - sign-off's frozen check of the ECO (via3, met4, via4, met5 unchanged)
+   * - E2-5
+     - The plan's timing fallback named a larger inverter pair, which the
+       spare kinds do not hold, and gave no slack of the changed endpoints.
+     - minor
+     - Plan 14.5 gives the slacks before and after (position registers
+       6.085 to 3.209 ns at ss in AB) and says that only an inv_1 pair can
+       split a load in metal.
+     - make eco-paths (func and capture, ss and ff)
+   * - E2-6
+     - The plan called the new paths core clock paths, while the REVISION
+       gates sit on the axi read path (scan_clk in capture).
+     - note
+     - Plan 14.5 names the axi read path and its slack.
+     - make eco-paths
+   * - E2-7
+     - The count of 26 touched nets held only if the inverted BA mode bit is
+       the net that left _17156_/B.
+     - note
+     - Plan 14.4 lists the 26 nets by name.
+     - the ECO's touched-net list and sign-off's nets_rerouted (26)
+   * - E2-8
+     - Plan 14.2 gave last_position in AB and BA in opposite polarities.
+     - note
+     - Both entries are written as last_position.
+     - sign-off's equiv of the ECO
+   * - E2-9
+     - Plan 14.3 gave 0.8 to 2 mm of wire for a cluster spare, which is the
+       way in and out of a gate.
+     - note
+     - 0.4 to 0.9 mm on each of a gate's nets.
+     - plan 14.3
+   * - E2-10
+     - Section 6 changed the step of sequence mode from (p + 1) mod LENGTH
+       to p = 0 once p + 1 >= LENGTH without saying that this is a
+       correction for every revision (MODE 1, p = 6, LENGTH written to 3:
+       BASE + 1 then, BASE now).
+     - note
+     - Section 6 says that the table's step holds for every revision and that
+       earlier editions were in error.
+     - bench model check of both sequence modes at every run (patched copy)
+   * - E2-11
+     - Plan 14.3 gave the spares' names without their prefix.
+     - note
+     - Full instance names.
+     - the ECO's spare report (spares_used.rpt)

@@ -430,23 +430,33 @@ entries per direction, and the flows share them by their BASE and LENGTH or K.
 In the two sequence modes p is the flow's position, which is 0 after reset and
 after every write of FLOW_MODE. Sequence mode plays entries BASE to
 BASE + LENGTH - 1 (mod 512) in turn and starts again. Sequence-once mode plays
-them once, one for each frame, and every later frame of the flow takes the last
-of them, entry (BASE + LENGTH - 1) mod 512, until FLOW_MODE is written again.
-With LENGTH 0 or 1 every frame takes entry BASE, and with LENGTH above 512 the
-sequence holds 512 entries and ends at entry (BASE + 511) mod 512.
+them once, one for each frame, and then holds: while p + 1 >= LENGTH, p does
+not change and every frame takes entry (BASE + p) mod 512. A sequence-once
+flow started by a write of FLOW_MODE, with BASE and LENGTH left as they are,
+therefore takes entries BASE to BASE + LENGTH - 1 and then the last of them,
+(BASE + LENGTH - 1) mod 512, for every later frame until FLOW_MODE is written
+again. With LENGTH 0 or 1 such a flow takes entry BASE for every frame, and
+with LENGTH above 512 its sequence holds 512 entries and ends at entry
+(BASE + 511) mod 512.
 
 A write of FLOW_MODE sets p to 0 in every mode, so a change between MODE 1 and
 MODE 3, or a write of the same mode again, starts the sequence from entry BASE
-with the next frame. A write of FLOW_BASE or FLOW_LENGTH leaves p as it is, and
-the next frame takes entry (BASE + p) mod 512 with the new BASE. Where a write
-of FLOW_LENGTH leaves p at or beyond the new LENGTH, the next frame still takes
-entry (BASE + p) mod 512. After it, sequence mode returns to p = 0, and
-sequence-once mode keeps p where it is, so every later frame takes that same
-entry. To play a shorter sequence once from its start, write FLOW_LENGTH and
-then FLOW_MODE.
+with the next frame. A write of FLOW_BASE or FLOW_LENGTH leaves p as it is. The
+next frame takes entry (BASE + p) mod 512 with the new BASE, and p then steps
+by the table's rule with the new LENGTH. Where a write of FLOW_LENGTH leaves p
+at or beyond the new LENGTH, the next frame still takes entry (BASE + p) mod
+512. After it, sequence mode returns to p = 0, and sequence-once mode keeps p
+where it is, so that every later frame takes that same entry. A write of
+FLOW_LENGTH above p + 1 lets a held sequence-once flow go on from p + 1 to the
+new last entry. To play a shorter sequence once from its start, write
+FLOW_LENGTH and then FLOW_MODE.
 
 MODE 3 is sequence once from ECO 2 (release 2.1, REVISION 2) on. Release 2.0
-and earlier (REVISION 1 or 0) give MODE 3 zero delay, like MODE 0.
+and earlier (REVISION 1 or 0) give MODE 3 zero delay, like MODE 0. The step of
+sequence mode in the table holds for every revision. Earlier editions of this
+specification gave it as p = (p + 1) mod LENGTH, which was in error after a
+FLOW_LENGTH write that leaves p + 1 above LENGTH, where the block returns to 0
+as the table gives.
 
 In inverse-CDF mode the flow's 32-bit PRNG state steps as
 

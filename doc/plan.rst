@@ -1486,12 +1486,13 @@ profile read of flow 1      _04677_ = not (MODE 1 or 2), an o22ai of   read in M
 position step of flow 1     _05658_ = nand3 of the frame's draw, MODE  the nand3's input for not mode[1] takes
                             bit 0 and not MODE bit 1 / _05712_ the     not (mode[1] and last_position), so that
                             same                                       MODE 3 steps only short of the last entry
-last_position               _05657_ and _05636_ (AB), _05742_ or not   two gates in each direction form
-                            _05722_ (BA): the terms of the position    not (mode[1] and last_position) from these
-                            register's next value                      nets
-REVISION bit 0              _01594_ = upper address bits 0 and         bit 1 of the word address low takes the
-                            (a[1:0] = 00 or 11) or scratch at 10, a    place of (a[1:0] = 01), which drops 11
-                            nor3 with (a[1:0] = 01) on its B pin
+last_position               AB: not (_05657_ and _05636_), BA:         two gates in each direction form
+                            _05742_ or not _05722_, both from the      not (mode[1] and last_position) from these
+                            terms of the position register's next      nets
+                            value
+REVISION bit 0              _01594_ = upper address bits 0 and         word address bit 0 (a[0]) takes the place
+                            (a[1:0] = 00 or 11) or scratch at 10, a    of (a[1:0] = 01) on the B pin, which drops
+                            nor3 with (a[1:0] = 01) on its B pin       word 3
 REVISION bit 1              _01603_ = a21oi of not (a = 1), not (a =   not (a = 1 or 3) from two new gates, and
                             2) and the scratch term                    a[0] in place of (a[1:0] = 01) in the
                                                                        scratch term
@@ -1502,8 +1503,10 @@ bits 15:8), so it keeps its gate and bit 1 gets a term of its own. A first
 patch that moved the shared and gate (a[1:0] = 01) onto a[0] alone set bit 11
 at REVISION, which the equivalence check of the patched netlist against the
 patched RTL found at once. The position terms were checked by evaluating the
-release netlist's gates over every p and LENGTH: _05657_ and _05636_ (AB) and
-not _05742_ and _05722_ (BA) equal not last_position in all 524,288 cases.
+release netlist's gates over every p and LENGTH in a scratch script: _05657_
+and _05636_ (AB) and not _05742_ and _05722_ (BA) equal not last_position in
+all 524,288 cases. The whole patch is proved by the equivalence of the ECO's
+netlist with the patched RTL's (sign-off's equiv).
 
 14.3 Gates and spares
 ---------------------
@@ -1514,14 +1517,14 @@ Every gate is of a spare kind of section 13.
 ========  =======  ==========================================  ==================  ===============
 Gate      Kind     Inputs                                      Output              Spare
 ========  =======  ==========================================  ==================  ===============
-ab_draw   nor2_1   u_ab mode_q[1][0], mode_q[1][1]             _04677_             centre_13_2
-ab_last   nand2_1  _05657_, _05636_                            eco2_ab_last        centre_15_1
-ab_step   nand2_1  u_ab mode_q[1][1], ab_last                  _17102_ pin B       centre_13_1
-ba_draw   nand2_1  _04944_, _04953_ (both mode bits inverted)  _05008_             centre_14_1
-ba_more   inv_1    _05722_                                     ba_step pin A2      centre_14_0
-ba_step   o21ai_1  _05742_, ba_more, u_ba mode_q[1][1]         _17156_ pin B       centre_14_4
-rev_low   inv_1    _01593_ (upper address bits not 0)          rev_odd pin A       centre_16_0
-rev_odd   nand2_1  rev_low, a[0] (_01556_)                     _13161_ pin A1      centre_16_1
+ab_draw   nor2_1   u_ab mode_q[1][0], mode_q[1][1]             _04677_             spare_centre_13_2
+ab_last   nand2_1  _05657_, _05636_                            eco2_ab_last        spare_centre_15_1
+ab_step   nand2_1  u_ab mode_q[1][1], ab_last                  _17102_ pin B       spare_centre_13_1
+ba_draw   nand2_1  _04944_, _04953_ (both mode bits inverted)  _05008_             spare_centre_14_1
+ba_more   inv_1    _05722_                                     ba_step pin A2      spare_centre_14_0
+ba_step   o21ai_1  _05742_, ba_more, u_ba mode_q[1][1]         _17156_ pin B       spare_centre_14_4
+rev_low   inv_1    _01593_ (upper address bits not 0)          rev_odd pin A       spare_centre_16_0
+rev_odd   nand2_1  rev_low, a[0] (_01556_)                     _13161_ pin A1      spare_centre_16_1
 ========  =======  ==========================================  ==================  ===============
 
 The pins that move are _17102_/B and _17156_/B onto the step gates,
@@ -1536,17 +1539,23 @@ any group. The clusters stand at the middle of each delay generator's cells,
 in the center channel beside the release compare that they were sized for,
 but the flow registers and the position logic stand by the register bus in
 the north, 400 um (AB) and 900 um (BA) from them, while the center groups 12
-to 16 lie 40 to 130 um away. A cluster spare would have put 0.8 to 2 mm of
-met1 to met3 wire on each new net. The groups carry no or2_1, so the BA
+to 16 lie 40 to 130 um away. A cluster spare would have put 0.4 to 0.9 mm of
+met1 to met3 wire on each of a gate's nets. The groups carry no or2_1, so the BA
 profile read takes a nand2_1 on the two inverted mode bits. After the ECO the
 clusters are whole (2 x 168 spares), and 8 of the groups' 390 spares are used.
 
 14.4 Nets and layers
 --------------------
 
-The patch touches 26 nets: the 6 new nets, the 14 nets that gain or lose a
-pin, the 2 nets whose driver changes and the 4 tie nets that the spares leave.
-Only these are routed again. The router also moves wires of nets that it was
+The patch touches 26 nets: the 6 new nets (eco2_ab_last, eco2_ab_step,
+eco2_ba_more, eco2_ba_step, eco2_rev_low, eco2_rev_odd), the 14 nets that gain
+or lose a pin (AB mode_q[1][0] and [1][1], BA mode_q[1][1], _04017_, _04944_,
+_04953_, _05636_, _05657_, _05722_, _05742_, _01556_, _01557_, _01593_,
+_01601_), the 2 nets whose driver changes (_04677_, _05008_) and the 4 tie
+nets that the spares leave (those of groups 13 to 16). _04953_, the inverted
+BA mode bit 1, both gains ba_draw's pin and loses _17156_/B. Only these nets
+are routed again. In run 31 none of them reaches above met2, so rerouting them
+on met1 to met3 leaves via3 and the layers above untouched. The router also moves wires of nets that it was
 not asked to route, so the routing runs in a session of its own on the
 patched DEF, in which every other net is made a special net with its release
 2.0 shapes, which the router never moves. The touched nets are routed there on
@@ -1575,7 +1584,14 @@ cells_resized   0      no master changes
 nets_rerouted   26     the nets that the patch touches (section 14.4)
 ==============  =====  ======================================================
 
-The new paths are short register-to-register paths of the core clock. The
-longest adds the last_position gates ahead of the position step, whose nets
-run 100 to 130 um to the group spares. A timing fault on them would be mended
-with spares alone (a larger inverter pair from a group as a buffer).
+The new paths are register-to-register paths of the core clock in the delay
+generators and of axi_clk (scan_clk in capture) in the register block's read
+data. The longest adds the last_position gates ahead of the position step,
+whose nets run 100 to 215 um to and between the group spares. Read with the
+timer at ss in func on the extracted layouts, the position registers' worst
+setup slack falls from 6.085 ns (AB) and 5.846 ns (BA) in run 31 to 3.209 and
+4.045 ns, and the read data's stays at 16.11 ns (axi_clk, 25.6 ns).
+The spare kinds hold no buffer and no inverter above inv_1, so a timing fault
+could be mended in metal only by splitting a load onto an inv_1 pair, and any
+larger repair would add cells, which the ECO's targets forbid. The worst paths
+through the new gates are reported by ``make eco-paths`` in func and capture.
