@@ -122,7 +122,7 @@
    endfunction
  
    // ==========================================================================
-@@ -2021,6 +2113,284 @@
+@@ -2021,6 +2113,288 @@
    endtask
  
    // ==========================================================================
@@ -293,7 +293,10 @@
 +  endtask
 +
 +  task automatic test_once();
-+    watchdog = 250000;
++    int scored_before = frames_scored;
++    int exact_before  = delay_samples;
++
++    watchdog = cycle + 250000;
 +
 +    // revision, profile and the delayed flow's rule
 +    queue_expect(REG_REVISION, 32'd2, "REVISION");
@@ -397,17 +400,18 @@
 +
 +    drain();
 +    check_counters();
-+    if (delay_samples != frames_scored)
++    if (delay_samples - exact_before != frames_scored - scored_before)
 +      fail($sformatf("%0d of %0d frames left with a frame ahead, so their delay was held to the lower limit only",
-+                     frames_scored - delay_samples, frames_scored));
-+    note($sformatf("sequence once: %0d frames scored, each against its exact release window", delay_samples));
++                     (frames_scored - scored_before) - (delay_samples - exact_before), frames_scored - scored_before));
++    note($sformatf("sequence once: %0d frames scored, each against its exact release window",
++                   delay_samples - exact_before));
 +  endtask
 +
 +  // ==========================================================================
    // Test: full buffer, bank choice and tx backpressure
    // ==========================================================================
  
-@@ -2133,9 +2503,9 @@
+@@ -2133,9 +2507,9 @@
      queue_expect(REG_SCRATCH, 32'h1234_5678, "SCRATCH written with no strobes");
      queue_write(REG_ID, 32'h0);
      queue_expect(REG_ID, 32'h5044_5631, "ID after a write");
@@ -419,19 +423,22 @@
      foreach (unmapped[i]) begin
        queue_answer(0, unmapped[i], DECERR, "unmapped");
        queue_answer(1, unmapped[i], DECERR, "unmapped");
-@@ -3605,6 +3975,15 @@
-       test_done = 1'b1;
-     end
-   end
+@@ -3602,6 +3976,18 @@
+     if (test_name == "delay") begin
+       test_known = 1'b1;
+       test_delay();
++      // the sequence-once run follows in the same run where asked, since
++      // the bench has at most 12 runs
++      if ($test$plusargs("then=once")) test_once();
++      test_done = 1'b1;
++    end
++  end
 +
 +  initial begin
 +    wait (test_started);
 +    if (test_name == "once") begin
 +      test_known = 1'b1;
 +      test_once();
-+      test_done = 1'b1;
-+    end
-+  end
- 
-   initial begin
-     wait (test_started);
+       test_done = 1'b1;
+     end
+   end
