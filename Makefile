@@ -333,7 +333,8 @@ handoff: $(BUILD)/final/$(DESIGN).gds
 	    constraints/func.sdc > $(HANDOFF)/model.sdc
 	! grep -q set_driving_cell $(HANDOFF)/model.sdc $(HANDOFF)/environment.sdc
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/model.sdc FLOW_DB=$(BUILD)/final/$(DESIGN).odb FLOW_OUT=$(HANDOFF) \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/model.sdc HANDOFF_SPEF_DIR=$(BUILD)/final \
+	    FLOW_DB=$(BUILD)/final/$(DESIGN).odb FLOW_OUT=$(HANDOFF) \
 	        $(call layout,flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) || exit 1; \
 	done
 	rm $(HANDOFF)/model.sdc $(HANDOFF)/environment.sdc
@@ -551,12 +552,13 @@ gray-skew-final: $(BUILD)/final/$(DESIGN).def
 	cat $(BUILD)/check/gray_skew_final.rpt
 
 # make signoff: from a clean checkout to GDS, then the sign-off command and
-# the project's own checks on the routed block. Each step runs even if an
-# earlier one failed.
+# the project's own checks on the routed block, then ECO 2 on that block and
+# the same on its layout. Each step runs even if an earlier one failed.
 SIGNOFF_STEPS := handoff signoff-full clock-report clock-budget clock-report-fails sram-timing sram-timing-fails \
                  scan-shift-final scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-final controller-sim-fails \
                  controller-sim-timed controller-sim-timed-fails proof proof-fails check-floorplan-final gray-skew-final \
-                 handoff-sdc-compare handoff-sdc-compare-corners lef-compare lef-compare-fails wrap-sim wrap-sim-fails wrap-sim-final
+                 handoff-sdc-compare handoff-sdc-compare-corners lef-compare lef-compare-fails wrap-sim wrap-sim-fails wrap-sim-final \
+                 $(ECO_SIGNOFF_STEPS)
 
 signoff:
 	@passed=0; failed=0; \
@@ -696,7 +698,7 @@ gray-skew: $(BUILD)/place/placed.odb
 # Each step runs even if an earlier one failed, so that one CI run shows them all
 CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails check-floorplan-gates-fails \
             scan-shift scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-fails proof proof-fails gray-skew \
-            wrap-sim wrap-sim-fails
+            wrap-sim wrap-sim-fails eco-bench once once-release
 
 ci:
 	@passed=0; failed=0; \

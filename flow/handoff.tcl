@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 
 # Environment: HANDOFF_CORNER (one corner a session), HANDOFF_SDC (a copy of
-# the func constraints without the driving cells), FLOW_DB, FLOW_OUT.
+# the func constraints without the driving cells), HANDOFF_SPEF_DIR (the
+# layout's parasitics), FLOW_DB, FLOW_OUT.
 source flow/settings
 set corner $::env(HANDOFF_CORNER)
 set out $::env(FLOW_OUT)
@@ -26,7 +27,7 @@ read_db $::env(FLOW_DB)
 # chip's own drivers time the ports.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
-read_spef build/flow/final/$corner.spef
+read_spef $::env(HANDOFF_SPEF_DIR)/$corner.spef
 
 write_timing_model -library_name ${design_top}_$corner $out/${design_top}_$corner.lib
 # The abstract blocks met1 to met4 over the whole block, since the chip may

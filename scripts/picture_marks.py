@@ -2,7 +2,7 @@
 # picture_marks.py : mark an ECO's new cells on a layout picture
 # ------------------------------------------------------------------------------
 #
-# python3 scripts/picture_marks.py PICTURE START_DEF FINAL_DEF OUTPUT
+# python3 scripts/picture_marks.py PICTURE START_DEF FINAL_DEF OUTPUT [RADIUS]
 #
 # The picture shows the die alone (scripts/picture.tcl), so a place maps to
 # a pixel by scale. Fill, taps and decap cells are left out.
@@ -38,6 +38,7 @@ def read_def(path):
 
 
 picture, start_def, final_def, output = sys.argv[1:5]
+radius = int(sys.argv[5]) if len(sys.argv) > 5 else 2
 start, _, _ = read_def(start_def)
 final, die, units = read_def(final_def)
 width, height = (int(value) for value in
@@ -50,6 +51,6 @@ for name, (x, y) in final.items():
         continue
     column = (x - die[0]) * scale
     row = height - (y - die[1]) * scale
-    draw.append(f"circle {column:.0f},{row:.0f} {column + 2:.0f},{row:.0f}")
+    draw.append(f"circle {column:.0f},{row:.0f} {column + radius:.0f},{row:.0f}")
 subprocess.check_call(["convert", picture, "-fill", "red", "-stroke", "red", "-draw", " ".join(draw), output])
 print(f"picture_marks: {len(draw)} new cells marked in {output}")
