@@ -139,14 +139,14 @@ eco-lef-equal:
 	cmp <(tail -n +2 $(BUILD)/handoff/$(DESIGN).lef) <(tail -n +2 $(ECO_FLOW)/handoff/$(DESIGN).lef)
 	echo "eco-lef-equal: the ECO's abstract equals release 2.0's"
 
-# Worst setup and hold paths through the gates of the used spares, in func
-# and capture, on the extracted wires
+# Worst setup and hold paths through the gates of the used spares and through
+# each touched net, in func and capture, on the extracted wires
 .PHONY: eco-paths
 
 eco-paths: $(ECO_FINAL)/$(DESIGN).def
 	mkdir -p $(ECO)/check
 	PATHS_DEF=$< PATHS_SPEF_DIR=$(ECO_FINAL) PATHS_REPORT=$(ECO)/check/eco_paths.rpt PATHS_MODES="func capture" \
-	    PATHS_CELLS="$$(awk 'NR > 1 {print $$3}' $(ECO_FINAL)/spares_used.rpt)" \
+	    PATHS_CELLS="$$(awk 'NR > 1 {print $$3}' $(ECO_FINAL)/spares_used.rpt)" PATHS_NETS=$(ECO_FINAL)/touched_nets.txt \
 	    openroad -no_splash -exit scripts/eco_paths.tcl > $(ECO)/check/eco_paths.log
 	grep '^ECO paths' $(ECO)/check/eco_paths.rpt
 

@@ -21,11 +21,12 @@ set eco_gates {
 }
 
 # A gate takes a spare of its delay generator's cluster when one lies within
-# this distance of the gate's pins (Manhattan, um), and otherwise the nearest
-# free spare of any group. The flow registers sit by the register bus, 400 um
-# (AB) and 900 um (BA) north of the clusters, which stand at the middle of
-# each delay generator's cells.
-set cluster_reach 150.0
+# this distance of the gate's pins (Manhattan, um), about as far as an x1
+# inverter or nand drives within the slew limit at ss, and otherwise the
+# nearest free spare of any group. The flow registers sit by the register
+# bus, 400 um (AB) and 900 um (BA) north of the clusters, which stand at the
+# middle of each delay generator's cells.
+set cluster_reach 90.0
 
 # Pins of release 2.0's cells that move to another net, in this order.
 # Fields: instance, pin, its net in release 2.0, its new net. The gates that

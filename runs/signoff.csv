@@ -33,3 +33,20 @@ inkster_pdv_eco1,setup_slack_ns,0.387189
 inkster_pdv_eco1,synth_cells,38336
 inkster_pdv_eco1,timed_endpoints,70019
 inkster_pdv_eco1,wire_length_um,3.08895e+06
+inkster_pdv_eco2,bench_correction_error_ns,10
+inkster_pdv_eco2,bench_delay_error_ns,10
+inkster_pdv_eco2,bench_release_latency_cycles,9
+inkster_pdv_eco2,bench_throughput_permille,1000
+inkster_pdv_eco2,cell_area_um2,620189
+inkster_pdv_eco2,core_area_um2,3.84341e+06
+inkster_pdv_eco2,die_area_um2,3.92895e+06
+inkster_pdv_eco2,excepted_endpoints,4734
+inkster_pdv_eco2,exceptions,41
+inkster_pdv_eco2,hold_slack_ns,0.091533
+inkster_pdv_eco2,max_delays_ns,73.9
+inkster_pdv_eco2,period_ns,12.8
+inkster_pdv_eco2,power_mw,111.332
+inkster_pdv_eco2,setup_slack_ns,0.383713
+inkster_pdv_eco2,synth_cells,34651
+inkster_pdv_eco2,timed_endpoints,72368
+inkster_pdv_eco2,wire_length_um,2.98789e+06

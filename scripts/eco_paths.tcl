@@ -4,7 +4,8 @@
 #
 # openroad -no_splash -exit scripts/eco_paths.tcl, from the project root.
 # Environment: PATHS_DEF, PATHS_SPEF_DIR, PATHS_REPORT, PATHS_CELLS (the
-# ECO's cells) and PATHS_MODES (default func). Setup is read at the slow
+# ECO's new cells), PATHS_NETS (a file of the nets that the ECO touched, for
+# paths through them; optional) and PATHS_MODES (default func). Setup is read at the slow
 # corner and hold at the fast one, in each mode, with the extracted wires.
 # Exits 1 where no new cell or no path through one is found.
 
@@ -95,6 +96,27 @@ foreach cell $new_cells {
     set path [lindex $through 0]
     puts $channel [format "  %-24s %8.3f ns  %s -> %s" [get_full_name $cell] [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# Worst path through each touched net
+if {[info exists ::env(PATHS_NETS)]} {
+    set names [split [string trim [exec cat $::env(PATHS_NETS)]] \n]
+    puts $channel [format "  through the %d touched nets:" [llength $names]]
+    foreach name $names {
+        set net [get_nets -quiet $name]
+        if {![llength $net]} {
+            puts "ECO PATHS FAIL: no net $name in $::env(PATHS_DEF)"
+            exit 1
+        }
+        set through [find_timing_paths -path_delay $path_delay -through $net -group_path_count 1 -sort_by_slack]
+        if {![llength $through]} {
+            puts $channel [format "  %-32s no timed path" $name]
+            continue
+        }
+        set path [lindex $through 0]
+        puts $channel [format "  %-32s %8.3f ns  %s -> %s" $name [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
 }
 close $channel
 report_checks -path_delay $path_delay -through $new_pins -group_path_count 1 -sort_by_slack \

@@ -4,10 +4,16 @@
 #
 # klayout -zz -r scripts/gds_layer_diff.py -rd before_gds=A.gds -rd after_gds=B.gds -rd top=CELL -rd report=OUT
 #
-# Each layer of the two top cells is flattened, with the cells below them,
-# and compared by XOR. The report gives for each layer the polygons and the
-# area of the difference, and a layer with no difference reads 0. Pin and
-# label layers are compared as drawn.
+# The two top cells are compared in two parts: their instances (cell and
+# placement), and on each layer the shapes drawn in the top cell itself, by
+# XOR. Instances of the kit's cells and of the SRAM are counted apart from
+# those of via cells, which the router's wiring places; with the same cell
+# instances, the differing vias and top-cell shapes are all the places where
+# the masks can differ. The report gives the instances that differ by cell,
+# and for each layer the polygons and the area of the top-cell difference; a
+# layer with no difference reads 0.
+
+import collections
 
 import klayout.db as db
 
@@ -19,6 +25,14 @@ def top_cell(layout, name, path):
     return cell
 
 
+def instances(layout, cell):
+    placed = []
+    for instance in cell.each_inst():
+        array = instance.cell_inst
+        placed.append((layout.cell(array.cell_index).name, str(array.trans), array.na, array.nb))
+    return sorted(placed)
+
+
 first = db.Layout()
 first.read(before_gds)
 second = db.Layout()
@@ -26,20 +40,29 @@ second.read(after_gds)
 first_top = top_cell(first, top, before_gds)
 second_top = top_cell(second, top, after_gds)
 
+first_instances = instances(first, first_top)
+second_instances = instances(second, second_top)
+removed = collections.Counter(entry[0] for entry in set(first_instances) - set(second_instances))
+added = collections.Counter(entry[0] for entry in set(second_instances) - set(first_instances))
+cells_changed = sum(count for name, count in list(removed.items()) + list(added.items()) if name.startswith("sky130_"))
+
 layers = {}
 for layout in (first, second):
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         layers[(info.layer, info.datatype)] = info
 
-lines = ["layer datatype polygons area_um2"]
+lines = [f"cell instances differing {cells_changed} (kit cells and SRAM)", "instance cell removed added"]
+for name in sorted(set(removed) | set(added)):
+    lines.append(f"{name} {removed[name]} {added[name]}")
+lines.append("layer datatype polygons area_um2")
 changed = 0
 for key in sorted(layers):
     info = layers[key]
     regions = []
     for layout, cell in ((first, first_top), (second, second_top)):
         index = layout.find_layer(info)
-        region = db.Region() if index is None else db.Region(cell.begin_shapes_rec(index))
+        region = db.Region() if index is None else db.Region(cell.shapes(index))
         region.merge()
         regions.append(region)
     difference = regions[0] ^ regions[1]
@@ -50,4 +73,5 @@ for key in sorted(layers):
 
 with open(report, "w") as channel:
     channel.write("\n".join(lines) + "\n")
-print(f"gds_layer_diff: {changed} of {len(layers)} layers differ")
+print(f"gds_layer_diff: {cells_changed} cell instances differ, vias {sum(removed.values())} removed and "
+      f"{sum(added.values())} added, {changed} of {len(layers)} layers differ in the top cell")

@@ -212,7 +212,7 @@ keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["via3", "met4", "via4", "met5"]
 
 # Targets of the ECO's plan: no cell added, removed, moved or resized, and no
-# net changed beyond the 27 that the patch touches, 26 routed again and one
+# net changed beyond the 26 that the patch touches, 25 routed again and one
 # gone (plan, section 14)
 [[goal]]
 figure = "cells_added"
@@ -232,4 +232,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 27
+max    = 26
