@@ -1480,16 +1480,17 @@ direction has one delayed flow, so the change takes the following terms.
 ==========================  =========================================  ===========================================
 Term                        Release 2.0 (AB / BA)                      Change
 ==========================  =========================================  ===========================================
-profile read of flow 1      _04677_ = not (MODE 1 or 2), an o22ai of   read in MODE 1, 2 and 3: not (MODE != 0) in
-                            the mode bits / _05008_ = (MODE 1 or 2),   AB, (MODE != 0) in BA, each a new gate on
-                            an o21ai                                   the same net, whose old driver lets go
+profile read of flow 1      _04677_ = not (MODE 1 or 2), an o22ai of   read in MODE 1, 2 and 3: in AB the o22ai's
+                            the mode bits / _05008_ = (MODE 1 or 2),   B pins take mode[1] and its inverse, which
+                            an o21ai                                   makes it not (MODE != 0); in BA a new gate
+                                                                       drives (MODE != 0), and the o21ai is free
 position step of flow 1     _05658_ = nand3 of the frame's draw, MODE  the nand3's input for not mode[1] takes
                             bit 0 and not MODE bit 1 / _05712_ the     not (mode[1] and last_position), so that
                             same                                       MODE 3 steps only short of the last entry
 last_position               AB: not (_05657_ and _05636_), BA:         two gates in each direction form
                             _05742_ or not _05722_, both from the      not (mode[1] and last_position) from these
-                            terms of the position register's next      nets
-                            value
+                            terms of the position register's next      nets, in BA an inverter and the freed
+                            value                                      o21ai
 REVISION bit 0              _01594_ = upper address bits 0 and         word address bit 0 (a[0]) takes the place
                             (a[1:0] = 00 or 11) or scratch at 10, a    of (a[1:0] = 01) on the B pin, which drops
                             nor3 with (a[1:0] = 01) on its B pin       word 3
@@ -1511,50 +1512,61 @@ netlist with the patched RTL's (sign-off's equiv).
 14.3 Gates and spares
 ---------------------
 
-The change takes 8 gates and moves 5 gate pins, as the following table gives.
-Every gate is of a spare kind of section 13.
+The change takes 6 spare gates, reuses 2 gates of release 2.0 whose old
+function it no longer needs, and moves 11 gate pins, as the following table
+gives. Every new gate is of a spare kind of section 13.
 
-========  =======  ==========================================  ==================  ===============
-Gate      Kind     Inputs                                      Output              Spare
-========  =======  ==========================================  ==================  ===============
-ab_draw   nor2_1   u_ab mode_q[1][0], mode_q[1][1]             _04677_             spare_centre_13_2
-ab_last   nand2_1  _05657_, _05636_                            eco2_ab_last        spare_centre_15_1
-ab_step   nand2_1  u_ab mode_q[1][1], ab_last                  _17102_ pin B       spare_centre_13_1
-ba_draw   nand2_1  _04944_, _04953_ (both mode bits inverted)  _05008_             spare_centre_14_1
-ba_more   inv_1    _05722_                                     ba_step pin A2      spare_centre_14_0
-ba_step   o21ai_1  _05742_, ba_more, u_ba mode_q[1][1]         _17156_ pin B       spare_centre_14_4
-rev_low   inv_1    _01593_ (upper address bits not 0)          rev_odd pin A       spare_centre_16_0
-rev_odd   nand2_1  rev_low, a[0] (_01556_)                     _13161_ pin A1      spare_centre_16_1
-========  =======  ==========================================  ==================  ===============
+=============  =======  ============================================  ==================  ==========================
+Gate           Kind     Inputs                                        Output              Cell
+=============  =======  ============================================  ==================  ==========================
+AB read        o22ai_1  A: u_ab mode_q[1][0], [1][1]; B: u_ab         _04677_, not (MODE  _16135_ (reused)
+                        mode_q[1][1] and its inverse, always 1        != 0)
+ab_last        nand2_1  _05657_, _05636_                              eco2_ab_last        spare_centre_13_1
+ab_step        nand2_1  u_ab mode_q[1][1], eco2_ab_last               _17102_ pin B       spare_centre_13_7
+ba_draw        nand2_1  _04944_, _04953_ (both mode bits inverted)    eco2_ba_draw, to    spare_centre_14_1
+                                                                      rebuffer75609
+ba_more        inv_1    _05722_                                       BA step pin A2      spare_centre_14_0
+BA step        o21ai_1  A1 _05742_, A2 eco2_ba_more, B1 u_ba          _17156_ pin B       _16466_ (reused)
+                        mode_q[1][1]
+rev_low        inv_1    _01593_ (upper address bits not 0)            rev_odd pin A       spare_centre_16_0
+rev_odd        nand2_1  eco2_rev_low, a[0] (_01556_)                  _13161_ pin A1      spare_centre_16_1
+=============  =======  ============================================  ==================  ==========================
 
-The pins that move are _17102_/B and _17156_/B onto the step gates,
-_13152_/B and _13116_/A2 from (a[1:0] = 01) to a[0], and _13161_/A1 onto
-rev_odd. The old drivers of _04677_ and _05008_ (_16135_ and _16466_) keep
-their inputs and drive nothing. No pin loses its driver, so no new tie is
-needed.
+The pins that move are _16135_/B1 (from not mode[0] to mode[1]), _17102_/B
+and _17156_/B onto the step terms, _16466_'s four pins, the input of
+rebuffer75609 (the BA read term's only load) onto ba_draw, _13152_/B and
+_13116_/A2 from (a[1:0] = 01) to a[0], and _13161_/A1 onto rev_odd. _05008_,
+the BA read term that _16466_ drove, is left with no pin and goes. No pin
+loses its driver, so no new tie is needed.
 
 A gate takes a spare of its kind from its delay generator's cluster when one
-lies within 150 um of the gate's pins, and otherwise the nearest free spare of
-any group. The clusters stand at the middle of each delay generator's cells,
+lies within 90 um of the gate's pins, about as far as an x1 inverter or nand
+drives within the slew limit at ss (section 14.6), and otherwise the nearest
+free spare of any group. A gate that feeds another new gate is placed for
+both, so that the net between them stays inside one group (ab_last and
+ab_step in group 13). The clusters stand at the middle of each delay generator's cells,
 in the center channel beside the release compare that they were sized for,
 but the flow registers and the position logic stand by the register bus in
 the north, 400 um (AB) and 900 um (BA) from them, while the center groups 12
 to 16 lie 40 to 130 um away. A cluster spare would have put 0.4 to 0.9 mm of
 met1 to met3 wire on each of a gate's nets. The groups carry no or2_1, so the BA
 profile read takes a nand2_1 on the two inverted mode bits. After the ECO the
-clusters are whole (2 x 168 spares), and 8 of the groups' 390 spares are used.
+clusters are whole (2 x 168 spares), 6 of the groups' 390 spares are used,
+and 720 spares are left.
+Section 14.6 gives why two gates of release 2.0 are reused in place.
 
 14.4 Nets and layers
 --------------------
 
-The patch touches 26 nets: the 6 new nets (eco2_ab_last, eco2_ab_step,
-eco2_ba_more, eco2_ba_step, eco2_rev_low, eco2_rev_odd), the 14 nets that gain
-or lose a pin (AB mode_q[1][0] and [1][1], BA mode_q[1][1], _04017_, _04944_,
-_04953_, _05636_, _05657_, _05722_, _05742_, _01556_, _01557_, _01593_,
-_01601_), the 2 nets whose driver changes (_04677_, _05008_) and the 4 tie
-nets that the spares leave (those of groups 13 to 16). _04953_, the inverted
-BA mode bit 1, both gains ba_draw's pin and loses _17156_/B. Only these nets
-are routed again. In run 31 none of them reaches above met2, so rerouting them
+The patch touches 26 nets. Of these, 25 are routed again: the 7 new nets
+(eco2_ab_last, eco2_ab_step, eco2_ba_draw, eco2_ba_more, eco2_ba_step,
+eco2_rev_low, eco2_rev_odd), the 15 nets that gain or lose a pin (AB and BA
+mode_q[1][1], _04017_, _04565_, _04944_, _04953_, _05007_, _05636_, _05657_,
+_05722_, _05742_, _01556_, _01557_, _01593_, _01601_) and the 3 tie nets
+that the spares leave (those of groups 13, 14 and 16). The 26th, _05008_,
+goes.
+_04953_, the inverted BA mode bit 1, both gains ba_draw's pin and loses
+_17156_/B. In run 31 none of them reaches above met2, so rerouting them
 on met1 to met3 leaves via3 and the layers above untouched. The router also moves wires of nets that it was
 not asked to route, so the routing runs in a session of its own on the
 patched DEF, in which every other net is made a special net with its release
@@ -1578,20 +1590,73 @@ clock_tree, and the layers via3, met4, via4 and met5.
 Figure          Bound  Basis
 ==============  =====  ======================================================
 cells_added     0      spares only
-cells_removed   0      old drivers stay, with their outputs open
+cells_removed   0      the two gates of the old read terms are reused
 cells_moved     0      no cell is placed again
 cells_resized   0      no master changes
-nets_rerouted   26     the nets that the patch touches (section 14.4)
+nets_rerouted   26     the nets that the patch touches (section 14.4), the one
+                       that goes included
 ==============  =====  ======================================================
 
 The new paths are register-to-register paths of the core clock in the delay
 generators and of axi_clk (scan_clk in capture) in the register block's read
 data. The longest adds the last_position gates ahead of the position step,
-whose nets run 100 to 215 um to and between the group spares. Read with the
-timer at ss in func on the extracted layouts, the position registers' worst
-setup slack falls from 6.085 ns (AB) and 5.846 ns (BA) in run 31 to 3.209 and
-4.045 ns, and the read data's stays at 16.11 ns (axi_clk, 25.6 ns).
+whose nets run 130 to 150 um to and from group 13. Read with the timer at ss
+in func on the extracted layouts of run 31 and run 33 (the ECO's layout,
+section 14.7), the position registers' worst setup slack falls from 6.085 ns
+(AB) and 5.846 ns (BA) to 4.070 and 4.905 ns, and the read data's stays at
+16.11 ns (axi_clk, 25.6 ns).
 The spare kinds hold no buffer and no inverter above inv_1, so a timing fault
 could be mended in metal only by splitting a load onto an inv_1 pair, and any
 larger repair would add cells, which the ECO's targets forbid. The worst paths
 through the new gates are reported by ``make eco-paths`` in func and capture.
+
+14.6 Slew at the slow corner
+----------------------------
+
+The first layout of the ECO, run 32 (8 group spares, section 14.3 as first planned,
+with the old drivers of the read terms left to drive nothing) passed
+equivalence, the frozen layers and every timing slack, but sign-off's
+electrical check found 32 pins over the design's 0.5 ns slew limit at ss (2
+at tt): an x1 spare, or an x1 gate of release 2.0 that gains a spare's pin,
+drives the 100 to 215 um of met1 to met3 between the logic and the nearest
+group with 0.5 to 1.23 ns of slew. By the kit's tables at ss, an inv_1 or
+nand2_1 reaches 0.5 ns at about 38 fF and an o21ai_1, nor2_1 or a221oi_2 at
+about 20 fF, while the extracted wires carry about 0.27 fF a micrometre, so
+only about 90 um (x1 inverter or nand) or 50 um (the weaker kinds) lie within
+the limit. The spare groups stand on a grid of about 250 um, so every gate of
+the change is 100 um or more from its nearest spare. The fixes tried were:
+
+==========================================  ======================================================
+Attempt                                     Result at ss (pins over 0.5 ns, worst)
+==========================================  ======================================================
+1. nearest group spares (run 32)            32 pins, 1.234 ns at _17156_/B (o21ai_1 into a nand3_4)
+2. the touched nets routed with three       worse: 1.45 ns, since the wider spacing lengthened the
+   times the spacing, to cut coupling       routes (trial on run 32's patch, not kept)
+3. the gates of the old read terms reused   22 pins, 0.908 ns on _05657_ (run 33, section 14.7)
+   in place, spares only where no freed
+   gate serves, chained gates in one group
+==========================================  ======================================================
+
+The pin loads behind the reaches above are those of the nets' own pins, 3 to
+15 fF. The first layout's worst nets were an o21ai_1 into a nand3_4 over
+130 um and a nor2_1 into a clkbuf_4 over 128 um, and reusing the two gates
+in place took both off the list. What remains is the nets that an x1 gate of
+release 2.0 drives out to a spare, and every spare lies 100 um or more from
+these gates.
+
+14.7 Result
+-----------
+
+Run 33 is the ECO's layout (runs/32-eco2.rst). Sign-off gives SIGNOFF OPEN
+for inkster_pdv_eco2: every check passes but electrical, whose 22 pins over
+the slew limit at ss, on 5 nets and the same in each mode (none at tt or ff),
+stand in signoff/pending. The worst is 0.908 ns on _05657_, an o21ai_1's net
+of 133 um to ab_last. Timing is met with the slews as they are: the worst path
+through a new gate keeps +4.070 ns of setup at ss and +0.762 ns of hold at ff.
+The frozen check finds no change in the base layers, pins, clock tree, via3,
+met4, via4 or met5, and the goals give no cell added, removed, moved or
+resized and 26 nets rerouted. A slew-clean change here needs spares within
+about 50 to 90 um of the changed logic, or spares of more drive, which a
+next base layout can give by placing groups by the logic that a change would
+touch, the flow registers among them, rather than on a grid (section 13).
+
