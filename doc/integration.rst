@@ -11,12 +11,15 @@ west edge and MAC B on its east edge. AXI4-Lite, the time reference, the clocks
 and the resets enter on the north edge, and scan and test_mode on the south
 edge. Signals use met1 to met4, and met5 carries power only.
 
-Every figure in this datasheet comes from the layout of run 31, which is
-release 2.0, and each table names the report or script it was taken from.
-Release 2.0 has the ports, registers and behaviour of release 1.1 (REVISION
-reads 1), gates the clocks of the SRAM ports and of the delay generators'
-target tables, and carries spare cells for metal-only changes (design plan,
-sections 12 and 13). Its outline and pins are release 1.1's, so the chip's
+The block as handed off is release 2.1: release 2.0's layout (run 31) with
+ECO 2 made in its wiring (run 33), which makes MODE 3 sequence once and sets
+REVISION to 2 (interface specification, sections 6 and 9.3). Every figure in
+this datasheet comes from run 31 and holds for run 33 as well, except the
+port timing of section 4, which is read from release 2.1's models; each table
+names the report or script it was taken from. Release 2.0 has the ports and
+registers of release 1.1, gates the clocks of the SRAM ports and of the delay
+generators' target tables, and carries spare cells for metal-only changes
+(design plan, sections 12 to 14). Its outline and pins are release 1.1's, so the chip's
 floorplan stands. Positions are given for the block placed in orientation N,
 in um from the south-west corner of the die. The main figures of the block are given in
 the following table.
@@ -26,7 +29,7 @@ Figure                              Value
 ==================================  ==========================================
 die                                 2,028.16 x 1,937.20 um
 core                                2,015.72 x 1,906.72 um
-cells                               34,823 after synthesis; 620,189 um2 routed (no SRAMs, taps or fill), 792 spare and tie cells among them
+cells                               34,823 after synthesis; 620,189 um2 routed (no SRAMs, taps or fill), 792 spare and tie cells among them, 6 spares used by ECO 2
 signal pins                         301
 supply                              VDD and VSS, 1.80 V nominal
 power, bench workload at tt         111.3 mW (estimate, 5 mW per SRAM)
@@ -164,8 +167,10 @@ registers.
 ==============
 
 The chip times the block's ports with the Liberty models written by ``make
-handoff`` from the layout of run 31, with the func constraints less their
-driving cells. The functional port groups are summarized in the two tables
+eco-handoff`` from the layout of run 33 (release 2.1), with the func
+constraints less their driving cells. Against release 2.0's models, ECO 2's
+wiring moved the register and time reference figures by at most 3 ps and the
+axi_clk minimum period of the model from 10.623 to 10.769 ns at ss. The functional port groups are summarized in the two tables
 below, printed by ``scripts/liberty_ports.py`` at a clock and data transition of
 0.1 ns and an output load of 0.020 pF. Setup and hold are the worst over the
 group's pins and both data edges, and count against the clock edge at the
@@ -182,10 +187,10 @@ port A receive      core_clk    1.006       1.907      4.147                4.29
 port A transmit     core_clk    2.382       1.781      4.020                4.992
 port B receive      core_clk    1.791       1.946      4.117                4.175
 port B transmit     core_clk    2.384       1.791      4.168                5.709
-register requests   axi_clk     0.755       1.980      -                    -
-register responses  axi_clk     -           -          3.730                4.459
-time reference      ts_clk      -0.680      1.367      -                    -
-resets              own clock   -2.066      -          -                    -
+register requests   axi_clk     0.755       1.982      -                    -
+register responses  axi_clk     -           -          3.731                4.462
+time reference      ts_clk      -0.683      1.369      -                    -
+resets              own clock   -2.068      -          -                    -
 ==================  ==========  ==========  =========  ===================  ===================
 
 The ff_n40C_1v95 model gives the figures in the following table.
@@ -198,8 +203,8 @@ port A transmit     core_clk    0.704       0.679      1.432                1.74
 port B receive      core_clk    0.517       0.749      1.461                1.463
 port B transmit     core_clk    0.694       0.701      1.490                1.994
 register requests   axi_clk     0.111       0.766      -                    -
-register responses  axi_clk     -           -          1.337                1.564
-time reference      ts_clk      -0.301      0.516      -                    -
+register responses  axi_clk     -           -          1.337                1.565
+time reference      ts_clk      -0.302      0.517      -                    -
 resets              own clock   -0.710      -          -                    -
 ==================  ==========  ==========  =========  ===================  ===================
 
