@@ -517,3 +517,57 @@ following table.
      - note
      - Full instance names.
      - the ECO's spare report (spares_used.rpt)
+
+After the first layout (run 32) the gate table was revised, two gates of
+release 2.0 being reused in place, and the revised plan was reviewed again in
+the same way. The reviewer worked the truth table of every gate, reused ones
+included, the nets left without a driver or with two, and the counts, which
+showed no fault. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2-12
+     - The plan gave no result for the revised layout.
+     - serious
+     - Plan 14.7 gives run 33's sign-off result and its open slew items.
+     - run 33's sign-off (runs/32-eco2.rst)
+   * - E2-13
+     - By the plan's own reach of an x1 gate, the revised patch still has
+       nets from release 2.0's gates out to spares 100 um or more away,
+       which break the slew limit at ss.
+     - serious
+     - No metal-only cure was found after three attempts; the 22 pins stand
+       in signoff/pending with their figures, and plan 14.7 names the spare
+       placement that a next base layout needs.
+     - sign-off's electrical check (open), plan 14.6
+   * - E2-14
+     - eco2_ab_last ran from one group to another, about 250 um.
+     - minor
+     - A gate that feeds another new gate is placed for both, so ab_last and
+       ab_step share group 13 and their net is 19 um.
+     - runs/32-eco2.rst (routed lengths)
+   * - E2-15
+     - The plan gave the spare distances in ranges that contradicted each
+       other.
+     - minor
+     - The run record gives the routed length and slew of each net over the
+       limit.
+     - runs/32-eco2.rst
+   * - E2-16
+     - Slack and slew figures in 14.5 and 14.6 named no run.
+     - minor
+     - Runs 31, 32 and 33 are named with each figure.
+     - plan 14.5 to 14.7
+   * - E2-17
+     - The cluster reach of 150 um exceeded an x1 gate's reach at ss.
+     - note
+     - 90 um, with its reason; no cluster lies within it, so no spare
+       changed.
+     - flow/eco2.tcl, run 33 (same layout)

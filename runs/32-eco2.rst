@@ -36,6 +36,17 @@ Step  Action
 5     parasitics at ss, ff and tt (OpenROAD) and the GDS merge
 ====  ====================================================================
 
+The change's reason
+-------------------
+
+The bench's sequence-once run, with the patched model and bench, fails on
+release 2.0's RTL (``make once-release``), whose MODE 3 frames leave with
+zero delay, and passes on the patched RTL (``make once``) and, in sign-off's
+gate-level runs, on run 33's netlist::
+
+   ERROR 266880.0 ns cycle 20850: AB frame 1 (flow 1, 64 bytes): delay 450 ns applied as 0.0 ns with nothing ahead
+   BENCH FAIL (40 errors in run once)
+
 Run 32: the first layout
 ------------------------
 

@@ -35,6 +35,8 @@ Run    Design                                Stage reached  WNS (ns)   TNS (ns) 
 27     two root drivers, clock report clean  final          +0.385     0.00       +0.101 (ff)    none        0           \-
 30     pins of release 1.1, commit e750f0e   sign-off FAIL  +0.291     0.00       +0.081 (ff)    none        0           621,562
 31     packed tables, commit f1f643c         sign-off PASS  +0.384     0.00       +0.092 (ff)    none        0           620,189
+32     ECO 2 on run 31, first layout         sign-off FAIL  +0.384     0.00       +0.092 (ff)    none        0           620,189
+33     ECO 2 on run 31, commit 77ee833       sign-off OPEN  +0.384     0.00       +0.092 (ff)    none        0           620,189
 =====  ====================================  =============  =========  =========  =============  ==========  ==========  ============
 
 Records:
@@ -68,9 +70,13 @@ Records:
 - 29-release-2.0.rst: runs 29 to 31, the trunk count from the branch count,
   the sign-off of the gated layout, the packed tables that sign-off's RTL
   reader needs, the before-and-after table; release 2.0.
+- 32-eco2.rst: ECO 2 in metal only on release 2.0's spare cells (runs 32 and
+  33): the first layout's slew misses at ss, the three attempts, the kept
+  layout's sign-off (open on slew), spares used and left, the masks cut, and
+  the before-and-after table against run 31.
 
 The pictures in images/ are made by ``make picture-placed`` (placed),
-``make picture`` (routed), ``make eco-picture`` (release 1.1's rules, the
-ECO's new cells marked in red) and ``make picture-marked`` (release 2.0, its
-clock gates and spare cells marked in red), with scripts/picture.tcl, reduced
-to 400 pixels.
+``make picture`` (routed), ``make picture-marked`` (release 2.0, its clock
+gates and spare cells marked in red) and ``make eco-picture`` (ECO 2, the
+spares it uses marked in red; ECO 1's picture came from release 1.1's rule of
+the same name), with scripts/picture.tcl, reduced to 400 pixels.
