@@ -126,8 +126,9 @@ ECO_CHECKS := handoff signoff-full clock-report clock-budget sram-timing scan-sh
 
 .PHONY: $(addprefix eco-,$(ECO_CHECKS)) eco-signoff-record
 
+# The patched RTL's netlist is the reference of the ECO's equivalence check.
 $(addprefix eco-,$(ECO_CHECKS) signoff-record): eco-%: $(ECO_FINAL)/$(DESIGN).gds $(ECO_SRC)/design.json \
-        | $(ECO_FLOW)/views $(ECO_FLOW)/synth $(ECO_FLOW)/place
+        $(ECO)/synth/$(DESIGN).v | $(ECO_FLOW)/views $(ECO_FLOW)/synth $(ECO_FLOW)/place
 	$(ECO_MAKE) $*
 
 # The abstract of the ECO's layout must equal release 2.0's, byte for byte
