@@ -2,7 +2,114 @@
 Inkster-PDV release notes
 =============================
 
-1. Release 2.0
+1. Release 2.1
+==============
+
+Release 2.1 of Inkster-PDV is ECO 2, made in metal alone on release 2.0's
+routed database (runs 32 and 33, runs/32-eco2.rst). It turns MODE 3 of a
+flow from zero delay into sequence once, for synchronization tests that apply
+one delay step or replay a captured profile once, and REVISION reads 2.
+Every cell of release 2.0 keeps its master and place, fill included, and only
+the wiring from mcon to met3 changes. Release 2.0's RTL, scripts and layout
+are unchanged, and ``make`` still rebuilds them; the ECO's RTL, model and
+testbench changes are patches in ``eco/``.
+
+1.1 Changes
+-----------
+
+The changes are given in the following table.
+
+======================  ==========================================================
+Change                  Content
+======================  ==========================================================
+MODE 3, sequence once   the delay is profile entry (BASE + p) mod 512 as in MODE
+                        1, and p steps as in MODE 1 but stays at its last entry,
+                        so every later frame of the flow takes that entry until
+                        FLOW_MODE is written again (interface specification,
+                        section 6); release 2.0 gives MODE 3 zero delay
+REVISION                reads 2 (section 9.3)
+sequence mode's text    the step of MODE 1 is stated as the block makes it in
+                        every release (p = 0 once p + 1 >= LENGTH); earlier
+                        editions gave (p + 1) mod LENGTH, which differed after a
+                        FLOW_LENGTH write below p
+wiring                  6 spare gates used, 2 gates of release 2.0 reused in
+                        place, 11 pins moved, 26 nets touched, routed on met1 to
+                        met3 with every other wire held (plan, section 14)
+masks                   mcon, met1, via, met2, via2 and met3 change; li1, via3,
+                        met4, via4, met5 and every base layer are release 2.0's
+hand-off views          the LEF equals release 2.0's; the Liberty views and
+                        constraints follow the ECO's parasitics (the axi_clk
+                        minimum period in the model rises by 0.15 ns with the new
+                        REVISION path, and some reference pins of the
+                        constraints changed)
+checks                  the bench's sequence-once run (``+test=once``, and after
+                        the delay run in sign-off's bench), its failure on
+                        release 2.0's RTL, the ECO's own sign-off configuration
+                        with its frozen table and goals, the project's checks on
+                        the ECO's layout
+======================  ==========================================================
+
+1.2 Release rebuild
+-------------------
+
+Release 2.1 is not signed off: sign-off of its configuration,
+inkster_pdv_eco2, reads SIGNOFF OPEN with the slew item of section 1.4. The
+candidate is commit 26d1c88. ``make signoff`` on a fresh clone of it, with an
+empty HOME and 8 threads, rebuilt release 2.0 with a routed DEF
+byte-identical to run 31's, applied ECO 2 with a routed DEF byte-identical to
+run 33's, and ran the sign-off command and the project's checks on both
+layouts. It ended with ``signoff: 50 passed, 0 failed`` in 1 h 38 min 24 s. The sign-off verdicts
+were::
+
+   SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF OPEN inkster_pdv_eco2 (not signed off): 31 passed; open: electrical; not applicable: levels, faults
+
+The release configuration passed rebuilt (the abstract, 1 of 1) and record
+(19 of 19). ECO 2's configuration passed rebuilt (12 of 12), frozen (10 of
+10), goals (11 of 11: no cell added, removed, moved or resized, 26 nets
+rerouted), gatesim (24 of 24, the sequence-once run on the routed netlist
+among them) and record (19 of 19); its electrical check is open with the 22
+slew pins of ``signoff/pending``. In the same run the sequence-once run passed
+on the patched RTL and failed on release 2.0's, and the project's checks
+passed on both layouts. CI (``bash .ci/run``, which runs ``make ci``) on a fresh clone of
+26d1c88 with an empty HOME ended with ``ci: 23 passed, 0 failed`` in 12 min 19 s. Later commits
+change only documents.
+
+1.3 Main figures
+----------------
+
+The main figures of release 2.1 (run 33) are those of release 2.0 (run 31)
+but for the following, from sign-off and the project's checks; the full
+before-and-after table is in runs/32-eco2.rst.
+
+==============================================  ================  ================
+Figure                                          Release 2.0       Release 2.1
+==============================================  ================  ================
+setup, worst (func at ss, est.)                 +0.384 ns         +0.384 ns
+hold, worst (shift at ff, est.)                 +0.0915 ns        +0.0915 ns
+worst path through the changed logic            \-                +4.070 ns setup
+                                                                  at ss, +0.762 ns
+                                                                  hold at ff
+slew over 0.5 ns on data pins at ss             none              22 pins, worst
+                                                                  0.908 ns (open)
+power at tt, bench workload (est.)              111.33 mW         111.33 mW
+cells added, removed, moved, resized            \-                none
+==============================================  ================  ================
+
+1.4 Open items
+--------------
+
+- The ECO's nets that an x1 gate of release 2.0 drives out to a spare break
+  the 0.5 ns slew limit at ss on 22 pins (worst 0.908 ns, 5 nets, none at tt
+  or ff). The changed logic lies 100 um or more from every spare group, and
+  three attempts (nearest spares, wider spacing, reuse of freed gates in
+  place) left this. It stands in signoff/pending, and sign-off of
+  inkster_pdv_eco2 reads SIGNOFF OPEN. Timing is met: the worst path through
+  the changed logic has +4.070 ns of setup at ss.
+- Release 2.0's open items stand (section 2.4).
+
+
+2. Release 2.0
 ==============
 
 Release 2.0 of Inkster-PDV is a new base-layer release of the same block, in
@@ -12,7 +119,7 @@ reads 1. It rolls ECO 1 into the RTL, gates the clocks of the SRAM ports and
 of the delay generators' target tables, and carries spare cells for the next
 metal-only change. Its layout is run 31 (runs/29-release-2.0.rst).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -52,7 +159,7 @@ Antenna figures of the abstract changed on 274 of its 303 pins, since the
 wires behind the pins were routed anew; the outline, every pin's layer and
 shape and the obstructions are release 1.1's.
 
-1.2 Release rebuild
+2.2 Release rebuild
 -------------------
 
 Release 2.0 is commit e32bfc2. ``make signoff`` on a fresh clone of it, with an
@@ -74,7 +181,7 @@ passed, 0 failed`` in 9 min 31 s. Later commits change only documents, comments,
 tools README and the ``gate-timing`` target, which is not a step of ``make
 signoff``.
 
-1.3 Main figures
+2.3 Main figures
 ----------------
 
 The main figures of release 2.0 (run 31, sign-off and the project's checks)
@@ -97,7 +204,7 @@ static IR drop (est.)                           0.239%            0.206%
 DRC, LVS, antennas                              clean             clean
 ==============================================  ================  ================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - Groups with an enable that would repay a gate are left ungated: the
@@ -112,7 +219,7 @@ DRC, LVS, antennas                              clean             clean
   tick spread 1.446 ns at ss against 1.267 ns in release 1.1 (bound 2.8 ns).
 
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
@@ -120,7 +227,7 @@ Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
 unchanged, and ``make`` still rebuilds them. The ECO's RTL, model and
 testbench changes are patches in ``eco/``.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -151,7 +258,7 @@ sign-off configuration, ``signoff/inkster_pdv_eco1.toml``, holds the same
 limits as the block's, a [frozen] table against release 1.0's routed DEF, and
 the ECO's targets as goals.
 
-2.2 Release rebuild
+3.2 Release rebuild
 -------------------
 
 Release 1.1 is commit 122b2c9. ``make signoff`` on a fresh clone of it, with an
@@ -174,7 +281,7 @@ layouts.
 CI (``make ci``) on a fresh clone of commit da5eaf6, which adds only documents
 to the release, ended with ``ci: 20 passed, 0 failed`` in 9 min 42 s.
 
-2.3 Main figures
+3.3 Main figures
 ----------------
 
 The main figures of run 09 are given in the following table, beside run 08's.
@@ -195,7 +302,7 @@ static IR drop                             0.238% (est.)       0.239% (est.)
 power, bench workload at tt                147.9 mW (est.)     148.1 mW (est.)
 =========================================  ==================  ==================
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
@@ -203,7 +310,7 @@ Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
 outline of 2,028.16 x 1,937.20 um. The layout is that of run 08 (runs/,
 08-closure.rst).
 
-3.1 Release rebuild
+4.1 Release rebuild
 -------------------
 
 ``make signoff`` on a fresh clone of commit 4e9650e, with an empty HOME and
@@ -243,12 +350,14 @@ hand-off SDC against the project's     PASS, port slacks equal within 1 ps; fail
 CI (``make ci``) on a fresh clone of commit b096242, which adds one README
 line to the release, ended with ``ci: 17 passed, 0 failed`` in 10 min 12 s.
 
-4. Contents
+5. Contents
 ===========
 
 The release holds the items of the following table, built from release
-2.0's layout by ``make handoff`` into ``build/flow/handoff``. The small views
-are committed in ``handoff/``, and sign-off compares them with a fresh build.
+2.1's layout (ECO 2) by ``make eco-handoff`` into ``build/eco/flow/handoff``.
+The small views are committed in ``handoff/``, and sign-off compares them with
+a fresh build. Release 2.0's views are built by ``make handoff`` into
+``build/flow/handoff``, and its abstract equals release 2.1's.
 
 ===============================  ====================================  ===========
 View                             File                                  Committed
@@ -271,7 +380,7 @@ documents are the plan (doc/plan.rst), the interface specification
 integration datasheet (doc/integration.rst) and the test protocol
 (doc/test_protocol.rst).
 
-5. Main figures of release 1.0
+6. Main figures of release 1.0
 ==============================
 
 The main figures of run 08 are given in the following table. Those marked
@@ -290,7 +399,7 @@ power, bench workload at tt                147.9 mW (est.)
 exceptions, excepted endpoints             41, 4,722
 =========================================  ==========================================
 
-6. Known weaknesses and open items
+7. Known weaknesses and open items
 ==================================
 
 - The SRAM has a typical timing view only, used at every corner with a 10%
@@ -309,3 +418,10 @@ exceptions, excepted endpoints             41, 4,722
   item of 0.0136 ns.
 - The locked limits give a planned size of 76,000 cells, twice the
   specification's 38,000. Nothing fails under that figure.
+- ECO 2's slew at ss on 22 pins (section 1.4). The spare groups stand on a
+  grid through the free areas and the clusters by the delay generators' middle,
+  so none lies within an x1 gate's reach of the flow registers by the register
+  bus.
+- The bench sweeps only FLOW_MODE writes across a frame's draw; FLOW_BASE,
+  FLOW_LENGTH and profile writes are not swept, and MODE 2 to MODE 3 changes
+  are not run.

@@ -17,31 +17,43 @@ generators, buffer writers, time base and registers, and the outer channels
 with each edge's parser and rewriter. The clock gates and spare cells are
 marked in red: the gates of the target tables down the centre, the two spare
 clusters beside the delay generators, and the spare groups through every free
-area.
+area. Release 2.1 (ECO 2) changes only the wiring of this layout;
+runs/images/eco2.png marks the six spares that it uses.
 
 ## Status
 
-**Release 2.0 (clock gating).** Release 2.0 is a new base-layer release of
-the same block, in release 1.1's outline and with its pins, so that the
-chip's floorplan stands. What is seen at the ports and registers is release
-1.1's, and REVISION still reads 1. It rolls ECO 1 into the RTL, gates the
-clocks of every SRAM port and of the delay generators' target tables and head
-targets with 68 latch-based gates (scan_en as their test enable), and carries
-726 spare cells for the next metal-only change. Power at the bench workload
-falls from 148.2 mW (run 10, release 1.1's RTL and settings) to 111.3 mW,
-under the goal of 125 mW (doc/plan.rst, sections 12 and 13). Release 2.0
-is commit e32bfc2, whose layout is run 31 (runs/29-release-2.0.rst); `make
-signoff` on a fresh clone of it gave `SIGNOFF PASS` and passed every project
-check ("Rebuild and CI" below). The release
-notes are in [doc/release_notes.rst](doc/release_notes.rst).
+**Release 2.1 (ECO 2), not signed off.** ECO 2 turns MODE 3 of a flow from
+zero delay into "sequence once" (the flow plays its profile entries once and
+holds the last, for step tests), and REVISION reads 2. It is made in metal
+alone on release 2.0's routed layout: no cell is added, removed, moved or
+resized, every base layer and via3 to met5 are release 2.0's, and the masks
+from mcon to met3 change (doc/plan.rst, section 14; runs/32-eco2.rst). Its
+sign-off configuration, `signoff/inkster_pdv_eco2.toml`, reads `SIGNOFF OPEN`:
+every check passes but the electrical one, whose 22 pins over the 0.5 ns slew
+limit at ss stand in `signoff/pending` (the changed logic lies 100 um or more
+from every spare, and three attempts left this). Timing, equivalence with the
+patched RTL, the frozen layers, DRC, LVS and the gate-level bench with the
+sequence-once run pass. The release 2.1 candidate is commit 26d1c88
+("Rebuild and CI" below).
+
+**Release 2.0 (clock gating)** is commit e32bfc2, whose layout is run 31
+(runs/29-release-2.0.rst): a new base-layer release in release 1.1's outline
+and pins that rolls ECO 1 into the RTL, gates the clocks of every SRAM port
+and of the delay generators' target tables and head targets with 68
+latch-based gates, and carries 726 spare cells. Power at the bench workload
+fell from 148.2 mW (run 10) to 111.3 mW, under the goal of 125 mW (doc/plan.rst,
+sections 12 and 13), and `make signoff` on a fresh clone of it gave `SIGNOFF
+PASS`. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 Release 1.1 is commit 122b2c9 (ECO 1 on release 1.0's layout, run 09) and
 release 1.0 is commit 4e9650e (run 08); their rebuilds are given in the
 release notes. The die outline is 2,028.16 x 1,937.20 um (doc/plan.rst,
 section 6.5).
 
-The figures below come from run 31, built by commit f1f643c, unless the table
-says otherwise. Figures marked (est.) rest on the SRAM's typical-only timing
+The figures below come from run 33, ECO 2's layout on run 31 (built by commit
+f1f643c), as read by sign-off and the project's checks from commit 77ee833,
+unless the table says otherwise; run 33 equals run 31 in every figure but
+those of the change. Figures marked (est.) rest on the SRAM's typical-only timing
 view, used at every corner with a 10% derate, or on its assumed 5 mW, and
 are estimates.
 
@@ -49,28 +61,31 @@ The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput at line rate, both directions | at least 1000 permille | 1000 | 31, bench workload |
-| Release latency, nothing ahead | at most 9 cycles | 9 | 31, bench workload |
-| Applied delay error | at most 25 ns | 10 ns | 31, bench workload |
-| Written correction error | at most 25 ns | 10 ns | 31, bench workload |
-| Delay and correction across the wrap | at most 25 ns | 5.8 and 7.6 ns, order kept | 31, wrap bench on the routed netlist |
-| Power, bench workload at tt | at most 125 mW (goal of release 2.0) | 111.3 mW (est.), 148.2 mW in run 10 | 31 |
-| Cells (FLOWS = 2) | about 38,000 | 34,823 after synthesis (38,336 in run 10) | 31 |
-| Die area | at most 3,929,000 um2 | 3,928,951 um2 (2,028.16 x 1,937.20 um) | 31 |
-| Outline and pins | equal to release 1.1's | equal (`make lef-compare`) | 31 |
-| Utilization by the plan's definition, spares included | at most 48% | 46.1% (routed; regions at most 51.6%) | 31 |
-| Setup, every mode and corner | no negative slack | +0.384 ns worst, func at ss (est.) | 31 |
-| Hold, every mode and corner | no negative slack | +0.092 ns worst, shift at ff (est.) | 31 |
+| Throughput at line rate, both directions | at least 1000 permille | 1000 | 31 and 33, bench workload |
+| Release latency, nothing ahead | at most 9 cycles | 9 | 31 and 33, bench workload |
+| Applied delay error | at most 25 ns | 10 ns | 31 and 33, bench workload |
+| Written correction error | at most 25 ns | 10 ns | 31 and 33, bench workload |
+| Delay and correction across the wrap | at most 25 ns | 5.8 and 7.6 ns, order kept | 33, wrap bench on the routed netlist |
+| MODE 3, sequence once, both directions | as the interface specification, section 6 | bench run passes on the RTL and the routed netlist; fails on release 2.0's RTL | 33, sign-off's bench and gate-level runs, `make once-release` |
+| ECO 2 in metal only | no cell added, removed, moved or resized; base layers, via3 to met5 kept | none changed; 26 nets rerouted (at most 26) | 33, sign-off's frozen check and goals |
+| Power, bench workload at tt | at most 125 mW (goal of release 2.0) | 111.3 mW (est.), 148.2 mW in run 10 | 31 and 33 |
+| Cells (FLOWS = 2) | about 38,000 | 34,823 after synthesis (38,336 in run 10); 34,651 for the patched RTL | 31 and 33 |
+| Die area | at most 3,929,000 um2 | 3,928,951 um2 (2,028.16 x 1,937.20 um) | 31 and 33 |
+| Outline and pins | equal to release 1.1's | equal (`make lef-compare`); the ECO's abstract equals release 2.0's | 31 and 33 |
+| Utilization by the plan's definition, spares included | at most 48% | 46.1% (routed; regions at most 51.6%) | 31 and 33 |
+| Setup, every mode and corner | no negative slack | +0.384 ns worst, func at ss (est.); +4.070 ns through the changed logic | 33 |
+| Hold, every mode and corner | no negative slack | +0.092 ns worst, shift at ff (est.); +0.762 ns through the changed logic | 33 |
+| Slew on data pins, every mode and corner | at most 0.5 ns | 0.908 ns on 22 pins at ss (open), none over at tt and ff | 33 |
 | Clock gates' enables, setup and hold, func and capture | no negative slack | +5.283 ns at ss, +0.311 ns at ff (est.) | 31, `make gate-timing` |
-| SRAM-bound setup and hold, worst | no negative slack | 4.589 and 0.178 ns (est.) | 31, `make sram-timing` |
-| Insertion delay at ss, core_clk and ts_clk | at most 3.5 ns | 3.262 and 2.269 ns | 31 |
-| Skew at ss, core_clk and ts_clk | 0.6 and 0.5 ns | 0.496 and 0.059 ns | 31 |
-| Clock pin slew at tt, every pin of the tree, gates included | at most 150 ps | 146 ps | 31, `make clock-report` |
-| Static IR drop, 5 mW per SRAM | at most 3% | 0.206% (est.) | 31 |
-| DRC, LVS, antennas | clean | clean | 31 |
-| Gray tick spread at the synchronizers | at most 2.8 ns | 1.446 ns ss, 0.921 ns ff | 31 |
-| Scan shift through every chain, routed netlist | all bits back | 8 chains, 21,849 bits | 31 |
-| Controllers from shift through capture and back, routed delays | programmed pulses, none short | 32 captures at ss and ff, roots, leaves and gated leaves | 31 |
+| SRAM-bound setup and hold, worst | no negative slack | 4.589 and 0.178 ns (est.) | 31 and 33, `make sram-timing` |
+| Insertion delay at ss, core_clk and ts_clk | at most 3.5 ns | 3.262 and 2.269 ns | 31 and 33 |
+| Skew at ss, core_clk and ts_clk | 0.6 and 0.5 ns | 0.496 and 0.059 ns | 31 and 33 |
+| Clock pin slew at tt, every pin of the tree, gates included | at most 150 ps | 146 ps | 31 and 33, `make clock-report` |
+| Static IR drop, 5 mW per SRAM | at most 3% | 0.206% (est.) | 31 and 33 |
+| DRC, LVS, antennas | clean | clean | 31 and 33 |
+| Gray tick spread at the synchronizers | at most 2.8 ns | 1.446 ns ss, 0.921 ns ff | 31 and 33 |
+| Scan shift through every chain, routed netlist | all bits back | 8 chains, 21,849 bits | 31 and 33 |
+| Controllers from shift through capture and back, routed delays | programmed pulses, none short | 32 captures at ss and ff, roots, leaves and gated leaves | 31 and 33 |
 
 The before-and-after table of the clock gating is in
 [runs/29-release-2.0.rst](runs/29-release-2.0.rst). The insertion delay has
@@ -79,44 +94,50 @@ delay stage by stage.
 
 ## Closed and open
 
-Closed with run 31 (release 2.0):
+Closed with run 33 (release 2.1 candidate, ECO 2):
 
-- ECO 1 is in the RTL, the model and the testbench, which equal the locked
-  files; ECO 1's patches, make rules and configuration are retired, and the
-  wrap bench runs on the RTL (and fails on a copy with release 1.0's unsigned
-  compare) and on the routed netlist.
-- Clock gating by plan, section 12: the gated groups carry about 80% of the
-  saving of all enable groups (about 40 mW expected, 36.9 mW measured
-  against run 10); 3,328 of the 10,937 registers (30.4%) and all 16 SRAM
-  ports stand behind a gate.
-- The gating plan was reviewed before the layout work (doc/design_review.rst,
-  section 5, findings G-1 to G-7), with a test or run for each finding.
-- Spare cells by plan, section 13: a compare-sized cluster beside each delay
-  generator and 38 groups through every free area, 726 spares and 66 tie
-  cells (792 cells, 4,197 um2).
-- The outline and pins equal release 1.1's; 274 of the 303 pins have new
-  antenna figures (release notes, section 1.1).
-- CI's floorplan and scan check holds every gate's test enable on scan_en and
-  keeps synchronizer and controller flops off gated clocks, each seen to fail
-  on a bad input; the clock report holds every clock pin of the tree to 150
-  ps at tt, seen to fail on a 50 ps limit.
-- Hand-off views from run 31, compared by sign-off's [[rebuilt]] entries
-  (LEF, both Liberty views, nine SDC files).
+- MODE 3 is sequence once in the interface specification (section 6, with
+  LENGTH's clamps, FLOW_LENGTH and FLOW_BASE writes in MODE 3 and changes
+  between MODE 1 and MODE 3), REVISION reads 2 (section 9.3), and the
+  reference model, RTL and testbench changes are patches in `eco/` that make
+  applies to a copy. Release 2.0's RTL is the locked RTL and is rebuilt as it
+  was.
+- The bench's sequence-once run passes in both directions on the patched RTL
+  and on the ECO's routed netlist (sign-off's gate-level runs), and fails on
+  release 2.0's RTL, where its MODE 3 frames leave with zero delay (`make
+  once-release`).
+- The ECO is a script on release 2.0's routed database: 6 spare gates, 2
+  gates of release 2.0 reused in place, 11 pins moved, 26 nets rerouted on
+  met1 to met3 with every other net's wiring held; no cell added, removed,
+  moved or resized, and the base layers and via3 to met5 unchanged (sign-off's
+  frozen check). The masks cut are mcon, met1, via, met2, via2 and met3.
+- The ECO's plan (doc/plan.rst, section 14) was reviewed before the layout
+  work (doc/design_review.rst, section 6, findings E2-1 to E2-11, none in the
+  gates).
+- The project's checks pass on the ECO's layout, and its abstract equals
+  release 2.0's; the hand-off views in `handoff/` are release 2.1's.
+- Plan section 12.7 gives run 31's clock power by level and the gate structure
+  of a next base layout (one gate per enable group over 8 leaf buffers, about
+  18.3 mW of clock power, estimate).
 
-Closed earlier: release 1.1 (ECO 1, run 09) and release 1.0 (run 08); see
-the release notes.
+Closed earlier: release 2.0 (run 31), release 1.1 (ECO 1, run 09) and release
+1.0 (run 08); see the release notes.
 
 Open:
 
+- ECO 2 leaves 22 pins over the 0.5 ns slew limit at ss in every mode (worst
+  0.908 ns, on 5 nets that an x1 gate of release 2.0 drives out to a spare
+  100 um or more away; none at tt or ff), in `signoff/pending`, so sign-off of
+  inkster_pdv_eco2 reads `SIGNOFF OPEN` and release 2.1 is not signed off.
+  Three attempts are in the plan, section 14.6.
 - Groups with an enable that would repay a gate but are not gated in release
   2.0: the per-frame words of the parsers, rewriters and delay generators and
   the configuration registers, about 9 mW by the plan's estimate, and the read
-  registers over the SRAM pins (0.9 mW), whose gates made a read register the
-  tree's latest sink in run 12. Synthesis infers no gates in this block, so
-  each would be a gate in the RTL.
+  registers over the SRAM pins (0.9 mW). Synthesis infers no gates in this
+  block, so each would be a gate in the RTL.
 - The core_clk tree's share of the power did not fall (23.5 mW in run 10,
-  23.9 mW in run 31): the leaf level behind the gates saves, but the gate
-  copies and the larger center tree take it back (runs/29-release-2.0.rst).
+  23.9 mW in run 31); plan section 12.7 gives where it went and the structure
+  that would recover it.
 - The clock pin slew at tt is 146 ps against the 150 ps limit, at a profile
   SRAM's write register, and the Gray tick spread is 1.446 ns at ss against
   1.267 ns in run 09 (bound 2.8 ns).
@@ -136,7 +157,10 @@ behind a gate, the scan shift simulation through every chain, the four-state
 check, the clock controller simulation with gated leaves and the proof of the
 time copies (each with its failure on a broken input), the Gray tick spread on
 the placed block, and the wrap bench on the RTL with its failure on release
-1.0's unsigned compare. It ends with a line `ci: N passed, N failed`.
+1.0's unsigned compare, and for ECO 2 the sign-off command's lock, design and
+bench checks of the patched copy and the sequence-once run on the patched RTL
+and on release 2.0's RTL, where it must fail. It ends with a line `ci: N
+passed, N failed`.
 
     make signoff
 
@@ -149,7 +173,10 @@ with and without delays, the proof, the floorplan check and the Gray spread
 on the routed layout, the comparison of the hand-off constraints with the
 project's, the comparison of the abstract's outline and pins with release
 1.1's, and the wrap bench on the RTL and the routed netlist, each with its
-failure case where it has one. It ends with `signoff: N passed, N failed`.
+failure case where it has one. It then applies ECO 2 to that layout and runs
+its sign-off configuration and the same checks on the ECO's layout, with the
+sequence-once runs, the paths through the changed logic and the mask layers
+that the ECO changes. It ends with `signoff: N passed, N failed`.
 `make gate-timing` (and `gate-timing-fails`) reads the enable setup and hold
 at every clock gate; it came after the release commit and is not among the
 steps of `make signoff`.
@@ -157,8 +184,9 @@ The stages can also be run one by one: `make synth floorplan place cts route
 final gds handoff clock-report picture-marked`.
 
 The project needs the installed sign-off command, `signoff` (its configuration
-is `signoff/inkster_pdv.toml`, which includes the locked limits
-`signoff/inkster_pdv.limits.toml`), OpenROAD, KLayout, Verilator, SymbiYosys
+is `signoff/inkster_pdv.toml`, and ECO 2's `signoff/inkster_pdv_eco2.toml`,
+which include the locked limits `signoff/inkster_pdv.limits.toml` and
+`signoff/inkster_pdv_eco2.limits.toml`), OpenROAD, KLayout, Verilator, SymbiYosys
 with Z3, ImageMagick for the pictures, and the sky130A kit under `$PDK_ROOT`.
 The synthesis, layout, simulation and equivalence tools, their versions and
 the step each one runs are listed in [tools/README.rst](tools/README.rst).
@@ -167,27 +195,32 @@ Build output goes to `build/`, which is never committed.
 
 ## Rebuild and CI
 
-Release 2.0 is commit e32bfc2. `make signoff` on a fresh clone of it, with an
-empty HOME and 8 threads, rebuilt the block from the RTL to GDS with a routed
-DEF byte-identical to run 31's, built the hand-off views, and ran the sign-off
-command and the project's checks on the routed block. It ended with
-`signoff: 27 passed, 0 failed` in 45 min 17 s. The sign-off verdict was:
+The release 2.1 candidate is commit 26d1c88. `make signoff` on a fresh clone
+of it, with an empty HOME and 8 threads, rebuilt release 2.0 from the RTL to
+GDS with a routed DEF byte-identical to run 31's, applied ECO 2 with a routed
+DEF byte-identical to run 33's, built both sets of hand-off views, and ran the
+sign-off command and the project's checks on both layouts. It ended with
+`signoff: 50 passed, 0 failed` in 1 h 38 min 24 s. The sign-off verdicts were:
 
     SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN inkster_pdv_eco2 (not signed off): 31 passed; open: electrical; not applicable: levels, faults
 
-The committed hand-off views equalled the fresh ones (rebuilt, 12 of 12), the
-goals passed with power at 111.33 mW (at most 125), and the recorded figures
-matched (record, 19 of 19). In the same run the abstract's outline and pins
-equalled release 1.1's, the wrap bench passed on the RTL and the routed
-netlist and failed on the unsigned compare, and the controller simulations
-passed with their gated leaves at ss and ff. CI (`bash .ci/run`, which runs
-`make ci`) on a fresh clone of e32bfc2 with an empty HOME ended with `ci: 20
-passed, 0 failed` in 9 min 31 s. Later commits change only documents, comments, the
-tools README and the `gate-timing` target, which is not a step of `make
-signoff`.
+The release configuration passed rebuilt (the abstract, 1 of 1) and record
+(19 of 19). ECO 2's configuration passed rebuilt (12 of 12), frozen (10 of
+10), goals (11 of 11: no cell added, removed, moved or resized, 26 nets
+rerouted), gatesim (24 of 24, the sequence-once run on the routed netlist
+among them) and record (19 of 19); its electrical check is open with the 22
+slew pins of `signoff/pending`. In the same run the sequence-once run passed
+on the patched RTL and failed on release 2.0's, and the project's checks
+passed on both layouts. CI (`bash .ci/run`, which runs `make ci`) on a fresh clone of
+26d1c88 with an empty HOME ended with `ci: 23 passed, 0 failed` in 12 min 19 s. Later commits
+change only documents.
 
-Release 1.1 is commit 122b2c9 and release 1.0 is commit 4e9650e; their
-rebuilds are given in the release notes.
+Release 2.0 is commit e32bfc2. `make signoff` on a fresh clone of it ended
+with `signoff: 27 passed, 0 failed` in 45 min 17 s and `SIGNOFF PASS
+inkster_pdv: 31 passed; not applicable: frozen, levels, faults`, and CI with
+`ci: 20 passed, 0 failed`. Release 1.1 is commit 122b2c9 and release 1.0 is
+commit 4e9650e; their rebuilds are given in the release notes.
 
 ## Known weaknesses
 
@@ -226,6 +259,16 @@ rebuilds are given in the release notes.
 - The SRAM has a typical timing view only; every figure marked (est.) rests
   on it, and its power is its Liberty's clock energy and the 5 mW counted on
   top.
+- ECO 2's gates and pins are named in `flow/eco2.tcl` by release 2.0's
+  instance and net names, read from its routed netlist; the script stops if a
+  pin is not on the net it names, and the equivalence of the ECO's netlist
+  with the patched RTL's is what proves the change.
+- The bench sweeps only FLOW_MODE writes across a frame's draw in MODE 3
+  (FLOW_BASE, FLOW_LENGTH and profile writes are not swept), and runs no
+  change between MODE 2 and MODE 3.
+- The spare groups stand on a grid through the free areas and the clusters by
+  the delay generators' middle, so no spare lies within an x1 gate's reach of
+  the flow registers, which is why ECO 2 misses the slew limit at ss.
 
 ## Contents
 
@@ -235,12 +278,12 @@ rebuilds are given in the release notes.
 | `model/` | the reference model |
 | `tb/` | the self-checking testbench and the SRAM simulation model |
 | `tests/` | the scan shift, four-state and clock controller checks, the proof of the time copies, and the wrap bench |
-| `eco/` | the release compare alone, the basis of the spare cells, and its make rule |
+| `eco/` | ECO 2: the patches of the RTL, model and testbench, the design description of the patched copy, and the make rules of the ECO and its checks; the release compare alone, the basis of the spare cells |
 | `constraints/` | SDC for the func, shift and capture modes and for the flow |
-| `flow/` | floorplan, pins of release 1.1, power grid, scan, placement, spare cells, tree, routing, final, hand-off and ECO scripts, with their settings |
-| `scripts/` | SRAM run-time views, floorplan check, clock report and budget, SRAM timing, Gray-spread check, hand-off SDC and its comparison, abstract pin table, pin, Liberty and chain tables, GDS merge, picture marks, the ECO's cone patch and path report |
-| `handoff/` | the committed hand-off views of release 2.0: LEF, Liberty at ss and ff, SDC for each mode, for both corners and each corner |
-| `signoff/` | sign-off configuration and locked limits |
+| `flow/` | floorplan, pins of release 1.1, power grid, scan, placement, spare cells, tree, routing, final and hand-off scripts, ECO 1's script kept, ECO 2's scripts (patch, routing with every other net held, checks), with their settings |
+| `scripts/` | SRAM run-time views, floorplan check, clock report and budget, SRAM timing, Gray-spread check, hand-off SDC and its comparison, abstract pin table, pin, Liberty and chain tables, GDS merge, picture marks, the ECO's cone patch and path report, the DEF splice and pin order of ECO 2, the mask-layer comparison, clock power by level |
+| `handoff/` | the committed hand-off views of release 2.1 (ECO 2's layout): LEF, Liberty at ss and ff, SDC for each mode, for both corners and each corner |
+| `signoff/` | sign-off configurations of the block and of ECO 2, locked limits, open items |
 | `doc/` | plan, interface specification, design review, integration datasheet, test protocol, release notes |
 | `runs/` | run table, run records and pictures |
 | `tools/` | tool command lines, synthesis scripts and versions |
