@@ -196,6 +196,9 @@ proc clock_gate_leaves {root_net} {
     }
     set leaves {}
     set copies 0
+    set ::gate_subtrees {}
+    set gate_index 0
+    set regions [tree_regions]
     foreach gate $gates {
         $gate swapMaster $master
         set output [[$gate findITerm GCLK] getNet]
@@ -210,6 +213,44 @@ proc clock_gate_leaves {root_net} {
         set ys [lmap item $sinks {lindex $item 2}]
         set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1.0}]
         set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1.0}]
+        incr gate_index
+
+        # Gate over a buffered subtree: the gate and its buffers stand at the
+        # centre of its registers, and each buffer drives leaf buffers of its
+        # registers by location, part of the way towards them. Driving the
+        # eight leaf inputs itself, the gate's output slew at ss took repair
+        # to two buffers in its net (3.705 ns of insertion delay); one buffer
+        # for all eight took 0.46 ns at ss (3.577 ns).
+        if {$::clock_gate_subtree_size ne "" && [llength $sinks] > $::clock_gate_group_size} {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach item $sinks {
+                set sum_x [expr {$sum_x + [lindex $item 1]}]
+                set sum_y [expr {$sum_y + [lindex $item 2]}]
+            }
+            lassign [region_snap $regions [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]] x y
+            set groups [tree_groups $sinks $::clock_gate_subtree_size $width $height]
+            set leaves_of_gate {}
+            set index 0
+            foreach group [compact_groups $groups $::clock_gate_leaf_span] {
+                lappend leaves_of_gate [drive_group core_gate_leaf_${gate_index}_$index $::clock_gate_leaf_cell $group \
+                    [list $::clock_gate_leaf_pull $x $y $regions]]
+                incr index
+            }
+            set per_buffer [expr {int(ceil(double([llength $leaves_of_gate]) / $::clock_gate_buffers))}]
+            set index 0
+            foreach group [tree_groups $leaves_of_gate $per_buffer $width $height] {
+                set buffer [drive_group core_gate_buffer_${gate_index}_$index $::clock_gate_buffer_cell $group \
+                    [list 1.0 $x $y $regions]]
+                [lindex $buffer 0] connect $output
+                incr index
+            }
+            $gate setLocation [dbu $x] [dbu $y]
+            $gate setPlacementStatus PLACED
+            lappend ::tree_cells $gate
+            lappend ::gate_subtrees [list [$gate findITerm CLK] $x $y]
+            continue
+        }
         set index 0
         set groups [tree_groups $sinks $::clock_gate_group_size $width $height]
         foreach group [compact_groups $groups $::clock_gate_span] {
@@ -247,7 +288,8 @@ proc clock_gate_leaves {root_net} {
             incr index
         }
     }
-    puts [format "clock_tree: %d clock gates, %d copies, %d gate leaves" [llength $gates] $copies [llength $leaves]]
+    puts [format "clock_tree: %d clock gates, %d copies, %d gate leaves, %d gates over subtrees" \
+        [llength $gates] $copies [llength $leaves] [llength $::gate_subtrees]]
     return $leaves
 }
 
@@ -269,8 +311,9 @@ proc build_core_tree {root_inst} {
     }
     set gate_items [clock_gate_leaves $root_net]
     set gate_pins [lmap item $gate_items {lindex $item 0}]
+    set subtree_pins [lmap item $::gate_subtrees {lindex $item 0}]
     foreach iterm [concat [$root_net getITerms]] {
-        if {![$iterm isInputSignal]} {
+        if {![$iterm isInputSignal] || [lsearch -exact $subtree_pins $iterm] >= 0} {
             continue
         }
         lassign [$iterm getAvgXY] found x y
@@ -387,6 +430,45 @@ proc build_core_tree {root_inst} {
             }
             incr index
         }
+    }
+
+    # Gates over subtrees: gate trunks of a few gates each beside them, and
+    # one root for each unit's gates, part of the way from the mux, on a root
+    # driver's net
+    set gate_units {}
+    foreach item $::gate_subtrees {
+        set unit [join [lrange [split [[[lindex $item 0] getInst] getName] .] 0 1] _]
+        dict lappend gate_units $unit $item
+    }
+    dict for {unit items} $gate_units {
+        set xs [lmap item $items {lindex $item 1}]
+        set ys [lmap item $items {lindex $item 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1.0}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1.0}]
+        set trunks {}
+        set index 0
+        foreach group [tree_groups $items $::clock_gate_trunk_size $width $height] {
+            lappend trunks [drive_group core_gate_trunk_${unit}_$index $::clock_gate_trunk_cell $group]
+            incr index
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach trunk $trunks {
+            set sum_x [expr {$sum_x + [lindex $trunk 1]}]
+            set sum_y [expr {$sum_y + [lindex $trunk 2]}]
+        }
+        set to_x [expr {$sum_x / [llength $trunks]}]
+        set to_y [expr {$sum_y / [llength $trunks]}]
+        lassign [region_snap $regions [expr {$root_x + $::clock_gate_root_pull * ($to_x - $root_x)}] \
+            [expr {$root_y + $::clock_gate_root_pull * ($to_y - $root_y)}]] x y
+        set root [tree_buffer core_gate_root_$unit $::clock_gate_root_cell $x $y]
+        foreach trunk $trunks {
+            [lindex $trunk 0] connect [[$root findITerm X] getNet]
+        }
+        [$root findITerm A] connect [lindex $driver_nets [expr {$root_count % $::clock_root_drivers}]]
+        incr root_count
+        puts [format "clock_tree: %s gates: %d on %d gate trunks, root at %.0f %.0f um" $unit [llength $items] \
+            [llength $trunks] $x $y]
     }
 
     foreach inst $::tree_cells {

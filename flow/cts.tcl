@@ -116,6 +116,23 @@ foreach {clock root} $clock_roots {
         -no_gate_clones \
         -apply_ndr none
 }
+
+# The root buffer of each builder's tree beside its mux, so that the mux, the
+# controller's last cell, drives a short net
+if {$clock_builder_root_at_mux} {
+    foreach {clock root} $clock_roots {
+        if {$clock eq "core_clk"} {
+            continue
+        }
+        set mux [$block findInst $root]
+        foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                [$iterm getInst] setLocation {*}[$mux getLocation]
+                puts "cts: [[$iterm getInst] getName] moved beside $root"
+            }
+        }
+    }
+}
 set core_tree [build_core_tree [$block findInst [dict get $clock_roots core_clk]]]
 legalize
 
@@ -127,7 +144,7 @@ legalize
 create_ndr -name $clock_wire_rule -spacing $clock_wire_spacing
 set spaced_nets 0
 foreach inst $core_tree {
-    if {![regexp {^core_(root|trunk|side_driver)_} [$inst getName]]} {
+    if {![regexp {^core_(root|trunk|side_driver|gate_root)_} [$inst getName]]} {
         continue
     }
     assign_ndr -ndr $clock_wire_rule -net [[[$inst findITerm X] getNet] getName]

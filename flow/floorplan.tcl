@@ -313,6 +313,21 @@ foreach zone $read_zones {
 # signal pin stands where that release put it: the table holds each pin's
 # layer and shape, read from that abstract, and each shape is drawn as it is
 # there (a pin 0.485 um deep has no centre on the 1 nm grid).
+# A derivative in an outline of its own keeps the table's edges: the east
+# pins move with the east edge, and the north and south pins move by half the
+# extra width, on the met2 track pitch, so that they stay over the centre
+# channel.
+set pin_shift_east 0.0
+set pin_shift_middle 0.0
+if {[llength $pin_table_outline] == 2} {
+    lassign $pin_table_outline table_width table_height
+    if {abs($table_height - $die_height) > 0.005} {
+        error "floorplan: $pin_table is for a die $table_height um high, this one is $die_height um"
+    }
+    set pin_shift_east [expr {$die_width - $table_width}]
+    set pin_shift_middle [expr {floor($pin_shift_east / 2.0 / $pin_track_pitch) * $pin_track_pitch}]
+}
+
 set channel [open $pin_table r]
 set placed 0
 foreach line [split [read $channel] \n] {
@@ -320,7 +335,7 @@ foreach line [split [read $channel] \n] {
         continue
     }
     lassign $line name direction use layer x0 y0 x1 y1
-    if {$name eq $design_top || $use in {POWER GROUND}} {
+    if {$direction in {CLASS FOREIGN SIZE} || $use in {POWER GROUND}} {
         continue
     }
     set bterm [$block findBTerm $name]
@@ -329,6 +344,15 @@ foreach line [split [read $channel] \n] {
     }
     foreach bpin [$bterm getBPins] {
         odb::dbBPin_destroy $bpin
+    }
+    if {[llength $pin_table_outline] == 2} {
+        if {$x0 > $table_width - 1.0} {
+            set x0 [expr {$x0 + $pin_shift_east}]
+            set x1 [expr {$x1 + $pin_shift_east}]
+        } elseif {$y0 < 1.0 || $y1 > $table_height - 1.0} {
+            set x0 [expr {$x0 + $pin_shift_middle}]
+            set x1 [expr {$x1 + $pin_shift_middle}]
+        }
     }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]

@@ -129,6 +129,37 @@ foreach unit $spare_cluster_units {
 }
 
 # ==============================================================================
+# Groups by the logic that a change would touch
+# ==============================================================================
+
+# One group at the centre of each named register group, so that a gate of a
+# metal-only change there drives a short net: at ss an x1 gate reaches the
+# slew limit at about 90 um of wire (inverter, nand2) or 50 um (the others).
+foreach {name patterns} [expr {[llength $spare_logic_kinds] ? $spare_reach_groups : {}}] {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        set inst_name [string map {\\ ""} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                lassign [$inst getLocation] x y
+                set sum_x [expr {$sum_x + [um $x]}]
+                set sum_y [expr {$sum_y + [um $y]}]
+                incr count
+                break
+            }
+        }
+    }
+    if {!$count} {
+        error "spares: no cells of the group $name"
+    }
+    lassign [region_snap $regions [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
+    spare_block spare_logic_$name [spare_masters $spare_logic_kinds] $x $y $spare_group_width
+    puts [format "spares: group %s by %d cells at %.0f %.0f um" $name $count $x $y]
+}
+
+# ==============================================================================
 # Groups on a grid through every free area
 # ==============================================================================
 

@@ -29,15 +29,19 @@ LEVELS = [
     ("controller",         None),
     ("root drivers",       re.compile(r"^core_(root|side)_driver_")),
     ("roots",              re.compile(r"^core_root_")),
+    ("gate roots",         re.compile(r"^core_gate_root_")),
     ("trunk delay cells",  re.compile(r"^core_trunk_.*_balance_")),
     ("trunks",             re.compile(r"^core_trunk_")),
+    ("gate trunks",        re.compile(r"^core_gate_trunk_")),
     ("branch delay cells", re.compile(r"^core_branch_.*_trim")),
     ("branches",           re.compile(r"^core_branch_")),
     ("leaf buffers",       re.compile(r"^core_leaf_")),
     ("register gates",     None),
+    ("gate buffers",       re.compile(r"^core_gate_buffer_")),
+    ("gated leaf buffers", re.compile(r"^core_gate_leaf_")),
     ("SRAM port gates",    None),
 ]
-TREE_CELL = re.compile(r"^core_(root|side|trunk|branch|leaf)_")
+TREE_CELL = re.compile(r"^core_(root|side|trunk|branch|leaf|gate)_")
 AREA = re.compile(r"^core_(?:root|trunk|branch|leaf)_((?:west|east)_(?:outer|channel\d+)|centre)_")
 
 
