@@ -56,7 +56,7 @@ $(CHECKS)/scan/chains.f: $(BUILD)/place/placed.odb tests/scan/chain_lengths.py
 
 # $(1) netlist, $(2) run folder
 define scan_shift
-	$(call simulate,scan_shift_tb,$(1) tests/scan/scan_shift_tb.sv -f $(CHECKS)/scan/chains.f,$(2))
+	$(call simulate,scan_shift_tb,$(1) $(SOURCE_DIR)/tests/scan/scan_shift_tb.sv -f $(CHECKS)/scan/chains.f,$(2))
 	$(call verdict,$(2),scan shift)
 endef
 
@@ -82,7 +82,7 @@ scan-shift-fails: $(CHECKS)/scan/chains.f
 
 # $(1) RTL files, $(2) run folder
 define xcheck_run
-	$(call simulate,xcheck_tb,$(1) tests/xcheck/xcheck_tb.sv,$(2))
+	$(call simulate,xcheck_tb,$(1) $(SOURCE_DIR)/tests/xcheck/xcheck_tb.sv,$(2))
 	$(call verdict,$(2),xcheck)
 endef
 
@@ -110,7 +110,7 @@ xcheck-fails:
 
 # $(1) design sources, $(2) run folder
 define controller_sim
-	$(call simulate,controller_tb,$(1) tests/controller/controller_tb.sv,$(2))
+	$(call simulate,controller_tb,$(1) $(SOURCE_DIR)/tests/controller/controller_tb.sv,$(2))
 	$(call verdict,$(2),controller)
 endef
 
@@ -168,7 +168,7 @@ define simulate_timed
 	status=0; start=$$SECONDS; \
 	timeout $(SIM_TIMEOUT) poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top controller_timed_tb \
 	    -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(1)/$(DESIGN).v \
-	    +incdir+$(1) tests/controller/controller_timed_tb.sv $(4) \
+	    +incdir+$(1) $(SOURCE_DIR)/tests/controller/controller_timed_tb.sv $(4) \
 	    -sdf_port_wires --sdf-round-to-precision -sdf max:controller_timed_tb.dut=$(2) \
 	    -tchk_report $(3)/timing_checks.rpt > $(3)/sim.log 2> $(3)/sim.err || status=$$?; \
 	echo $$status > $(3)/status; \
