@@ -15,6 +15,15 @@ SHELL  := /bin/bash
 DESIGN := inkster_pdv
 BUILD  := build/flow
 
+# Sources of the testbenches and models that the checks simulate: the
+# checkout, or a derivative's built copy
+SOURCE_DIR := .
+
+# Settings of a derivative block, which flow/settings sources after its own:
+# empty for the block itself
+FLOW_BLOCK_SETTINGS ?=
+export FLOW_BLOCK_SETTINGS
+
 # Outputs of the checks, and the sign-off configuration of the layout in BUILD
 CHECKS         := build
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -45,6 +54,7 @@ SRAM_LIB  := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 include tools/tools.mk
 include tools/sim.mk
 include eco/eco.mk
+include pdv4/pdv4.mk
 include tests/wrap/wrap.mk
 
 # Routed delays and clock leaves of one corner, from a copy of the routed
@@ -64,8 +74,8 @@ $(TIMED_DIR)/%/$(DESIGN).sdf: $(BUILD)/final/$(DESIGN).def scripts/write_sdf.tcl
 # $(1): input files, $(2): words that count too
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@D) changed"; fi
 endef
 
 .PHONY: FORCE
@@ -91,7 +101,7 @@ synth: $(BUILD)/synth/$(DESIGN).v
 
 $(BUILD)/synth/inputs.sha256: FORCE $(SRAM_LEF) $(SRAM_LIB)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or names none"; exit 1; }
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SDC_INCLUDES) tools/synth.tcl flow/settings $(SRAM_LEF) $(SRAM_LIB) $(SLOW_LIB) $(CELL_LEFS),$(TOOL_VERSIONS) $(RTL_FILES) $(SDC_FILES))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SDC_INCLUDES) tools/synth.tcl flow/settings $(FLOW_BLOCK_SETTINGS) $(SRAM_LEF) $(SRAM_LIB) $(SLOW_LIB) $(CELL_LEFS),$(TOOL_VERSIONS) $(RTL_FILES) $(SDC_FILES))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(@D)/stages
@@ -100,10 +110,21 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	$(call elaborate,$(@D)/files.txt,$(@D)/hierarchy.v) 2> $(@D)/elaborate.log
 	$(call synthesis_finished,$(@D))
 
+# Cells per unit, from a synthesis of the same sources with every unit kept
+# apart (the flow's netlist is flat)
+.PHONY: units
+
+units:
+	mkdir -p $(CHECKS)/units
+	printf '%s\n' $(RTL_FILES) > $(CHECKS)/units/files.txt
+	$(call synthesize_units,$(CHECKS)/units/files.txt,$(SDC_FILES),$(CHECKS)/units)
+	grep -E '^=== |cells$$' $(CHECKS)/units/units.rpt | paste - - | awk '{print $$2, $$4}' > $(CHECKS)/units/units_summary.txt
+	cat $(CHECKS)/units/units_summary.txt
+
 # Floorplan: outline, SRAMs, rows, blockages, pins, taps, power grid, scan flops
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
-FLOORPLAN_SCRIPTS := flow/settings flow/setup.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl \
+FLOORPLAN_SCRIPTS := flow/settings $(FLOW_BLOCK_SETTINGS) flow/setup.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl \
                      flow/scan_swap.tcl flow/read_registers.tcl flow/pins.txt
 
 $(BUILD)/floorplan/inputs.sha256: FORCE $(BUILD)/synth/$(DESIGN).v
@@ -117,7 +138,7 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha256
 # Placement: global placement, scan chains, repair, legal placement, checks
 place: $(BUILD)/place/placed.odb
 
-PLACE_SCRIPTS := flow/settings flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl scripts/hierarchy.tcl \
+PLACE_SCRIPTS := flow/settings $(FLOW_BLOCK_SETTINGS) flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl scripts/hierarchy.tcl \
                  flow/place.tcl flow/place_reports.tcl flow/spares.tcl flow/clock_tree.tcl
 
 $(BUILD)/place/inputs.sha256: FORCE $(BUILD)/floorplan/floorplan.odb
@@ -134,7 +155,7 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha256
 # Clock trees and timing repair at both corners
 cts: $(BUILD)/cts/cts.odb
 
-CTS_SCRIPTS := flow/settings flow/setup.tcl flow/corners.tcl flow/legalize.tcl flow/summary.tcl flow/clock_tree.tcl flow/cts.tcl
+CTS_SCRIPTS := flow/settings $(FLOW_BLOCK_SETTINGS) flow/setup.tcl flow/corners.tcl flow/legalize.tcl flow/summary.tcl flow/clock_tree.tcl flow/cts.tcl
 FAST_LIB    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 $(BUILD)/cts/inputs.sha256: FORCE $(BUILD)/place/placed.odb
@@ -150,7 +171,7 @@ route: $(BUILD)/route/route.odb
 
 ROUTE_ALLOW_OVERFLOW ?= 0
 
-ROUTE_SCRIPTS := flow/settings flow/setup.tcl flow/corners.tcl flow/legalize.tcl flow/summary.tcl flow/clock_tree.tcl flow/route.tcl
+ROUTE_SCRIPTS := flow/settings $(FLOW_BLOCK_SETTINGS) flow/setup.tcl flow/corners.tcl flow/legalize.tcl flow/summary.tcl flow/clock_tree.tcl flow/route.tcl
 
 $(BUILD)/route/inputs.sha256: FORCE $(BUILD)/cts/cts.odb
 	$(call stamp,$(BUILD)/cts/cts.odb $(SDC_FILES) $(SDC_INCLUDES) $(ROUTE_SCRIPTS),$(TOOL_VERSIONS) $(ROUTE_ALLOW_OVERFLOW))
@@ -162,7 +183,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 # Fill, final database, netlist and parasitics
 final: $(BUILD)/final/$(DESIGN).def
 
-FINAL_SCRIPTS := flow/settings flow/setup.tcl flow/corners.tcl flow/summary.tcl flow/finish.tcl flow/extract.tcl
+FINAL_SCRIPTS := flow/settings $(FLOW_BLOCK_SETTINGS) flow/setup.tcl flow/corners.tcl flow/summary.tcl flow/finish.tcl flow/extract.tcl
 
 $(BUILD)/final/inputs.sha256: FORCE $(BUILD)/route/route.odb
 	$(call stamp,$(BUILD)/route/route.odb $(SDC_FILES) $(SDC_INCLUDES) $(FINAL_SCRIPTS),$(TOOL_VERSIONS))
@@ -558,14 +579,35 @@ SIGNOFF_STEPS := handoff signoff-full clock-report clock-budget clock-report-fai
                  scan-shift-final scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-final controller-sim-fails \
                  controller-sim-timed controller-sim-timed-fails proof proof-fails check-floorplan-final gray-skew-final \
                  handoff-sdc-compare handoff-sdc-compare-corners lef-compare lef-compare-fails wrap-sim wrap-sim-fails wrap-sim-final \
-                 $(ECO_SIGNOFF_STEPS)
+                 $(ECO_SIGNOFF_STEPS) release-defs-equal spare-reach-release
+
+# The block with ECO 2 and the derivative run side by side, each chain's
+# steps in turn, once the patched sources that both read are built
+SIGNOFF_LOGS := build/signoff_steps
+
+.PHONY: signoff-chain
+
+signoff-chain:
+	@for step in $(STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then echo "passed $$step"; \
+	    else echo "failed $$step"; fi; \
+	    tail -n 25 $(SIGNOFF_LOGS)/$$step.log; \
+	done
 
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
-	done; \
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory pdv4-source
+	@$(MAKE) --no-print-directory signoff-chain STEPS="$(SIGNOFF_STEPS)" > $(SIGNOFF_LOGS)/block.txt 2>&1 & \
+	$(MAKE) --no-print-directory signoff-chain STEPS="$(PDV4_SIGNOFF_STEPS)" > $(SIGNOFF_LOGS)/pdv4.txt 2>&1 & \
+	wait; \
+	cat $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt; \
+	grep -h '^failed ' $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt | sed 's/^failed \(.*\)/signoff: \1 failed/'; \
+	passed=$$(cat $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt | grep -c '^passed '); \
+	failed=$$(cat $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt | grep -c '^failed '); \
+	steps=$$(echo $(SIGNOFF_STEPS) $(PDV4_SIGNOFF_STEPS) | wc -w); \
+	test $$((passed + failed)) -eq $$steps || { echo "signoff: $$((passed + failed)) of $$steps steps reported"; exit 1; }; \
+	grep -h '^SIGNOFF ' build/signoff/full.log build/eco/signoff/full.log build/pdv4/signoff/full.log || true; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -625,6 +667,35 @@ check-floorplan-gates-fails: $(BUILD)/place/placed.odb
 
 # Layout picture of the routed block
 picture: $(BUILD)/picture/$(DESIGN).png
+
+# Distance from the registers that a later change would touch to the nearest
+# free spare of each kind, held to each kind's reach
+.PHONY: spare-reach spare-reach-release
+
+spare-reach: $(BUILD)/final/$(DESIGN).def
+	mkdir -p $(CHECKS)/spare_reach
+	rm -f $(CHECKS)/spare_reach/spare_reach.rpt
+	REACH_DEF=$< REACH_REPORT=$(CHECKS)/spare_reach/spare_reach.rpt \
+	    openroad -no_splash -exit scripts/spare_reach.tcl > $(CHECKS)/spare_reach/spare_reach.log 2>&1 \
+	    || { grep -A 40 '^spare-reach: FAIL' $(CHECKS)/spare_reach/spare_reach.log; exit 1; }
+	grep '^spare-reach: PASS' $(CHECKS)/spare_reach/spare_reach.rpt
+
+# The check must fail on release 2.0's routed layout, whose spares stand on a
+# grid 100 um or more from the logic that ECO 2 changed, for distances alone.
+# The path is fixed, since BUILD and DESIGN name the derivative's layout in
+# its own make, where its settings give the groups held here.
+SPARE_REACH_RELEASE_DEF := build/flow/final/inkster_pdv.def
+
+spare-reach-release: $(SPARE_REACH_RELEASE_DEF) $(SRAM_LEF)
+	mkdir -p $(CHECKS)/spare_reach/release
+	rm -f $(CHECKS)/spare_reach/release/spare_reach.rpt
+	if REACH_DEF=$< REACH_REPORT=$(CHECKS)/spare_reach/release/spare_reach.rpt \
+	    openroad -no_splash -exit scripts/spare_reach.tcl > $(CHECKS)/spare_reach/release/spare_reach.log 2>&1; then \
+	    echo "spare-reach-release: the check passed release 2.0's layout"; exit 1; fi
+	grep -qE '^spare-reach: FAIL distances over the reach [1-9][0-9]*, patterns without a cell 0, kinds without a free spare 0$$' \
+	    $(CHECKS)/spare_reach/release/spare_reach.rpt
+	echo "spare-reach-release: the check failed on release 2.0's layout, as it must:"
+	grep -A 8 '^Worst distance by kind' $(CHECKS)/spare_reach/release/spare_reach.rpt
 
 # Picture of the routed block with its clock gates and spare cells marked,
 # 400 px wide, for the README and the run records
@@ -698,7 +769,7 @@ gray-skew: $(BUILD)/place/placed.odb
 # Each step runs even if an earlier one failed, so that one CI run shows them all
 CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails check-floorplan-gates-fails \
             scan-shift scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-fails proof proof-fails gray-skew \
-            wrap-sim wrap-sim-fails eco-bench once once-release
+            wrap-sim wrap-sim-fails eco-bench once once-release $(PDV4_CI_STEPS)
 
 ci:
 	@passed=0; failed=0; \

@@ -8,7 +8,7 @@
 # include generated from it forces their D pins for one clock edge.
 
 WRAP       = $(CHECKS)/wrap
-WRAP_BENCH = model/pdv_model_pkg.sv tb/pdv_frame_pkg.sv tests/wrap/wrap_tb.sv
+WRAP_BENCH = $(SOURCE_DIR)/model/pdv_model_pkg.sv $(SOURCE_DIR)/tb/pdv_frame_pkg.sv $(SOURCE_DIR)/tests/wrap/wrap_tb.sv
 
 .PHONY: wrap-sim wrap-sim-fails wrap-sim-synth wrap-sim-final
 
