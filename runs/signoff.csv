@@ -16,6 +16,23 @@ inkster_pdv,setup_slack_ns,0.383713
 inkster_pdv,synth_cells,34823
 inkster_pdv,timed_endpoints,72368
 inkster_pdv,wire_length_um,2.98656e+06
+inkster_pdv4,bench_correction_error_ns,10
+inkster_pdv4,bench_delay_error_ns,11
+inkster_pdv4,bench_release_latency_cycles,9
+inkster_pdv4,bench_throughput_permille,1000
+inkster_pdv4,cell_area_um2,669964
+inkster_pdv4,core_area_um2,3.96971e+06
+inkster_pdv4,die_area_um2,4.05727e+06
+inkster_pdv4,excepted_endpoints,4720
+inkster_pdv4,exceptions,41
+inkster_pdv4,hold_slack_ns,0.106037
+inkster_pdv4,max_delays_ns,73.9
+inkster_pdv4,period_ns,12.8
+inkster_pdv4,power_mw,108.575
+inkster_pdv4,setup_slack_ns,0.37724
+inkster_pdv4,synth_cells,39296
+inkster_pdv4,timed_endpoints,75674
+inkster_pdv4,wire_length_um,3.17577e+06
 inkster_pdv_eco1,bench_correction_error_ns,10
 inkster_pdv_eco1,bench_delay_error_ns,10
 inkster_pdv_eco1,bench_release_latency_cycles,9
