@@ -571,3 +571,157 @@ showed no fault. The findings are given in the following table.
      - 90 um, with its reason; no cluster lies within it, so no spare
        changed.
      - flow/eco2.tcl, run 33 (same layout)
+
+7. Review of the four-flow derivative
+=====================================
+
+The derivative inkster_pdv4 (plan, section 15, and interface specification,
+section 13) was reviewed before its first full layout pass by a reviewer given
+only the requirements, the plan and the specification. The reviewer worked
+through the heads of flows 1 to 3 eligible in one cycle, with equal targets
+and across the wrap, three flows on one profile SRAM in MODE 2 and MODE 3,
+the 24 slots full with four flows active, several rules matching one frame,
+the register map of flows 2 and 3 and the words reserved at FLOWS = 2, the
+wider flow selects at ss, a gate over a buffered subtree in shift and
+capture, the insertion delay across the wider die, the static IR drop and the
+spare check's reach. The rule priority and the register map held no fault.
+The findings are given in the following table. Runs 34 to 39 are the
+derivative's layouts (runs/34-pdv4.rst), and the bench runs named are those of
+the derivative's design description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D4-1
+     - Heads that become eligible while the port sends an earlier frame: the
+       specification gave no cycle for the next release, so a head reaching
+       its target in the last cycles of that frame had no fixed place in the
+       order.
+     - serious
+     - Specification 13.4 says that the next release is taken once the buffer
+       has read the earlier frame's last word, and leaves the order free for
+       a head that becomes eligible within the last 8 cycles of that frame.
+     - bench run release_order (heads eligible during a frame held on tx by
+       tready, equal targets, carries of the core time)
+   * - D4-2
+     - The round robin's state after a core reset was given for four flows
+       only.
+     - minor
+     - Section 5.2 gives it for every FLOWS: the search starts at flow 0.
+     - bench run release_order (first release after a core reset)
+   * - D4-3
+     - A FLOW_MODE, FLOW_SEED or FLOW_LENGTH write meeting the commit's
+       write-back of the same flow, or of another flow, could be lost.
+     - serious
+     - None in the documents: section 10 allows the write to apply to the
+       frame or not, never to be lost.
+     - bench runs once, draw_sweep (writes swept across a draw)
+   * - D4-4
+     - One delayed flow can hold all 24 slots and drop every other frame of
+       its direction.
+     - minor
+     - The behaviour follows the requirements; the integration datasheet
+       states the holding rule.
+     - bench run buffer (slots full), integration datasheet section 10
+   * - D4-5
+     - The release compare and the four-way pick had no timing figure at four
+       flows.
+     - serious
+     - Timed on the layouts.
+     - sign-off slack, run 39 (section 15.7 of the plan)
+   * - D4-6
+     - The flow selects on the draw path are new at four flows.
+     - minor
+     - Timed on the layouts.
+     - sign-off slack, run 39
+   * - D4-7
+     - The gate's load in section 15.4 (leaf buffers spread over the table)
+       would break the slew limit and the insertion delay.
+     - serious
+     - As the reviewer expected, repair put two buffers after each gate (run
+       34, 3.881 ns). Section 15.4 now gives the structure built: two buffers
+       beside each gate, each driving 4 leaf buffers halfway to their
+       registers.
+     - clock report, runs 34 to 39
+   * - D4-8
+     - The insertion delay and skew of the derivative were not derived.
+     - serious
+     - Read on each layout; run 39 gives 3.460 ns and 0.454 ns at ss against
+       3.5 and 0.6 ns.
+     - clock report and sign-off's clock check, run 39
+   * - D4-9
+     - The plan did not say where the balance cells of a gated subtree go.
+     - minor
+     - The gated subtrees take none; their arrivals are read with the rest,
+       and the skew holds.
+     - clock report, run 39
+   * - D4-10
+     - Scan links between registers of different gates rest on the spread of
+       the subtrees.
+     - minor
+     - Hold is repaired on the built tree.
+     - sign-off hold in shift at ff, run 39
+   * - D4-11
+     - A check that reads only a gate's direct loads passes behind a gate that
+       drives buffers.
+     - minor
+     - The floorplan check traces each register's clock back through buffers
+       and gates; its failure case puts a synchronizer behind a gate's leaf
+       buffer on the routed layout.
+     - ``make pdv4-check-floorplan-subtree-fails``, controller simulations
+       with routed delays
+   * - D4-12
+     - The static IR drop of the wider die was not estimated.
+     - minor
+     - Read by sign-off.
+     - sign-off's IR check, run 39
+   * - D4-13
+     - The spare check measures from each group's centre, where the spares are
+       placed, so it passes nearly by construction; nets that an existing x1
+       gate drives out to a spare reach 50 um whatever the spare's kind.
+     - serious
+     - The check reads the final placement, after repair and legalization,
+       and fails on run 31. A replay of an ECO on the derivative was not made.
+     - ``make pdv4-spare-reach``, ``make spare-reach-release``; open in the
+       README
+   * - D4-14
+     - No verification plan for the logic that exists only at three or more
+       flows.
+     - serious
+     - Plan section 15.6 gives the derivative's sign-off and bench runs.
+     - sign-off configuration inkster_pdv4: bench, coverage, mutants and
+       gate-level runs
+   * - D4-15
+     - The kept-out area did not reproduce from the text.
+     - minor
+     - Section 15.2 gives the flow's own count.
+     - floorplan stage's report; utilization 45.6% on run 39
+   * - D4-16
+     - Channel widths and die area disagreed between sections 6.4 and 15.2.
+     - minor
+     - Section 15.2 names the source of each width, and the die area is
+       4,057,272 um2.
+     - plan section 15.2
+   * - D4-17
+     - The unit table did not add up.
+     - minor
+     - Corrected; the rows add up to the whole design, and the spread of an
+       unchanged unit between two syntheses is given.
+     - ``make units``, ``make pdv4-units``
+   * - D4-18
+     - Sections 15.4 and 12.7 disagreed on the gate structure.
+     - minor
+     - Section 15.4 gives the structure built and why it differs.
+     - plan section 15.4
+   * - D4-19
+     - Chain lengths and exception counts were the block's.
+     - minor
+     - The test protocol and the integration datasheet give the derivative's
+       chains.
+     - scan shift simulation on run 39's netlist

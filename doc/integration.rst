@@ -378,3 +378,130 @@ block's constraints pick near the mean clock arrival at each corner. Loaded
 the other way round, the port slacks differ from the block's by up to 0.014
 ns. Each file, timed as it is meant, gives the block's port slacks within 1 ps
 (``make handoff-sdc-compare`` and ``handoff-sdc-compare-corners``).
+
+10. Four-flow derivative inkster_pdv4
+=====================================
+
+``inkster_pdv4`` is the block as handed off in release 2.1 at FLOWS = 4, for a
+chip that needs four flows a direction. Its ports, port groups, edges, clocks,
+resets, modes, budgets and test scheme are the block's, and its registers and
+behaviour at four flows are given in the Inkster-PDV interface
+specification, section 13. It is laid out in an outline of its own, with the
+clock gates over buffered subtrees and the spare groups by the logic of the
+design plan, section 15. Every figure in this section comes from its layout,
+run 39, and the views in ``handoff/inkster_pdv4/`` are written from it by
+``make pdv4-handoff``. Its main figures are given in the following table.
+
+==================================  ==========================================
+Figure                              Value
+==================================  ==========================================
+die                                 2,094.40 x 1,937.20 um (4,057,272 um2)
+core                                2,081.96 x 1,906.72 um
+cells                               39,304 after synthesis; 669,964 um2 routed (no SRAMs, taps or fill), 852 spare and tie cells among them
+signal pins                         301, on the block's edges
+supply                              VDD and VSS, 1.80 V nominal
+power, bench workload at tt         108.6 mW (estimate, 5 mW per SRAM)
+static IR drop, each rail fed at    0.200% VDD, 0.210% VSS (estimate)
+both edges
+timing corners                      ss_100C_1v60 and ff_n40C_1v95
+==================================  ==========================================
+
+10.1 Pins and power grid
+------------------------
+
+The pins stand on the same edges and in the same order as the block's. The
+west pins keep their places, the east pins move with the east edge (66.24 um
+further east), and the north and south pins move 33.12 um east, so that the
+clock pins stay over the middle of the die. The pin groups are given in the
+following table, printed by ``scripts/pin_table.py`` from run 39's routed DEF.
+
+=====  ==================  =====  ====  =========  ========
+Edge   Group               Layer  Pins  From (um)  To (um)
+=====  ==================  =====  ====  =========  ========
+north  register requests   met2   73    864.11     981.87
+north  register responses  met2   41    889.87     966.23
+north  time reference      met2   2     862.27     863.19
+north  clocks              met2   4     1,037.07   1,057.77
+north  resets              met2   3     922.07     931.27
+west   port A receive      met3   40    41.14      1,384.82
+west   port A transmit     met3   40    438.26     944.18
+east   port B receive      met3   40    41.14      1,376.66
+east   port B transmit     met3   40    729.30     945.54
+south  test inputs         met2   10    862.27     914.71
+south  test outputs        met2   8     1,042.59   1,056.39
+=====  ==================  =====  ====  =========  ========
+
+The clock pins core_clk, ts_clk, axi_clk and scan_clk stand at 1,037.07,
+1,043.97, 1,050.87 and 1,057.77 um on the north edge. The power grid is the
+block's, over the wider die, and its met5 straps end on the west and east
+edges at the block's positions (section 6.1), 70 for each net on each edge.
+
+10.2 Port timing
+----------------
+
+The Liberty models of run 39, written as in section 4, give the figures in
+the following table at a clock and data transition of 0.1 ns and an output
+load of 0.020 pF.
+
+==================  ==========  ===================  ===================  ===================  ===================
+Group               Clock       Setup (ns), ss / ff  Hold (ns), ss / ff   Clock to out min,    Clock to out max,
+                                                                          ss / ff (ns)         ss / ff (ns)
+==================  ==========  ===================  ===================  ===================  ===================
+port A receive      core_clk    2.790 / 0.886        1.936 / 0.757        4.247 / 1.501        4.385 / 1.529
+port A transmit     core_clk    2.140 / 0.667        1.829 / 0.721        4.130 / 1.471        4.839 / 1.677
+port B receive      core_clk    2.916 / 0.886        2.140 / 0.772        4.583 / 1.620        4.705 / 1.633
+port B transmit     core_clk    2.761 / 0.716        1.825 / 0.713        4.440 / 1.581        5.417 / 1.908
+register requests   axi_clk     0.616 / 0.073        2.277 / 0.890        \-                   \-
+register responses  axi_clk     \-                   \-                   4.038 / 1.462        4.518 / 1.616
+time reference      ts_clk      -0.633 / -0.297      1.423 / 0.533        \-                   \-
+resets              own clock   -1.789 / -0.635      \-                   \-                   \-
+==================  ==========  ===================  ===================  ===================  ===================
+
+The ss model gives core_clk a minimum period of 12.045 ns, axi_clk 10.556 ns
+and ts_clk 8.426 ns. The clock reaches the registers 0.550 to 3.258 ns after
+the core_clk pin in the ss model, so the port figures above count against a
+later clock than the block's.
+
+10.3 Slots at four flows
+------------------------
+
+The 24 slots of each direction are shared by its flows, with no limit for one
+flow. A frame holds its slot from its first word on rx until it has left on
+tx (interface specification, section 10.4), so the flows of a direction
+together must hold fewer than 24 frames at a time: the sum over the flows of
+the frame rate times the time a frame is held, its delay and its own length
+on each port, must stay under 24. One flow with a long delay can otherwise
+take every slot, and frames of every flow of the direction, flow 0 included,
+are then dropped as full and counted (section 4.1 there).
+
+10.4 Test
+---------
+
+The derivative's chains have the block's pins and domains, with the lengths
+of the following table, traced in run 39's routed netlist by
+``scripts/scan_chains.py`` and confirmed by the scan shift simulation.
+
+=====  ======  =========================  ========
+Chain  Domain  Pins                       Length
+=====  ======  =========================  ========
+0      core    scan_in[0], scan_out[0]    1,773
+1      core    scan_in[1], scan_out[1]    1,772
+2      core    scan_in[2], scan_out[2]    1,772
+3      core    scan_in[3], scan_out[3]    1,771
+4      core    scan_in[4], scan_out[4]    1,772
+5      core    scan_in[5], scan_out[5]    1,772
+6      ts      scan_in[6], scan_out[6]    783
+7      axi     scan_in[7], scan_out[7]    316
+=====  ======  =========================  ========
+
+The eight chains hold 11,731 cells in all.
+
+10.5 Hand-off views
+-------------------
+
+``make pdv4-handoff`` writes the views of section 9 for the derivative, and
+``handoff/inkster_pdv4/`` holds its LEF, its Liberty at each corner and its
+constraints for each mode and corner. Sign-off compares them with the views
+built from the checkout, and each mode's constraints give the layout's port
+slacks within 1 ps (``make pdv4-handoff-sdc-compare`` and
+``pdv4-handoff-sdc-compare-corners``, 1,818 port slacks).

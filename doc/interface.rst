@@ -21,7 +21,8 @@ block.
 
 The parameter ``FLOWS`` sets the number of flows per direction. It may be 2 to
 6 and is 2 in the delivered block, the value that brings the block nearest its
-planned size of 38,000 cells. Register PARAMS reports it.
+planned size of 38,000 cells. Register PARAMS reports it. The derivative
+``inkster_pdv4``, built with FLOWS = 4, is given in section 13.
 
 2. Ports
 ========
@@ -365,7 +366,9 @@ the next wrap, so its flow stopped and its later frames were dropped as the
 buffer filled.
 
 When the heads of several flows are eligible in one cycle, they are released
-round robin, starting with the flow after the one released last.
+round robin, starting with the flow after the one released last. After a core
+reset the search starts at flow 0, as if flow FLOWS - 1 had been released
+last.
 
 5.3 Release latency
 -------------------
@@ -698,7 +701,7 @@ Both direction blocks hold the registers in the following table, by offset from
 0x1000 (AB) or 0x2000 (BA). Per-flow registers exist for the flows given, and
 the other flow numbers in their range are reserved. For FLOWS = 2 the flow rule
 is at 0x048 to 0x04C, the flow settings at 0x120 to 0x12C and FLOW_ASYM at 0x340
-to 0x344.
+to 0x344. Section 13.2 gives the addresses for FLOWS = 4.
 
 =============  ================  =====  =====  ==========  ==========================================
 Offset         Name              Bits   Type   Reset       Content
@@ -1014,3 +1017,208 @@ inputs are held still from before the first shift edge of a load to the end of
 its capture. The tester's steps with their timing, the pulses of each bit
 combination and the chain lengths of the released netlist are given in the
 Inkster-PDV test protocol.
+
+13. Four-flow derivative inkster_pdv4
+=====================================
+
+The derivative ``inkster_pdv4`` is Inkster-PDV built with FLOWS = 4. Its top is
+the top of ``inkster_pdv`` under its own name, with 4 as the parameter's
+default, and its function is that of REVISION 2 (section 9.3), in which MODE 3
+is sequence once. Its ports, prefixes, edges, clocks and budgets are those of
+section 2, and its resets, modes and test scheme those of sections 11 and 12.
+It holds the same eight 512 x 32 SRAMs, the profile SRAM and three buffer banks
+of each direction.
+
+Every rule of sections 3 to 10 holds with FLOWS = 4. Each direction has flow 0
+and three delayed flows, 1 to 3, and its 24 buffer slots are shared by all four
+(section 10.4).
+
+13.1 Identification
+-------------------
+
+The read-only values that identify a build are given in the following table.
+Only PARAMS differs between the two builds.
+
+=======  ==========  ============  ============
+Address  Name        inkster_pdv   inkster_pdv4
+=======  ==========  ============  ============
+0x0000   ID          0x50445631    0x50445631
+0x0004   PARAMS      0x00001802    0x00001804
+0x000C   REVISION    2             2
+0x1304   LATENCY     17            17
+0x2304   LATENCY     17            17
+=======  ==========  ============  ============
+
+PARAMS holds FLOWS in bits 3:0 and the 24 slots (0x18) in bits 15:8, and its
+other bits are 0.
+
+13.2 Flow registers
+-------------------
+
+The per-flow registers of both directions are given with their addresses in the
+following table. Their fields, access types and reset values are those of
+section 9.6. Flow 0 has FLOW_ASYM but no rule and no settings.
+
+===========  =========  ========  ========  ========  ========
+Register     Direction  Flow 0    Flow 1    Flow 2    Flow 3
+===========  =========  ========  ========  ========  ========
+FLOW_MATCH   AB         none      0x1048    0x1050    0x1058
+FLOW_MATCH   BA         none      0x2048    0x2050    0x2058
+FLOW_TYPES   AB         none      0x104C    0x1054    0x105C
+FLOW_TYPES   BA         none      0x204C    0x2054    0x205C
+FLOW_MODE    AB         none      0x1120    0x1140    0x1160
+FLOW_MODE    BA         none      0x2120    0x2140    0x2160
+FLOW_BASE    AB         none      0x1124    0x1144    0x1164
+FLOW_BASE    BA         none      0x2124    0x2144    0x2164
+FLOW_LENGTH  AB         none      0x1128    0x1148    0x1168
+FLOW_LENGTH  BA         none      0x2128    0x2148    0x2168
+FLOW_SEED    AB         none      0x112C    0x114C    0x116C
+FLOW_SEED    BA         none      0x212C    0x214C    0x216C
+FLOW_ASYM    AB         0x1340    0x1344    0x1348    0x134C
+FLOW_ASYM    BA         0x2340    0x2344    0x2348    0x234C
+===========  =========  ========  ========  ========  ========
+
+The per-flow offsets of section 9.6 take flow numbers 0 to 7. The words of the
+flows that a build does not have are reserved, as the following table gives by
+offset from 0x1000 (AB) or 0x2000 (BA), for the rule (FLOW_MATCH, FLOW_TYPES),
+the settings (FLOW_MODE to FLOW_SEED) and FLOW_ASYM. Offset 0x100, at the place
+of flow 0's FLOW_MODE, is DG_QUEUED in both builds.
+
+====  ============  ==============  =========  =================
+Flow  Rule          Settings        FLOW_ASYM  Reserved at FLOWS
+====  ============  ==============  =========  =================
+0     0x040, 0x044  0x104 to 0x10C  none       2 and 4
+1     none          none            none       neither
+2     0x050, 0x054  0x140 to 0x14C  0x348      2
+3     0x058, 0x05C  0x160 to 0x16C  0x34C      2
+4     0x060, 0x064  0x180 to 0x18C  0x350      2 and 4
+5     0x068, 0x06C  0x1A0 to 0x1AC  0x354      2 and 4
+6     0x070, 0x074  0x1C0 to 0x1CC  0x358      2 and 4
+7     0x078, 0x07C  0x1E0 to 0x1EC  0x35C      2 and 4
+====  ============  ==============  =========  =================
+
+A read of a reserved word returns 0 with OKAY, and a write to it is ignored and
+gets OKAY, as at every reserved word of a direction block (section 9.1). Like
+every direction address, a reserved word gets SLVERR while the core domain is
+in reset (sections 8.2 and 11.2). Note that a write to a word of flow 2 or 3,
+which ``inkster_pdv`` ignores, takes effect in ``inkster_pdv4``, so software
+should read PARAMS before it sets up flows.
+
+13.3 Flow match
+---------------
+
+A PTP frame goes to the lowest flow whose rule it matches (section 4.3). With
+the rules of flows 1 to 3 the outcome is as the following table gives.
+
+=====================================  ====
+Rules that the frame matches           Flow
+=====================================  ====
+flow 1's, with or without any other    1
+flow 2's, with or without flow 3's     2
+flow 3's alone                         3
+none                                   0
+=====================================  ====
+
+A frame that is not PTP goes to flow 0. Flows 4 to 7 have no rules, so no frame
+is given to them.
+
+13.4 Release order
+------------------
+
+When the heads of several flows are eligible in one cycle, they are released
+round robin, starting with the flow after the one released last (section 5.2).
+With four flows the search order is that of the following table. Each release
+takes the first eligible head in the order, and a head passed over stays
+eligible for a later release. After a core reset the search starts at flow 0,
+as if flow 3 had been released last. Frames leave a tx port in the order of
+their release.
+
+======================  ============
+Flow released last      Search order
+======================  ============
+0                       1, 2, 3, 0
+1                       2, 3, 0, 1
+2                       3, 0, 1, 2
+3, or none since reset  0, 1, 2, 3
+======================  ============
+
+The order depends on the flow numbers alone. A release target decides only
+whether its head is eligible, by the signed compare of section 5.2, so heads
+with equal targets are ordered like any others, and so are heads whose targets
+lie on either side of the wrap of the core time value. Heads are eligible
+together when they reach their targets in one cycle, or when they reach them
+while the port is still busy with an earlier frame, which a low tx tready can
+prolong. The next release is taken once the buffer has read the earlier
+frame's last word, which can be up to 8 words before that word leaves tx. For
+a head that becomes eligible within the last 8 cycles of the earlier frame on
+tx, the order is free: it may be released in that round or wait for the next
+one. The following table gives examples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Heads eligible together
+     - Flow released last
+     - Release order
+   * - flows 1, 2 and 3, equal targets
+     - 0
+     - 1, 2, 3
+   * - flows 1, 2 and 3, equal targets
+     - 2
+     - 3, 1, 2
+   * - flow 3 with T = 2^64 - 0x3E80000 (1 us before the wrap) and flow 1
+       with T = 0x3E80000 (1 us after it)
+     - 0
+     - 1, 3
+   * - the same two heads
+     - 2
+     - 3, 1
+
+In the last two rows flow 3's target comes first in time and flow 1's is the
+smaller value, and neither decides the order. With the same two targets and
+nothing ahead, each head is released when it becomes eligible, so flow 3
+leaves first.
+
+13.5 Delay generator
+--------------------
+
+Each of flows 1 to 3 takes its delay by the MODE in its own FLOW_MODE (section
+6). The three flows of a direction share the 512 entries of its profile SRAM,
+where entry i is at 0x1800 + 4i (AB) or 0x2800 + 4i (BA). The entries that a
+flow reads are given in the following table, modulo 512.
+
+======  ============================================================
+MODE    Entries read
+======  ============================================================
+0       none
+1, 3    BASE to BASE + LENGTH - 1, with LENGTH clamped as in section 6
+2       BASE to BASE + 2^K - 1, with K clamped to 9
+======  ============================================================
+
+The ranges of different flows may overlap, coincide or wrap past entry 511, and
+no setting of one flow limits another. Each flow has its own position p and its
+own PRNG state. A frame's draw reads one entry and steps only its own flow's
+position or state, and no frame writes the profile. Flows on shared entries
+therefore draw independently, and a frame takes the delay that it would take if
+the other flows carried no frames, with the same profile contents. With flow 1
+in MODE 2 and flow 2 in MODE 3 over the same entries, for example, flow 1's
+frames follow flow 1's PRNG sequence, and flow 2's frames play flow 2's entries
+once and then hold on the last, however the frames of the two flows interleave.
+The committed frames of a direction draw one at a time, in the order of their
+last words on rx, so two flows never draw in one cycle.
+
+Independent draws need not differ. Every flow steps its PRNG state in the same
+way, so two flows in MODE 2 with equal K and BASE whose states are equal, as
+after a core reset or after writes of one value to both FLOW_SEED registers,
+give their n-th frames from then on the same entry. Different FLOW_SEED values
+start them from different states.
+
+Writes during traffic follow section 10.1 for each frame on its own. A write to
+a profile entry applies to the frames of every flow that reads the entry, each
+frame by the rule of section 10.1 against the cycle of its own last word. A
+write to FLOW_MODE, FLOW_BASE, FLOW_LENGTH or FLOW_SEED of one flow changes the
+draws of that flow alone, and never the delay of another flow's frame.
+
+The two directions have their own profile SRAMs and flow registers, so flow f
+of AB and flow f of BA share nothing.

@@ -1660,3 +1660,280 @@ about 50 to 90 um of the changed logic, or spares of more drive, which a
 next base layout can give by placing groups by the logic that a change would
 touch, the flow registers among them, rather than on a grid (section 13).
 
+
+15. Four-flow derivative
+========================
+
+15.1 Function and size
+----------------------
+
+The block is built with FLOWS = 2 (section 6.4). A chip that needs four flows
+a direction takes the derivative ``inkster_pdv4``: the function of the block
+as handed off in release 2.1 (release 2.0's RTL with ECO 2's patch, so MODE 3
+is sequence once and REVISION reads 2) at FLOWS = 4, laid out from the start
+in an outline of its own. Its top is the block's top under its own name, with
+the parameter's default set to 4, written by the build from the patched copy.
+Every instance path below the top is then the block's, so the constraints,
+the flow's settings and the project's checks name the same cells, and the
+block's own RTL does not change. Ports, clocks, modes, budgets, the eight
+512 x 32 SRAMs and the test scheme are the block's. The interface
+specification, section 13, gives what differs at the registers and ports.
+
+The first synthesis of the derivative gave 39,304 cells, 11,749 of them
+registers, against the 41,600 planned for four flows (section 6.4 measured
+41,606 on the RTL of run 01, which has changed since). The cell area without the SRAMs is 442,962
+um2, 1.109 times the block's 399,508 um2. The following table gives the
+cells of each unit, from a synthesis of the same sources with every unit
+kept apart (``make units`` and ``make pdv4-units``).
+
+=========================  ===========  ===========
+Unit                       FLOWS = 2    FLOWS = 4
+=========================  ===========  ===========
+delay generator, each      5,592        7,188
+                           5,550        7,143
+rewriter, each             5,370        5,557
+                           5,327        5,575
+parser, each               2,746        3,011
+                           2,719        2,992
+buffer, each               1,105        1,074
+                           1,080        1,069
+time of day                2,604        2,700
+time base                  1,197        1,283
+registers                  936          988
+directions, controllers,   631          657
+resets and top
+whole design               34,857       39,237
+=========================  ===========  ===========
+
+The rows add up to the whole design. The time of day and the time base,
+whose RTL does not depend on FLOWS, differ by 96 and 86 cells between the two
+syntheses, which is the spread to expect of a unit that has not changed. The
+delay generators take most of the growth (about 1,600 cells each),
+since every flow has its own settings, position, generator state and head
+target with its gate. The parsers grow by the rules of flows 2 and 3, and the
+rewriters by the asymmetry registers of flows 2 and 3.
+
+15.2 Outline
+------------
+
+The outline is sized as in section 6.4, from the derivative's own synthesis
+area and the growth measured on the block. In run 31 the routed cell area,
+spares, scan flops, tree, repair and hold buffers included, was 620,189 um2
+for 399,508 um2 after synthesis, 1.552 times. The derivative takes 1.56 and
+a target of 47%, one point under the limit of 48%, which leaves room for the
+spare groups by the logic and the gated subtrees. The strip of four SRAMs
+and its channels keep the block's height, since the SRAM pitch and channels
+follow the routing grid, so the width carries the extra area. The following
+table gives the derivation, printed by the floorplan stage.
+
+================================================  ================
+Item                                              Value
+================================================  ================
+cell area after synthesis                         442,962 um2
+projected after routing, x 1.56                   691,021 um2
+placeable area needed at 47%                      1,470,258 um2
+kept out, each strip (SRAMs, halos, write         1,249,479 um2
+channel)
+core height, as the block                         1,906.72 um
+core width                                        2,081.96 um
+placeable area                                    1,470,757 um2
+die                                               2,094.40 x 1,937.20 um
+die area                                          4,057,272 um2
+aspect ratio                                      1.08
+================================================  ================
+
+The kept-out area is the flow's own count: each strip's SRAMs and halos
+from the core's south edge up to the halo above the profile SRAM, less the
+rows of the two read channels, which stay placeable. The die adds the core's
+margins (6.44 um west and east, 24.48 um south, 6.00 um north) to the core,
+as the block's does. The die is 66.24 um wider than the block's and has the
+same height. The channels share the width by their loads: each outer channel takes the share
+of the parser and rewriter in the cell area (0.202 each, against 0.208 in
+the block), and the centre the rest. The following table gives each region's
+projected load, with the block's widths as its floorplan stage derives them
+from release 2.0's synthesis (run 07's, in section 6.4, came from an earlier
+netlist).
+
+=====================  ==========  ============  ==============
+Region                 Width (um)  Block (um)    Projected use
+=====================  ==========  ============  ==============
+each outer channel     136.62      126.96        53.6%
+centre channel         402.52      355.60        53.6%
+each strip             703.10      703.10        read registers and
+                                                 read channels only
+=====================  ==========  ============  ==============
+
+15.3 Floorplan and pins
+-----------------------
+
+The floorplan follows the data flow as the block's does (section 6.1). Each
+buffer's three banks stand in the strip of its direction, with the write
+channel between banks 0 and 1 and the read registers over the read data
+pins; the profile SRAM stands at the north end of each strip, its read port
+facing the centre, where the delay generators stand. Each outer channel
+holds the parser of its rx port and the rewriter of its tx port, at that
+port's edge. The pins keep release 1.1's table on the same edges: the west
+pins stand where they are, the east pins move with the east edge, and the
+north and south pins move by half the extra width, 33.12 um on the met2
+pitch, so that the clock pins stay over the centre channel's middle and the
+register and scan pins over the centre.
+
+15.4 Clock gates over subtrees
+------------------------------
+
+The derivative takes the gate structure of section 12.7, with one level
+more below the gate. Each of the 56 register gates (24 table entries and 4
+head targets in each delay generator, 64 registers each) has no copies. Its
+registers are grouped by location into 8 groups of 8, each driven by a leaf
+buffer (clkbuf_16) that stands halfway between its registers' centre and the
+gate. The gate stands at the centre of its registers, which is near the
+centre of its table, and drives two buffers (clkbuf_16) beside it, each of
+which drives 4 of the leaf buffers. The gates of each delay generator are fed
+by 4 gate trunks (clkbuf_16) of 7 gates each, beside them, and the gate trunks
+by a gate root (buf_16) of their own, placed halfway from the root mux to the
+trunks on a root driver's net, with spaced wires like the other roots. The
+16 SRAM port gates stay leaves of the branches as in release 2.0.
+
+A gated register therefore has six cells after the mux (driver, gate root,
+gate trunk, gate, gate buffer, leaf buffer), where an ungated one has five
+(driver, root, trunk, branch, leaf buffer). Section 12.7 planned five, with
+the gate driving 8 leaf buffers beside it, and the layouts of section 15.7
+show why that did not hold. The placer spreads each entry's registers over
+the whole table, so each gate's subtree reaches over the table. With the leaf
+buffers at their registers, the gate's net spanned the table and repair put
+two buffers into it (3.881 ns of insertion delay at ss). With the leaf
+buffers beside the gate, the gate drove the 8 leaf inputs with a slew that
+again took two repair buffers (3.705 ns), and the far register clock pins read
+150 ps at tt, at the limit. One buffer beside the gate for all 8 leaf
+buffers took 0.46 ns at ss (3.577 ns). Two buffers, each with half the leaf
+buffers at half the distance, bring the gated registers under the latest
+ungated ones. The ts_clk and axi_clk trees come from the tree builder, whose
+root buffer stood 174 um from the ts_clk mux in the derivative, so the mux
+drove that net and the controller took 0.762 ns at ss, over its 0.75 ns. The
+builder's root buffers of both trees are moved beside their muxes after
+building (a setting of the derivative alone).
+
+The groups that release 2.0 leaves ungated stay ungated, since a gate there
+is a change of the RTL.
+
+15.5 Spare cells by the logic
+-----------------------------
+
+ECO 2 missed the slew limit at ss because every spare lay 100 um or more
+from the logic it changed (section 14.6). The derivative places a spare
+group at the centre of each register group that a later change of the
+function would touch, after global placement, as the following table gives.
+Each pattern covers every flow, so the same groups stand in the block at
+FLOWS = 2 and in the derivative.
+
+=============================  ==============================================
+Group (AB and BA each)         Registers
+=============================  ==============================================
+delay mode                     each flow's MODE, release order and position
+delay window                   each flow's BASE and LENGTH
+delay state                    each flow's generator state
+parser rules                   each rule's enable, encapsulation, check and
+                               domain
+parser types                   each rule's message types
+rewriter asymmetry             the asymmetry of the frame in the rewriter
+rewriter flow asymmetry        each flow's FLOW_ASYM
+rewriter flow select           the frame's flow
+rewriter event, patch          the event and checksum-patch bits of the frame
+register address (one)         the register slave's addresses and state
+register read data (one)       the register slave's read data
+=============================  ==============================================
+
+Each of these 22 groups holds 3 inv_1, 2 nand2_1, 2 nor2_1, one each of
+a21oi_1, o21ai_1, mux2_1 and dfxtp_1, and for a net that must cross a
+channel one inv_4 and one buf_4, with a tie cell, in rows centred on the
+group's centre. The clusters beside the delay generators stay (section 13),
+and 16 groups of the block's kinds stand on a coarse grid through the rest
+of the free area. In all the derivative carries 766 spares and 86 tie cells,
+4,800 um2, 0.33 points of the utilization.
+
+A project check (``make spare-reach``) measures, for each group of the
+table, the distance from the centre of its registers to the nearest free
+spare of each kind, and fails beyond the reach of an x1 gate at ss: 90 um
+for inv_1 and nand2_1, 50 um for the other kinds. A spare flip-flop is held
+only against groups clocked by core_clk, since it hangs on the core_clk
+tree. On run 31, whose spares stand on a grid, the check fails with 111 of
+152 distances over the reach, the worst 153 um for inv_1 and 169 um for
+mux2_1 (``make spare-reach-release``, which passes only if the check fails
+there).
+
+15.6 Verification
+-----------------
+
+The derivative has its own sign-off configuration, ``inkster_pdv4.toml``,
+with the block's limits at FLOWS = 4 (cells at most 83,200), a goal on the die
+area of its outline (4,057,272 um2) and release 2.0's goal of 125 mW at the
+bench workload. Sign-off runs its bench, coverage, mutants and gate-level
+runs on the derivative's sources and netlist, and the project runs every
+check of release 2.0 on its layout (scan shift through every chain, the
+four-state check, the controller simulations with and without routed delays
+at ss and ff, the proof of the time copies, the wrap bench on the RTL and the
+routed netlist, the Gray spread, the clock report and pin slew, the
+floorplan and gate check with its failure behind a leaf buffer, the gate
+enable timing, the spare check and the hand-off constraint comparisons).
+
+The bench is the block's, with ECO 2's patch, at FLOWS = 4. It reads FLOWS
+from PARAMS, so its runs set up flows 1 to 3, and the derivative adds the
+runs of the following table, chained to runs of the block's list, since
+sign-off takes at most 12 runs.
+
+=====================  =========================================================
+Run                    Checks
+=====================  =========================================================
+workload               every delayed flow carries L2, UDP/IPv4 and UDP/IPv6
+                       frames in each direction (counted, and a missing one fails)
+release_order          heads of several flows eligible together, with equal
+                       targets, across carries of the core time and while a frame
+                       is held on tx, and the first release after a core reset:
+                       the order of section 5.2, DG_QUEUED, no early release, at
+                       most 4 idle cycles between releases
+flow_modes             MODE 3 on each of flows 1 to 3, and changes between MODE 2
+                       and MODE 3 in both directions, mid-sequence and after the
+                       hold, with FLOW_SEED read back
+draw_sweep             FLOW_BASE and FLOW_LENGTH writes swept across a draw
+shared_profile         flows 1 to 3 in MODES 1, 2 and 3 over overlapping entries of
+                       one profile SRAM, with writes of shared entries
+slot_reuse             release targets kept apart when slots are freed and taken
+                       again (a mutant of the release-time table survived the
+                       block's runs)
+=====================  =========================================================
+
+Each new check was seen to fail once on a mutated copy of the RTL or on a wrong
+expectation. The order of the wrap itself at 2^64 units cannot be reached in
+simulation; the runs use carries at 2^32, 2^48 and 2^49 and the largest delay.
+
+15.7 Result
+-----------
+
+Run 39 is the derivative's layout (runs/34-pdv4.rst), and sign-off gives
+SIGNOFF PASS for inkster_pdv4 on it. The following table gives its main
+figures against the targets.
+
+=========================================  ===================  ===================
+Figure                                     Target               Run 39
+=========================================  ===================  ===================
+utilization by this plan's definition      at most 48%          45.6%
+local use, worst region                    at most 60%          50.1% (centre)
+die area                                   4,057,272 um2        4,057,272 um2
+setup, every mode, ss                      no negative slack    +0.377 ns
+hold, every mode, ff                       no negative slack    +0.106 ns
+insertion delay at ss, core_clk, ts_clk    at most 3.5 ns       3.460, 2.208 ns
+skew at ss, core_clk, ts_clk               0.6 and 0.5 ns       0.454, 0.039 ns
+clock pin slew at tt                       150 ps               140 ps
+clock power, all trees                     under 23.9 mW        19.893 mW
+power at the bench workload                at most 125 mW       108.6 mW
+static IR drop                             at most 3%           0.210%
+spare reach, 22 groups                     90 and 50 um         none over
+=========================================  ===================  ===================
+
+The gated subtrees, from the gate roots down, take 0.462 mW for 3,584
+registers, against 1.648 mW for the gates and copies of run 31 over 3,328,
+and the clock figure is 4.0 mW under run 31's with 828 more core_clk sinks
+(10,691 against 9,863). Section 12.7 estimated 18.3 mW for the block with the planned structure.
+The insertion delay keeps 0.040 ns of margin, at a gated table register. The
+worst setup paths into the release pick and the profile address keep +0.979
+and +1.121 ns at ss in func.

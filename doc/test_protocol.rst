@@ -468,3 +468,43 @@ that run.
 The SRAM has a typical view only, used at both corners. The earliest and
 latest leaves of each domain are chosen among flip-flops; the gated leaves
 add an SRAM clock pin.
+
+7. Four-flow derivative inkster_pdv4
+====================================
+
+The derivative inkster_pdv4 (Inkster-PDV interface specification, section
+13) has the block's test logic, modes, clock-control bits, tester's steps and
+rules. Its chains are longer, as the following table gives, traced in the
+routed netlist of run 39 by ``scripts/scan_chains.py``, which found all
+11,727 scan cells on a chain, each chain within one clock domain and no
+inverting link. The scan shift simulation got every bit back after exactly
+these lengths on that netlist.
+
+=====  ======  ==========  ===========  ======  ==============================================
+Chain  Domain  Scan input  Scan output  Length  Last cell
+=====  ======  ==========  ===========  ======  ==============================================
+0      core    scan_in[0]  scan_out[0]  1,773   ``u_ba.u_rewriter.crc_q[14]``
+1      core    scan_in[1]  scan_out[1]  1,772   ``u_ba.u_delay.target_table_q[392]``
+2      core    scan_in[2]  scan_out[2]  1,772   ``u_ba.u_delay.target_q[36]``
+3      core    scan_in[3]  scan_out[3]  1,771   ``u_ba.u_delay.target_q[35]``
+4      core    scan_in[4]  scan_out[4]  1,772   ``u_ab.u_delay.target_table_q[78]``
+5      core    scan_in[5]  scan_out[5]  1,772   ``u_ab.u_rewriter.crc_q[15]``
+6      ts      scan_in[6]  scan_out[6]  783     ``u_tod.incr_wrapped[9]``
+7      axi     scan_in[7]  scan_out[7]  316     ``u_regs.u_bus_bridge.rb_wdata[19]``
+=====  ======  ==========  ===========  ======  ==============================================
+
+Chains 0 and 6 begin with the launch and capture bits of their controller, as
+in the block. A full load or unload takes 1,773 scan_clk cycles, set by chain
+0, which is 70.92 us at 40 ns.
+
+The derivative's registers behind clock gates stand under buffers of the gate
+(design plan, section 15.4), so a gate passes or stops the pulses of its 64
+registers through three cells. The controller simulations with and without the
+routed delays of run 39, at ss and ff, gave 32 captures at 13 points and every
+programmed pulse at the watched leaves (``make pdv4-controller-sim-final``
+and ``pdv4-controller-sim-timed``). The watched gated leaves are a table
+register, found through the gate's buffers 64 pins below the gate, and an
+SRAM clock pin. The timed runs reported 22 timing-check violations at ss (14
+before reset, 2 at first synchronizer stages, 1 at the reset release and 5 at
+entry) and 11 at ff, all at first synchronizer stages, and none without a
+known cause.
