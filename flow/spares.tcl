@@ -155,7 +155,16 @@ foreach {name patterns} [expr {[llength $spare_logic_kinds] ? $spare_reach_group
         error "spares: no cells of the group $name"
     }
     lassign [region_snap $regions [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
-    spare_block spare_logic_$name [spare_masters $spare_logic_kinds] $x $y $spare_group_width
+
+    # The block's rows are centred on the group's centre
+    set masters [spare_masters $spare_logic_kinds]
+    set row_length 0.0
+    foreach master_name $masters {
+        set row_length [expr {$row_length + [um [[[ord::get_db] findMaster $master_name] getWidth]] + 1.0}]
+    }
+    set rows [expr {int(ceil($row_length / $spare_group_width))}]
+    spare_block spare_logic_$name $masters [expr {$x - $spare_group_width / 2.0}] \
+        [expr {$y - $rows * $row_height / 2.0}] $spare_group_width
     puts [format "spares: group %s by %d cells at %.0f %.0f um" $name $count $x $y]
 }
 
