@@ -1848,8 +1848,22 @@ a21oi_1, o21ai_1, mux2_1 and dfxtp_1, and for a net that must cross a
 channel one inv_4 and one buf_4, with a tie cell, in rows centred on the
 group's centre. The clusters beside the delay generators stay (section 13),
 and 16 groups of the block's kinds stand on a coarse grid through the rest
-of the free area. In all the derivative carries 766 spares and 86 tie cells,
-4,800 um2, 0.33 points of the utilization.
+of the free area (14 groups, after rounding by area). In all the derivative
+carries 766 spares and 86 tie cells, 4,800 um2, 0.33 points of the
+utilization, by region as the following table gives (run 39). The strips'
+rows hold none.
+
+==================  =================  ==============  ==============  ==========
+Region              By the logic       Clusters        Grid            Ties
+==================  =================  ==============  ==============  ==========
+centre channel      104 (8 groups)     336 (2)         82 (8 groups)   52
+each outer channel  91 (7 groups)      \-              31 (3 groups)   17
+total               286                336             144             86
+==================  =================  ==============  ==============  ==========
+
+By kind the derivative has 236 inv_1, 88 nand2_1, 88 nor2_1, 68 a21oi_1, 68
+o21ai_1, 52 mux2_1, 34 dfxtp_1, 22 inv_4, 22 buf_4, and the clusters' 32
+a22oi_1, 16 a2bb2oi_1, 16 o22ai_1, 8 a222oi_1, 8 or2_1 and 8 xor2_1.
 
 A project check (``make spare-reach``) measures, for each group of the
 table, the distance from the centre of its registers to the nearest free

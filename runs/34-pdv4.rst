@@ -148,6 +148,8 @@ power at the bench workload                  111.3 mW                    108.6 m
 static IR drop                               0.206%                      0.210%
 wire length                                  2,986,562 um                3,175,769 um
 spare and tie cells                          726 + 66                    766 + 86
+spares: inv_1, nand2_1, nor2_1, a21oi_1,     242, 92, 92, 70, 70, 54,    236, 88, 88, 68, 68, 52,
+o21ai_1, mux2_1, dfxtp_1, x4, others         18, 0, 88                   34, 44, 88
 register gates and their copies              52 + 713                    56 + 0, over 461 leaf buffers
 ===========================================  ==========================  ==========================
 
@@ -156,6 +158,10 @@ takes 0.462 mW for 3,584 registers (0.13 uW each), where run 31's gates and
 copies took 1.648 mW for 3,328, and their 765 gate leaves took a larger upper
 tree. The clock figure is 4.0 mW under run 31's with 828 more core_clk sinks
 (10,691 against 9,863).
+
+No violation was left after routing in run 39 (the route stage's repair on
+extracted wires closed slew, capacitance and hold), so no ECO stage on the
+routed database was needed.
 
 What was not checked
 --------------------
