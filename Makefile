@@ -602,9 +602,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-chain STEPS="$(PDV4_SIGNOFF_STEPS)" > $(SIGNOFF_LOGS)/pdv4.txt 2>&1 & \
 	wait; \
 	cat $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt; \
-	grep -h '^failed ' $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt | sed 's/^failed \(.*\)/signoff: \1 failed/'; \
-	passed=$$(cat $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt | grep -c '^passed '); \
-	failed=$$(cat $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt | grep -c '^failed '); \
+	{ grep -h '^failed ' $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt || true; } | sed 's/^failed \(.*\)/signoff: \1 failed/'; \
+	passed=$$(cat $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt | { grep -c '^passed ' || true; }); \
+	failed=$$(cat $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt | { grep -c '^failed ' || true; }); \
 	steps=$$(echo $(SIGNOFF_STEPS) $(PDV4_SIGNOFF_STEPS) | wc -w); \
 	test $$((passed + failed)) -eq $$steps || { echo "signoff: $$((passed + failed)) of $$steps steps reported"; exit 1; }; \
 	grep -h '^SIGNOFF ' build/signoff/full.log build/eco/signoff/full.log build/pdv4/signoff/full.log || true; \
