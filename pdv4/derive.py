@@ -74,6 +74,10 @@ CHAINED = [
     ("+test=delay", "+then=flow_modes"),
     ("+test=buffer", "+then=shared_profile +then=slot_reuse"),
     ("+test=tod", "+then=draw_sweep"),
+    ("+test=frames", "+then=rule_priority"),
+    ("+test=reset_core", "+then=full_slots"),
+    ("+test=ts_stop", "+then=flow_words"),
+    ("+test=random", "+then=commit_sweep"),
 ]
 for run, plusargs in CHAINED:
     matches = [n for n, args in enumerate(design["bench"]["plusargs"]) if args.split()[0] == run]
