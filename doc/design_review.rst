@@ -621,14 +621,18 @@ the derivative's design description.
      - serious
      - None in the documents: section 10 allows the write to apply to the
        frame or not, never to be lost.
-     - bench runs once, draw_sweep (writes swept across a draw)
+     - bench runs commit_sweep (FLOW_MODE, FLOW_SEED and FLOW_LENGTH swept
+       over a commit, on the committing flow and on another flow), once and
+       draw_sweep
    * - D4-4
      - One delayed flow can hold all 24 slots and drop every other frame of
        its direction.
      - minor
      - The behaviour follows the requirements; the integration datasheet
        states the holding rule.
-     - bench run buffer (slots full), integration datasheet section 10
+     - bench run full_slots (24 frames held across flows 1 to 3, drops as
+       full counted, no flow state stepped by a dropped frame), integration
+       datasheet section 10.3
    * - D4-5
      - The release compare and the four-way pick had no timing figure at four
        flows.
@@ -696,7 +700,9 @@ the derivative's design description.
      - serious
      - Plan section 15.6 gives the derivative's sign-off and bench runs.
      - sign-off configuration inkster_pdv4: bench, coverage, mutants and
-       gate-level runs
+       gate-level runs; bench runs rule_priority (every combination of
+       matching rules on each encapsulation) and flow_words (every per-flow
+       word of flows 0 to 7)
    * - D4-15
      - The kept-out area did not reproduce from the text.
      - minor

@@ -1914,10 +1914,22 @@ shared_profile         flows 1 to 3 in MODES 1, 2 and 3 over overlapping entries
 slot_reuse             release targets kept apart when slots are freed and taken
                        again (a mutant of the release-time table survived the
                        block's runs)
+commit_sweep           FLOW_MODE, FLOW_SEED and FLOW_LENGTH writes swept over a
+                       commit, on the committing flow and on another flow: the
+                       write applies to the frame or not, and is never lost
+full_slots             24 frames held across flows 1 to 3, then frames of flows
+                       0 and 2: drops as full counted, no flow state stepped by
+                       a dropped frame, release order once slots free
+rule_priority          every combination of matching rules of flows 1 to 3 on
+                       each encapsulation: the lowest matching flow takes the
+                       frame, flow 0 when none matches
+flow_words             every per-flow word of flows 0 to 7: reset values, no
+                       write reaching another word, reserved words read 0
 =====================  =========================================================
 
-Each new check was seen to fail once on a mutated copy of the RTL or on a wrong
-expectation. The order of the wrap itself at 2^64 units cannot be reached in
+The runs take 17.3 s of RTL simulation together, the longest 4.2 s of the
+40 s allowed. Each new check was seen to fail once on a mutated copy of the
+RTL or on a wrong expectation. The order of the wrap itself at 2^64 units cannot be reached in
 simulation; the runs use carries at 2^32, 2^48 and 2^49 and the largest delay.
 
 15.7 Result
