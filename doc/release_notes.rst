@@ -2,7 +2,115 @@
 Inkster-PDV release notes
 =============================
 
-1. Release 2.1
+1. Release 3.0
+==============
+
+Release 3.0 adds the derivative ``inkster_pdv4``: the function of the block
+as handed off in release 2.1 at FLOWS = 4, for a chip that needs four flows a
+direction, laid out from the start in an outline of its own (runs 34 to 39,
+runs/34-pdv4.rst; plan, section 15). It also carries into a new base layout
+what releases 2.0 and 2.1 taught: its clock gates each drive a buffered
+subtree in place of copies, and its spare groups stand by the logic that a
+later change would touch. The block ``inkster_pdv`` is unchanged: ``make``
+still rebuilds release 2.0 and ECO 2 on it with routed DEFs byte-identical to
+runs 31 and 33, and ``handoff/`` keeps release 2.1's views of it.
+
+1.1 Changes
+-----------
+
+The changes are given in the following table.
+
+======================  ==========================================================
+Change                  Content
+======================  ==========================================================
+derivative              ``inkster_pdv4``: release 2.0's RTL with ECO 2's patch,
+                        its top renamed with FLOWS = 4, built from the checkout
+                        by ``pdv4/derive.py``; no other RTL change
+outline                 2,094.40 x 1,937.20 um, from its own synthesis area and
+                        run 31's growth; the block's pins on the same edges
+clock gates             56 register gates, each over two buffers and 8 leaf
+                        buffers of 8 registers, fed by gate trunks and a gate
+                        root for each delay generator; no copies
+spares                  a group of 13 spares by each of 22 register groups that
+                        a change would touch, clusters by the delay generators
+                        and a coarse grid; ``make spare-reach`` measures them
+specification           interface specification section 13 (registers of
+                        flows 1 to 3, rule priority, release order, shared
+                        profile entries) and a sentence in 5.2 (round robin
+                        after a core reset); integration datasheet section 10,
+                        test protocol section 7
+checks                  the derivative's sign-off configuration and bench runs
+                        (release order, MODE 3 on each flow, MODE 2 and MODE 3
+                        changes, FLOW_BASE and FLOW_LENGTH writes across a draw,
+                        shared profile entries, slot reuse, writes swept over
+                        a commit, full slots, rule priority, per-flow register
+                        words); every project
+                        check of release 2.0 on its layout; the spare check and
+                        its failure on run 31; the floorplan check's failure
+                        behind a gate's leaf buffer
+make signoff            builds and signs off release 2.0, ECO 2 and the
+                        derivative, the block's and the derivative's steps side
+                        by side, and compares release 2.0's and ECO 2's routed
+                        DEFs with runs 31 and 33
+======================  ==========================================================
+
+1.2 Release rebuild
+-------------------
+
+The release 3.0 candidate is commit a24b617. ``make signoff`` on a fresh clone
+of it, with an empty HOME, ran the block's steps (release 2.0 and ECO 2, at 8
+threads) and the derivative's (at 6 threads) side by side. Release 2.0's and
+ECO 2's routed DEFs were byte-identical to runs 31 and 33, and the
+derivative's to run 39. It ended with ``signoff: 73 passed, 0 failed`` in 1 h 53 min 55 s. The
+sign-off verdicts were::
+
+   SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF OPEN inkster_pdv_eco2 (not signed off): 31 passed; open: electrical; not applicable: levels, faults
+   SIGNOFF PASS inkster_pdv4: 31 passed; not applicable: frozen, levels, faults
+
+Release 3.0 is therefore signed off for inkster_pdv4, with release 2.0 signed
+off as before and release 2.1 open on its slew item. CI on a fresh clone of
+9725ae8 ended with ``ci: 27 passed, 0 failed`` in 31 min 9 s. Later commits
+change only documents.
+
+1.3 Main figures
+----------------
+
+The derivative's figures of run 39 are given in the following table, against
+the block's of run 31.
+
+=========================================  ===================  ===================  ===================
+Figure                                     Target               Run 39 (FLOWS = 4)   Run 31 (FLOWS = 2)
+=========================================  ===================  ===================  ===================
+cells after synthesis                      about 41,600 at 4    39,304               34,823
+utilization by the plan's definition       at most 48%          45.6%                46.1%
+die area                                   its own outline      4,057,272 um2        3,928,951 um2
+setup at ss, every mode                    no negative slack    +0.377 ns            +0.384 ns
+hold, every mode and corner                no negative slack    +0.106 ns            +0.092 ns
+insertion delay at ss, core_clk            at most 3.5 ns       3.460 ns             3.262 ns
+skew at ss, core_clk                       at most 0.6 ns       0.454 ns             0.496 ns
+clock pin slew at tt                       at most 150 ps       140 ps               146 ps
+clock power, all trees                     under 23.9 mW        19.893 mW            23.919 mW
+power at the bench workload                at most 125 mW       108.6 mW             111.3 mW
+static IR drop                             at most 3%           0.210%               0.206%
+spare reach, 22 groups                     90 and 50 um         all within           111 of 152 over
+=========================================  ===================  ===================  ===================
+
+1.4 Open items
+--------------
+
+- The derivative's insertion delay keeps 0.040 ns of margin to 3.5 ns, at a
+  gated table register, against 0.238 ns in run 31.
+- The spare check measures from the centre of each register group, which is
+  where its spares were placed, so it is a weak measure of a real change, and
+  no metal-only change was replayed on the derivative (design review, D4-13).
+- The groups that release 2.0 leaves ungated stay ungated in the derivative,
+  since a gate there is a change of the RTL.
+- The order across the wrap of the core time value at 2^64 units is not
+  reached in simulation.
+- Release 2.1's and 2.0's open items stand (sections 2.4 and 3.4).
+
+2. Release 2.1
 ==============
 
 Release 2.1 of Inkster-PDV is ECO 2, made in metal alone on release 2.0's
@@ -14,7 +122,7 @@ the wiring from mcon to met3 changes. Release 2.0's RTL, scripts and layout
 are unchanged, and ``make`` still rebuilds them; the ECO's RTL, model and
 testbench changes are patches in ``eco/``.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -49,11 +157,11 @@ checks                  the bench's sequence-once run (``+test=once``, and after
                         the ECO's layout
 ======================  ==========================================================
 
-1.2 Release rebuild
+2.2 Release rebuild
 -------------------
 
 Release 2.1 is not signed off: sign-off of its configuration,
-inkster_pdv_eco2, reads SIGNOFF OPEN with the slew item of section 1.4. The
+inkster_pdv_eco2, reads SIGNOFF OPEN with the slew item of section 2.4. The
 candidate is commit 26d1c88. ``make signoff`` on a fresh clone of it, with an
 empty HOME and 8 threads, rebuilt release 2.0 with a routed DEF
 byte-identical to run 31's, applied ECO 2 with a routed DEF byte-identical to
@@ -75,7 +183,7 @@ passed on both layouts. CI (``bash .ci/run``, which runs ``make ci``) on a fresh
 26d1c88 with an empty HOME ended with ``ci: 23 passed, 0 failed`` in 12 min 19 s. Later commits
 change only documents.
 
-1.3 Main figures
+2.3 Main figures
 ----------------
 
 The main figures of release 2.1 (run 33) are those of release 2.0 (run 31)
@@ -96,7 +204,7 @@ power at tt, bench workload (est.)              111.33 mW         111.33 mW
 cells added, removed, moved, resized            \-                none
 ==============================================  ================  ================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - The ECO's nets that an x1 gate of release 2.0 drives out to a spare break
@@ -106,10 +214,10 @@ cells added, removed, moved, resized            \-                none
   place) left this. It stands in signoff/pending, and sign-off of
   inkster_pdv_eco2 reads SIGNOFF OPEN. Timing is met: the worst path through
   the changed logic has +4.070 ns of setup at ss.
-- Release 2.0's open items stand (section 2.4).
+- Release 2.0's open items stand (section 3.4).
 
 
-2. Release 2.0
+3. Release 2.0
 ==============
 
 Release 2.0 of Inkster-PDV is a new base-layer release of the same block, in
@@ -119,7 +227,7 @@ reads 1. It rolls ECO 1 into the RTL, gates the clocks of the SRAM ports and
 of the delay generators' target tables, and carries spare cells for the next
 metal-only change. Its layout is run 31 (runs/29-release-2.0.rst).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -159,7 +267,7 @@ Antenna figures of the abstract changed on 274 of its 303 pins, since the
 wires behind the pins were routed anew; the outline, every pin's layer and
 shape and the obstructions are release 1.1's.
 
-2.2 Release rebuild
+3.2 Release rebuild
 -------------------
 
 Release 2.0 is commit e32bfc2. ``make signoff`` on a fresh clone of it, with an
@@ -181,7 +289,7 @@ passed, 0 failed`` in 9 min 31 s. Later commits change only documents, comments,
 tools README and the ``gate-timing`` target, which is not a step of ``make
 signoff``.
 
-2.3 Main figures
+3.3 Main figures
 ----------------
 
 The main figures of release 2.0 (run 31, sign-off and the project's checks)
@@ -204,7 +312,7 @@ static IR drop (est.)                           0.239%            0.206%
 DRC, LVS, antennas                              clean             clean
 ==============================================  ================  ================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - Groups with an enable that would repay a gate are left ungated: the
@@ -219,7 +327,7 @@ DRC, LVS, antennas                              clean             clean
   tick spread 1.446 ns at ss against 1.267 ns in release 1.1 (bound 2.8 ns).
 
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
@@ -227,7 +335,7 @@ Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
 unchanged, and ``make`` still rebuilds them. The ECO's RTL, model and
 testbench changes are patches in ``eco/``.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -258,7 +366,7 @@ sign-off configuration, ``signoff/inkster_pdv_eco1.toml``, holds the same
 limits as the block's, a [frozen] table against release 1.0's routed DEF, and
 the ECO's targets as goals.
 
-3.2 Release rebuild
+4.2 Release rebuild
 -------------------
 
 Release 1.1 is commit 122b2c9. ``make signoff`` on a fresh clone of it, with an
@@ -281,7 +389,7 @@ layouts.
 CI (``make ci``) on a fresh clone of commit da5eaf6, which adds only documents
 to the release, ended with ``ci: 20 passed, 0 failed`` in 9 min 42 s.
 
-3.3 Main figures
+4.3 Main figures
 ----------------
 
 The main figures of run 09 are given in the following table, beside run 08's.
@@ -302,7 +410,7 @@ static IR drop                             0.238% (est.)       0.239% (est.)
 power, bench workload at tt                147.9 mW (est.)     148.1 mW (est.)
 =========================================  ==================  ==================
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
@@ -310,7 +418,7 @@ Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
 outline of 2,028.16 x 1,937.20 um. The layout is that of run 08 (runs/,
 08-closure.rst).
 
-4.1 Release rebuild
+5.1 Release rebuild
 -------------------
 
 ``make signoff`` on a fresh clone of commit 4e9650e, with an empty HOME and
@@ -350,7 +458,7 @@ hand-off SDC against the project's     PASS, port slacks equal within 1 ps; fail
 CI (``make ci``) on a fresh clone of commit b096242, which adds one README
 line to the release, ended with ``ci: 17 passed, 0 failed`` in 10 min 12 s.
 
-5. Contents
+6. Contents
 ===========
 
 The release holds the items of the following table, built from release
@@ -380,7 +488,7 @@ documents are the plan (doc/plan.rst), the interface specification
 integration datasheet (doc/integration.rst) and the test protocol
 (doc/test_protocol.rst).
 
-6. Main figures of release 1.0
+7. Main figures of release 1.0
 ==============================
 
 The main figures of run 08 are given in the following table. Those marked
@@ -399,7 +507,7 @@ power, bench workload at tt                147.9 mW (est.)
 exceptions, excepted endpoints             41, 4,722
 =========================================  ==========================================
 
-7. Known weaknesses and open items
+8. Known weaknesses and open items
 ==================================
 
 - The SRAM has a typical timing view only, used at every corner with a 10%
@@ -418,7 +526,7 @@ exceptions, excepted endpoints             41, 4,722
   item of 0.0136 ns.
 - The locked limits give a planned size of 76,000 cells, twice the
   specification's 38,000. Nothing fails under that figure.
-- ECO 2's slew at ss on 22 pins (section 1.4). The spare groups stand on a
+- ECO 2's slew at ss on 22 pins (section 2.4). The spare groups stand on a
   grid through the free areas and the clusters by the delay generators' middle,
   so none lies within an x1 gate's reach of the flow registers by the register
   bus.

@@ -7,7 +7,9 @@ Ethernet, UDP/IPv4 and UDP/IPv6, maps frames to flows, holds them in a
 three-SRAM buffer until a delay drawn from a recorded sequence or an
 inverse-CDF table has passed, and rewrites the correctionField, the UDP
 checksum and the FCS on the way out. It is one flat sky130hd block
-(`inkster_pdv`) with eight 512x32 SRAMs, run at 78.125 MHz.
+(`inkster_pdv`) with eight 512x32 SRAMs, run at 78.125 MHz. A derivative,
+`inkster_pdv4`, has the same function with four flows a direction in an
+outline of its own.
 
 <img src="runs/images/release-2.0.png" width="320" alt="routed layout of release 2.0">
 
@@ -21,6 +23,21 @@ area. Release 2.1 (ECO 2) changes only the wiring of this layout;
 runs/images/eco2.png marks the six spares that it uses.
 
 ## Status
+
+**Release 3.0 (the four-flow derivative), candidate.** `inkster_pdv4` is the
+block as handed off in release 2.1 (release 2.0's RTL with ECO 2's patch) at
+FLOWS = 4, for a chip that needs four flows a direction (doc/plan.rst, section
+15; runs/34-pdv4.rst). Its sources are built from the checkout by
+`pdv4/derive.py` (the top renamed, FLOWS = 4, and the derivative's bench runs),
+and its layout (run 39) has an outline of its own, 2,094.40 x 1,937.20 um,
+clock gates that each drive a buffered subtree, and spare groups by the logic
+that a later change would touch. Its sign-off configuration,
+`signoff/inkster_pdv4.toml`, reads `SIGNOFF PASS` on run 39, and its hand-off
+views are in `handoff/inkster_pdv4/`. The block's layouts are unchanged:
+release 2.0 and ECO 2 rebuild with routed DEFs byte-identical to runs 31 and
+33. The release 3.0 candidate is commit a24b617 ("Rebuild and CI" below),
+where a fresh clone's `make signoff` gives `SIGNOFF PASS` for inkster_pdv and
+inkster_pdv4.
 
 **Release 2.1 (ECO 2), not signed off.** ECO 2 turns MODE 3 of a flow from
 zero delay into "sequence once" (the flow plays its profile entries once and
@@ -87,12 +104,52 @@ The following table gives the targets against the measured results.
 | Scan shift through every chain, routed netlist | all bits back | 8 chains, 21,849 bits | 31 and 33 |
 | Controllers from shift through capture and back, routed delays | programmed pulses, none short | 32 captures at ss and ff, roots, leaves and gated leaves | 31 and 33 |
 
+The derivative's figures come from run 39 (built by commit 5abdf02, with
+sign-off and the project's checks from the same commit), as the following
+table gives.
+
+| Target, inkster_pdv4 | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, latency, delay and correction error | 1000 permille, 9 cycles, 25 ns, 25 ns | 1000, 9, 11 ns, 10 ns | 39, bench workload |
+| Cells (FLOWS = 4) | about 41,600 | 39,304 after synthesis | 39 |
+| Die area, its own outline | at most 4,057,272 um2 | 4,057,272 um2 (2,094.40 x 1,937.20 um) | 39 |
+| Utilization by the plan's definition | at most 48%, regions 60% | 45.6%, regions at most 50.1% | 39 |
+| Setup and hold, every mode and corner | no negative slack | +0.377 ns (func, ss), +0.106 ns (shift, ff) | 39 |
+| Slew and capacitance | at most 0.5 ns | none over | 39 |
+| Insertion delay and skew at ss, core_clk | 3.5 and 0.6 ns | 3.460 and 0.454 ns | 39 |
+| Clock pin slew at tt | at most 150 ps | 140 ps | 39, `make pdv4-clock-report` |
+| Clock power, all trees | under 23.9 mW (release 2.0) | 19.893 mW | 39, `make pdv4-clock-power-levels` |
+| Power, bench workload at tt | at most 125 mW | 108.6 mW (est.) | 39 |
+| Static IR drop | at most 3% | 0.210% (est.) | 39 |
+| Spare of each kind within reach of each named register group | 90 um (inv, nand2), 50 um (others) | all 22 groups within; run 31 fails with 111 over | 39 and 31, `make pdv4-spare-reach`, `make spare-reach-release` |
+| DRC, LVS, antennas | clean | clean | 39 |
+
 The before-and-after table of the clock gating is in
 [runs/29-release-2.0.rst](runs/29-release-2.0.rst). The insertion delay has
 0.238 ns of margin and the skew 0.104 ns; the plan (section 7.3) gives the
 delay stage by stage.
 
 ## Closed and open
+
+Closed with run 39 (release 3.0 candidate, the derivative):
+
+- The derivative `inkster_pdv4` at FLOWS = 4 is built from the checkout, with
+  its cells counted per unit, an outline sized from its own area, a
+  floorplan and pins on the block's edges, and its own sign-off configuration,
+  which reads `SIGNOFF PASS` on run 39.
+- Its clock gates each drive a buffered subtree (two buffers and 8 leaf
+  buffers a gate), and the clock trees take 19.893 mW against release 2.0's
+  23.919 mW, with insertion delay, skew and pin slew within their limits.
+- Spare groups stand by the 22 register groups that a later change would
+  touch, and the spare check passes on run 39 and fails on run 31.
+- The derivative was reviewed before its first full pass (doc/design_review.rst,
+  section 7, D4-1 to D4-19), and its bench adds runs for release order,
+  MODE 3 on each flow, MODE 2 and MODE 3 changes, FLOW_BASE and FLOW_LENGTH
+  writes across a draw, shared profile entries, slot reuse, register writes
+  swept over a commit, the 24 slots full with four flows, rule priority and
+  every per-flow register word.
+- The interface specification (section 13), integration datasheet (section
+  10) and test protocol (section 7) give what differs for the derivative.
 
 Closed with run 33 (release 2.1 candidate, ECO 2):
 
@@ -125,6 +182,11 @@ Closed earlier: release 2.0 (run 31), release 1.1 (ECO 1, run 09) and release
 
 Open:
 
+- The derivative's insertion delay keeps 0.040 ns of margin to 3.5 ns (run
+  39), at a gated table register, against 0.238 ns in run 31.
+- The spare check measures from each register group's centre, where its
+  spares were placed, and no metal-only change was replayed on the
+  derivative's spares (design review, D4-13).
 - ECO 2 leaves 22 pins over the 0.5 ns slew limit at ss in every mode (worst
   0.908 ns, on 5 nets that an x1 gate of release 2.0 drives out to a spare
   100 um or more away; none at tt or ff), in `signoff/pending`, so sign-off of
@@ -159,7 +221,9 @@ time copies (each with its failure on a broken input), the Gray tick spread on
 the placed block, and the wrap bench on the RTL with its failure on release
 1.0's unsigned compare, and for ECO 2 the sign-off command's lock, design and
 bench checks of the patched copy and the sequence-once run on the patched RTL
-and on release 2.0's RTL, where it must fail. It ends with a line `ci: N
+and on release 2.0's RTL, where it must fail, and for the derivative the
+sign-off command's lock, design, bench, coverage and mutant checks, its
+synthesis and placement and the early sign-off. It ends with a line `ci: N
 passed, N failed`.
 
     make signoff
@@ -176,17 +240,26 @@ project's, the comparison of the abstract's outline and pins with release
 failure case where it has one. It then applies ECO 2 to that layout and runs
 its sign-off configuration and the same checks on the ECO's layout, with the
 sequence-once runs, the paths through the changed logic and the mask layers
-that the ECO changes. It ends with `signoff: N passed, N failed`.
+that the ECO changes, compares both routed DEFs with those of runs 31 and 33,
+and runs the spare check on release 2.0's layout, where it must fail. Beside
+these steps it builds the derivative from its sources to GDS and its hand-off
+views, and runs its sign-off configuration and the same checks on its layout,
+with the spare check and the floorplan check's failure behind a gate's leaf
+buffer. The block's steps run at 8 threads and the derivative's at 6. Each
+step's log is in `build/signoff_steps/`, and the command ends with the three
+sign-off verdicts and `signoff: N passed, N failed`.
 `make gate-timing` (and `gate-timing-fails`) reads the enable setup and hold
 at every clock gate; it came after the release commit and is not among the
 steps of `make signoff`.
 The stages can also be run one by one: `make synth floorplan place cts route
-final gds handoff clock-report picture-marked`.
+final gds handoff clock-report picture-marked`, and for the derivative with
+the prefix `pdv4-` (`make pdv4-final`).
 
 The project needs the installed sign-off command, `signoff` (its configuration
-is `signoff/inkster_pdv.toml`, and ECO 2's `signoff/inkster_pdv_eco2.toml`,
-which include the locked limits `signoff/inkster_pdv.limits.toml` and
-`signoff/inkster_pdv_eco2.limits.toml`), OpenROAD, KLayout, Verilator, SymbiYosys
+is `signoff/inkster_pdv.toml`, ECO 2's `signoff/inkster_pdv_eco2.toml` and
+the derivative's `signoff/inkster_pdv4.toml`, which include the locked limits
+`signoff/inkster_pdv.limits.toml`, `signoff/inkster_pdv_eco2.limits.toml` and
+`signoff/inkster_pdv4.limits.toml`), OpenROAD, KLayout, Verilator, SymbiYosys
 with Z3, ImageMagick for the pictures, and the sky130A kit under `$PDK_ROOT`.
 The synthesis, layout, simulation and equivalence tools, their versions and
 the step each one runs are listed in [tools/README.rst](tools/README.rst).
@@ -195,7 +268,25 @@ Build output goes to `build/`, which is never committed.
 
 ## Rebuild and CI
 
-The release 2.1 candidate is commit 26d1c88. `make signoff` on a fresh clone
+The release 3.0 candidate is commit a24b617. `make signoff` on a fresh clone
+of it, with an empty HOME, rebuilt release 2.0 from the RTL to GDS with a
+routed DEF byte-identical to run 31's, applied ECO 2 with a routed DEF
+byte-identical to run 33's, and beside them built the derivative to GDS with
+a routed DEF byte-identical to run 39's, built the hand-off views of all
+three, and ran the sign-off command and the project's checks on every layout.
+It ended with `signoff: 73 passed, 0 failed` in 1 h 53 min 55 s. The sign-off verdicts were:
+
+    SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN inkster_pdv_eco2 (not signed off): 31 passed; open: electrical; not applicable: levels, faults
+    SIGNOFF PASS inkster_pdv4: 31 passed; not applicable: frozen, levels, faults
+
+The derivative's configuration passed rebuilt (12 of 12: LEF, Liberty at ss
+and ff, 9 constraint files), goals (6 of 6, die area and power among them)
+and record (19 of 19). CI (`bash .ci/run`, which runs `make ci`) on a fresh
+clone of 9725ae8 ended with `ci: 27 passed, 0 failed` in 31 min 9 s, beside
+the release run on the same machine. Later commits change only documents.
+
+The release 2.1 candidate was commit 26d1c88. `make signoff` on a fresh clone
 of it, with an empty HOME and 8 threads, rebuilt release 2.0 from the RTL to
 GDS with a routed DEF byte-identical to run 31's, applied ECO 2 with a routed
 DEF byte-identical to run 33's, built both sets of hand-off views, and ran the
@@ -266,9 +357,18 @@ commit 4e9650e; their rebuilds are given in the release notes.
 - The bench sweeps only FLOW_MODE writes across a frame's draw in MODE 3
   (FLOW_BASE, FLOW_LENGTH and profile writes are not swept), and runs no
   change between MODE 2 and MODE 3.
-- The spare groups stand on a grid through the free areas and the clusters by
-  the delay generators' middle, so no spare lies within an x1 gate's reach of
-  the flow registers, which is why ECO 2 misses the slew limit at ss.
+- The spare groups of release 2.0 stand on a grid through the free areas and
+  the clusters by the delay generators' middle, so no spare lies within an x1
+  gate's reach of the flow registers, which is why ECO 2 misses the slew limit
+  at ss. The derivative's spare check measures from each group's centre, and
+  counts one spare of a kind, not as many as a change may need.
+- The derivative's bench cannot reach the wrap of the core time value at
+  2^64 units; its release-order runs use carries at 2^32, 2^48 and 2^49. The
+  order for a head that becomes eligible in the last 8 cycles of an earlier
+  frame is left free by the specification and not checked.
+- The derivative's placer spreads each table entry's registers over the whole
+  table, so each gate's subtree reaches over the table, and a gated register
+  has six cells after the clock mux where an ungated one has five.
 
 ## Contents
 
@@ -278,12 +378,13 @@ commit 4e9650e; their rebuilds are given in the release notes.
 | `model/` | the reference model |
 | `tb/` | the self-checking testbench and the SRAM simulation model |
 | `tests/` | the scan shift, four-state and clock controller checks, the proof of the time copies, and the wrap bench |
+| `pdv4/` | the four-flow derivative: the script that builds its sources from ECO 2's patched copy, its bench runs as a patch, its layout settings and its make rules |
 | `eco/` | ECO 2: the patches of the RTL, model and testbench, the design description of the patched copy, and the make rules of the ECO and its checks; the release compare alone, the basis of the spare cells |
 | `constraints/` | SDC for the func, shift and capture modes and for the flow |
 | `flow/` | floorplan, pins of release 1.1, power grid, scan, placement, spare cells, tree, routing, final and hand-off scripts, ECO 1's script kept, ECO 2's scripts (patch, routing with every other net held, checks), with their settings |
 | `scripts/` | SRAM run-time views, floorplan check, clock report and budget, SRAM timing, Gray-spread check, hand-off SDC and its comparison, abstract pin table, pin, Liberty and chain tables, GDS merge, picture marks, the ECO's cone patch and path report, the DEF splice and pin order of ECO 2, the mask-layer comparison, clock power by level |
-| `handoff/` | the committed hand-off views of release 2.1 (ECO 2's layout): LEF, Liberty at ss and ff, SDC for each mode, for both corners and each corner |
-| `signoff/` | sign-off configurations of the block and of ECO 2, locked limits, open items |
+| `handoff/` | the committed hand-off views of release 2.1 (ECO 2's layout): LEF, Liberty at ss and ff, SDC for each mode, for both corners and each corner; the derivative's, from run 39, in `handoff/inkster_pdv4/` |
+| `signoff/` | sign-off configurations of the block, of ECO 2 and of the derivative, locked limits, open items |
 | `doc/` | plan, interface specification, design review, integration datasheet, test protocol, release notes |
 | `runs/` | run table, run records and pictures |
 | `tools/` | tool command lines, synthesis scripts and versions |
@@ -292,4 +393,4 @@ commit 4e9650e; their rebuilds are given in the release notes.
 
 The block is flat, so flat timing across a hierarchy does not apply. The
 locked limits give a planned size of 76,000 cells, twice the specification's
-38,000; nothing fails under that figure.
+38,000, and 83,200 for the derivative; nothing fails under those figures.
