@@ -99,3 +99,9 @@ max = 25
 [[goal]]
 figure = "bench_correction_error_ns"
 max = 25
+
+# Outline of its own, fixed at its first full pass, 2,094.40 x 1,937.20 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 4057300
