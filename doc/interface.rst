@@ -454,6 +454,10 @@ FLOW_LENGTH above p + 1 lets a held sequence-once flow go on from p + 1 to the
 new last entry. To play a shorter sequence once from its start, write
 FLOW_LENGTH and then FLOW_MODE.
 
+In the derivative ``inkster_pdv4`` from REVISION 3 on, the read-only bit DONE
+of FLOW_MODE shows that a sequence-once flow has taken its last entry (section
+13.6). ``inkster_pdv`` has no DONE, and bit 8 of its FLOW_MODE reads 0.
+
 MODE 3 is sequence once from ECO 2 (release 2.1, REVISION 2) on. Release 2.0
 and earlier (REVISION 1 or 0) give MODE 3 zero delay, like MODE 0. The step of
 sequence mode in the table holds for every revision. Earlier editions of this
@@ -637,7 +641,8 @@ Address  Name        Bits   Type   Reset         Content
 0x004    PARAMS      3:0    RO     FLOWS         flows per direction
                      15:8   RO     24            slots per direction
 0x008    SCRATCH     31:0   RW     0             no function
-0x00C    REVISION    31:0   RO     2             design revision
+0x00C    REVISION    31:0   RO     2 or 3        design revision (3 in inkster_pdv4,
+                                                     section 13.1)
 =======  ==========  =====  =====  ============  ===================================
 
 REVISION names the behaviour at the ports and registers, not the layout, as
@@ -650,7 +655,9 @@ REVISION  Releases            Behaviour
 0         1.0                 reads 0, as at any reserved word
 1         1.1, 2.0            release compare holds across the wrap of the core
                               time value (section 5.2)
-2         2.1                 as 1, and MODE 3 is sequence once (section 6)
+2         2.1, 3.0            as 1, and MODE 3 is sequence once (section 6)
+3         3.1, inkster_pdv4   as 2, and FLOW_MODE holds DONE (section 13.6)
+          only
 ========  ==================  ================================================
 
 9.4 Time-of-day registers
@@ -719,6 +726,8 @@ Offset         Name              Bits   Type   Reset       Content
 0x100          DG_QUEUED         4:0    RO     0           frames committed and not yet released
 0x100 + 0x20f  FLOW_MODE         1:0    RW     0           MODE, flow f = 1 to FLOWS-1
                                  7:4    RW     0           K
+                                 8      RO     0           DONE, inkster_pdv4 from REVISION 3
+                                                           (section 13.6), else reads 0
 0x104 + 0x20f  FLOW_BASE         8:0    RW     0           first profile entry
 0x108 + 0x20f  FLOW_LENGTH       9:0    RW     0           sequence length
 0x10C + 0x20f  FLOW_SEED         31:0   RW     1           PRNG state, a write of 0 loads 1
@@ -779,7 +788,8 @@ the cycle of an increment returns the value before it and loses no event, and a
 clear in the cycle of an increment leaves 0. At the ports, a read returns the
 count of some cycle between the read's handshake and its response, and after a
 clear the counter holds the events counted after some cycle in that window.
-Reads of DG_QUEUED, BUF_USED and FLOW_SEED follow the same rule.
+Reads of DG_QUEUED, BUF_USED and FLOW_SEED follow the same rule, and so does
+DONE in FLOW_MODE (section 13.6).
 
 A new discontinuity in the cycle of a write of 1 to TB_STATUS leaves
 DISCONTINUITY set.
@@ -1023,8 +1033,8 @@ Inkster-PDV test protocol.
 
 The derivative ``inkster_pdv4`` is Inkster-PDV built with FLOWS = 4. Its top is
 the top of ``inkster_pdv`` under its own name, with 4 as the parameter's
-default, and its function is that of REVISION 2 (section 9.3), in which MODE 3
-is sequence once. Its ports, prefixes, edges, clocks and budgets are those of
+default. Its function is that of REVISION 2 (section 9.3), in which MODE 3 is
+sequence once, with DONE in FLOW_MODE from REVISION 3 (release 3.1) on. Its ports, prefixes, edges, clocks and budgets are those of
 section 2, and its resets, modes and test scheme those of sections 11 and 12.
 It holds the same eight 512 x 32 SRAMs, the profile SRAM and three buffer banks
 of each direction.
@@ -1037,14 +1047,15 @@ and three delayed flows, 1 to 3, and its 24 buffer slots are shared by all four
 -------------------
 
 The read-only values that identify a build are given in the following table.
-Only PARAMS differs between the two builds.
+PARAMS and REVISION differ between the two builds. Release 3.0 of
+``inkster_pdv4`` reads REVISION 2 and has no DONE.
 
 =======  ==========  ============  ============
 Address  Name        inkster_pdv   inkster_pdv4
 =======  ==========  ============  ============
 0x0000   ID          0x50445631    0x50445631
 0x0004   PARAMS      0x00001802    0x00001804
-0x000C   REVISION    2             2
+0x000C   REVISION    2             3
 0x1304   LATENCY     17            17
 0x2304   LATENCY     17            17
 =======  ==========  ============  ============
@@ -1222,3 +1233,54 @@ draws of that flow alone, and never the delay of another flow's frame.
 
 The two directions have their own profile SRAMs and flow registers, so flow f
 of AB and flow f of BA share nothing.
+
+13.6 Sequence done
+------------------
+
+DONE, bit 8 of FLOW_MODE of each of flows 1 to 3 in both directions, shows
+that a flow in MODE 3 (sequence once) has played its sequence, so that a test
+can measure the settled delay from a known frame. It is read-only, and bit 8 of
+a write to FLOW_MODE is ignored. DONE behaves as the following table gives.
+
+===============================================  ==============================
+Event                                            DONE after it
+===============================================  ==============================
+core reset                                       0
+write of FLOW_MODE, of any value                 0
+draw of a MODE 3 frame with p + 1 >= LENGTH      1
+draw of a MODE 3 frame with p + 1 < LENGTH       unchanged
+draw of a frame in MODE 0, 1 or 2                unchanged
+write of FLOW_BASE, FLOW_LENGTH or FLOW_SEED     unchanged
+===============================================  ==============================
+
+LENGTH is clamped as in section 6. The frame that sets DONE is therefore the
+one that takes the flow's last entry: with LENGTH 0 or 1 the first frame after
+the write of FLOW_MODE, with LENGTH n from 2 to 512 the n-th, and with LENGTH
+above 512 the frame that takes entry (BASE + 511) mod 512. Only a committed
+frame draws (section 6), so a dropped frame never sets DONE. Once set, DONE
+stays 1 until the next write of FLOW_MODE or core reset, whatever writes of
+FLOW_BASE or FLOW_LENGTH come between. A write of FLOW_LENGTH above p + 1
+after DONE has set lets the flow go on from p + 1 (section 6), and DONE stays
+set while it does. DONE never sets in MODE 0, 1 or 2, so a write that changes
+the mode from 3 to another clears it for good until MODE 3 is written again.
+Each flow has its own DONE, and two flows of a direction never draw in one
+cycle (section 13.5).
+
+A write of FLOW_MODE that meets the frame that would set DONE follows section
+10.2. If the write applies to the frame, it clears DONE first, and the frame
+draws with the new MODE and p = 0, so it sets DONE only if the new MODE is 3
+and LENGTH is 0 or 1. If it does not apply, the frame sets DONE and the write
+clears it after, so DONE reads 0 after the write. Within the window of section
+10.2 either order may be taken. At the register, a write that is pending in
+the cycle of the draw waits for it, so the draw is taken first.
+
+A read of FLOW_MODE returns DONE of some cycle between the read's handshake
+and its response, as for the status reads of section 10.3. A read whose
+handshake comes after the frame's commit returns 1, and a read that crosses
+the commit may return 0 or 1. At the register, a read that is pending in the
+cycle of the draw waits for it and returns 1.
+
+DONE is cleared by the core domain's reset alone (section 11.1). Its register
+is not on a scan chain (section 12.2), so a test pattern neither loads nor
+reads it, and the capture of a test pattern can leave it at any value: a core
+reset must follow test mode before DONE is used.
