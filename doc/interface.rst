@@ -451,7 +451,8 @@ at or beyond the new LENGTH, the next frame still takes entry (BASE + p) mod
 512. After it, sequence mode returns to p = 0, and sequence-once mode keeps p
 where it is, so that every later frame takes that same entry. A write of
 FLOW_LENGTH above p + 1 lets a held sequence-once flow go on from p + 1 to the
-new last entry. To play a shorter sequence once from its start, write
+new last entry: the next frame takes entry BASE + p once more, as the table
+gives, and p then steps. To play a shorter sequence once from its start, write
 FLOW_LENGTH and then FLOW_MODE.
 
 In the derivative ``inkster_pdv4`` from REVISION 3 on, the read-only bit DONE
@@ -864,8 +865,8 @@ has run for the minimum length with the reset still low.
      - core_clk
      - 8 cycles (102.4 ns)
      - now (to 0), time base registers, every frame in the buffer or in
-       flight, flow rules and settings, positions and PRNG states, FLOW_ASYM,
-       counters
+       flight, flow rules and settings, positions and PRNG states, DONE
+       (inkster_pdv4, section 13.6), FLOW_ASYM, counters
      - profile entries, ToD, global registers
    * - ts_rst_n
      - ts_clk
@@ -1047,15 +1048,15 @@ and three delayed flows, 1 to 3, and its 24 buffer slots are shared by all four
 -------------------
 
 The read-only values that identify a build are given in the following table.
-PARAMS and REVISION differ between the two builds. Release 3.0 of
-``inkster_pdv4`` reads REVISION 2 and has no DONE.
+PARAMS differs between the two builds, and REVISION from release 3.1 on,
+when ``inkster_pdv4`` gained DONE.
 
 =======  ==========  ============  ============
 Address  Name        inkster_pdv   inkster_pdv4
 =======  ==========  ============  ============
 0x0000   ID          0x50445631    0x50445631
 0x0004   PARAMS      0x00001802    0x00001804
-0x000C   REVISION    2             3
+0x000C   REVISION    2             2 (release 3.0), 3 (from 3.1)
 0x1304   LATENCY     17            17
 0x2304   LATENCY     17            17
 =======  ==========  ============  ============
@@ -1253,34 +1254,44 @@ draw of a frame in MODE 0, 1 or 2                unchanged
 write of FLOW_BASE, FLOW_LENGTH or FLOW_SEED     unchanged
 ===============================================  ==============================
 
-LENGTH is clamped as in section 6. The frame that sets DONE is therefore the
-one that takes the flow's last entry: with LENGTH 0 or 1 the first frame after
-the write of FLOW_MODE, with LENGTH n from 2 to 512 the n-th, and with LENGTH
-above 512 the frame that takes entry (BASE + 511) mod 512. Only a committed
-frame draws (section 6), so a dropped frame never sets DONE. Once set, DONE
-stays 1 until the next write of FLOW_MODE or core reset, whatever writes of
-FLOW_BASE or FLOW_LENGTH come between. A write of FLOW_LENGTH above p + 1
-after DONE has set lets the flow go on from p + 1 (section 6), and DONE stays
-set while it does. DONE never sets in MODE 0, 1 or 2, so a write that changes
-the mode from 3 to another clears it for good until MODE 3 is written again.
-Each flow has its own DONE, and two flows of a direction never draw in one
-cycle (section 13.5).
+LENGTH is clamped as in section 6. With BASE and LENGTH left as they were at
+the write of FLOW_MODE, the frame that sets DONE is the one that takes the
+flow's last entry: with LENGTH 0 or 1 the first frame after the write, with
+LENGTH n from 2 to 512 the n-th, and with LENGTH above 512 the 512th, which
+takes entry (BASE + 511) mod 512. After a write of FLOW_LENGTH that leaves
+p + 1 at or above the new LENGTH, the next frame sets it, taking entry
+BASE + p. Only a committed frame draws (section 6), so a dropped frame never
+sets DONE. Once set, DONE stays 1 until the next write of FLOW_MODE or core
+reset, whatever writes of FLOW_BASE or FLOW_LENGTH come between. A write of
+FLOW_LENGTH above p + 1 after DONE has set lets the flow go on from p + 1
+(section 6), and DONE stays set while it does, so DONE then no longer marks a
+settled delay until a write of FLOW_MODE starts the sequence again. DONE never
+sets in MODE 0, 1 or 2, so a write that changes the mode from 3 to another
+clears it for good until MODE 3 is written again. Each flow has its own DONE,
+and two flows of a direction never draw in one cycle (section 13.5).
 
 A write of FLOW_MODE that meets the frame that would set DONE follows section
 10.2. If the write applies to the frame, it clears DONE first, and the frame
 draws with the new MODE and p = 0, so it sets DONE only if the new MODE is 3
 and LENGTH is 0 or 1. If it does not apply, the frame sets DONE and the write
 clears it after, so DONE reads 0 after the write. Within the window of section
-10.2 either order may be taken. At the register, a write that is pending in
-the cycle of the draw waits for it, so the draw is taken first.
+10.2 either order may be taken. At the register, a frame draws in the cycle of
+its commit, and a register write that is pending in that cycle waits for it,
+so the draw is taken first.
 
 A read of FLOW_MODE returns DONE of some cycle between the read's handshake
-and its response, as for the status reads of section 10.3. A read whose
-handshake comes after the frame's commit returns 1, and a read that crosses
-the commit may return 0 or 1. At the register, a read that is pending in the
-cycle of the draw waits for it and returns 1.
+and its response, as for the status reads of section 10.3. With n the cycle
+of the setting frame's last word on rx, a read whose response comes before
+cycle n returns 0, and a read whose handshake comes after cycle n + 8, when
+the frame has committed (section 5.2), returns 1. Between the two either value
+may be returned. At the register, a read that is pending in the cycle of the
+draw waits for it and returns 1.
 
-DONE is cleared by the core domain's reset alone (section 11.1). Its register
-is not on a scan chain (section 12.2), so a test pattern neither loads nor
-reads it, and the capture of a test pattern can leave it at any value: a core
-reset must follow test mode before DONE is used.
+The core reset clears DONE (section 11.1), and the ts and axi resets do not.
+DONE clears at the first core_clk edge of the reset, which the ports cannot
+see, since every access to a direction gets SLVERR during the reset (section
+11.2). Its register is not on a scan chain (section 12.2), so a test pattern
+cannot load it. In capture its value is unknown to the test, and a pattern
+that selects a read of FLOW_MODE of flows 1 to 3 takes it into the scan cell
+of read data bit 8, which the pattern must then mask. The core reset at the end
+of test mode (section 12.3) clears it.
