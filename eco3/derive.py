@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------------------
+# derive.py : sources of ECO 3 on the four-flow derivative
+# ------------------------------------------------------------------------------
+#
+# python3 eco3/derive.py DERIVATIVE_SOURCES OUT_FOLDER > OUT_FOLDER/design.json
+#
+# ECO 3 adds DONE to the derivative inkster_pdv4 (release 3.0). The
+# derivative's sources, as pdv4/derive.py builds them, stay as they are; the
+# ECO's patches of the RTL, the model and the bench are applied here to a copy,
+# which is synthesized for the ECO's equivalence check and whose bench is the
+# ECO's sign-off bench.
+
+import json
+import pathlib
+import shutil
+import subprocess
+import sys
+
+source, out = (pathlib.Path(argument) for argument in sys.argv[1:3])
+FOLDERS = ["rtl", "model", "tb", "tests"]
+PATCHES = ["rtl.patch", "model.patch", "tb.patch"]
+
+for folder in FOLDERS:
+    shutil.rmtree(out / folder, ignore_errors=True)
+    shutil.copytree(source / folder, out / folder)
+
+here = pathlib.Path(__file__).parent
+for name in PATCHES:
+    patch = here / name
+    if not patch.exists():
+        continue
+    applied = subprocess.run(["patch", "-s", "-p1", "-F0", "--no-backup-if-mismatch", "-d", str(out),
+                              "-i", str(patch.resolve())])
+    if applied.returncode != 0:
+        sys.exit(f"derive: {patch} does not apply to {out}")
+
+design = json.load(open(source / "design.json"))
+
+
+def moved(path):
+    if not path.startswith(str(source) + "/"):
+        sys.exit(f"derive: {path} is not under {source}")
+    return str(out) + path[len(str(source)):]
+
+
+design["files"] = [moved(path) for path in design["files"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["model"] = moved(design["model"])
+
+# The ECO's own run follows a run of the derivative's list, since sign-off
+# allows 12 bench runs and the derivative has 12.
+CHAINED = [
+    ("+test=reset_domains", "+then=done"),
+]
+for run, plusargs in CHAINED:
+    matches = [n for n, args in enumerate(design["bench"]["plusargs"]) if args.split()[0] == run]
+    if len(matches) != 1:
+        sys.exit(f"derive: {len(matches)} bench runs begin with {run}")
+    design["bench"]["plusargs"][matches[0]] += " " + plusargs
+
+json.dump(design, sys.stdout, indent=2)
+print()
