@@ -731,3 +731,141 @@ the derivative's design description.
      - The test protocol and the integration datasheet give the derivative's
        chains.
      - scan shift simulation on run 39's netlist
+
+
+8. Review of ECO 3
+==================
+
+ECO 3 (plan, section 16, and interface specification, section 13.6) was
+reviewed by a reviewer given only the requirements, the plan and the
+specification's change, on section 16 as written after the ECO's layout run
+42, before runs 43 and 44 (runs/40-eco3.rst). The reviewer worked through
+DONE at LENGTH 0, 1, 512 and above, a FLOW_LENGTH write above p + 1 after
+DONE and the frames after it, FLOW_BASE written while set, a FLOW_MODE write
+in the cycle of the setting draw and a read in the cycle that DONE sets, two
+flows setting together, a core reset while set, the new flip-flops at
+power-up, in shift and in capture, equivalence with new state, the new paths
+in every mode and the slew of every new net at ss. The LENGTH cases, the
+FLOW_BASE and FLOW_LENGTH writes, two flows and the core reset held no fault.
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E3-1
+     - A FLOW_MODE write in the cycle of the setting commit would leave DONE
+       set, since the planned next value lets the set win, and the plan's
+       argument that the two never meet named the draw, which its section 4
+       places before the commit.
+     - serious
+     - No fault in the design: a register write performs only when no frame
+       ends (perform is pending_q and not eof_valid_q), and the set needs the
+       frame end, so the clear-first and set-first forms are equal. Plan
+       section 16.1 now gives the exclusion with the RTL's signals.
+     - bench run done (FLOW_MODE writes swept across the setting draw, both
+       orders), commit_sweep; sign-off's equiv
+   * - E3-2
+     - A read in the cycle that DONE sets was specified two ways (sections
+       10.3 and 13.6).
+     - minor
+     - Section 13.6 gives the port rule in cycles (0 for a response before n,
+       1 for a handshake after n + 8, either between) and the register rule
+       (a pending read waits for the draw and returns 1), which agree with
+       10.3.
+     - bench run done (read swept across the setting draw)
+   * - E3-3
+     - The new registers are spare flip-flops in the ECO's netlist and done_q
+       in the patched RTL's, and the plan did not say how equivalence matches
+       them.
+     - serious
+     - Sign-off's equivalence matches them itself and proves the ECO's
+       netlist equal to the patched RTL's, new registers included (6 of 6
+       items on runs 42 and 44); no cell is renamed.
+     - sign-off's equiv on inkster_pdv4_eco3
+   * - E3-4
+     - The reach check measures from register centres, while the change loads
+       release 3.0's weak gates 30 to 100 um from a spare; 15 to 25 nets over
+       the slew limit estimated.
+     - serious
+     - Runs 42 to 44 took the nets over 0.5 ns at ss from 8 to 1: buffers on
+       every net that leaves a group, stronger taps, weak drivers handing their
+       loads to a buffered copy. BA flow 2's commit (_05506_, 0.634 ns) has no
+       spare within its reach and stands in signoff/pending; plan 16.6 gives
+       the cause and what a next base layout should change.
+     - sign-off's electrical; slew table of the run record
+   * - E3-5
+     - The ECO's path report left out shift mode, the old paths through the
+       nets that gain a pin and the nets routed again for room.
+     - minor
+     - make eco3-paths reports the worst setup at ss and hold at ff through
+       the new gates and every routed net, in func, shift and capture.
+     - make eco3-paths; sign-off's slack
+   * - E3-6
+     - DONE is unknown in capture and reaches read data bit 8's scan cells;
+       the specification said a pattern does not read it; the untestable
+       faults were not counted.
+     - minor
+     - Section 13.6 says a pattern that selects a FLOW_MODE read must mask
+       bit 8's cell; the test protocol gives the new flip-flops' state in
+       shift and capture and the faults that the chains cannot reach.
+     - scan shift simulation and the four-state check on the ECO's netlist
+   * - E3-7
+     - DONE was missing from the core reset's list, and "cleared by the core
+       reset alone" read as if no write cleared it.
+     - note
+     - Section 11.1 lists DONE; section 13.6 names the three resets and the
+       first core_clk edge.
+     - bench run done (core reset while set)
+   * - E3-8
+     - Section 16 had no verification section.
+     - minor
+     - Plan section 16.7 gives the bench run's cases, the checks and the test
+       cost.
+     - bench run done, sign-off's mutants
+   * - E3-9
+     - Term polarity, BA flow 3's commit pair, the scope of MODE[0] or not
+       MODE[1] and the moved pins were not given.
+     - minor
+     - Plan section 16.2 marks each inverse, gives BA flow 3's and flow 2's
+       terms as functions, the substitution's scope, the gate kind of each
+       insertion point and all 11 moved pins.
+     - sign-off's equiv
+   * - E3-10
+     - The clock leaf of the chosen spare flip-flops was not given; a gated
+       leaf would break DONE.
+     - minor
+     - The six hang on ungated leaves (core_leaf_centre_101, 111, 113, 114 and
+       115), read from the ECO's netlist; plan 16.3.
+     - sign-off's gatesim (bench run done on the ECO's netlist)
+   * - E3-11
+     - The spare check would fail on the ECO's layout, whose groups lose
+       spares.
+     - minor
+     - make eco3-spare-reach runs the check on the spares left, and the run
+       record gives its result.
+     - make eco3-spare-reach
+   * - E3-12
+     - "The frame that sets DONE takes the last entry" and "go on from p + 1"
+       did not hold after a FLOW_LENGTH write.
+     - note
+     - Sections 6 and 13.6 give the setting frame and the next entry after
+       such a write, and that a FLOW_MODE write starts DONE again.
+     - bench run done (FLOW_LENGTH below p and above p + 1)
+   * - E3-13
+     - The nets routed again for room were in no report, and the bound on
+       nets_rerouted was exact.
+     - minor
+     - Plan 16.4 and 16.5 give them and the bound; make eco3-paths covers them,
+       and the run record gives their worst slack and slew.
+     - sign-off's frozen, electrical, antenna and slack; make eco3-paths
+   * - E3-14
+     - Section 13.1 gave inkster_pdv4's REVISION as 3 while release 3.0 reads 2.
+     - note
+     - Section 13.1 gives both releases.
+     - bench runs registers and flow_words (REVISION 3)

@@ -1747,7 +1747,24 @@ from the core's south edge up to the halo above the profile SRAM, less the
 rows of the two read channels, which stay placeable. The die adds the core's
 margins (6.44 um west and east, 24.48 um south, 6.00 um north) to the core,
 as the block's does. The die is 66.24 um wider than the block's and has the
-same height. The channels share the width by their loads: each outer channel takes the share
+same height. Run 39 grew by 1.512 from synthesis to routing, less than the
+1.56 taken, and its utilization is 45.6% rather than 47%. The following table
+gives the outline that the measured growth gives at 47% and at 48%, by the
+same derivation, as the figure for a later area recovery (no layout was made
+with it).
+
+===================================  ==============  ==============
+Item                                 47%             48%
+===================================  ==============  ==============
+projected after routing, x 1.512     669,759 um2     669,759 um2
+placeable area needed                1,425,018 um2   1,395,330 um2
+core width                           2,058.04 um     2,042.86 um
+die                                  2,070.48 x      2,055.30 x
+                                     1,937.20 um     1,937.20 um
+die area                             4,010,934 um2   3,981,527 um2
+saving against run 39                46,338 um2      75,745 um2
+===================================  ==============  ==============
+ The channels share the width by their loads: each outer channel takes the share
 of the parser and rewriter in the cell area (0.202 each, against 0.208 in
 the block), and the centre the rest. The following table gives each region's
 projected load, with the block's widths as its floorplan stage derives them
@@ -1963,3 +1980,302 @@ and the clock figure is 4.0 mW under run 31's with 828 more core_clk sinks
 The insertion delay keeps 0.040 ns of margin, at a gated table register. The
 worst setup paths into the release pick and the profile address keep +0.979
 and +1.121 ns at ss in func.
+
+The latest register is a gated table register of AB,
+``u_ab.u_delay.target_table_q[957]``, whose clock arrives at 3.460 ns at ss.
+The timer's early delays of its path give the levels: 0.90 ns to the clock
+mux, then 0.42 ns in a root driver, 0.42 ns in the gate root (a buf_16 with
+0.18 pF on its net), 0.36 ns in a gate trunk, 0.36 ns in the table's gate,
+0.34 ns in the gate buffer and 0.33 ns in the leaf buffer. An ungated register
+passes one cell fewer after the mux (root driver, centre root, trunk, branch,
+leaf). The gate root is the level that the subtrees added, and it carries the
+longest net after the roots'. A next base layout of the derivative would feed
+the four gate trunks of each delay generator from a root driver's net
+directly, as the ungated trunks are fed, and drop the gate root; each driver
+then takes four more trunk inputs and their wire, within the driver's 0.19 pF
+of today, for about 0.3 to 0.4 ns less at the gated registers (an estimate
+from the figures above; no layout was made). ECO 3 keeps the clock tree, so
+its margin stays 0.040 ns.
+
+
+16. ECO 3
+=========
+
+16.1 Change
+-----------
+
+ECO 3 adds DONE to the derivative ``inkster_pdv4``: bit 8 of FLOW_MODE of
+each of flows 1 to 3 in both directions shows that a flow in MODE 3 has
+played its sequence (interface specification, section 13.6). REVISION reads 3
+in the derivative (section 9.3). ``inkster_pdv`` and its RTL do not change.
+The change is made in metal alone on run 39's routed database (release 3.0),
+on the spare groups that the derivative placed by the logic (section 15.5),
+and it is the first change made on those spares. The RTL, model and bench
+changes are patches in ``eco3/``, applied by ``eco3/derive.py`` to a copy of
+the derivative's sources under ``build/eco3/src``, so that ``make`` still
+rebuilds release 3.0 as it was.
+
+In the RTL, each flow gets a register ``done_q``, cleared by a write of its
+FLOW_MODE (``own_write`` of field 0 of the flow) and set by a committed MODE 3
+frame of the flow whose draw has ``last_position`` (p + 1 >= LENGTH or
+p = 511). The read of FLOW_MODE returns it in bit 8. A spare flip-flop has no
+reset pin, so DONE is cleared through its data while MODE bit 1 is 0. The
+core reset sets MODE to 0 at once, so DONE is 0 from the first core_clk edge
+of the reset on, and DONE can be 1 only in MODE 3, since every change of MODE
+is a write of FLOW_MODE, which clears it. The next value is therefore
+
+   DONE' = MODE[1] and (set or (DONE and not write))
+   set   = commit and (eof_flow = f) and MODE[0] and MODE[1] and last_position
+
+where ``commit`` is the frame-end cycle of the delay generator
+(``eof_valid_q`` and not ``eof_error_q`` and ``frame_slot_ok_q``), in which
+the frame draws, steps its position and sets DONE. A register access performs
+only in a cycle without a frame end (``perform`` is ``pending_q`` and not
+``eof_valid_q``), so a write of FLOW_MODE is never in the cycle of ``set``:
+the draw is taken first and the write clears DONE after it, as interface
+section 13.6 gives. The write-first order of the ports (a write that applies
+to the frame) is a write performed before the frame end. The two forms of the
+next value, clear-first and set-first, are equal for that reason, and the
+equivalence check proves the gates against the RTL's.
+
+16.2 Logic that changes
+-----------------------
+
+The patched RTL is synthesized with the derivative's script and settings
+(``make eco3-synth``), and its netlist is the reference of the ECO's
+equivalence check. The terms that the change reads in run 39's netlist were
+found by evaluating every net over every assignment of the registers it
+depends on (``scripts/eco_terms.py`` with the terms of ``eco3/terms.py``): a
+net is a term, or its inverse, when its function over those registers equals
+the term's. The change must leave via3 and the layers above as release 3.0
+has them, and a net that gains or loses a pin is routed again in full, so a
+term is taken only from a net with no wiring on met4. Ten of the first
+choices had met4 wiring (the AB commit of flow 1 and its MODE[0], the read
+selects of AB flows 2 and 3 and BA flows 1 and 3, BA's not-write of flow 2,
+BA's MODE[1] of flow 3 and the nets into the two read data bit 8 flip-flops),
+and each was replaced, as the following table gives (a leading not marks a
+net that is the inverse of the term).
+
+=========================  =====================================  =========================================
+Term                       AB flows 1, 2, 3                       BA flows 1, 2, 3
+=========================  =====================================  =========================================
+commit of the flow         not _04691_ (commit) and not _05006_   net73980; net88351 (commit) and _05302_
+                           (flow 1); not net88413; _04692_        (flow 2); _05346_ and _06765_ (below)
+MODE[0]                    _04966_ (MODE[0] or not MODE[1]);      mode_q[1][0]; (in _06811_, below);
+                           mode_q[2][0]; _06046_ (as AB 1)        mode_q[3][0]
+not (last and MODE[1])     _06685_, _06642_, _06580_              _06616_; (in _06811_); none
+not write of FLOW_MODE     _03559_, _04829_, _04640_              _05276_; not _05329_; _05244_
+MODE[1]                    mode_q[f][1]                           mode_q[1][1]; not _05463_; not _05247_
+read select of FLOW_MODE   _03572_; not _03502_ and _03516_;      not _03922_ and _03755_ and _03921_;
+                           not _03505_                            _03942_; _03919_ and _03755_ and _03921_
+read data bit 8            pin A of the nand4 _18039_             pin B1 of the o2111ai remap90430
+REVISION bit 0             pin A of the nand4 _15936_ (address-0  \-
+                           term _01480_), address-3 term _01492_
+=========================  =====================================  =========================================
+
+MODE[0] or not MODE[1] stands for MODE[0] only inside a product that also
+holds MODE[1], which each flow's set has through its last-position term or
+its outer MODE[1] gate. BA flow 3 has no last-position net: its commit and
+last position is the nor of _05346_ (not commit of flow 3) and _06765_ (commit
+of flow 3 and not last), and MODE[1] comes from the outer gate alone. BA
+flow 2 takes its set from _06811_, the inverter of the flow's position-step
+term (a31o of commit, MODE[0] and not (last and MODE[1]), or write), which
+is not write and not (commit and MODE[0] and not (last and MODE[1])); with
+the flow's commit and MODE[0] or not MODE[1] (_05298_ is its inverse) it gives
+the set under the outer MODE[1] gate. The flow's own commit net (_05506_, a
+nor2_2) and last-position net (_06809_, a nand2_1) stand 80 to 90 um from every
+spare, beyond their drivers' reach, so the commit is rebuilt from the
+direction's commit (net88351) and the flow-2 decode (_05302_), which stand by
+the groups.
+
+The read term enters bit 8 at an input of the last gate before its flip-flop
+rather than at the flip-flop, since the nets into the flip-flops use met4. The
+input is a nand4 input (AB) and an o2111ai B1 (BA), each ANDed into every
+product of its gate, so moving that one pin from net X to X and not T, where T
+is the OR of each flow's select and DONE, makes the gate's output the old bit
+or T. A select is 1 only for a read of that flow's FLOW_MODE, whose bit 8 is
+0 before the change. REVISION's bit 0 takes the address-3 read term of bit 1
+the same way at the nand4 _15936_, whose output is bit 0's flip-flop input.
+The pins that move are _18039_/A, remap90430/B1 and _15936_/A onto the new
+terms, _15938_/C1 (bit 1's a221o) onto a buffered copy of _01492_, and five
+loads of two weak nets onto buffered copies (section 16.3): _20960_/A and
+remap90194/B (from net73980) and _18297_/B, _18299_/B and _18331_/A_N (from
+_03922_). The whole patch is proved
+by the equivalence of the ECO's netlist with the patched RTL's netlist, new
+registers included.
+
+16.3 Gates and spares
+---------------------
+
+The change takes 70 spares and moves 9 pins of release 3.0's cells. By kind
+they are 13 inv_1, 12 nand2_1, 12 nor2_1, 7 mux2_1, 6 a21oi_1, 6 dfxtp_1, 5
+buf_4, 5 o21ai_1 and 4 inv_4; by group 13 of the AB delay mode group, 12 of
+the AB delay window group, 10 of the AB delay state group, 10, 10 and 12 of
+the BA delay mode, window and state groups and 3 of the register address
+group. The run record gives each
+spare with its group, kind and distance to its pins (runs/40-eco3.rst).
+
+Each flow takes 4 to 8 gates: its commit and MODE term, its set, the hold of
+DONE (an a21oi or o21ai) and the MODE[1] gate, and a spare flip-flop of a
+delay group: flow 1 in the delay mode group, flow 3 in the delay window group,
+and flow 2, which has no room left in those two, in the delay state group,
+with a buf_4 at each end of the flip-flop's D and Q nets. The read terms take
+9 gates in each direction, REVISION's bit 0 three. The spare kinds serve
+other functions with their inputs tied or joined: an a21oi with both A inputs
+on one net is a nor2, an o21ai with both A inputs on one net is a nand2, an
+a21oi with B1 tied low is a nand2, and a mux2 with one data input tied low is
+an and with one inverted input. The six flip-flops hang on ungated leaves of
+the core_clk tree (core_leaf_centre_101, 111, 113, 114 twice and 115), as every
+spare flip-flop does, so DONE takes every core_clk edge and no clock wire
+changes.
+
+The groups by the logic were placed at the centre of their register groups
+(section 15.5). The terms that the change reads lie farther from them than
+the registers: the AB registers of flows 1 and 2 and their position logic
+stand by the delay mode group, those of flow 3 by the delay window group, and
+the delay state group stands 100 um west of all of them; BA's delay mode and
+window groups stand together, 80 um from BA flow 2's registers, and the
+read selects of both directions stand by the read data mux, 50 to 100 um
+from every group. Where a net of x1 drive must reach another group, a buf_4,
+an inv_4 or an inv_1 of the sending group drives it. Where a weak driver of
+release 3.0 must reach a spare 15 to 80 um away, the spare is a buffer (buf_4,
+or two inv_1), and the driver's old loads move to the buffered copy, so that
+the weak driver drives the buffer's input alone, and where a term's own net
+stands beyond its driver's reach, the term is rebuilt from nets by the group
+(BA flow 2's commit).
+
+16.4 Nets and layers
+--------------------
+
+The patch touches 122 nets: the new nets, the nets that gain or lose a pin,
+and the tie nets of the groups used (4 of which lose every spare and go,
+their tie cells staying with the output open). In the AB delay generator the
+spare groups stand among the densest wiring of the block, and with every
+other net held the router left 45 faults there, at the pins of the spare
+rows. The short nets around the two AB groups are therefore routed again with
+the touched ones: every net of run 39 other than a clock net whose pins and
+wires lie inside a window around each group ((1140, 1380)-(1260, 1450) um and
+(1150, 1445)-(1240, 1495) um), on met1 to met3 alone, 494 nets. All 616 are
+routed on met1 to met3 in a session of their own with every other net held as
+special wiring (section 14.4), with up to three further calls of the detailed
+router while faults are left, and their wiring is spliced into the patched
+DEF. Every other net keeps release 3.0's wiring, and via3, met4, via4 and met5
+keep release 3.0's shapes, so the change is cut in the masks from mcon to
+met3. The 494 nets keep their pins, and their routes change only in length,
+which sign-off's timing and electrical checks see with the rest.
+
+16.5 Targets
+------------
+
+The ECO's own targets are goals of its sign-off configuration
+(``signoff/inkster_pdv4_eco3.toml``), with a [frozen] table against run 39's
+routed DEF that keeps base_layers, ports, pins, pin_order, outline and
+clock_tree, and the layers via3, met4, via4 and met5.
+
+==============  =========  ===========================================================
+Figure          Bound      Basis
+==============  =========  ===========================================================
+cells_added     0          spares only
+cells_removed   0          the tie cells of emptied groups stay, their output open
+cells_moved     0          no cell is placed again
+cells_resized   0          no master changes
+nets_rerouted   616        122 touched nets and 494 nets routed again for room
+                           (section 16.4); a repair that touched one more would fail it
+power_mw        125        the derivative's goal
+die_area_um2    4,057,272  the derivative's outline
+==============  =========  ===========================================================
+
+The new paths are core_clk paths inside each delay generator, from the flow
+registers, the frame-end registers and the register access registers to DONE,
+and from DONE through the read terms to the read data flip-flops of bit 8
+(core_clk flip-flops, so the read crossing to the axi domain is release
+3.0's), plus REVISION's bit 0 in the axi domain. ``make eco3-paths`` reports
+the worst setup path at ss and hold path at ff through the new gates and
+every routed net in func, shift and capture.
+
+16.6 Slew at the slow corner
+----------------------------
+
+Plan section 15.5 holds each group's spares within the reach of an x1 gate of
+the centre of its registers (90 um for inv_1 and nand2_1, 50 um for the other
+kinds), and the reach check passes on run 39. A change's gates, however, are
+placed for the nets they read, which are driven by release 3.0's own gates,
+many of them weak (nor2_1, nor2_2, nand3_1, clkbuf_1), and those drivers stand
+15 to 90 um from the nearest free spare. By the kit's tables at ss with an
+input slew of 0.3 ns, the load at which an output reaches 0.5 ns is 40 fF for
+inv_1, 35 fF for mux2_1, 33 fF for dfxtp_1, 31 fF for nand2_1, 27 fF for
+nor2_2, 26 fF for clkbuf_1, 20 fF for nand3_1, 16 fF for nor2_1 and 13 to 14
+fF for a21oi_1 and o21ai_1, and 114 to 119 fF for buf_4 and inv_4. The
+layouts of the change (runs 40 to 44, runs/40-eco3.rst) went as the following
+table gives.
+
+=============================================  ========================================================
+Layout                                         Result at ss (nets over 0.5 ns, worst)
+=============================================  ========================================================
+40. first table: nearest group spares, taps     10 taps with met4 wiring; 37 routing faults at the AB
+    as first found                             groups
+41. taps without met4, gates spread over the    45 routing faults left at the AB groups after four calls
+    three groups of each direction             of the router
+42. 492 nets around the AB groups routed        routed clean; 8 nets, worst 0.727 ns on _05506_ (BA
+    again for room                             flow 2's commit, nor2_2, 86 um to a buf_4)
+43. buf_4 or inv_4 on each flip-flop output     3 nets: _05506_ 0.727 ns, _03922_ (BA read select,
+    that leaves its group, stronger taps for    nand3_1) 0.644 ns, _04878_ (AB flow 2's commit,
+    BA flows 1 and 2, a repeater for net75027   nor2_1) 0.628 ns
+44. weak drivers hand their loads to the        1 net: _05506_ 0.634 ns
+    buffered copy, AB flow 2's commit from its
+    inverter, BA flow 2's set from _06811_
+45. BA flow 2's commit rebuilt from the         none: worst 0.465 ns (_03516_, an inv_1 of AB's read
+    direction's commit and the flow-2 decode   select, 110 um to the AB delay state group)
+    by the groups
+=============================================  ========================================================
+
+Layout 44 left one net over, BA flow 2's commit, _05506_, a nor2_2 at (888,
+1591) um. The nearest free spare of any kind, the buf_4 of the BA delay window
+group, stands 78 um away (Manhattan), so the net carried 30 fF, against 27 fF
+at the limit. BA flow 2's registers stand 85 um from the centre of the BA
+delay mode group that section 15.5 placed for them, since the other two
+flows' registers pulled the centre south. Layout 45 rebuilds the term from
+nets that stand by the groups, and no net of the change is over the limit.
+The reach figures of section 14.6 and 15.5 hold for the spare's own output;
+what the change needed, and the reach check does not measure, was a free
+spare within the reach of the weakest driver that it reads, which for a nor2
+or nand3 is 40 to 50 um, or a stronger net of the same term by the group. A next base layout
+should place a group per flow's register group rather than per register kind,
+keep a buf_4 in each group as the first spare that a weak driver reaches, and
+hold the spare check against the drivers of the terms a change would read (the
+commit, last-position, write and read-select terms) as well as against the
+registers.
+
+16.7 Verification
+-----------------
+
+The ECO's sources are the derivative's with ECO 3's patches, and its sign-off
+configuration runs the bench, coverage, mutants and gate-level runs on them,
+and equivalence against the patched RTL's netlist. The bench adds the run
+``done`` (section 13.6), chained to the run reset_domains, since sign-off takes
+at most 12 runs, and every run that reads FLOW_MODE checks DONE against the
+model. The run covers, in both directions and on each of flows 1 to 3: DONE
+set at the last entry and not before (LENGTH 0, 1, 2, 512, 600 and 1023, the
+512th frame for the last two), a dropped frame at the last entry, FLOW_BASE,
+FLOW_LENGTH (below p and above p + 1, the flow playing on) and FLOW_SEED
+writes while set, FLOW_MODE writes of the same and another mode and with bit 8
+written as 1, MODE 0, 1 and 2 at LENGTH 0 and 1, two flows of a direction
+setting one after the other, a FLOW_MODE write swept across the setting draw
+(the order read from the frame's delay), a MODE 1 to MODE 3 write swept at
+LENGTH 1, a read swept across the draw, a core reset while set, and REVISION
+3. The run fails on release 3.0's derivative, where DONE reads 0 (``make
+done-release``), and each of its checks was seen to fail on a mutated copy of
+the RTL or a wrong expectation. Every project check of release 3.0 runs on the
+ECO's layout as on run 39's (the list of section 15.6), with the spare check
+on the spares left, the ECO's path report and the masks cut
+(``make eco3-paths``, ``make eco3-mask-layers``), and the abstract must equal
+release 3.0's (``make eco3-lef-equal``).
+
+The new flip-flops are not on a scan chain and have no reset. In shift they
+take scan_clk through the core tree and load values of the chains' state,
+which leaves the chains as they are. In capture their value is unknown to the
+test, and a pattern that selects a read of FLOW_MODE of flows 1 to 3 takes it
+into read data bit 8's scan cell, which must be masked. The faults of the
+gates between the flow registers and DONE cannot be seen through the chains,
+and those of the read terms on DONE's side cannot be set; the test protocol
+gives the count.

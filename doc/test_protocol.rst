@@ -508,3 +508,39 @@ SRAM clock pin. The timed runs reported 22 timing-check violations at ss (14
 before reset, 2 at first synchronizer stages, 1 at the reset release and 5 at
 entry) and 11 at ff, all at first synchronizer stages, and none without a
 known cause.
+
+
+8. ECO 3 on the derivative (release 3.1)
+========================================
+
+ECO 3 (design plan, section 16) makes DONE of each flow of the derivative in
+metal, on six spare flip-flops (``dfxtp_1``), and changes no chain: the chain
+lengths and last cells of section 7 hold for release 3.1, and the scan shift
+simulation of the ECO's routed netlist flushes every chain
+(``make eco3-scan-shift-final``).
+
+The six flip-flops have no reset and no scan input. They hang on ungated leaves
+of the core_clk tree, so in shift they take every scan_clk pulse and load
+values that follow the chains' state, and in capture they take the launch and
+capture pulses. A test pattern cannot set them, so their state is unknown to
+the pattern in every capture. When a pattern loads a read of FLOW_MODE of
+flows 1 to 3 into a direction's register access registers, DONE reaches the
+scan cell of that direction's read data bit 8 (``rb_rdata[8]`` of the delay
+generator) through the read term, and the pattern must mask that cell; with no
+such read loaded the read term passes the old bit 8 unchanged. The core reset
+that ends test mode (section 4) clears DONE at its first core_clk edge, since
+it clears MODE.
+
+The 69 spares add about 480 stuck-at faults on their pins (an estimate, two
+per pin; the faults were not counted by testability). Those of the gates
+between the flow registers and each DONE (commit, set, hold and MODE gates,
+and the buffers on DONE's data) cannot be observed through a chain, and those
+on DONE's side of the read terms cannot be set, so a full-scan pattern set
+tests neither; the data inputs of the two gating gates of bit 8 and the three
+gates of REVISION's bit 0 stay testable with every read select off. The
+function of all of them is covered by the bench run ``done`` on the RTL and
+on the routed netlist (sign-off's gate-level runs), and by equivalence.
+
+The four-state check starts the ECO's netlist from unknown flip-flops, and
+DONE is known after the first core_clk edge of the reset, when MODE is 0
+(``make eco3-xcheck``).
