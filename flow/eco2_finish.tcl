@@ -1,8 +1,11 @@
 # ------------------------------------------------------------------------------
-# eco2_finish.tcl : final database, netlist and checks of ECO 2's layout
+# eco2_finish.tcl : final database and checks of an ECO's layout
 # ------------------------------------------------------------------------------
 
 source flow/settings
+
+# Prefix of the messages: the ECO's name
+set label [expr {[info exists ::env(ECO_LABEL)] ? $::env(ECO_LABEL) : "eco2"}]
 set out $::env(FLOW_OUT)
 
 read_lef $tech_lef
@@ -30,7 +33,7 @@ set block [ord::get_db_block]
 
 set antenna_faults [check_antennas -report_file $out/antenna.rpt]
 check_placement -verbose -report_file_name $out/check_placement.rpt
-puts "eco2: $antenna_faults antenna faults"
+puts "$label: $antenna_faults antenna faults"
 
 # ==============================================================================
 # Database

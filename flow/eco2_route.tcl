@@ -1,13 +1,17 @@
 # ------------------------------------------------------------------------------
-# eco2_route.tcl : routing of ECO 2's touched nets, every other wire held
+# eco2_route.tcl : routing of an ECO's touched nets, other wires held
 # ------------------------------------------------------------------------------
 
-# Runs in a session of its own on the patched DEF. The router also moves
-# wires of nets that it was not asked to route, so every other net is made a
-# special net here, with its shapes as special wires, which the router never
-# moves. Only the touched nets are then routed, on the ECO's layers.
+# Serves ECO 2 and ECO 3. Runs in a session of its own on the patched DEF.
+# The router also moves wires of nets that it was not asked to route, so every
+# other net is made a special net here, with its shapes as special wires,
+# which the router never moves. Only the touched nets are then routed, on the
+# ECO's layers.
 
 source flow/settings
+
+# Prefix of the messages: the ECO's name
+set label [expr {[info exists ::env(ECO_LABEL)] ? $::env(ECO_LABEL) : "eco2"}]
 set out $::env(FLOW_OUT)
 
 read_lef $tech_lef
@@ -61,7 +65,7 @@ foreach net [$block getNets] {
     lappend held_nets $net
     incr held
 }
-puts "eco2: $held nets held as special wires ($shapes shapes), [dict size $touched] nets to route"
+puts "$label: $held nets held as special wires ($shapes shapes), [dict size $touched] nets to route"
 
 # ==============================================================================
 # Routing of the touched nets
@@ -77,12 +81,31 @@ foreach layer [[$block getTech] getLayers] {
         set_global_routing_layer_adjustment [$layer getName] 1.0
     }
 }
-global_route -verbose
+# ECO 3's touched nets crowd met1 at the spare groups, where the global router
+# counts the held wires as full tracks; the detailed router's DRC report is
+# the judge there.
+if {[info exists ::env(ECO_ALLOW_CONGESTION)]} {
+    global_route -verbose -allow_congestion
+} else {
+    global_route -verbose
+}
 detailed_route \
     -output_drc $out/drc.rpt \
     -bottom_routing_layer [lindex $eco_layers 0] \
     -top_routing_layer [lindex $eco_layers end] \
     -verbose 1
+
+# A further call goes on from the wires of the last one: up to three more
+# while faults are left.
+set left [expr {[file size $out/drc.rpt] > 0}]
+for {set call 2} {$left && $call <= 4} {incr call} {
+    detailed_route \
+        -output_drc $out/drc.rpt \
+        -bottom_routing_layer [lindex $eco_layers 0] \
+        -top_routing_layer [lindex $eco_layers end] \
+        -verbose 1
+    set left [expr {[file size $out/drc.rpt] > 0}]
+}
 
 # The held shapes served as obstacles alone: this DEF carries the touched
 # nets' wiring, which is spliced into the patched DEF.
