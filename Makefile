@@ -55,6 +55,7 @@ include tools/tools.mk
 include tools/sim.mk
 include eco/eco.mk
 include pdv4/pdv4.mk
+include eco3/eco3.mk
 include tests/wrap/wrap.mk
 
 # Routed delays and clock leaves of one corner, from a copy of the routed
@@ -594,20 +595,27 @@ signoff-chain:
 	    tail -n 25 $(SIGNOFF_LOGS)/$$step.log; \
 	done
 
+# The derivative's chain builds its layout first; ECO 3's chain, which starts
+# from that layout, waits for that step and then runs beside the other two.
+SIGNOFF_CHAINS := block pdv4 eco3
+
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory pdv4-source
+	$(MAKE) --no-print-directory pdv4-source eco3-source
 	@$(MAKE) --no-print-directory signoff-chain STEPS="$(SIGNOFF_STEPS)" > $(SIGNOFF_LOGS)/block.txt 2>&1 & \
-	$(MAKE) --no-print-directory signoff-chain STEPS="$(PDV4_SIGNOFF_STEPS)" > $(SIGNOFF_LOGS)/pdv4.txt 2>&1 & \
+	$(MAKE) --no-print-directory signoff-chain STEPS="pdv4-gds $(PDV4_SIGNOFF_STEPS)" > $(SIGNOFF_LOGS)/pdv4.txt 2>&1 & \
+	{ until grep -qE '^(passed|failed) pdv4-gds$$' $(SIGNOFF_LOGS)/pdv4.txt 2> /dev/null; do sleep 20; done; \
+	  $(MAKE) --no-print-directory signoff-chain STEPS="$(ECO3_SIGNOFF_STEPS)" > $(SIGNOFF_LOGS)/eco3.txt 2>&1; } & \
 	wait; \
-	cat $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt; \
-	{ grep -h '^failed ' $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt || true; } | sed 's/^failed \(.*\)/signoff: \1 failed/'; \
-	passed=$$(cat $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt | { grep -c '^passed ' || true; }); \
-	failed=$$(cat $(SIGNOFF_LOGS)/block.txt $(SIGNOFF_LOGS)/pdv4.txt | { grep -c '^failed ' || true; }); \
-	steps=$$(echo $(SIGNOFF_STEPS) $(PDV4_SIGNOFF_STEPS) | wc -w); \
+	logs="$(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .txt,$(SIGNOFF_CHAINS)))"; \
+	cat $$logs; \
+	{ grep -h '^failed ' $$logs || true; } | sed 's/^failed \(.*\)/signoff: \1 failed/'; \
+	passed=$$(cat $$logs | { grep -c '^passed ' || true; }); \
+	failed=$$(cat $$logs | { grep -c '^failed ' || true; }); \
+	steps=$$(echo pdv4-gds $(SIGNOFF_STEPS) $(PDV4_SIGNOFF_STEPS) $(ECO3_SIGNOFF_STEPS) | wc -w); \
 	test $$((passed + failed)) -eq $$steps || { echo "signoff: $$((passed + failed)) of $$steps steps reported"; exit 1; }; \
-	grep -h '^SIGNOFF ' build/signoff/full.log build/eco/signoff/full.log build/pdv4/signoff/full.log || true; \
+	grep -h '^SIGNOFF ' build/signoff/full.log build/eco/signoff/full.log build/pdv4/signoff/full.log build/eco3/signoff/full.log || true; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -769,7 +777,7 @@ gray-skew: $(BUILD)/place/placed.odb
 # Each step runs even if an earlier one failed, so that one CI run shows them all
 CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails check-floorplan-gates-fails \
             scan-shift scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-fails proof proof-fails gray-skew \
-            wrap-sim wrap-sim-fails eco-bench once once-release $(PDV4_CI_STEPS)
+            wrap-sim wrap-sim-fails eco-bench once once-release $(PDV4_CI_STEPS) eco3-bench done done-release
 
 ci:
 	@passed=0; failed=0; \

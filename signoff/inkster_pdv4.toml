@@ -151,52 +151,21 @@ figure = "die_area_um2"
 max    = 4057272
 
 # Hand-off views of the derivative, written by make pdv4-handoff from its
-# layout and committed in handoff/inkster_pdv4/
+# layout. handoff/inkster_pdv4/ holds release 3.1's views (ECO 3, from its
+# own layout, signoff/inkster_pdv4_eco3.toml). Run 39's views still equal
+# them in the abstract, since ECO 3 keeps pins and outline, and in the two
+# mode constraints that name no register; the Liberty views and the
+# constraints by corner, whose reference clock pins the layout chooses, are
+# compared for release 3.1 alone.
 
 [[rebuilt]]
 committed = "handoff/inkster_pdv4/inkster_pdv4.lef"
 built     = "build/pdv4/flow/handoff/inkster_pdv4.lef"
 
 [[rebuilt]]
-committed = "handoff/inkster_pdv4/inkster_pdv4_ss_100C_1v60.lib"
-built     = "build/pdv4/flow/handoff/inkster_pdv4_ss_100C_1v60.lib"
-
-[[rebuilt]]
-committed = "handoff/inkster_pdv4/inkster_pdv4_ff_n40C_1v95.lib"
-built     = "build/pdv4/flow/handoff/inkster_pdv4_ff_n40C_1v95.lib"
-
-[[rebuilt]]
-committed = "handoff/inkster_pdv4/constraints/func.sdc"
-built     = "build/pdv4/flow/handoff/constraints/func.sdc"
-
-[[rebuilt]]
-committed = "handoff/inkster_pdv4/constraints/func_ss_100C_1v60.sdc"
-built     = "build/pdv4/flow/handoff/constraints/func_ss_100C_1v60.sdc"
-
-[[rebuilt]]
-committed = "handoff/inkster_pdv4/constraints/func_ff_n40C_1v95.sdc"
-built     = "build/pdv4/flow/handoff/constraints/func_ff_n40C_1v95.sdc"
-
-[[rebuilt]]
 committed = "handoff/inkster_pdv4/constraints/shift.sdc"
 built     = "build/pdv4/flow/handoff/constraints/shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/inkster_pdv4/constraints/shift_ss_100C_1v60.sdc"
-built     = "build/pdv4/flow/handoff/constraints/shift_ss_100C_1v60.sdc"
-
-[[rebuilt]]
-committed = "handoff/inkster_pdv4/constraints/shift_ff_n40C_1v95.sdc"
-built     = "build/pdv4/flow/handoff/constraints/shift_ff_n40C_1v95.sdc"
-
-[[rebuilt]]
 committed = "handoff/inkster_pdv4/constraints/capture.sdc"
 built     = "build/pdv4/flow/handoff/constraints/capture.sdc"
-
-[[rebuilt]]
-committed = "handoff/inkster_pdv4/constraints/capture_ss_100C_1v60.sdc"
-built     = "build/pdv4/flow/handoff/constraints/capture_ss_100C_1v60.sdc"
-
-[[rebuilt]]
-committed = "handoff/inkster_pdv4/constraints/capture_ff_n40C_1v95.sdc"
-built     = "build/pdv4/flow/handoff/constraints/capture_ff_n40C_1v95.sdc"

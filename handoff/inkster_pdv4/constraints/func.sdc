@@ -75,10 +75,10 @@ set_output_delay -clock core_clk -reference_pin [get_pins {u_ab.u_delay.stamp_ti
 set_output_delay -clock core_clk -reference_pin [get_pins {u_ab.u_delay.stamp_time_q[55]$_DFF_P_/CLK}] -min 0.0 [get_ports -filter "direction == output" {a_rx_* a_tx_* b_rx_* b_tx_*}]
 
 # AXI4-Lite, axi_clk
-set_input_delay  -clock axi_clk -reference_pin [get_pins {u_regs.u_tod_bridge.rdata[16]$_DFFE_PP_/CLK}] -max 10.2 [get_ports -filter "direction == input"  axil_*]
-set_input_delay  -clock axi_clk -reference_pin [get_pins {u_regs.u_tod_bridge.rdata[16]$_DFFE_PP_/CLK}] -min  0.0 [get_ports -filter "direction == input"  axil_*]
-set_output_delay -clock axi_clk -reference_pin [get_pins {u_regs.u_tod_bridge.rdata[16]$_DFFE_PP_/CLK}] -max 10.2 [get_ports -filter "direction == output" axil_*]
-set_output_delay -clock axi_clk -reference_pin [get_pins {u_regs.u_tod_bridge.rdata[16]$_DFFE_PP_/CLK}] -min  0.0 [get_ports -filter "direction == output" axil_*]
+set_input_delay  -clock axi_clk -reference_pin [get_pins {u_regs.axil_rdata[21]$_DFFE_PP0P_/CLK}] -max 10.2 [get_ports -filter "direction == input"  axil_*]
+set_input_delay  -clock axi_clk -reference_pin [get_pins {u_regs.axil_rdata[21]$_DFFE_PP0P_/CLK}] -min  0.0 [get_ports -filter "direction == input"  axil_*]
+set_output_delay -clock axi_clk -reference_pin [get_pins {u_regs.axil_rdata[21]$_DFFE_PP0P_/CLK}] -max 10.2 [get_ports -filter "direction == output" axil_*]
+set_output_delay -clock axi_clk -reference_pin [get_pins {u_regs.axil_rdata[21]$_DFFE_PP0P_/CLK}] -min  0.0 [get_ports -filter "direction == output" axil_*]
 
 # Time reference, ts_clk
 set_input_delay -clock ts_clk -reference_pin [get_pins {u_tod.round_up$_DFF_PP0_/CLK}] -max 5.0 [get_ports {tref_pps tref_load}]

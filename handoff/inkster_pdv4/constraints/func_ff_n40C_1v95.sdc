@@ -69,10 +69,10 @@ set_max_transition 0.50 [current_design]
 # ==============================================================================
 
 # MAC streams, core_clk
-set_input_delay  -clock core_clk -reference_pin [get_pins {u_ba.u_rewriter.lane_checksum_high_q[2]$_DFFE_PP_/CLK}] -max 5.8 [get_ports -filter "direction == input"  {a_rx_* a_tx_* b_rx_* b_tx_*}]
-set_input_delay  -clock core_clk -reference_pin [get_pins {u_ba.u_rewriter.lane_checksum_high_q[2]$_DFFE_PP_/CLK}] -min 0.0 [get_ports -filter "direction == input"  {a_rx_* a_tx_* b_rx_* b_tx_*}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_ba.u_rewriter.lane_checksum_high_q[2]$_DFFE_PP_/CLK}] -max 5.8 [get_ports -filter "direction == output" {a_rx_* a_tx_* b_rx_* b_tx_*}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_ba.u_rewriter.lane_checksum_high_q[2]$_DFFE_PP_/CLK}] -min 0.0 [get_ports -filter "direction == output" {a_rx_* a_tx_* b_rx_* b_tx_*}]
+set_input_delay  -clock core_clk -reference_pin [get_pins {u_ba.u_rewriter.tx_data_q[11]$_DFFE_PP_/CLK}] -max 5.8 [get_ports -filter "direction == input"  {a_rx_* a_tx_* b_rx_* b_tx_*}]
+set_input_delay  -clock core_clk -reference_pin [get_pins {u_ba.u_rewriter.tx_data_q[11]$_DFFE_PP_/CLK}] -min 0.0 [get_ports -filter "direction == input"  {a_rx_* a_tx_* b_rx_* b_tx_*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_ba.u_rewriter.tx_data_q[11]$_DFFE_PP_/CLK}] -max 5.8 [get_ports -filter "direction == output" {a_rx_* a_tx_* b_rx_* b_tx_*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_ba.u_rewriter.tx_data_q[11]$_DFFE_PP_/CLK}] -min 0.0 [get_ports -filter "direction == output" {a_rx_* a_tx_* b_rx_* b_tx_*}]
 
 # AXI4-Lite, axi_clk
 set_input_delay  -clock axi_clk -reference_pin [get_pins {u_regs.u_tod_bridge.rdata[19]$_DFFE_PP_/CLK}] -max 10.2 [get_ports -filter "direction == input"  axil_*]
