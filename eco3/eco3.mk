@@ -164,6 +164,16 @@ eco3-net-slews: eco3-gds
 	    $(ECO3)/check/net_slews.rpt > $(ECO3)/check/spare_table.rst
 	tail -n 1 $(ECO3)/check/net_slews.rpt
 
+# Spares left after the ECO by region and kind, and the count of those left
+# with an input off a tie net
+.PHONY: eco3-spares-left
+
+eco3-spares-left: eco3-gds
+	mkdir -p $(ECO3)/check
+	python3 scripts/eco_spares_left.py $(ECO3_FINAL)/$(PDV4_DESIGN).def $(ECO3_FINAL)/spares_used.rpt \
+	    > $(ECO3)/check/spares_left.rst
+	tail -n 1 $(ECO3)/check/spares_left.rst
+
 # ==============================================================================
 # Released layouts rebuilt by this checkout
 # ==============================================================================
