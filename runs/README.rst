@@ -37,12 +37,18 @@ Run    Design                                Stage reached  WNS (ns)   TNS (ns) 
 31     packed tables, commit f1f643c         sign-off PASS  +0.384     0.00       +0.092 (ff)    none        0           620,189
 32     ECO 2 on run 31, first layout         sign-off FAIL  +0.384     0.00       +0.092 (ff)    none        0           620,189
 33     ECO 2 on run 31, commit 77ee833       sign-off OPEN  +0.384     0.00       +0.092 (ff)    none        0           620,189
-34     inkster_pdv4, first layout           sign-off FAIL  +0.388     0.00       +0.132 (ff)    none        0           679,116
-35     inkster_pdv4, leaves beside gates    final          +0.367     0.00       +0.129 (ff)    none        0           667,204
-36     inkster_pdv4, one gate buffer        final          +0.367     0.00       +0.133 (ff)    none        0           667,779
-37     inkster_pdv4, two gate buffers       sign-off FAIL  +0.360     0.00       +0.080 (ff)    none        0           669,382
-38     inkster_pdv4, spares centred         final          +0.368     0.00       +0.110 (ff)    none        0           669,951
-39     inkster_pdv4, centre trunks of 4     sign-off PASS  +0.377     0.00       +0.106 (ff)    none        0           669,964
+34     inkster_pdv4, first layout            sign-off FAIL  +0.388     0.00       +0.132 (ff)    none        0           679,116
+35     inkster_pdv4, leaves beside gates     final          +0.367     0.00       +0.129 (ff)    none        0           667,204
+36     inkster_pdv4, one gate buffer         final          +0.367     0.00       +0.133 (ff)    none        0           667,779
+37     inkster_pdv4, two gate buffers        sign-off FAIL  +0.360     0.00       +0.080 (ff)    none        0           669,382
+38     inkster_pdv4, spares centred          final          +0.368     0.00       +0.110 (ff)    none        0           669,951
+39     inkster_pdv4, centre trunks of 4      sign-off PASS  +0.377     0.00       +0.106 (ff)    none        0           669,964
+40     ECO 3 on run 39, first taps           ECO route                                                       37          669,964
+41     ECO 3, taps off met4                  ECO route                                                       45          669,964
+42     ECO 3, room nets routed again         final                                               none        0           669,964
+43     ECO 3, buffers on flop outputs        final                                               none        0           669,964
+44     ECO 3, weak drivers' loads moved      final                                               none        0           669,964
+45     ECO 3, commit 89d89d9                 sign-off PASS  +0.377     0.00       +0.106 (ff)    none        0           669,964
 =====  ====================================  =============  =========  =========  =============  ==========  ==========  ============
 
 Records:
@@ -85,11 +91,19 @@ Records:
   outline from its own synthesis, the clock gates over buffered subtrees and
   the insertion delay run by run, the spare check on run 39 and run 31, the
   kept layout's sign-off, and the before-and-after table against run 31.
+- 40-eco3.rst: ECO 3 in metal only on the derivative's spares by the logic
+  (runs 40 to 45): the DONE run that fails on release 3.0, the trial layouts
+  and their slew misses at ss, the kept layout's sign-off, each spare used
+  with its distance, routed length and slew, whether the reach figures held,
+  the spares left and the spare check's failure on them, the masks cut, the
+  paths through the new logic, and the before-and-after table against run
+  39.
 
 The pictures in images/ are made by ``make picture-placed`` (placed),
 ``make picture`` (routed), ``make picture-marked`` (release 2.0, its clock
 gates and spare cells marked in red), ``make eco-picture`` (ECO 2, the spares
 it uses marked in red; ECO 1's picture came from release 1.1's rule of the
 same name) and ``make pdv4-picture-marked`` (the derivative, run 39, its clock
-gates and spare cells marked in red), with scripts/picture.tcl, reduced to
+gates and spare cells marked in red) and ``make eco3-picture`` (ECO 3, run
+45, the 70 spares it uses marked in red), with scripts/picture.tcl, reduced to
 400 pixels.

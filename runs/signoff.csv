@@ -33,6 +33,23 @@ inkster_pdv4,setup_slack_ns,0.37724
 inkster_pdv4,synth_cells,39296
 inkster_pdv4,timed_endpoints,75674
 inkster_pdv4,wire_length_um,3.17577e+06
+inkster_pdv4_eco3,bench_correction_error_ns,10
+inkster_pdv4_eco3,bench_delay_error_ns,11
+inkster_pdv4_eco3,bench_release_latency_cycles,9
+inkster_pdv4_eco3,bench_throughput_permille,1000
+inkster_pdv4_eco3,cell_area_um2,669964
+inkster_pdv4_eco3,core_area_um2,3.96971e+06
+inkster_pdv4_eco3,die_area_um2,4.05727e+06
+inkster_pdv4_eco3,excepted_endpoints,4720
+inkster_pdv4_eco3,exceptions,41
+inkster_pdv4_eco3,hold_slack_ns,0.106029
+inkster_pdv4_eco3,max_delays_ns,73.9
+inkster_pdv4_eco3,period_ns,12.8
+inkster_pdv4_eco3,power_mw,108.582
+inkster_pdv4_eco3,setup_slack_ns,0.37724
+inkster_pdv4_eco3,synth_cells,39172
+inkster_pdv4_eco3,timed_endpoints,75692
+inkster_pdv4_eco3,wire_length_um,3.1816e+06
 inkster_pdv_eco1,bench_correction_error_ns,10
 inkster_pdv_eco1,bench_delay_error_ns,10
 inkster_pdv_eco1,bench_release_latency_cycles,9
