@@ -505,3 +505,22 @@ constraints for each mode and corner. Sign-off compares them with the views
 built from the checkout, and each mode's constraints give the layout's port
 slacks within 1 ps (``make pdv4-handoff-sdc-compare`` and
 ``pdv4-handoff-sdc-compare-corners``, 1,818 port slacks).
+
+10.6 Release 3.1 (ECO 3)
+------------------------
+
+Release 3.1 changes the derivative in metal alone (design plan, section 16;
+run 45): bit 8 of FLOW_MODE of each of flows 1 to 3 reads DONE, which a flow
+in MODE 3 sets when it has played its sequence, and REVISION reads 3
+(interface specification, sections 9.3 and 13.6). Ports, pins, outline,
+power grid, clock trees and test scheme are release 3.0's, and the abstract
+equals release 3.0's byte for byte past its first line (``make
+eco3-lef-equal``). The views in ``handoff/inkster_pdv4/`` are release 3.1's,
+written from run 45 by ``make eco3-handoff``. Its Liberty models, read as in
+section 10.2, give every port group's setup, hold and clock-to-output figure
+within 0.004 ns of release 3.0's, and the ss model gives axi_clk a minimum
+period of 10.565 ns (10.556 ns in release 3.0); core_clk and ts_clk keep
+release 3.0's. The six DONE flip-flops are not on a scan chain and have no
+reset: a test pattern that reads FLOW_MODE of flows 1 to 3 in capture must
+mask read data bit 8 (test protocol, section 8), and the chain lengths of
+section 10.4 stand.

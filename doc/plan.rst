@@ -2147,9 +2147,9 @@ stands beyond its driver's reach, the term is rebuilt from nets by the group
 16.4 Nets and layers
 --------------------
 
-The patch touches 122 nets: the new nets, the nets that gain or lose a pin,
-and the tie nets of the groups used (4 of which lose every spare and go,
-their tie cells staying with the output open). In the AB delay generator the
+The patch as first planned touched 122 nets: the new nets, the nets that
+gain or lose a pin, and the tie nets of the groups used (4 of which lose
+every spare). In the AB delay generator the
 spare groups stand among the densest wiring of the block, and with every
 other net held the router left 45 faults there, at the pins of the spare
 rows. The short nets around the two AB groups are therefore routed again with
@@ -2159,7 +2159,14 @@ wires lie inside a window around each group ((1140, 1380)-(1260, 1450) um and
 routed on met1 to met3 in a session of their own with every other net held as
 special wiring (section 14.4), with up to three further calls of the detailed
 router while faults are left, and their wiring is spliced into the patched
-DEF. Every other net keeps release 3.0's wiring, and via3, met4, via4 and met5
+DEF. The kept layout (run 45) routes in three passes, each holding the nets
+for room that the pass before took far round the groups (6 nets in all,
+which keep release 3.0's wires), and its final patch touches 126 nets: the four tie nets whose spares are all used
+each take the input of a free spare from the nearest tie net of its group
+that keeps a load (spare_logic_ab_delay_state_4 A1 and A2,
+spare_logic_ba_delay_window_9 A, spare_logic_ba_delay_state_7 A), since a
+tie cell with its output alone would count as removed, and the donor tie
+nets are touched too; with 488 nets for room, 614 nets are routed. Every other net keeps release 3.0's wiring, and via3, met4, via4 and met5
 keep release 3.0's shapes, so the change is cut in the masks from mcon to
 met3. The 494 nets keep their pins, and their routes change only in length,
 which sign-off's timing and electrical checks see with the rest.
@@ -2176,11 +2183,12 @@ clock_tree, and the layers via3, met4, via4 and met5.
 Figure          Bound      Basis
 ==============  =========  ===========================================================
 cells_added     0          spares only
-cells_removed   0          the tie cells of emptied groups stay, their output open
+cells_removed   0          the tie net of an emptied group takes a free spare's input
 cells_moved     0          no cell is placed again
 cells_resized   0          no master changes
-nets_rerouted   616        122 touched nets and 494 nets routed again for room
-                           (section 16.4); a repair that touched one more would fail it
+nets_rerouted   614        126 touched nets and 488 nets routed again for room
+                           (section 16.4, run 45); a repair that touched one more would
+                           fail it
 power_mw        125        the derivative's goal
 die_area_um2    4,057,272  the derivative's outline
 ==============  =========  ===========================================================
@@ -2206,7 +2214,7 @@ input slew of 0.3 ns, the load at which an output reaches 0.5 ns is 40 fF for
 inv_1, 35 fF for mux2_1, 33 fF for dfxtp_1, 31 fF for nand2_1, 27 fF for
 nor2_2, 26 fF for clkbuf_1, 20 fF for nand3_1, 16 fF for nor2_1 and 13 to 14
 fF for a21oi_1 and o21ai_1, and 114 to 119 fF for buf_4 and inv_4. The
-layouts of the change (runs 40 to 44, runs/40-eco3.rst) went as the following
+layouts of the change (runs 40 to 45, runs/40-eco3.rst) went as the following
 table gives.
 
 =============================================  ========================================================
@@ -2224,9 +2232,10 @@ Layout                                         Result at ss (nets over 0.5 ns, w
 44. weak drivers hand their loads to the        1 net: _05506_ 0.634 ns
     buffered copy, AB flow 2's commit from its
     inverter, BA flow 2's set from _06811_
-45. BA flow 2's commit rebuilt from the         none: worst 0.465 ns (_03516_, an inv_1 of AB's read
-    direction's commit and the flow-2 decode   select, 110 um to the AB delay state group)
-    by the groups
+45. BA flow 2's commit rebuilt from the         none: worst 0.473 ns (u_ba.u_delay.mode_q[3][0], a
+    direction's commit and the flow-2 decode   room net of release 3.0's driver); the worst net a
+    by the groups, three passes holding far     spare drives 0.426 ns (BA flow 1's DONE flip-flop,
+    detours of the room nets                   116 um)
 =============================================  ========================================================
 
 Layout 44 left one net over, BA flow 2's commit, _05506_, a nor2_2 at (888,
@@ -2236,6 +2245,16 @@ at the limit. BA flow 2's registers stand 85 um from the centre of the BA
 delay mode group that section 15.5 placed for them, since the other two
 flows' registers pulled the centre south. Layout 45 rebuilds the term from
 nets that stand by the groups, and no net of the change is over the limit.
+
+Against the spares' own output nets of run 45 (runs/40-eco3.rst, spare
+table), the reach figures held and were short for the stronger kinds: inv_1
+spares drove routed nets of 116 to 144 um at 0.353 to 0.403 ns, the dfxtp_1
+of BA flow 1 116 um at 0.426 ns, and mux2_1 spares 63 and 92 um at 0.257 and
+0.339 ns, all beyond the reach and within the limit, while the longest
+nor2_1 net, 47 um, gave 0.390 ns, by the 50 um figure. No net within the
+reach missed. The reach of inv_1 can therefore be taken as 140 um and that
+of dfxtp_1 and mux2_1 as 90 um, with 90 um for nand2_1 (not driven farther
+than 14 um here) and 50 um for the other x1 kinds kept.
 The reach figures of section 14.6 and 15.5 hold for the spare's own output;
 what the change needed, and the reach check does not measure, was a free
 spare within the reach of the weakest driver that it reads, which for a nor2
@@ -2279,3 +2298,31 @@ into read data bit 8's scan cell, which must be masked. The faults of the
 gates between the flow registers and DONE cannot be seen through the chains,
 and those of the read terms on DONE's side cannot be set; the test protocol
 gives the count.
+
+16.8 Result
+-----------
+
+Run 45 is the kept layout of ECO 3 (runs/40-eco3.rst). Its sign-off
+configuration reads ``SIGNOFF PASS`` on it: equivalence with the patched
+RTL's netlist, the frozen check (0 changes in base_layers, ports, pins,
+pin_order, outline, clock_tree, via3, met4, via4 and met5 against run 39),
+the goals (0 cells added, removed, moved or resized, 614 nets rerouted of at
+most 614), DRC, LVS, antennas and every slack, and no pin over the slew limit
+at ss. The new logic keeps +2.718 ns of setup at ss and +0.310 ns of hold at
+ff in func and capture (``make eco3-paths``), and the masks cut are mcon to
+met3 (``make eco3-mask-layers``).
+
+The change took 70 spares from 7 of the 22 groups by the logic: all 13 of the
+AB delay mode group, 10 to 12 of five others and 3 of regs_address. The spare
+check on the spares left fails for those 7 groups (37 kinds whose nearest
+free spare stands 103 to 329 um from the group's centre), so a second change
+of the delay generators' flow logic would meet ECO 2's distances again. A
+change that adds a state bit per flow needs about 4 to 8 gates, a flip-flop
+and a buffer per flow and direction, and the read terms about 9 gates a
+direction. A next base layout would therefore place a group by each flow's
+register group, of 13 spares with two buf_4, rather than one per register
+kind shared by the flows; keep the read select group by the read data mux,
+where both directions' selects stand; and hold the spare check against the
+drivers of the terms that a change reads (commit, last position, write and
+read selects) with the reach of section 16.6, and against two changes rather
+than one.
