@@ -107,7 +107,7 @@ eco3-picture: eco3-gds scripts/picture.tcl scripts/picture_marks.py
 # ==============================================================================
 
 # Steps of make signoff for ECO 3, once the derivative's layout is built
-ECO3_SIGNOFF_STEPS := done done-release $(addprefix eco3-,$(ECO3_CHECKS)) eco3-lef-equal eco3-paths eco3-mask-layers \
+ECO3_SIGNOFF_STEPS := done done-release $(addprefix eco3-,$(ECO3_CHECKS)) eco3-lef-equal eco3-paths eco3-mask-layers eco3-net-slews eco3-spares-left \
                       derivative-defs-equal
 
 # Lock, design and bench of the ECO's sources
