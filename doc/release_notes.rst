@@ -2,7 +2,126 @@
 Inkster-PDV release notes
 =============================
 
-1. Release 3.0
+1. Release 3.1
+==============
+
+Release 3.1 is ECO 3 on the derivative ``inkster_pdv4``: a read-only DONE
+bit, bit 8 of FLOW_MODE of each of flows 1 to 3 in both directions, and
+REVISION 3 (interface specification, sections 9.3 and 13.6). A step test
+runs a flow in MODE 3 and needs to know when the sequence has been played,
+so that it measures the settled delay from a known frame; DONE is 0 after
+reset and after every write of FLOW_MODE, and the draw of a MODE 3 frame that
+takes the flow's last entry sets it. The change is made in metal alone on
+release 3.0's routed layout (run 39) with the spares that the derivative
+placed by the logic, and is the first change made on them (plan, section 16;
+runs/40-eco3.rst). Its layout is run 45. ``inkster_pdv`` does not change:
+release 2.0 and ECO 2 are rebuilt byte-identically, and REVISION stays 2 in
+release 2.1.
+
+1.1 Changes
+-----------
+
+The changes are given in the following table.
+
+======================  ==========================================================
+Change                  Content
+======================  ==========================================================
+DONE                    bit 8 of FLOW_MODE of flows 1 to 3, both directions of
+                        ``inkster_pdv4``: set by the MODE 3 draw with p + 1 >=
+                        LENGTH, held through FLOW_BASE, FLOW_LENGTH and FLOW_SEED
+                        writes, cleared by the core reset and every FLOW_MODE
+                        write; never set in MODE 0, 1 or 2
+REVISION                reads 3 in ``inkster_pdv4`` (section 9.3)
+specification           interface specification sections 6, 9.3, 9.6, 10.3,
+                        11.1 and 13.6 (a FLOW_MODE write in the cycle of the
+                        setting draw, a read in the cycle that DONE sets);
+                        integration datasheet section 10.6; test protocol
+                        section 8
+RTL                     the derivative's own patch on its built copy
+                        (``eco3/rtl.patch``, ``eco3/derive.py``); the locked RTL
+                        and ``inkster_pdv`` do not change
+layout                  70 spares of 7 groups by the logic (13 inv_1, 12
+                        nand2_1, 12 nor2_1, 7 mux2_1, 6 a21oi_1, 6 dfxtp_1, 5
+                        buf_4, 5 o21ai_1, 4 inv_4), 9 pins moved, 614 nets
+                        routed on met1 to met3 with every other net held; no
+                        cell added, removed, moved or resized
+masks                   mcon, met1, via, met2, via2 and met3; the base layers
+                        and via3 to met5 are release 3.0's
+checks                  the ECO's sign-off configuration
+                        (``signoff/inkster_pdv4_eco3.toml``), the bench's DONE
+                        run on the patched RTL and on release 3.0's derivative,
+                        where it must fail, every project check of release 3.0
+                        on the ECO's layout, the paths through the new logic,
+                        the mask layers, the spare check on the spares left
+make signoff            adds ECO 3's chain once the derivative's layout is
+                        built, and compares both derivative DEFs with runs 39
+                        and 45
+======================  ==========================================================
+
+1.2 Release rebuild
+-------------------
+
+The release 3.1 candidate is commit 381ae2a. ``make signoff`` on a fresh
+clone of it, with an empty HOME, ran the block's steps (release 2.0 and ECO
+2, at 8 threads), the derivative's (at 6 threads) and ECO 3's (at 6 threads,
+once the derivative's layout was built) side by side. The routed DEFs of
+release 2.0, ECO 2, release 3.0 and ECO 3 were byte-identical to runs 31,
+33, 39 and 45. It ended with ``signoff: 100 passed, 1 failed`` in 1 h 40 min
+38 s; the failed step is the spare check on the spares left after ECO 3
+(section 1.4). The sign-off verdicts were::
+
+   SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF OPEN inkster_pdv_eco2 (not signed off): 31 passed; open: electrical; not applicable: levels, faults
+   SIGNOFF PASS inkster_pdv4: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS inkster_pdv4_eco3: 32 passed; not applicable: levels, faults
+
+Release 3.1 is therefore signed off for inkster_pdv4_eco3, with releases 3.0
+and 2.0 signed off as before and release 2.1 open on its slew item. In the
+same run the DONE run passed on the patched RTL and failed on release 3.0's
+derivative. The masks cut are mcon, met1, via, met2, via2 and met3: the
+instances of the kit's cells and the SRAM are release 3.0's, and the top
+cell's shapes differ on met1, met2 and met3 alone (``make
+eco3-mask-layers``).
+
+1.3 Main figures
+----------------
+
+The figures of run 45 are given in the following table, against run 39's.
+
+======================================  ======================  ======================
+Figure                                  Run 39 (release 3.0)    Run 45 (release 3.1)
+======================================  ======================  ======================
+setup, worst (func, ss)                 +0.377 ns (est.)        +0.377 ns (est.)
+hold, worst (shift, ff)                 +0.106 ns (est.)        +0.106 ns (est.)
+through the new logic, setup and hold   \-                      +2.718 ns ss, +0.310 ns
+                                                                ff
+slew over 0.5 ns, every corner          none                    none
+power, bench workload at tt             108.6 mW (est.)         108.6 mW (est.)
+static IR drop                          0.210% (est.)           0.210% (est.)
+cells added, removed, moved, resized    \-                      0, 0, 0, 0
+nets routed, and rerouted by sign-off   \-                      614, 394
+free spares                             766                     696
+masks changed                           \-                      mcon, met1, via, met2,
+                                                                via2, met3
+======================================  ======================  ======================
+
+1.4 Open items
+--------------
+
+- The spare check on the spares left fails: the change took 70 of the 91
+  spares of 7 groups, and 37 kinds of those groups have their nearest free
+  spare 103 to 329 um from the group's centre. The other 15 groups keep
+  every kind within reach. A next base layout would place a group by each
+  flow's register group (plan, section 16.8).
+- The six DONE flip-flops are spare flip-flops, outside the scan chains and
+  without reset; a capture pattern that reads FLOW_MODE of flows 1 to 3 must
+  mask read data bit 8 (test protocol, section 8).
+- The derivative's insertion delay keeps 0.040 ns of margin to 3.5 ns, since
+  the ECO holds the clock tree (plan, section 15.7).
+- Release 3.0's other open items and those of releases 2.1 and 2.0 stand
+  (sections 2.4, 3.4 and 4.4).
+
+2. Release 3.0
 ==============
 
 Release 3.0 adds the derivative ``inkster_pdv4``: the function of the block
@@ -15,7 +134,7 @@ later change would touch. The block ``inkster_pdv`` is unchanged: ``make``
 still rebuilds release 2.0 and ECO 2 on it with routed DEFs byte-identical to
 runs 31 and 33, and ``handoff/`` keeps release 2.1's views of it.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -54,7 +173,7 @@ make signoff            builds and signs off release 2.0, ECO 2 and the
                         DEFs with runs 31 and 33
 ======================  ==========================================================
 
-1.2 Release rebuild
+2.2 Release rebuild
 -------------------
 
 The release 3.0 candidate is commit a24b617. ``make signoff`` on a fresh clone
@@ -73,7 +192,7 @@ off as before and release 2.1 open on its slew item. CI on a fresh clone of
 9725ae8 ended with ``ci: 27 passed, 0 failed`` in 31 min 9 s. Later commits
 change only documents.
 
-1.3 Main figures
+2.3 Main figures
 ----------------
 
 The derivative's figures of run 39 are given in the following table, against
@@ -96,7 +215,7 @@ static IR drop                             at most 3%           0.210%          
 spare reach, 22 groups                     90 and 50 um         all within           111 of 152 over
 =========================================  ===================  ===================  ===================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - The derivative's insertion delay keeps 0.040 ns of margin to 3.5 ns, at a
@@ -108,9 +227,9 @@ spare reach, 22 groups                     90 and 50 um         all within      
   since a gate there is a change of the RTL.
 - The order across the wrap of the core time value at 2^64 units is not
   reached in simulation.
-- Release 2.1's and 2.0's open items stand (sections 2.4 and 3.4).
+- Release 2.1's and 2.0's open items stand (sections 3.4 and 4.4).
 
-2. Release 2.1
+3. Release 2.1
 ==============
 
 Release 2.1 of Inkster-PDV is ECO 2, made in metal alone on release 2.0's
@@ -122,7 +241,7 @@ the wiring from mcon to met3 changes. Release 2.0's RTL, scripts and layout
 are unchanged, and ``make`` still rebuilds them; the ECO's RTL, model and
 testbench changes are patches in ``eco/``.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -157,11 +276,11 @@ checks                  the bench's sequence-once run (``+test=once``, and after
                         the ECO's layout
 ======================  ==========================================================
 
-2.2 Release rebuild
+3.2 Release rebuild
 -------------------
 
 Release 2.1 is not signed off: sign-off of its configuration,
-inkster_pdv_eco2, reads SIGNOFF OPEN with the slew item of section 2.4. The
+inkster_pdv_eco2, reads SIGNOFF OPEN with the slew item of section 3.4. The
 candidate is commit 26d1c88. ``make signoff`` on a fresh clone of it, with an
 empty HOME and 8 threads, rebuilt release 2.0 with a routed DEF
 byte-identical to run 31's, applied ECO 2 with a routed DEF byte-identical to
@@ -183,7 +302,7 @@ passed on both layouts. CI (``bash .ci/run``, which runs ``make ci``) on a fresh
 26d1c88 with an empty HOME ended with ``ci: 23 passed, 0 failed`` in 12 min 19 s. Later commits
 change only documents.
 
-2.3 Main figures
+3.3 Main figures
 ----------------
 
 The main figures of release 2.1 (run 33) are those of release 2.0 (run 31)
@@ -204,7 +323,7 @@ power at tt, bench workload (est.)              111.33 mW         111.33 mW
 cells added, removed, moved, resized            \-                none
 ==============================================  ================  ================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - The ECO's nets that an x1 gate of release 2.0 drives out to a spare break
@@ -214,10 +333,10 @@ cells added, removed, moved, resized            \-                none
   place) left this. It stands in signoff/pending, and sign-off of
   inkster_pdv_eco2 reads SIGNOFF OPEN. Timing is met: the worst path through
   the changed logic has +4.070 ns of setup at ss.
-- Release 2.0's open items stand (section 3.4).
+- Release 2.0's open items stand (section 4.4).
 
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
 Release 2.0 of Inkster-PDV is a new base-layer release of the same block, in
@@ -227,7 +346,7 @@ reads 1. It rolls ECO 1 into the RTL, gates the clocks of the SRAM ports and
 of the delay generators' target tables, and carries spare cells for the next
 metal-only change. Its layout is run 31 (runs/29-release-2.0.rst).
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -267,7 +386,7 @@ Antenna figures of the abstract changed on 274 of its 303 pins, since the
 wires behind the pins were routed anew; the outline, every pin's layer and
 shape and the obstructions are release 1.1's.
 
-3.2 Release rebuild
+4.2 Release rebuild
 -------------------
 
 Release 2.0 is commit e32bfc2. ``make signoff`` on a fresh clone of it, with an
@@ -289,7 +408,7 @@ passed, 0 failed`` in 9 min 31 s. Later commits change only documents, comments,
 tools README and the ``gate-timing`` target, which is not a step of ``make
 signoff``.
 
-3.3 Main figures
+4.3 Main figures
 ----------------
 
 The main figures of release 2.0 (run 31, sign-off and the project's checks)
@@ -312,7 +431,7 @@ static IR drop (est.)                           0.239%            0.206%
 DRC, LVS, antennas                              clean             clean
 ==============================================  ================  ================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 - Groups with an enable that would repay a gate are left ungated: the
@@ -327,7 +446,7 @@ DRC, LVS, antennas                              clean             clean
   tick spread 1.446 ns at ss against 1.267 ns in release 1.1 (bound 2.8 ns).
 
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
@@ -335,7 +454,7 @@ Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
 unchanged, and ``make`` still rebuilds them. The ECO's RTL, model and
 testbench changes are patches in ``eco/``.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -366,7 +485,7 @@ sign-off configuration, ``signoff/inkster_pdv_eco1.toml``, holds the same
 limits as the block's, a [frozen] table against release 1.0's routed DEF, and
 the ECO's targets as goals.
 
-4.2 Release rebuild
+5.2 Release rebuild
 -------------------
 
 Release 1.1 is commit 122b2c9. ``make signoff`` on a fresh clone of it, with an
@@ -389,7 +508,7 @@ layouts.
 CI (``make ci``) on a fresh clone of commit da5eaf6, which adds only documents
 to the release, ended with ``ci: 20 passed, 0 failed`` in 9 min 42 s.
 
-4.3 Main figures
+5.3 Main figures
 ----------------
 
 The main figures of run 09 are given in the following table, beside run 08's.
@@ -410,7 +529,7 @@ static IR drop                             0.238% (est.)       0.239% (est.)
 power, bench workload at tt                147.9 mW (est.)     148.1 mW (est.)
 =========================================  ==================  ==================
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
@@ -418,7 +537,7 @@ Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
 outline of 2,028.16 x 1,937.20 um. The layout is that of run 08 (runs/,
 08-closure.rst).
 
-5.1 Release rebuild
+6.1 Release rebuild
 -------------------
 
 ``make signoff`` on a fresh clone of commit 4e9650e, with an empty HOME and
@@ -458,14 +577,17 @@ hand-off SDC against the project's     PASS, port slacks equal within 1 ps; fail
 CI (``make ci``) on a fresh clone of commit b096242, which adds one README
 line to the release, ended with ``ci: 17 passed, 0 failed`` in 10 min 12 s.
 
-6. Contents
+7. Contents
 ===========
 
 The release holds the items of the following table, built from release
 2.1's layout (ECO 2) by ``make eco-handoff`` into ``build/eco/flow/handoff``.
 The small views are committed in ``handoff/``, and sign-off compares them with
 a fresh build. Release 2.0's views are built by ``make handoff`` into
-``build/flow/handoff``, and its abstract equals release 2.1's.
+``build/flow/handoff``, and its abstract equals release 2.1's. The
+derivative's views in ``handoff/inkster_pdv4/`` are release 3.1's, built from
+run 45 by ``make eco3-handoff``; release 3.0's are built by ``make
+pdv4-handoff``, and its abstract equals release 3.1's.
 
 ===============================  ====================================  ===========
 View                             File                                  Committed
@@ -488,7 +610,7 @@ documents are the plan (doc/plan.rst), the interface specification
 integration datasheet (doc/integration.rst) and the test protocol
 (doc/test_protocol.rst).
 
-7. Main figures of release 1.0
+8. Main figures of release 1.0
 ==============================
 
 The main figures of run 08 are given in the following table. Those marked
@@ -507,7 +629,7 @@ power, bench workload at tt                147.9 mW (est.)
 exceptions, excepted endpoints             41, 4,722
 =========================================  ==========================================
 
-8. Known weaknesses and open items
+9. Known weaknesses and open items
 ==================================
 
 - The SRAM has a typical timing view only, used at every corner with a 10%
@@ -526,10 +648,12 @@ exceptions, excepted endpoints             41, 4,722
   item of 0.0136 ns.
 - The locked limits give a planned size of 76,000 cells, twice the
   specification's 38,000. Nothing fails under that figure.
-- ECO 2's slew at ss on 22 pins (section 2.4). The spare groups stand on a
+- ECO 2's slew at ss on 22 pins (section 3.4). The spare groups stand on a
   grid through the free areas and the clusters by the delay generators' middle,
   so none lies within an x1 gate's reach of the flow registers by the register
   bus.
 - The bench sweeps only FLOW_MODE writes across a frame's draw; FLOW_BASE,
   FLOW_LENGTH and profile writes are not swept, and MODE 2 to MODE 3 changes
   are not run.
+- ECO 3 used 70 of the 91 spares of 7 groups by the logic, and the spare
+  check on the spares left fails for those groups (section 1.4).

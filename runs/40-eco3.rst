@@ -294,8 +294,15 @@ their nearest free spare beyond the reach::
      ba_delay_mode: dfxtp_1 328.5 um from the centre, over the reach of 50 um (spare_logic_regs_read_data_6)
      ab_delay_mode: nand2_1 214.4 um from the centre, over the reach of 90 um (spare_centre_5_7)
 
-The other 15 groups keep every kind within its reach. A second change on the
-delay generators' flow logic would find its spares 100 to 330 um away, as
+The other 15 groups keep every kind within its reach. To keep a spare of each
+kind in each group, the change could take none of the kinds that a group
+holds once (a21oi_1, o21ai_1, mux2_1, dfxtp_1, inv_4, buf_4) from the groups,
+and would draw its 33 gates of those kinds, the six DONE flip-flops among
+them, from the centre grid and the clusters, 100 to 330 um from the groups'
+centres (the lines above), where ECO 2 showed that x1 gates miss the slew
+limit at ss. The change keeps the slew limit, which the ECO's targets bind,
+and the spare check on the spares left stands as a miss. A second change on
+the delay generators' flow logic would find its spares 100 to 330 um away, as
 ECO 2 did; plan section 16.8 gives what a next base layout would do.
 
 Nets, layers and masks
@@ -350,15 +357,15 @@ domain is release 3.0's.
 Before and after
 ----------------
 
-The following table compares run 45 with run 39, both read by sign-off
-(``make pdv4-signoff-record`` for run 39, ``make eco3-signoff-record`` for
-run 45) and the project's checks.
+The following table compares run 45 with run 39, both read by sign-off and
+the project's checks in the release run of ``make signoff`` on a fresh clone
+of commit 381ae2a.
 
 =============================================  ====================  ===================
 Figure                                         Run 39 (release 3.0)  Run 45 (ECO 3)
 =============================================  ====================  ===================
 setup at ss: func, capture, shift              +0.377, +0.377,       +0.377, +0.377,
-                                               +6.593 ns             +6.594 ns
+                                               +6.594 ns             +6.594 ns
 hold at ff: func, capture, shift               +0.114, +0.142,       +0.114, +0.142,
                                                +0.106 ns             +0.106 ns
 setup and hold through the new logic           \-                    +2.718 ns ss, +0.310
@@ -379,7 +386,20 @@ sign-off as rerouted
 REVISION, FLOW_MODE bit 8                      2, reads 0            3, DONE
 =============================================  ====================  ===================
 
-CHECKS_RESULT
+The project's checks of release 3.0 passed on run 45 in the release run of
+``make signoff`` on a fresh clone of commit 381ae2a: the clock report and
+budget (core_clk insertion 3.460 ns and skew 0.454 ns at ss, as run 39), the
+SRAM timing report, the scan shift through every chain of the routed netlist
+(8 chains, 21,037 bits), the four-state check (15,077 output samples, 0
+unknown), the controller simulations without and with routed delays (32
+captures at ss and ff, 13 points), the time-copy proof, the floorplan and
+gate check, the Gray spread (1.391 ns at ss, 0.912 ns at ff), gate timing
+(setup 4.581 ns at ss, hold 0.321 ns at ff), the hand-off constraint
+comparisons (1,818 port slacks within 0.001 ns, both corners and each
+corner, with their failures on a bad input), the wrap bench on the RTL and
+the routed netlist, and the abstract against release 3.0's (``make
+eco3-lef-equal``). The spare check on the spares left failed, as given
+above.
 
 Picture
 -------

@@ -20,11 +20,32 @@ with each edge's parser and rewriter. The clock gates and spare cells are
 marked in red: the gates of the target tables down the centre, the two spare
 clusters beside the delay generators, and the spare groups through every free
 area. Release 2.1 (ECO 2) changes only the wiring of this layout;
-runs/images/eco2.png marks the six spares that it uses.
+runs/images/eco2.png marks the six spares that it uses. Release 3.1 (ECO 3)
+changes only the wiring of the derivative's layout; runs/images/eco3.png
+marks the 70 spares that it uses.
 
 ## Status
 
-**Release 3.0 (the four-flow derivative), candidate.** `inkster_pdv4` is the
+**Release 3.1 (ECO 3 on the derivative), candidate.** ECO 3 adds DONE, bit 8
+of FLOW_MODE of each of flows 1 to 3 in both directions of `inkster_pdv4`:
+a flow in MODE 3 sets it with the draw that takes its last entry, so that a
+step test knows when the sequence has been played, and a write of FLOW_MODE
+clears it; REVISION reads 3 (interface specification, sections 9.3 and
+13.6). It is made in metal alone on run 39, release 3.0's routed layout, with
+70 of the spares that the derivative placed by the logic (doc/plan.rst,
+section 16; runs/40-eco3.rst): no cell is added, removed, moved or resized,
+the base layers and via3 to met5 are release 3.0's, and the masks cut are
+mcon, met1, via, met2, via2 and met3. Its layout is run 45, and its sign-off
+configuration, `signoff/inkster_pdv4_eco3.toml`, reads `SIGNOFF PASS` on it,
+with no pin over the slew limit at ss. The DONE run passes on the patched RTL
+and the ECO's routed netlist and fails on release 3.0's derivative (`make
+done-release`). The spare check on the spares left fails (37 kinds of the 7
+groups that the change used are now beyond their reach), and stands as a
+miss in `signoff/pending`. The hand-off views in `handoff/inkster_pdv4/` are
+release 3.1's. `inkster_pdv` and its releases do not change. The release 3.1
+candidate is commit 381ae2a ("Rebuild and CI" below).
+
+**Release 3.0 (the four-flow derivative).** `inkster_pdv4` is the
 block as handed off in release 2.1 (release 2.0's RTL with ECO 2's patch) at
 FLOWS = 4, for a chip that needs four flows a direction (doc/plan.rst, section
 15; runs/34-pdv4.rst). Its sources are built from the checkout by
@@ -32,8 +53,10 @@ FLOWS = 4, for a chip that needs four flows a direction (doc/plan.rst, section
 and its layout (run 39) has an outline of its own, 2,094.40 x 1,937.20 um,
 clock gates that each drive a buffered subtree, and spare groups by the logic
 that a later change would touch. Its sign-off configuration,
-`signoff/inkster_pdv4.toml`, reads `SIGNOFF PASS` on run 39, and its hand-off
-views are in `handoff/inkster_pdv4/`. The block's layouts are unchanged:
+`signoff/inkster_pdv4.toml`, reads `SIGNOFF PASS` on run 39; release 3.1's
+views, which replace its hand-off views in `handoff/inkster_pdv4/`, keep its
+abstract and constraints for shift and capture, which that configuration
+still compares. The block's layouts are unchanged:
 release 2.0 and ECO 2 rebuild with routed DEFs byte-identical to runs 31 and
 33. The release 3.0 candidate is commit a24b617 ("Rebuild and CI" below),
 where a fresh clone's `make signoff` gives `SIGNOFF PASS` for inkster_pdv and
@@ -124,6 +147,23 @@ table gives.
 | Spare of each kind within reach of each named register group | 90 um (inv, nand2), 50 um (others) | all 22 groups within; run 31 fails with 111 over | 39 and 31, `make pdv4-spare-reach`, `make spare-reach-release` |
 | DRC, LVS, antennas | clean | clean | 39 |
 
+ECO 3's figures come from run 45 (built by commit 89d89d9, rebuilt
+byte-identically by later commits), read by `make eco3-signoff-record` and
+the project's reports from commit 9a7ac51 (the spares left from a7bffdf), as
+the following table gives.
+
+| Target, inkster_pdv4_eco3 | Limit | Measured | Run |
+|---|---|---|---|
+| DONE and REVISION 3, both directions, flows 1 to 3 | as the interface specification, section 13.6 | DONE run passes on the patched RTL and the routed netlist; fails on release 3.0's derivative (DONE reads 0, REVISION 2) | 45, sign-off's bench and gate-level runs, `make done-release` |
+| Metal only | no cell added, removed, moved or resized; base layers, via3 to met5 kept | none changed; 614 nets routed on met1 to met3, 394 of them with new wiring by sign-off's count (at most 614) | 45, sign-off's frozen check and goals |
+| Slew on every pin, every mode and corner | at most 0.5 ns | none over; 0.376 ns worst at ss; 0.473 ns worst on the ECO's nets | 45, sign-off, `make eco3-net-slews` |
+| Setup and hold through the new logic | no negative slack | +2.718 ns at ss, +0.310 ns at ff (func, capture) | 45, `make eco3-paths` |
+| Setup and hold, every mode and corner | no negative slack | +0.377 ns (func, ss), +0.106 ns (shift, ff), as run 39 | 45 |
+| Power, bench workload at tt | at most 125 mW | 108.6 mW (est.) | 45 |
+| Die area and abstract | release 3.0's outline, abstract equal | 4,057,272 um2; abstract byte-equal past its first line | 45, `make eco3-lef-equal` |
+| Masks cut | mcon to met3 | mcon, met1, via, met2, via2, met3; 0 cell instances differ | 45, `make eco3-mask-layers` |
+| Spare of each kind within reach of each register group, after the change | 90 um (inv, nand2), 50 um (others) | fails: 37 kinds of the 7 groups used, 103 to 329 um; 15 groups pass (open) | 45, `make eco3-spare-reach` |
+
 The before-and-after table of the clock gating is in
 [runs/29-release-2.0.rst](runs/29-release-2.0.rst). The insertion delay has
 0.238 ns of margin and the skew 0.104 ns; the plan (section 7.3) gives the
@@ -131,7 +171,36 @@ delay stage by stage.
 
 ## Closed and open
 
-Closed with run 39 (release 3.0 candidate, the derivative):
+Closed with run 45 (release 3.1 candidate, ECO 3 on the derivative):
+
+- DONE and REVISION 3 are in the interface specification (sections 6, 9.3,
+  9.6, 10.3, 11.1 and 13.6, with the value that a FLOW_MODE write in the
+  cycle of the setting draw and a read in the cycle that DONE sets give), the
+  reference model, and the RTL as the derivative's own patch (`eco3/`), so
+  that release 3.0 is rebuilt as it was.
+- The ECO's plan (doc/plan.rst, section 16: the terms found in run 39's
+  netlist, the gates in spare kinds, each spare with its group and distance,
+  the nets, the held layers and the targets) was reviewed before the layout
+  work (doc/design_review.rst, section 8, E3-1 to E3-14), each finding with
+  its test or run.
+- The bench's DONE run covers both directions and flows 1 to 3 against the
+  model, and every run that reads FLOW_MODE checks DONE; it passes on the
+  patched RTL and the ECO's routed netlist and fails on release 3.0's
+  derivative, where DONE reads 0 and REVISION 2.
+- The ECO is a script on run 39's routed database: 70 spares of the groups by
+  the logic, 9 pins moved, 614 nets routed on met1 to met3 (126 touched, 488
+  around the AB groups routed again for room) with every other net held; no
+  cell added, removed, moved or resized, the base layers and via3 to met5
+  unchanged (sign-off's frozen check), no pin over the slew limit at ss.
+- The project's checks of release 3.0 pass on the ECO's layout, but for the
+  spare check on the spares left (open, below), and the abstract equals
+  release 3.0's; the test protocol (section 8) gives the new flip-flops' cost
+  in test.
+- Plan 15.2 gives the outline that run 39's measured growth gives at 47% and
+  48%, and plan 15.7 what a next base layout of the derivative would do about
+  its insertion delay margin.
+
+Closed with run 39 (release 3.0, the derivative):
 
 - The derivative `inkster_pdv4` at FLOWS = 4 is built from the checkout, with
   its cells counted per unit, an outline sized from its own area, a
@@ -182,11 +251,15 @@ Closed earlier: release 2.0 (run 31), release 1.1 (ECO 1, run 09) and release
 
 Open:
 
-- The derivative's insertion delay keeps 0.040 ns of margin to 3.5 ns (run
-  39), at a gated table register, against 0.238 ns in run 31.
-- The spare check measures from each register group's centre, where its
-  spares were placed, and no metal-only change was replayed on the
-  derivative's spares (design review, D4-13).
+- The spare check on the spares left after ECO 3 fails (`make
+  eco3-spare-reach`, run 45): the change took 70 of the 91 spares of 7
+  groups, and 37 kinds of those groups have their nearest free spare 103 to
+  329 um away, beyond the reach. The other 15 groups pass. No spare can be
+  added in metal; plan section 16.8 gives what a next base layout would do.
+  This step of `make signoff` fails for that reason.
+- The derivative's insertion delay keeps 0.040 ns of margin to 3.5 ns (runs
+  39 and 45, the ECO holding the clock tree), at a gated table register,
+  against 0.238 ns in run 31 (plan 15.7).
 - ECO 2 leaves 22 pins over the 0.5 ns slew limit at ss in every mode (worst
   0.908 ns, on 5 nets that an x1 gate of release 2.0 drives out to a spare
   100 um or more away; none at tt or ff), in `signoff/pending`, so sign-off of
@@ -221,10 +294,12 @@ time copies (each with its failure on a broken input), the Gray tick spread on
 the placed block, and the wrap bench on the RTL with its failure on release
 1.0's unsigned compare, and for ECO 2 the sign-off command's lock, design and
 bench checks of the patched copy and the sequence-once run on the patched RTL
-and on release 2.0's RTL, where it must fail, and for the derivative the
+and on release 2.0's RTL, where it must fail, for the derivative the
 sign-off command's lock, design, bench, coverage and mutant checks, its
-synthesis and placement and the early sign-off. It ends with a line `ci: N
-passed, N failed`.
+synthesis and placement and the early sign-off, and for ECO 3 the sign-off
+command's lock, design and bench checks of the patched copy and the DONE
+run on the patched RTL and on release 3.0's derivative, where it must fail.
+It ends with a line `ci: N passed, N failed`.
 
     make signoff
 
@@ -245,21 +320,28 @@ and runs the spare check on release 2.0's layout, where it must fail. Beside
 these steps it builds the derivative from its sources to GDS and its hand-off
 views, and runs its sign-off configuration and the same checks on its layout,
 with the spare check and the floorplan check's failure behind a gate's leaf
-buffer. The block's steps run at 8 threads and the derivative's at 6. Each
-step's log is in `build/signoff_steps/`, and the command ends with the three
-sign-off verdicts and `signoff: N passed, N failed`.
+buffer. Once the derivative's layout is built, ECO 3 is applied to it and
+its sign-off configuration and the same checks run on the ECO's layout, with
+the DONE runs, the abstract against release 3.0's, the paths through the new
+logic, the mask layers that the ECO changes and the spare check on the spares
+left, and both derivative DEFs are compared with runs 39 and 45. The block's
+steps run at 8 threads and the derivative's and ECO 3's at 6. Each step's log
+is in `build/signoff_steps/`, and the command ends with the four sign-off
+verdicts and `signoff: N passed, N failed`.
 `make gate-timing` (and `gate-timing-fails`) reads the enable setup and hold
 at every clock gate; it came after the release commit and is not among the
 steps of `make signoff`.
 The stages can also be run one by one: `make synth floorplan place cts route
 final gds handoff clock-report picture-marked`, and for the derivative with
-the prefix `pdv4-` (`make pdv4-final`).
+the prefix `pdv4-` (`make pdv4-final`); ECO 3's layout and reports are
+`make eco3-gds eco3-handoff eco3-net-slews eco3-spares-left eco3-picture`.
 
 The project needs the installed sign-off command, `signoff` (its configuration
 is `signoff/inkster_pdv.toml`, ECO 2's `signoff/inkster_pdv_eco2.toml` and
-the derivative's `signoff/inkster_pdv4.toml`, which include the locked limits
-`signoff/inkster_pdv.limits.toml`, `signoff/inkster_pdv_eco2.limits.toml` and
-`signoff/inkster_pdv4.limits.toml`), OpenROAD, KLayout, Verilator, SymbiYosys
+the derivative's `signoff/inkster_pdv4.toml` and ECO 3's
+`signoff/inkster_pdv4_eco3.toml`, which include the locked limits
+`signoff/inkster_pdv.limits.toml`, `signoff/inkster_pdv_eco2.limits.toml`,
+`signoff/inkster_pdv4.limits.toml` and `signoff/inkster_pdv4_eco3.limits.toml`), OpenROAD, KLayout, Verilator, SymbiYosys
 with Z3, ImageMagick for the pictures, and the sky130A kit under `$PDK_ROOT`.
 The synthesis, layout, simulation and equivalence tools, their versions and
 the step each one runs are listed in [tools/README.rst](tools/README.rst).
@@ -268,7 +350,33 @@ Build output goes to `build/`, which is never committed.
 
 ## Rebuild and CI
 
-The release 3.0 candidate is commit a24b617. `make signoff` on a fresh clone
+The release 3.1 candidate is commit 381ae2a. `make signoff` on a fresh clone
+of it, with an empty HOME, ran the block's chain (release 2.0 and ECO 2, at
+8 threads), the derivative's (at 6 threads) and, once the derivative's
+layout was built, ECO 3's (at 6 threads) side by side. Release 2.0's and ECO
+2's routed DEFs were byte-identical to runs 31 and 33, the derivative's to
+run 39 and ECO 3's to run 45. It ended with `signoff: 100 passed, 1 failed`
+in 1 h 40 min 38 s, the failed step being the spare check on the spares left
+after ECO 3 (`eco3-spare-reach`, the open item above), so the command exits
+with an error. The sign-off verdicts were:
+
+    SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN inkster_pdv_eco2 (not signed off): 31 passed; open: electrical; not applicable: levels, faults
+    SIGNOFF PASS inkster_pdv4: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS inkster_pdv4_eco3: 32 passed; not applicable: levels, faults
+
+ECO 3's configuration passed rebuilt (12 of 12), frozen (10 of 10), goals
+(12 of 12: no cell added, removed, moved or resized, 394 nets rerouted of at
+most 614, 108.58 mW, the derivative's die area), gatesim (24 of 24, the DONE
+run on the routed netlist among them) and record (19 of 19); the
+derivative's passed rebuilt (3 of 3: the abstract, shift.sdc and
+capture.sdc that run 45 keeps) and record (19 of 19). In the same run the
+DONE run passed on the patched RTL and failed on release 3.0's derivative,
+and the project's checks passed on all four layouts but for the spare check
+on ECO 3's. CI (`bash .ci/run`, which runs `make ci`) on a fresh clone of
+9a7ac51 ended with `ci: 30 passed, 0 failed` in 31 min 37 s.
+
+The release 3.0 candidate was commit a24b617. `make signoff` on a fresh clone
 of it, with an empty HOME, rebuilt release 2.0 from the RTL to GDS with a
 routed DEF byte-identical to run 31's, applied ECO 2 with a routed DEF
 byte-identical to run 33's, and beside them built the derivative to GDS with
@@ -361,11 +469,22 @@ commit 4e9650e; their rebuilds are given in the release notes.
   the clusters by the delay generators' middle, so no spare lies within an x1
   gate's reach of the flow registers, which is why ECO 2 misses the slew limit
   at ss. The derivative's spare check measures from each group's centre, and
-  counts one spare of a kind, not as many as a change may need.
+  counts one spare of a kind, not as many as a change may need; it does not
+  measure the distance from the weak drivers that a change reads, which is
+  what ECO 3 needed (plan, section 16.6).
 - The derivative's bench cannot reach the wrap of the core time value at
   2^64 units; its release-order runs use carries at 2^32, 2^48 and 2^49. The
   order for a head that becomes eligible in the last 8 cycles of an earlier
   frame is left free by the specification and not checked.
+- ECO 3's gates, spares and pins are named in `flow/eco3.tcl` by run 39's
+  instance and net names, found in its netlist by `scripts/eco_terms.py`;
+  the script stops if a pin is not on the net it names, and the equivalence
+  of the ECO's netlist with the patched RTL's is what proves the change.
+- The six DONE flip-flops are spare flip-flops: not on a scan chain, with no
+  reset pin. DONE's reset value comes through its data from MODE bit 1, the
+  core reset clearing MODE; a capture pattern that reads FLOW_MODE of flows 1
+  to 3 must mask read data bit 8, and the faults between the flow registers
+  and DONE cannot be seen through the chains (test protocol, section 8).
 - The derivative's placer spreads each table entry's registers over the whole
   table, so each gate's subtree reaches over the table, and a gated register
   has six cells after the clock mux where an ungated one has five.
@@ -379,12 +498,13 @@ commit 4e9650e; their rebuilds are given in the release notes.
 | `tb/` | the self-checking testbench and the SRAM simulation model |
 | `tests/` | the scan shift, four-state and clock controller checks, the proof of the time copies, and the wrap bench |
 | `pdv4/` | the four-flow derivative: the script that builds its sources from ECO 2's patched copy, its bench runs as a patch, its layout settings and its make rules |
+| `eco3/` | ECO 3 on the derivative: the patches of the RTL, model and testbench, the script that builds the patched copy, the terms that the ECO reads, and the make rules of the ECO and its checks |
 | `eco/` | ECO 2: the patches of the RTL, model and testbench, the design description of the patched copy, and the make rules of the ECO and its checks; the release compare alone, the basis of the spare cells |
 | `constraints/` | SDC for the func, shift and capture modes and for the flow |
-| `flow/` | floorplan, pins of release 1.1, power grid, scan, placement, spare cells, tree, routing, final and hand-off scripts, ECO 1's script kept, ECO 2's scripts (patch, routing with every other net held, checks), with their settings |
-| `scripts/` | SRAM run-time views, floorplan check, clock report and budget, SRAM timing, Gray-spread check, hand-off SDC and its comparison, abstract pin table, pin, Liberty and chain tables, GDS merge, picture marks, the ECO's cone patch and path report, the DEF splice and pin order of ECO 2, the mask-layer comparison, clock power by level |
-| `handoff/` | the committed hand-off views of release 2.1 (ECO 2's layout): LEF, Liberty at ss and ff, SDC for each mode, for both corners and each corner; the derivative's, from run 39, in `handoff/inkster_pdv4/` |
-| `signoff/` | sign-off configurations of the block, of ECO 2 and of the derivative, locked limits, open items |
+| `flow/` | floorplan, pins of release 1.1, power grid, scan, placement, spare cells, tree, routing, final and hand-off scripts, ECO 1's script kept, ECO 2's scripts (patch, routing with every other net held, checks) and ECO 3's patch, with their settings |
+| `scripts/` | SRAM run-time views, floorplan check, clock report and budget, SRAM timing, Gray-spread check, hand-off SDC and its comparison, abstract pin table, pin, Liberty and chain tables, GDS merge, picture marks, the ECO's cone patch and path report, the DEF splice and pin order of ECO 2, the mask-layer comparison, clock power by level, ECO 3's term search, detour hold, net slews, spare table and spares left |
+| `handoff/` | the committed hand-off views of release 2.1 (ECO 2's layout): LEF, Liberty at ss and ff, SDC for each mode, for both corners and each corner; the derivative's of release 3.1, from run 45, in `handoff/inkster_pdv4/` |
+| `signoff/` | sign-off configurations of the block, of ECO 2, of the derivative and of ECO 3, locked limits, open items |
 | `doc/` | plan, interface specification, design review, integration datasheet, test protocol, release notes |
 | `runs/` | run table, run records and pictures |
 | `tools/` | tool command lines, synthesis scripts and versions |
