@@ -81,7 +81,8 @@ same run the DONE run passed on the patched RTL and failed on release 3.0's
 derivative. The masks cut are mcon, met1, via, met2, via2 and met3: the
 instances of the kit's cells and the SRAM are release 3.0's, and the top
 cell's shapes differ on met1, met2 and met3 alone (``make
-eco3-mask-layers``).
+eco3-mask-layers``). CI on a fresh clone of 88a7516 ended with ``ci: 30
+passed, 0 failed`` in 29 min 25 s; later commits change only documents.
 
 1.3 Main figures
 ----------------

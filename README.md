@@ -374,7 +374,9 @@ capture.sdc that run 45 keeps) and record (19 of 19). In the same run the
 DONE run passed on the patched RTL and failed on release 3.0's derivative,
 and the project's checks passed on all four layouts but for the spare check
 on ECO 3's. CI (`bash .ci/run`, which runs `make ci`) on a fresh clone of
-9a7ac51 ended with `ci: 30 passed, 0 failed` in 31 min 37 s.
+9a7ac51 ended with `ci: 30 passed, 0 failed` in 31 min 37 s, and on a fresh
+clone of 88a7516 with `ci: 30 passed, 0 failed` in 29 min 25 s. Later
+commits change only documents.
 
 The release 3.0 candidate was commit a24b617. `make signoff` on a fresh clone
 of it, with an empty HOME, rebuilt release 2.0 from the RTL to GDS with a
