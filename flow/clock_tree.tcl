@@ -434,7 +434,7 @@ proc build_core_tree {root_inst} {
 
     # Gates over subtrees: gate trunks of a few gates each beside them, and
     # one root for each unit's gates, part of the way from the mux, on a root
-    # driver's net
+    # driver's net (or no gate root: clock_gate_root_cell empty)
     set gate_units {}
     foreach item $::gate_subtrees {
         set unit [join [lrange [split [[[lindex $item 0] getInst] getName] .] 0 1] _]
@@ -447,9 +447,32 @@ proc build_core_tree {root_inst} {
         set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1.0}]
         set trunks {}
         set index 0
+        set toward {}
+        if {$::clock_gate_trunk_pull > 0} {
+            set toward [list $::clock_gate_trunk_pull $root_x $root_y $regions]
+        }
         foreach group [tree_groups $items $::clock_gate_trunk_size $width $height] {
-            lappend trunks [drive_group core_gate_trunk_${unit}_$index $::clock_gate_trunk_cell $group]
+            lappend trunks [drive_group core_gate_trunk_${unit}_$index $::clock_gate_trunk_cell $group $toward]
             incr index
+        }
+        # Without a gate root, each gate trunk hangs off a root driver's net,
+        # as the centre and channel roots do: the unit's trunks all on the
+        # next driver, or on drivers of their own beside the mux
+        if {$::clock_gate_root_cell eq ""} {
+            if {$::clock_gate_drivers > 0} {
+                set driver [tree_buffer core_gate_driver_$unit $::clock_gate_driver_cell $root_x $root_y]
+                [$driver findITerm A] connect $root_net
+                set feed [[$driver findITerm X] getNet]
+            } else {
+                set feed [lindex $driver_nets [expr {$root_count % $::clock_root_drivers}]]
+                incr root_count
+            }
+            foreach trunk $trunks {
+                [lindex $trunk 0] connect $feed
+            }
+            puts [format "clock_tree: %s gates: %d on %d gate trunks on %s" $unit [llength $items] \
+                [llength $trunks] [$feed getName]]
+            continue
         }
         set sum_x 0.0
         set sum_y 0.0

@@ -144,7 +144,7 @@ legalize
 create_ndr -name $clock_wire_rule -spacing $clock_wire_spacing
 set spaced_nets 0
 foreach inst $core_tree {
-    if {![regexp {^core_(root|trunk|side_driver|gate_root)_} [$inst getName]]} {
+    if {![regexp {^core_(root|trunk|side_driver|gate_root|gate_driver)_} [$inst getName]]} {
         continue
     }
     assign_ndr -ndr $clock_wire_rule -net [[[$inst findITerm X] getNet] getName]

@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 # The outer channels hold a parser and a rewriter each. Their gates keep
 # their instance path, so their share of the cell area is counted directly.
 set outer_share [expr {$outer_area / $cell_area / 2.0}]
-set projected_area [expr {$cell_area * $area_growth}]
+set projected_area [expr {$cell_area * $area_growth + $area_extra}]
 
 # ==============================================================================
 # Heights: strip of four SRAMs, channels on the routing grid
@@ -112,7 +112,7 @@ set channel_util [expr {$projected_area / ($channels_width * $core_height)}]
 # Derivation, for the report and the documents
 set report [open $out/outline.rpt w]
 puts $report "measured cell area          [format %10.0f $cell_area] um2 (no SRAMs)"
-puts $report "projected cell area         [format %10.0f $projected_area] um2 (x $area_growth: scan, tree, repair)"
+puts $report "projected cell area         [format %10.0f $projected_area] um2 (x $area_growth: scan, tree, repair[expr {$area_extra != 0 ? [format {; %+.0f um2 of spares over the growth's} $area_extra] : {}}])"
 puts $report "outer-channel share         [format %10.3f $outer_share] each (parser and rewriter cells)"
 puts $report "SRAM                        [format %10.2f $sram_width] x [format %.2f $sram_height] um"
 puts $report "SRAM pitch in a strip       [format %10.2f $sram_pitch] um ([expr {round($sram_pitch / $sram_grid_pitch)}] x $sram_grid_pitch), channel [format %.2f $channel] um"

@@ -48,6 +48,10 @@ repair_design
 # Legalize before timing repair: buffers that land on an SRAM or in a write
 # channel move hundreds of um, and timing is repaired on where they end up.
 set_placement_padding -masters $::padded_masters -left 1 -right 1
+if {$spare_padding > 0} {
+    set_placement_padding -instances [get_cells [lmap inst $spare_cells {$inst getName}]] \
+        -left $spare_padding -right $spare_padding
+}
 join_regions
 detailed_placement
 

@@ -135,6 +135,84 @@ foreach unit $spare_cluster_units {
 # One group at the centre of each named register group, so that a gate of a
 # metal-only change there drives a short net: at ss an x1 gate reaches the
 # slew limit at about 90 um of wire (inverter, nand2) or 50 um (the others).
+# Density screen: with spare_room_radius above 0, each group stands at the
+# point within that radius of its registers' centre where the placed cells
+# leave the most room (least cell area over the group's window widened by
+# spare_room_margin on each side), with a cost of spare_room_weight for each
+# radius of distance, so that the wiring of a change finds free tracks. Cell
+# area is counted in bins of spare_room_bin um, the groups placed so far
+# included.
+proc room_map {} {
+    array unset ::room_area
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        room_add [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] \
+            [expr {[um [$box getDX]] * [um [$box getDY]]}]
+    }
+}
+
+proc room_add {x y area} {
+    set key [expr {int(floor($x / $::spare_room_bin))}],[expr {int(floor($y / $::spare_room_bin))}]
+    if {[info exists ::room_area($key)]} {
+        set ::room_area($key) [expr {$::room_area($key) + $area}]
+    } else {
+        set ::room_area($key) $area
+    }
+}
+
+# Cell area over the bins of a window, as a share of its area
+proc room_use {x0 y0 x1 y1} {
+    set area 0.0
+    for {set ix [expr {int(floor($x0 / $::spare_room_bin))}]} {$ix <= int(floor(($x1 - 1e-6) / $::spare_room_bin))} {incr ix} {
+        for {set iy [expr {int(floor($y0 / $::spare_room_bin))}]} {$iy <= int(floor(($y1 - 1e-6) / $::spare_room_bin))} {incr iy} {
+            if {[info exists ::room_area($ix,$iy)]} {
+                set area [expr {$area + $::room_area($ix,$iy)}]
+            }
+        }
+    }
+    set bins_x [expr {int(floor(($x1 - 1e-6) / $::spare_room_bin)) - int(floor($x0 / $::spare_room_bin)) + 1}]
+    set bins_y [expr {int(floor(($y1 - 1e-6) / $::spare_room_bin)) - int(floor($y0 / $::spare_room_bin)) + 1}]
+    return [expr {$area / ($bins_x * $bins_y * $::spare_room_bin * $::spare_room_bin)}]
+}
+
+# The point of least cost for a group of the given width and height centred
+# near x y; returns {x y use_at_centre use_taken}
+proc room_screen {regions x y width height} {
+    set half_x [expr {$width / 2.0 + $::spare_room_margin}]
+    set half_y [expr {$height / 2.0 + $::spare_room_margin}]
+    set first_use [room_use [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]]
+    set best [list $x $y $first_use $first_use]
+    set best_cost $first_use
+    set radius $::spare_room_radius
+    set step $::spare_room_bin
+    for {set dx [expr {-$radius}]} {$dx <= $radius + 1e-6} {set dx [expr {$dx + $step}]} {
+        for {set dy [expr {-$radius}]} {$dy <= $radius + 1e-6} {set dy [expr {$dy + $step}]} {
+            set distance [expr {hypot($dx, $dy)}]
+            if {$distance > $radius + 1e-6} {
+                continue
+            }
+            lassign [region_snap $regions [expr {$x + $dx}] [expr {$y + $dy}]] cx cy
+            if {abs($cx - $x - $dx) > 1e-6 || abs($cy - $y - $dy) > 1e-6} {
+                continue
+            }
+            set use [room_use [expr {$cx - $half_x}] [expr {$cy - $half_y}] [expr {$cx + $half_x}] [expr {$cy + $half_y}]]
+            set cost [expr {$use + $::spare_room_weight * $distance / $radius}]
+            if {$cost < $best_cost - 1e-9} {
+                set best_cost $cost
+                set best [list $cx $cy $first_use $use]
+            }
+        }
+    }
+    return $best
+}
+
+if {$spare_room_radius > 0} {
+    room_map
+}
+
 foreach {name patterns} [expr {[llength $spare_logic_kinds] ? $spare_reach_groups : {}}] {
     set sum_x 0.0
     set sum_y 0.0
@@ -156,16 +234,37 @@ foreach {name patterns} [expr {[llength $spare_logic_kinds] ? $spare_reach_group
     }
     lassign [region_snap $regions [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
 
-    # The block's rows are centred on the group's centre
-    set masters [spare_masters $spare_logic_kinds]
+    # The block's rows are centred on the group's centre. A group named in
+    # spare_logic_group_kinds takes its kinds from there.
+    set kinds $spare_logic_kinds
+    if {[dict exists $spare_logic_group_kinds $name]} {
+        set kinds [dict get $spare_logic_group_kinds $name]
+    }
+    set masters [spare_masters $kinds]
     set row_length 0.0
     foreach master_name $masters {
         set row_length [expr {$row_length + [um [[[ord::get_db] findMaster $master_name] getWidth]] + 1.0}]
     }
     set rows [expr {int(ceil($row_length / $spare_group_width))}]
+    set room ""
+    if {$spare_room_radius > 0} {
+        lassign [room_screen $regions $x $y $spare_group_width [expr {$rows * $row_height}]] room_x room_y use_centre use_taken
+        set room [format ", moved %.0f um from %.0f %.0f (cell use %.2f there, %.2f here)" \
+            [expr {hypot($room_x - $x, $room_y - $y)}] $x $y $use_centre $use_taken]
+        set x $room_x
+        set y $room_y
+    }
+    set first_cell [llength $spare_cells]
     spare_block spare_logic_$name $masters [expr {$x - $spare_group_width / 2.0}] \
         [expr {$y - $rows * $row_height / 2.0}] $spare_group_width
-    puts [format "spares: group %s by %d cells at %.0f %.0f um" $name $count $x $y]
+    if {$spare_room_radius > 0} {
+        foreach inst [lrange $spare_cells $first_cell end] {
+            set box [$inst getBBox]
+            room_add [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] \
+                [expr {[um [$box getDX]] * [um [$box getDY]]}]
+        }
+    }
+    puts [format "spares: group %s of %d spares by %d cells at %.0f %.0f um%s" $name [llength $masters] $count $x $y $room]
 }
 
 # ==============================================================================

@@ -27,7 +27,7 @@ STANDARD    = re.compile(r"sky130_fd_sc_hd__")
 # core_clk levels by instance name, in order (gates by their cell)
 LEVELS = [
     ("controller",         None),
-    ("root drivers",       re.compile(r"^core_(root|side)_driver_")),
+    ("root drivers",       re.compile(r"^core_(root|side|gate)_driver_")),
     ("roots",              re.compile(r"^core_root_")),
     ("gate roots",         re.compile(r"^core_gate_root_")),
     ("trunk delay cells",  re.compile(r"^core_trunk_.*_balance_")),
