@@ -1150,6 +1150,7 @@ module controller_timed_tb;
     repeat (RESET_CYCLES) @(posedge axi_clk);
     #3.0;
     check_gated_exit(start, $realtime);
+    $display("exit edges from %0d ps to %0d ps", longint'(start * 1000.0), longint'($realtime * 1000.0));
     in_test = 1'b0;
     reset_n = 1'b1;
     start   = $realtime;
