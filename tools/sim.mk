@@ -203,17 +203,22 @@ endef
 # the tester makes at any time against the clock, at the removal and recovery
 # checks of the two flops of a reset synchronizer, and the fast edges that still
 # reach the domains at entry while the rise of scan_en settles at the scan
-# cells (the state is lost at entry). Each check's cause is written to
-# timing_checks_causes.rpt. $(1) run folder
+# cells (the state is lost at entry), and the first edges at exit, from the
+# fall of test_mode to the release of the resets, while its fall settles
+# (every domain is held in reset then, and a register without a reset is
+# unknown after test mode until it is written). Each check's cause is written
+# to timing_checks_causes.rpt. $(1) run folder
 define controller_checks
 	@if [ ! -f $(1)/timing_checks.rpt ]; then $(call guard_failed,$(1),no timing check report); exit 0; fi; \
 	watch=$$(sed -n 's/^watching from \([0-9]*\) ps$$/\1/p' $(1)/sim.log); \
 	entry=$$(sed -n 's/^entry edges from \([0-9]*\) ps to \([0-9]*\) ps$$/\1 \2/p' $(1)/sim.log); \
-	if [ -z "$$watch" ] || [ -z "$$entry" ]; then $(call guard_failed,$(1),no reset or entry window in sim.log); exit 0; fi; \
+	exit_window=$$(sed -n 's/^exit edges from \([0-9]*\) ps to \([0-9]*\) ps$$/\1 \2/p' $(1)/sim.log); \
+	if [ -z "$$watch" ] || [ -z "$$entry" ] || [ -z "$$exit_window" ]; then \
+	    $(call guard_failed,$(1),no reset or entry or exit window in sim.log); exit 0; fi; \
 	if [ "$$(head -n 1 $(1)/timing_checks.rpt)" != "$$(printf 't\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by')" ]; then \
 	    $(call guard_failed,$(1),unknown header in the timing check report); exit 0; fi; \
-	tail -n +2 $(1)/timing_checks.rpt | awk -F'\t' -v OFS='\t' -v watch=$$watch -v entry="$$entry" ' \
-	    BEGIN { split(entry, window, " ") } \
+	tail -n +2 $(1)/timing_checks.rpt | awk -F'\t' -v OFS='\t' -v watch=$$watch -v entry="$$entry" -v exit_window="$$exit_window" ' \
+	    BEGIN { split(entry, window, " "); split(exit_window, leaving, " ") } \
 	    NF != 8 || $$1 !~ /^[0-9]+$$/ || $$5 !~ /^[0-9]+$$/ || $$6 !~ /^[0-9]+$$/ { print "unparsed", $$0; next } \
 	    { first = $$5 < $$6 ? $$5 : $$6; last = $$5 < $$6 ? $$6 : $$5 } \
 	    $$2 ~ /\.u_clk_(core|ts|axi)\./ && $$2 !~ /u_scan_en_sync\.stage1/ { print "controller", $$0; next } \
@@ -221,13 +226,14 @@ define controller_checks
 	    $$2 ~ /_sync\.stage1\$$/ { print "synchronizer", $$0; next } \
 	    $$2 ~ /\.u_rst_(core|ts|axi)\.release_stage\[[01]\]/ && $$4 ~ /(removal|recovery)/ { print "reset_release", $$0; next } \
 	    first >= window[1] && last <= window[2] { print "entry", $$0; next } \
+	    first >= leaving[1] && last <= leaving[2] { print "exit", $$0; next } \
 	    { print "unknown", $$0 }' > $(1)/timing_checks_causes.rpt; \
 	count() { awk -F'\t' -v cause="$$1" '$$1 == cause' $(1)/timing_checks_causes.rpt | wc -l; }; \
 	awk -F'\t' '$$1 == "controller"' $(1)/timing_checks_causes.rpt | cut -f2- > $(1)/controller_checks.rpt; \
 	awk -F'\t' '$$1 == "unknown" || $$1 == "unparsed"' $(1)/timing_checks_causes.rpt > $(1)/unknown_checks.rpt; \
 	echo "timing checks: $$(wc -l < $(1)/timing_checks_causes.rpt) violations, $$(count start) before reset," \
 	    "$$(count synchronizer) at first synchronizer stages, $$(count reset_release) at reset release," \
-	    "$$(count entry) at entry," \
+	    "$$(count entry) at entry, $$(count exit) at exit," \
 	    "$$(count controller) at the controllers' cells, $$(wc -l < $(1)/unknown_checks.rpt) without a known cause"; \
 	if [ -s $(1)/controller_checks.rpt ]; then \
 	    $(call guard_failed,$(1),timing checks at the controllers: $$(cut -f2,4 $(1)/controller_checks.rpt | head -2 | paste -sd ' ')); \
