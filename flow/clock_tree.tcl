@@ -342,7 +342,11 @@ proc build_core_tree {root_inst} {
         set height [expr {$y1 - $y0}]
         set leaves $gate_leaves($name)
         set index 0
-        foreach group [tree_groups $sinks($name) $::clock_leaf_size $width $height] {
+        set groups [tree_groups $sinks($name) $::clock_leaf_size $width $height]
+        if {$::clock_leaf_span ne ""} {
+            set groups [compact_groups $groups $::clock_leaf_span]
+        }
+        foreach group $groups {
             lappend leaves [drive_group core_leaf_${name}_$index $::clock_leaf_cell $group]
             incr index
         }

@@ -144,6 +144,29 @@ foreach unit $spare_cluster_units {
 # included.
 proc room_map {} {
     array unset ::room_area
+    set blocked {}
+    foreach blockage [$::block getBlockages] {
+        set box [$blockage getBBox]
+        lappend blocked [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend blocked [list [expr {[um [$box xMin]] - $::sram_halo}] [expr {[um [$box yMin]] - $::sram_halo}] \
+                [expr {[um [$box xMax]] + $::sram_halo}] [expr {[um [$box yMax]] + $::sram_halo}]]
+        }
+    }
+
+    # Placement blockages, SRAMs and their halos hold no room
+    set bin $::spare_room_bin
+    foreach box $blocked {
+        lassign $box x0 y0 x1 y1
+        for {set ix [expr {int(floor($x0 / $bin))}]} {$ix <= int(floor(($x1 - 1e-6) / $bin))} {incr ix} {
+            for {set iy [expr {int(floor($y0 / $bin))}]} {$iy <= int(floor(($y1 - 1e-6) / $bin))} {incr iy} {
+                set ::room_full($ix,$iy) 1
+            }
+        }
+    }
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             continue
@@ -168,7 +191,9 @@ proc room_use {x0 y0 x1 y1} {
     set area 0.0
     for {set ix [expr {int(floor($x0 / $::spare_room_bin))}]} {$ix <= int(floor(($x1 - 1e-6) / $::spare_room_bin))} {incr ix} {
         for {set iy [expr {int(floor($y0 / $::spare_room_bin))}]} {$iy <= int(floor(($y1 - 1e-6) / $::spare_room_bin))} {incr iy} {
-            if {[info exists ::room_area($ix,$iy)]} {
+            if {[info exists ::room_full($ix,$iy)]} {
+                set area [expr {$area + $::spare_room_bin * $::spare_room_bin}]
+            } elseif {[info exists ::room_area($ix,$iy)]} {
                 set area [expr {$area + $::room_area($ix,$iy)}]
             }
         }
@@ -176,6 +201,29 @@ proc room_use {x0 y0 x1 y1} {
     set bins_x [expr {int(floor(($x1 - 1e-6) / $::spare_room_bin)) - int(floor($x0 / $::spare_room_bin)) + 1}]
     set bins_y [expr {int(floor(($y1 - 1e-6) / $::spare_room_bin)) - int(floor($y0 / $::spare_room_bin)) + 1}]
     return [expr {$area / ($bins_x * $bins_y * $::spare_room_bin * $::spare_room_bin)}]
+}
+
+# A group's rows kept inside the free area that holds its centre, clear of
+# the SRAMs' halos
+proc room_inside {regions x y width height} {
+    foreach region $regions {
+        lassign $region name x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+            continue
+        }
+        set low_x [expr {$x0 + $::sram_halo + $width / 2.0}]
+        set high_x [expr {$x1 - $::sram_halo - $width / 2.0}]
+        set low_y [expr {$y0 + $::sram_halo + $height / 2.0}]
+        set high_y [expr {$y1 - $::sram_halo - $height / 2.0}]
+        if {$low_x <= $high_x} {
+            set x [expr {min(max($x, $low_x), $high_x)}]
+        }
+        if {$low_y <= $high_y} {
+            set y [expr {min(max($y, $low_y), $high_y)}]
+        }
+        return [list $x $y]
+    }
+    return [list $x $y]
 }
 
 # The point of least cost for a group of the given width and height centred
@@ -198,6 +246,10 @@ proc room_screen {regions x y width height} {
             if {abs($cx - $x - $dx) > 1e-6 || abs($cy - $y - $dy) > 1e-6} {
                 continue
             }
+            lassign [room_inside $regions $cx $cy $width $height] inside_x inside_y
+            if {abs($inside_x - $cx) > 1e-6 || abs($inside_y - $cy) > 1e-6} {
+                continue
+            }
             set use [room_use [expr {$cx - $half_x}] [expr {$cy - $half_y}] [expr {$cx + $half_x}] [expr {$cy + $half_y}]]
             set cost [expr {$use + $::spare_room_weight * $distance / $radius}]
             if {$cost < $best_cost - 1e-9} {
@@ -213,7 +265,16 @@ if {$spare_room_radius > 0} {
     room_map
 }
 
-foreach {name patterns} [expr {[llength $spare_logic_kinds] ? $spare_reach_groups : {}}] {
+# Groups by the drivers of the terms that a change reads, found in the
+# synthesized netlist: a file of the make's that adds to spare_term_groups
+if {$spare_term_groups_file ne ""} {
+    if {![file readable $spare_term_groups_file]} {
+        error "spares: cannot read $spare_term_groups_file"
+    }
+    source $spare_term_groups_file
+}
+
+foreach {name patterns} [expr {[llength $spare_logic_kinds] ? [concat $spare_reach_groups $spare_term_groups] : {}}] {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
@@ -248,7 +309,9 @@ foreach {name patterns} [expr {[llength $spare_logic_kinds] ? $spare_reach_group
     set rows [expr {int(ceil($row_length / $spare_group_width))}]
     set room ""
     if {$spare_room_radius > 0} {
-        lassign [room_screen $regions $x $y $spare_group_width [expr {$rows * $row_height}]] room_x room_y use_centre use_taken
+        set block_width [expr {$spare_group_width + $spare_room_overhang}]
+        lassign [room_inside $regions $x $y $block_width [expr {$rows * $row_height}]] x y
+        lassign [room_screen $regions $x $y $block_width [expr {$rows * $row_height}]] room_x room_y use_centre use_taken
         set room [format ", moved %.0f um from %.0f %.0f (cell use %.2f there, %.2f here)" \
             [expr {hypot($room_x - $x, $room_y - $y)}] $x $y $use_centre $use_taken]
         set x $room_x
