@@ -4,7 +4,9 @@
 #
 # openroad -no_splash -exit scripts/spare_reach.tcl, from the project root.
 # Environment: REACH_DEF (placed or routed layout), REACH_REPORT. Groups and
-# reaches are spare_reach_groups and spare_reach of the settings.
+# reaches are spare_reach_groups and spare_reach of the settings. REACH_TAKE
+# names a change (lines of gate, master and group) whose spares are taken
+# before the groups are measured.
 
 source flow/settings
 
@@ -22,15 +24,41 @@ proc setting {name} {
 
 set def_file [setting REACH_DEF]
 set report   [setting REACH_REPORT]
+set take_file ""
+if {[info exists ::env(REACH_TAKE)]} {
+    set take_file $::env(REACH_TAKE)
+}
 
 foreach name {spare_reach spare_reach_groups clock_roots} {
     if {![info exists $name] || ![llength [set $name]]} {
         fail "no $name in the settings"
     }
 }
-foreach file [list $def_file $tech_lef $cell_lef $sram_lef] {
+foreach file [list $def_file $tech_lef $cell_lef $sram_lef {*}$take_file] {
     if {![file readable $file]} {
         fail "cannot read $file"
+    }
+}
+
+# Change to take: gate, master and group on each line, # for a comment
+set change {}
+if {$take_file ne ""} {
+    set channel [open $take_file]
+    set line_number 0
+    while {[gets $channel line] >= 0} {
+        incr line_number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[catch {llength $line} count] || $count != 3} {
+            fail "$take_file line $line_number is not gate, master and group: $line"
+        }
+        lappend change [list $line_number {*}$line]
+    }
+    close $channel
+    if {![llength $change]} {
+        fail "$take_file holds no gate"
     }
 }
 
@@ -121,6 +149,19 @@ foreach kind $kinds {
     dict set spare_total $kind 0
 }
 
+# A change may take kinds that have no reach (buf_4, inv_4)
+foreach row $change {
+    set kind [lindex $row 2]
+    if {[dict exists $spares $kind]} {
+        continue
+    }
+    if {[[ord::get_db] findMaster $kind] eq "NULL"} {
+        fail "$take_file line [lindex $row 0]: no master $kind in the cell views"
+    }
+    dict set spares $kind {}
+    dict set spare_total $kind 0
+}
+
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name]} {
@@ -149,13 +190,6 @@ foreach inst [$block getInsts] {
         set clock unclocked
     }
     dict lappend spares $kind [list $name {*}[centre $inst] $clock]
-}
-
-set missing {}
-foreach kind $kinds {
-    if {![llength [dict get $spares $kind]]} {
-        lappend missing "no free spare of $kind ([dict get $spare_total $kind] in the layout)"
-    }
 }
 
 # ==============================================================================
@@ -199,6 +233,87 @@ proc distance {x0 y0 x1 y1} {
     return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
 
+# Centre of a group's cells and the clocks of its registers
+proc group_centre {cells} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set clocks {}
+    foreach inst $cells {
+        lassign [centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        set clock [register_clock $inst]
+        if {$clock ne "" && $clock ni $clocks} {
+            lappend clocks $clock
+        }
+    }
+    return [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}] $clocks]
+}
+
+# Nearest free spare of a kind to a point, flip-flops on the given clocks
+# alone; returns {index distance name}, or an empty list
+proc nearest_spare {kind x0 y0 clocks} {
+    set found {}
+    set index 0
+    foreach spare [dict get $::spares $kind] {
+        lassign $spare name x y spare_clock
+        if {$spare_clock eq "" || $spare_clock in $clocks} {
+            set length [distance $x0 $y0 $x $y]
+            if {![llength $found] || $length < [lindex $found 1]} {
+                set found [list $index $length $name]
+            }
+        }
+        incr index
+    }
+    return $found
+}
+
+# ==============================================================================
+# Change taken first
+# ==============================================================================
+
+# Each gate in turn takes the nearest free spare of its kind to its group's
+# centre, so a group that runs short hands its gates to the nearest group
+# that still holds the kind, as ECO 3 did.
+set taken {}
+set untaken {}
+foreach row $change {
+    lassign $row line_number gate kind name
+    if {![dict exists $members $name]} {
+        fail "$take_file line $line_number: no group $name in spare_reach_groups"
+    }
+    set cells [dict get $members $name]
+    if {![llength $cells]} {
+        lappend untaken "$gate: group $name has no cell"
+        continue
+    }
+    lassign [group_centre $cells] centre_x centre_y clocks
+    set found [nearest_spare $kind $centre_x $centre_y $clocks]
+    if {![llength $found]} {
+        lappend untaken "$gate: no free spare of [string map {sky130_fd_sc_hd__ ""} $kind] left for $name"
+        continue
+    }
+    lassign $found index length spare_name
+    dict set spares $kind [lreplace [dict get $spares $kind] $index $index]
+    set reach -
+    set mark ""
+    if {[dict exists $spare_reach $kind]} {
+        set reach [dict get $spare_reach $kind]
+        if {$length > $reach} {
+            set mark "over the reach"
+        }
+    }
+    lappend taken [format "%-14s %-10s %-24s %-36s %7.1f %5s  %s" $gate [string map {sky130_fd_sc_hd__ ""} $kind] \
+        $name $spare_name $length $reach $mark]
+}
+
+set missing {}
+foreach kind $kinds {
+    if {![llength [dict get $spares $kind]]} {
+        lappend missing "no free spare of $kind ([dict get $spare_total $kind] in the layout)"
+    }
+}
+
 set rows {}
 set unheld {}
 set empty {}
@@ -218,13 +333,8 @@ foreach name $group_names {
         continue
     }
 
-    set sum_x 0.0
-    set sum_y 0.0
-    set clocks {}
+    lassign [group_centre $cells] centre_x centre_y clocks
     foreach inst $cells {
-        lassign [centre $inst] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
         set box [$inst getBBox]
         foreach {edge value} [list x0 [$box xMin] y0 [$box yMin] x1 [$box xMax] y1 [$box yMax]] {
             set value [expr {double($value) / $micron}]
@@ -233,13 +343,7 @@ foreach name $group_names {
                 set bound($edge) $value
             }
         }
-        set clock [register_clock $inst]
-        if {$clock ne "" && $clock ni $clocks} {
-            lappend clocks $clock
-        }
     }
-    set centre_x [expr {$sum_x / [llength $cells]}]
-    set centre_y [expr {$sum_y / [llength $cells]}]
     set span [expr {$bound(x1) - $bound(x0) + $bound(y1) - $bound(y0)}]
     array unset bound
 
@@ -293,7 +397,21 @@ dict for {kind reach} $spare_reach {
 set channel [open $report w]
 puts $channel "Spare reach, layout $def_file (sha256 $def_digest)"
 puts $channel ""
-puts $channel "Free spares by kind, of those in the layout:"
+set free_title "Free spares by kind, of those in the layout:"
+if {[llength $change]} {
+    puts $channel "Change taken first, $take_file ([llength $change] gates): each gate in turn takes"
+    puts $channel "the nearest free spare of its kind to the centre of its group's registers."
+    puts $channel "Distance in um. One over the kind's reach is marked and not held, since the"
+    puts $channel "groups below are measured on the spares left."
+    puts $channel [format "%-14s %-10s %-24s %-36s %7s %5s" gate kind group spare um reach]
+    puts $channel [join $taken \n]
+    foreach line $untaken {
+        puts $channel "  not taken: $line"
+    }
+    puts $channel ""
+    set free_title "Free spares by kind after the change, of those in the layout:"
+}
+puts $channel $free_title
 dict for {kind reach} $spare_reach {
     puts $channel [format "  %-26s %4d of %4d, reach %3s um" $kind [llength [dict get $spares $kind]] \
         [dict get $spare_total $kind] $reach]
@@ -322,9 +440,14 @@ if {[llength $unheld]} {
     }
 }
 puts $channel ""
-set failures [concat $missing $empty $over]
+set failures [concat $untaken $missing $empty $over]
 set counts "distances over the reach [llength $over], patterns without a cell [llength $empty],\
     kinds without a free spare [llength $missing]"
+set scope "[llength $group_names] groups"
+if {[llength $change]} {
+    set counts "gates left without a spare [llength $untaken], $counts"
+    set scope "$scope after a change of [llength $change] gates"
+}
 if {[llength $failures]} {
     set verdict "spare-reach: FAIL $counts"
     puts $channel $verdict
@@ -332,7 +455,7 @@ if {[llength $failures]} {
         puts $channel "  $failure"
     }
 } else {
-    set verdict "spare-reach: PASS [llength $group_names] groups, $counts"
+    set verdict "spare-reach: PASS $scope, $counts"
     puts $channel $verdict
 }
 close $channel
