@@ -869,3 +869,150 @@ The findings are given in the following table.
      - note
      - Section 13.1 gives both releases.
      - bench runs registers and flow_words (REVISION 3)
+
+
+9. Review of revision B
+=======================
+
+Revision B of the derivative (plan, section 17) was reviewed by a reviewer
+given only the requirements, plan section 17 as first written and run 39's
+figures (its run record, run table rows and sign-off figures). The section
+was written after trial layouts 46 to 49 and before layouts 50 to 56
+(runs/46-pdv4b.rst), so four trial layouts, each a full pass from synthesis
+to extraction in about four minutes, came before the review, and the kept
+layout after it. The reviewer worked through utilization at the 48% limit
+with revision B's growth, the narrower channels at the read channels and the
+AB delay groups, the pins on the narrower edges, the latest gated and
+ungated registers without the gate root, hold at ff in every mode, the
+controllers, the DONE flip-flops in shift, capture and the four-state check,
+static IR drop, the spare checks and the new abstract. Static IR drop, the
+ts_clk controller, the projection arithmetic, the channel shares, the west
+and east edges and the gate enable timing held no fault. The findings are
+given in the following table, with the figures of run 56, the kept layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B-1
+     - The 47.5% outline holds a growth of at most 1.528, and run 34 grew by
+       1.533 on the same netlist (48.16% at this outline).
+     - serious
+     - The outline stays at 47.5%, the largest margin that the bar of
+       4,011,000 um2 leaves once the added spares are counted (the 47%
+       outline would be 4,011,825 um2). Run 56 measured a growth of 1.522
+       and 47.69%; a layout over 48% would take a wider outline up to the
+       bar. Plan section 17.2 gives the margin and the rule.
+     - run 56's routed cell area in the run record; sign-off's goal
+       die_area_um2
+   * - B-2
+     - One root driver feeds the centre and channel roots, the outer
+       channels' far ends were unproven, and "side driver" was not defined.
+     - serious
+     - The side drivers are the outer channels' own drivers beside the mux
+       (section 15.4), defined in plan section 17.3. With one root driver
+       the mux drives five cells: controller 0.716 ns, latency 3.287 ns,
+       worst core_clk slew at ss 0.431 ns, latest outer sink 3.271 ns (run
+       56).
+     - make pdv4b-clock-report (every mode and corner), sign-off's
+       electrical
+   * - B-3
+     - The gate trunks' position of 0.25 lay between two trials that each
+       missed a limit.
+     - serious
+     - Layouts 50 to 56 take 0.25: in run 56 no core_clk pin reads more
+       than 0.431 ns at ss, the gate drivers' nets included, and no clock
+       pin more than 0.130 ns at tt.
+     - make pdv4b-clock-report (clock pin slew at tt, clock slew at ss)
+   * - B-4
+     - Without the gate root the gated registers move earlier, with no
+       target for setup into them, hold out of them or the skew.
+     - serious
+     - Run 56's gated registers arrive from 2.910 to 3.287 ns at ss and the
+       ungated from the controllers' to 3.271 ns, skew 0.454 ns; sign-off
+       times every path at ss and ff in every mode.
+     - sign-off's slack (every mode and corner); make pdv4b-clock-report
+   * - B-5
+     - The spare checks measure distance only, and ECO 3's router faults
+       at the AB groups would pass them.
+     - serious
+     - Each spare keeps a free site on each side at its first legal
+       placement, and make pdv4b-spare-room measures the routed wire over
+       every group's window against the block's and against run 39's AB
+       groups. No metal-only change was replayed on revision B's spares, so
+       routability of a change stays open (README, known weaknesses).
+     - make pdv4b-spare-room
+   * - B-6
+     - Check (b) did not say where the distance is taken from, and the
+       group sizes did not match the 70 gates.
+     - minor
+     - Each gate of pdv4b/change.txt takes the nearest free spare of its
+       kind to its group's register centre, and a kind that runs out fails
+       the check; plan section 17.4 gives the change by group and kind.
+     - make pdv4b-spare-change and pdv4b-spare-change-fails
+   * - B-7
+     - Check (c) did not say which reach applies, to which pin, or what a
+       term without a net does.
+     - minor
+     - Each term is held at its nearest driver for each kind, to the reach
+       of each kind; a term without a net is held at the drivers of its
+       parts (a flow's commit: the direction's commit and the frame's
+       flow), else at its registers' drivers.
+     - make pdv4b-spare-terms and pdv4b-spare-terms-fails
+   * - B-8
+     - A uniform shift of the north and south pins could put a pin over a
+       strip or outside the die.
+     - minor
+     - Every north and south signal pin lies over the centre channel in
+       run 39 and in run 56 (846.63 to 1,042.13 um, against a centre from
+       839.72 to 1,223.84 um), so the shift with the centre's middle keeps
+       each one over the channel it serves.
+     - make pdv4b-check-floorplan-final (pin sides); run record
+   * - B-9
+     - Local use was given as a channel average only.
+     - minor
+     - The floorplan check gives local use by region on the routed layout,
+       and the room measurement the wire over each group.
+     - make pdv4b-check-floorplan-final, make pdv4b-spare-room
+   * - B-10
+     - DONE has no reset of its own, and the four-state check might not
+       cover it.
+     - minor
+     - DONE clears on the first core_clk edge of the core reset, since MODE
+       is 0 then (interface specification, section 13.6), as in release
+       3.1. The minimum core reset of 8 cycles covers it.
+     - make pdv4b-xcheck; bench run done (core reset while set)
+   * - B-11
+     - The changes that the chip sees were not listed.
+     - minor
+     - The integration datasheet lists outline, pins, clock latency, port
+       timing and chains against release 3.1's.
+     - make pdv4b-handoff and sign-off's rebuilt; integration section 10.7
+   * - B-12
+     - Revision B runs at 8 threads and run 39's figures came from 6.
+     - minor
+     - Revision B's figures are its own, measured at its fixed count of 8.
+     - runs table rows 46 to 56
+   * - B-13
+     - Clock power had no margin or estimate.
+     - note
+     - Measured on run 56.
+     - make pdv4b-clock-power-levels; sign-off's power
+   * - B-14
+     - The 47.5% core width was rounded down.
+     - note
+     - The flow rounds the width up to the site; run 56's core is 2,050.68
+       um for a need of 2,050.62 um.
+     - make pdv4b-floorplan (outline report)
+   * - B-15
+     - The spare reaches are wider than those of run 31's and run 39's
+       checks.
+     - note
+     - Plan section 16.6 gives the measured reach behind each figure;
+       revision B's checks take those.
+     - make pdv4b-spare-reach
