@@ -56,6 +56,7 @@ include tools/sim.mk
 include eco/eco.mk
 include pdv4/pdv4.mk
 include eco3/eco3.mk
+include pdv4b/pdv4b.mk
 include tests/wrap/wrap.mk
 
 # Routed delays and clock leaves of one corner, from a copy of the routed
@@ -142,8 +143,11 @@ place: $(BUILD)/place/placed.odb
 PLACE_SCRIPTS := flow/settings $(FLOW_BLOCK_SETTINGS) flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl scripts/hierarchy.tcl \
                  flow/place.tcl flow/place_reports.tcl flow/spares.tcl flow/clock_tree.tcl
 
-$(BUILD)/place/inputs.sha256: FORCE $(BUILD)/floorplan/floorplan.odb
-	$(call stamp,$(BUILD)/floorplan/floorplan.odb $(BUILD)/synth/hierarchy.v $(SDC_FILES) $(SDC_INCLUDES) $(PLACE_SCRIPTS),$(TOOL_VERSIONS))
+# Files of a derivative's own that its placement reads
+PLACE_INPUTS ?=
+
+$(BUILD)/place/inputs.sha256: FORCE $(BUILD)/floorplan/floorplan.odb $(PLACE_INPUTS)
+	$(call stamp,$(BUILD)/floorplan/floorplan.odb $(BUILD)/synth/hierarchy.v $(SDC_FILES) $(SDC_INCLUDES) $(PLACE_SCRIPTS) $(PLACE_INPUTS),$(TOOL_VERSIONS))
 
 $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha256
 	FLOW_DB=$(BUILD)/floorplan/floorplan.odb FLOW_SDC="$(SDC_FILES)" FLOW_OUT=$(@D) \
@@ -596,8 +600,9 @@ signoff-chain:
 	done
 
 # The derivative's chain builds its layout first; ECO 3's chain, which starts
-# from that layout, waits for that step and then runs beside the other two.
-SIGNOFF_CHAINS := block pdv4 eco3
+# from that layout, waits for that step and then runs beside the others.
+# Revision B's chain builds its own layout from its synthesis on.
+SIGNOFF_CHAINS := block pdv4 eco3 pdv4b
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -607,15 +612,17 @@ signoff:
 	$(MAKE) --no-print-directory signoff-chain STEPS="pdv4-gds $(PDV4_SIGNOFF_STEPS)" > $(SIGNOFF_LOGS)/pdv4.txt 2>&1 & \
 	{ until grep -qE '^(passed|failed) pdv4-gds$$' $(SIGNOFF_LOGS)/pdv4.txt 2> /dev/null; do sleep 20; done; \
 	  $(MAKE) --no-print-directory signoff-chain STEPS="$(ECO3_SIGNOFF_STEPS)" > $(SIGNOFF_LOGS)/eco3.txt 2>&1; } & \
+	$(MAKE) --no-print-directory signoff-chain STEPS="$(PDV4B_SIGNOFF_STEPS)" > $(SIGNOFF_LOGS)/pdv4b.txt 2>&1 & \
 	wait; \
 	logs="$(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .txt,$(SIGNOFF_CHAINS)))"; \
 	cat $$logs; \
 	{ grep -h '^failed ' $$logs || true; } | sed 's/^failed \(.*\)/signoff: \1 failed/'; \
 	passed=$$(cat $$logs | { grep -c '^passed ' || true; }); \
 	failed=$$(cat $$logs | { grep -c '^failed ' || true; }); \
-	steps=$$(echo pdv4-gds $(SIGNOFF_STEPS) $(PDV4_SIGNOFF_STEPS) $(ECO3_SIGNOFF_STEPS) | wc -w); \
+	steps=$$(echo pdv4-gds $(SIGNOFF_STEPS) $(PDV4_SIGNOFF_STEPS) $(ECO3_SIGNOFF_STEPS) $(PDV4B_SIGNOFF_STEPS) | wc -w); \
 	test $$((passed + failed)) -eq $$steps || { echo "signoff: $$((passed + failed)) of $$steps steps reported"; exit 1; }; \
-	grep -h '^SIGNOFF ' build/signoff/full.log build/eco/signoff/full.log build/pdv4/signoff/full.log build/eco3/signoff/full.log || true; \
+	grep -h '^SIGNOFF ' build/signoff/full.log build/eco/signoff/full.log build/pdv4/signoff/full.log build/eco3/signoff/full.log \
+	    build/pdv4b/signoff/full.log || true; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -709,8 +716,10 @@ spare-reach-release: $(SPARE_REACH_RELEASE_DEF) $(SRAM_LEF)
 # 400 px wide, for the README and the run records
 .PHONY: picture-marked
 
+PICTURE_MARKS ?= ^\s*- \S+ sky130_fd_sc_hd__sdlclkp|^\s*- spare_
+
 picture-marked: $(BUILD)/picture/$(DESIGN).png scripts/picture_marks.py
-	grep -v -E '^\s*- \S+ sky130_fd_sc_hd__sdlclkp|^\s*- spare_' $(BUILD)/final/$(DESIGN).def \
+	grep -v -E '$(PICTURE_MARKS)' $(BUILD)/final/$(DESIGN).def \
 	    > $(BUILD)/picture/without_marked.def
 	python3 scripts/picture_marks.py $(BUILD)/picture/$(DESIGN).png $(BUILD)/picture/without_marked.def \
 	    $(BUILD)/final/$(DESIGN).def $(BUILD)/picture/marked.png
@@ -777,7 +786,8 @@ gray-skew: $(BUILD)/place/placed.odb
 # Each step runs even if an earlier one failed, so that one CI run shows them all
 CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails check-floorplan-gates-fails \
             scan-shift scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-fails proof proof-fails gray-skew \
-            wrap-sim wrap-sim-fails eco-bench once once-release $(PDV4_CI_STEPS) eco3-bench done done-release
+            wrap-sim wrap-sim-fails eco-bench once once-release $(PDV4_CI_STEPS) eco3-bench done done-release \
+            $(PDV4B_CI_STEPS)
 
 ci:
 	@passed=0; failed=0; \

@@ -49,8 +49,8 @@ PDV4_CHECKS := handoff signoff-full clock-report clock-budget sram-timing scan-s
 PDV4_SIGNOFF_STEPS := $(addprefix pdv4-,$(PDV4_CHECKS))
 
 # Lock, design, bench, coverage and mutants of the derivative, and its
-# synthesis, placement and early sign-off
-PDV4_CI_STEPS := pdv4-bench pdv4-synth pdv4-place pdv4-early
+# synthesis; make signoff rebuilds its placement and layout
+PDV4_CI_STEPS := pdv4-bench pdv4-synth
 
 # Released layouts rebuilt by this checkout: release 2.0's and ECO 2's routed
 # DEFs against the hashes of runs 31 and 33
