@@ -524,3 +524,57 @@ release 3.0's. The six DONE flip-flops are not on a scan chain and have no
 reset: a test pattern that reads FLOW_MODE of flows 1 to 3 in capture must
 mask read data bit 8 (test protocol, section 8), and the chain lengths of
 section 10.4 stand.
+
+
+10.7 Release 4.0 (revision B)
+-----------------------------
+
+Release 4.0 is revision B of the derivative (design plan, section 17; run
+56): release 3.1's function, registers and ports in a second base layout
+with a narrower outline, a shorter clock tree and spare groups by each flow.
+Its views stand in ``handoff/inkster_pdv4b/``, written from run 56 by ``make
+pdv4b-handoff``; the top module is still ``inkster_pdv4`` and REVISION reads
+3, as in release 3.1, so the chip tells the two apart by its views and, in
+test, by its chains. The following table gives what the chip sees change.
+
+==================================  ===========================  ===========================
+Figure                              Release 3.1                  Release 4.0
+==================================  ===========================  ===========================
+die                                 2,094.40 x 1,937.20 um       2,063.12 x 1,937.20 um
+die area                            4,057,272 um2                3,996,677 um2
+east edge pins                      at the east edge             31.28 um west, with the edge
+north and south pins                862.27 to 1,057.77 um        846.63 to 1,042.13 um (15.64
+                                                                 um west)
+clock pins (core, ts, axi, scan)    1,037.07 to 1,057.77 um      1,021.43 to 1,042.13 um
+clock tree from the pin, ss model   0.550 to 3.258 ns (core)     0.534 to 3.098 ns (core)
+min. period, ss model               core 12.045, axi 10.565,     core 12.042, axi 11.551,
+                                    ts 8.426 ns                  ts 8.104 ns
+chains                              11,727 cells, DONE           11,733 cells, DONE on the
+                                    unscanned                    chains
+capture mask on read data bit 8     needed                       not needed
+==================================  ===========================  ===========================
+
+The pins keep their edges, layers, shapes, order and pitch; the west pins and
+the y positions of the west and east pins are unchanged. The met5 straps end
+on the west and east edges as in release 3.1 (section 10.1). The Liberty
+models of run 56, read as in section 10.2, give the port figures of the
+following table at ss.
+
+==================  ==========  ===================  ===================  ===================
+Group               Clock       Setup (ns), 3.1 /    Hold (ns), 3.1 /     Clock to out max
+                                4.0                  4.0                  (ns), 3.1 / 4.0
+==================  ==========  ===================  ===================  ===================
+port A receive      core_clk    2.790 / 1.704        1.936 / 2.119        \-
+port A transmit     core_clk    2.140 / 2.034        1.829 / 1.776        4.839 / 4.772
+port B receive      core_clk    2.916 / 2.038        2.140 / 2.098        \-
+port B transmit     core_clk    2.761 / 2.470        1.825 / 1.479        5.417 / 5.416
+register requests   axi_clk     0.616 / -0.015       2.277 / 2.013        \-
+register responses  axi_clk     \-                   \-                   4.519 / 4.548
+time reference      ts_clk      -0.632 / 0.126       1.423 / 1.102        \-
+resets              own clock   -1.790 / -1.525      \-                   \-
+==================  ==========  ===================  ===================  ===================
+
+Every figure stays within the port budgets, and the chip's own timing reads
+these models. A chip floorplan made around release 3.1's abstract must move
+its routes to the east, north and south pins, and balance its clocks against
+the shorter tree.

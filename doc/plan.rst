@@ -2326,3 +2326,222 @@ where both directions' selects stand; and hold the spare check against the
 drivers of the terms that a change reads (commit, last position, write and
 read selects) with the reach of section 16.6, and against two changes rather
 than one.
+
+
+17. Revision B of the derivative
+================================
+
+17.1 Function and sources
+-------------------------
+
+Revision B is a second base layout of ``inkster_pdv4``, released as 4.0. Its
+function is release 3.1's: the derivative with DONE in bit 8 of FLOW_MODE of
+flows 1 to 3 and REVISION 3 (section 16.1). Its sources are the derivative's
+with ECO 3's patches, as ``eco3/derive.py`` builds them, unchanged, so DONE
+and REVISION are ordinary logic that synthesis maps and the scan chains take.
+No RTL change was made for revision B. Ports, prefixes, edges, clocks, modes,
+budgets, the eight SRAMs and the test scheme are the derivative's. The level
+``inkster_pdv4b`` has its own settings (``pdv4b/settings``, read after the
+derivative's), make rules (``make pdv4b-STAGE``, at 8 threads), sign-off
+configuration (``signoff/inkster_pdv4b.toml``) and hand-off views
+(``handoff/inkster_pdv4b/``). Three weaknesses of run 39 can only be mended
+in a new layout, and revision B takes them in turn: the outline (section
+15.2), the insertion delay margin of 0.040 ns (section 15.7) and the spares
+that ECO 3 used up (section 16.8).
+
+The synthesis of revision B gives 39,180 cells, 11,755 of them registers
+(the six DONE flip-flops more than run 39's netlist), with 442,170 um2 of
+cell area without the SRAMs.
+
+17.2 Outline
+------------
+
+The outline follows the derivation of section 15.2 with the growth that run
+39 measured, 1.512 from synthesis to routing. Revision B carries 222 spare and
+tie cells more than run 39 (section 17.4), 1,659 um2 that the growth does not
+hold, so they are added to the projection. The core keeps the derivative's
+height and edges, and the width carries the change. The following table
+gives the outlines at 48% and 47% and the one taken.
+
+=================================  ==============  ==============  ==============
+Item                               48%             47.5% (taken)   47%
+=================================  ==============  ==============  ==============
+projected after routing            670,220 um2     670,220 um2     670,220 um2
+placeable area needed              1,396,292 um2   1,410,990 um2   1,426,000 um2
+core width                         2,043.32 um     2,050.68 um     2,058.50 um
+die                                2,055.76 x      2,063.12 x      2,070.94 x
+                                   1,937.20 um     1,937.20 um     1,937.20 um
+die area                           3,982,418 um2   3,996,677 um2   4,011,825 um2
+growth that reaches 48%            1.513           1.528           1.544
+=================================  ==============  ==============  ==============
+
+The aim is the 48% outline, and the limit of 48% applies to the routed
+layout. The growth is a measured figure with a spread: the derivative's
+layouts grew by 1.506 to 1.533 (runs 34 to 39, same netlist) and the block
+by 1.552 (run 31). A layout drawn at 48% would exceed the limit with any
+growth above 1.513, and revision B adds scanned DONE flip-flops, more spares
+and a changed clock tree. The 47% outline, with the added spares, is 825 um2
+over the bar of 4,011,000 um2. The outline is therefore taken at 47.5%, which
+holds a growth of up to 1.528. It is 3,996,677 um2, 14,323 um2 under the bar
+and 60,595 um2 (1.5%) under run 39's. Should a layout exceed 48%, the
+outline would widen towards the bar rather than the limit be waived.
+
+The channels share the width by the loads of section 15.2 (outer share 0.202
+of the channels' width). Against run 39 each outer channel narrows from
+136.62 to 130.18 um and the centre from 402.52 to 384.12 um; the strips keep
+their 703.10 um. The projected use of the channels is 54.5%, against the
+local limit of 60%. The pins keep release 1.1's table on the same edges as in
+section 15.3: the west pins stand where they are, the east pins move with the
+east edge (31.28 um west of run 39's), and the north and south pins by half
+the change on the met2 pitch (15.64 um). Every north and south signal pin
+stands over the centre channel (846.63 to 1,042.13 um, with the centre from
+839.72 to 1,223.84 um), so their order and spacing are unchanged and the
+clock pins stay over the centre channel's middle.
+
+17.3 Clock
+----------
+
+Run 39's latest register is a gated table register whose clock passes the
+gate root, a buf_16 halfway from the mux to the gate trunks on a root
+driver's net (section 15.7). Revision B drops the gate root. The four gate
+trunks of each delay generator hang off a gate driver of their own beside
+the mux, the level of the root drivers (which feed the centre and channel
+roots) and the side drivers (which feed the roots at the north end of each
+outer channel). A gated register therefore has five cells after the mux
+(gate driver, gate trunk, gate, gate buffer, leaf buffer), as an ungated one
+has (root or side driver, root, trunk, branch, leaf buffer).
+
+The trial layouts (runs/46-pdv4b.rst) set the rest of the structure. Hung
+off the two root drivers directly, the gate trunks gave each driver the wire
+to four trunks in place of one gate root, and its slew of 0.588 ns at ss made
+every core_clk sink later (run 46: 3.638 ns). With gate drivers of their own
+and the trunks at their gates' centre, the gate driver's net read 0.536 ns at
+ss (run 47); at 0.4 of the way towards the mux the trunks' nets put 0.179 ns
+on the gates' clock pins at tt (run 49). The trunks therefore stand a quarter
+of the way towards the mux. With the gated registers earlier, the latest
+sinks became ungated registers at the south end of the outer channels, whose
+clock runs about 2.8 mm from the mux: the side driver's net to the roots at
+the channel's north end, about 970 um, the root's net down the channel to the
+trunk, about 870 um, and the trunk's net to its branches, 500 to 830 um. The
+outer channels take branches of 6 leaves, trunks of 4 branches and two trunks
+a root, against 8, 5 and 1 in run 39, which lightens the side driver's net;
+and the mux drives one root driver in place of two, so that with the two
+gate drivers it drives five cells and the controller stays within 0.75 ns.
+A stronger side driver (buf_16) loaded the mux more than it gained (run 50).
+A leaf group whose band took a register 235 um from the rest put 0.156 ns on
+18 clock pins at tt (run 55), so leaf groups wider than 250 um (half the
+perimeter) are split. The following table gives the targets.
+
+==============================================  ================================
+Figure                                          Target
+==============================================  ================================
+insertion delay at ss, core_clk and ts_clk      at most 3.3 ns (0.2 ns of margin
+                                                to 3.5 ns), controllers included
+controller delay at ss                          at most 0.75 ns
+skew at ss, core_clk and ts_clk                 at most 0.6 and 0.5 ns
+clock slew at ss                                at most 0.5 ns
+clock pin slew at tt                            at most 150 ps
+clock power, all trees                          at most 19.893 mW (run 39)
+==============================================  ================================
+
+17.4 Spares
+-----------
+
+A group of spares stands by each flow's registers in each delay generator
+(flows 1 to 3 have MODE, order, position, BASE, LENGTH, state and DONE of
+their own), and a read select group by each direction's read data register,
+where the read selects of FLOW_MODE meet. The groups by register kind of
+section 15.5 in the delay generators give way to these eight; the other 16
+groups, the clusters and the grid stay. A group must survive a change of ECO
+3's size: each of its kinds holds what ECO 3 took from one flow, or from one
+direction's read terms, and one more. The following table gives the kinds.
+
+============  ====================  ======================  ================  ==============
+Kind          Each flow group (6)   Each read select        Each other group  Each term group
+                                    group (2)               (16)              (13)
+============  ====================  ======================  ================  ==============
+inv_1         3                     4                       3                 \-
+nand2_1       3                     4                       2                 1
+nor2_1        3                     3                       2                 1
+a21oi_1       2                     2                       1                 1
+o21ai_1       2                     2                       1                 1
+mux2_1        2                     2                       2                 1
+dfxtp_1       2                     1                       1                 1
+inv_4         2                     2                       1                 \-
+buf_4         3                     2                       1                 1
+total         22                    22                      14                7
+============  ====================  ======================  ================  ==============
+
+The other groups take a second mux2_1, which REVISION's part of ECO 3 took
+from the register address group. ECO 3's 70 gates map onto these groups as
+the following table gives (``pdv4b/change.txt``, from the spare table of
+ECO 3's run record): each flow's gates from that flow's group, the read terms
+from the direction's read select group, REVISION's from the register
+address group.
+
+==============  =====  =======  ======  =======  =======  ======  =======  =====  =====  =====
+Group           inv_1  nand2_1  nor2_1  a21oi_1  o21ai_1  mux2_1  dfxtp_1  inv_4  buf_4  total
+==============  =====  =======  ======  =======  =======  ======  =======  =====  =====  =====
+ab_flow1        1      1        2       1        1        0       1        0      1      8
+ab_flow2        2      1        1       0        1        1       1        1      2      10
+ab_flow3        0      1        1       1        0        1       1        1      0      6
+ab_read_select  3      3        2       1        0        1       0        1      0      11
+ba_flow1        0      1        1       0        1        1       1        0      1      6
+ba_flow2        2      1        2       1        1        0       1        0      1      9
+ba_flow3        1      2        1       1        0        1       1        1      0      8
+ba_read_select  2      2        2       1        1        1       0        0      0      9
+regs_address    2      0        0       0        0        1       0        0      0      3
+==============  =====  =======  ======  =======  =======  ======  =======  =====  =====  =====
+
+The terms that a change reads stand apart from the registers: the last
+position and commit logic of AB's flows 40 to 60 um east of their
+registers, and BA's 60 to 90 um west and south (run 52). A small group
+therefore stands by the drivers of each flow's commit and last position,
+found in revision B's synthesized netlist by the term search of section
+16.2 before placement (``pdv4b/terms.py``). BA flow 3's commit has no net of
+its own, so its group is split between the drivers of its parts, the
+direction's commit and the frame's flow, from which ECO 3 built BA flow 2's.
+With the clusters and the grid, revision B carries 971 spares and 103 tie
+cells (6,459 um2), against 766 and 86 (4,800 um2) in run 39.
+
+Each group by the logic is placed after global placement at the centre of
+its registers or drivers, kept inside its free area clear of the SRAM halos,
+then screened for room: it moves up to 20 um to the point where the placed
+cells cover the least of its window (the group's rows and 10 um round them,
+placement blockages and SRAMs counted as full), at a cost of 0.1 for the full
+radius. Without the clamp and the blocked bins the screen moved five groups
+of the outer channels onto the strips' edges, and the legalizer scattered
+their spares 100 to 250 um (run 52). Every spare keeps a free site on each
+side at its first legal placement, so that a change's router reaches its
+pins, which ECO 3's router could not at the AB groups (section 16.4). ``make
+pdv4b-spare-room`` measures the routed wire over each group's window against
+the block's average and against run 39's groups.
+
+The spare checks use the reach of section 16.6: 140 um for inv_1, 90 um for
+nand2_1, mux2_1 and dfxtp_1, and 50 um for nor2_1, a21oi_1 and o21ai_1. A
+spare flip-flop serves only core_clk registers, since it hangs on the
+core_clk tree. They hold (a) each group's register centre on the layout
+(``make pdv4b-spare-reach``); (b) the same after ECO 3's 70 gates are taken
+from the layout, each the nearest free spare of its kind to its group's
+register centre, a kind that runs out failing the check (``make
+pdv4b-spare-change``); and (c) each flow's commit, last position, FLOW_MODE
+write select and read select in both directions, found in the routed
+netlist, at its nearest driver for each kind, since a change reads a term
+from whichever of its equal nets it chooses (``make pdv4b-spare-terms``). A
+term with no net is held at the drivers of its parts, or else at its
+registers' drivers. Each check is seen to fail on a bad input: (b) with the
+change taken twice and with a flip-flop asked of the axi_clk register
+address group, (c) on run 39, where BA flow 2's commit stands 99 um from the
+nearest free nor2_1.
+
+17.5 Verification
+-----------------
+
+Sign-off runs the bench, coverage, mutants and gate-level runs of release
+3.1 on revision B's sources and netlist, the DONE run among them, and
+equivalence of the layout with revision B's own synthesis. Every project
+check of release 3.1 runs on its layout (section 15.6), with the three spare
+checks and the room measurement of section 17.4. The six DONE flip-flops are
+scan flip-flops on the chains like the other flow registers, so a capture
+pattern that reads FLOW_MODE of flows 1 to 3 needs no mask on read data bit 8
+(test protocol, section 9).

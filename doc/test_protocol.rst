@@ -544,3 +544,55 @@ on the routed netlist (sign-off's gate-level runs), and by equivalence.
 The four-state check starts the ECO's netlist from unknown flip-flops, and
 DONE is known after the first core_clk edge of the reset, when MODE is 0
 (``make eco3-xcheck``).
+
+
+9. Revision B of the derivative (release 4.0)
+=============================================
+
+Revision B (design plan, section 17) has the derivative's test logic, modes,
+clock-control bits, tester's steps and rules. DONE and REVISION are ordinary
+logic there, so the six DONE flip-flops are scan flip-flops (``sdfxtp``) on
+the chains, stitched by location with the other flow registers. The
+following table gives the chains of run 56, whose scan shift simulation got
+every bit back after exactly these lengths (``make pdv4b-scan-shift-final``,
+21,031 bits compared).
+
+=====  ======  ==========  ===========  ======
+Chain  Domain  Scan input  Scan output  Length
+=====  ======  ==========  ===========  ======
+0      core    scan_in[0]  scan_out[0]  1,774
+1      core    scan_in[1]  scan_out[1]  1,773
+2      core    scan_in[2]  scan_out[2]  1,773
+3      core    scan_in[3]  scan_out[3]  1,772
+4      core    scan_in[4]  scan_out[4]  1,773
+5      core    scan_in[5]  scan_out[5]  1,773
+6      ts      scan_in[6]  scan_out[6]  783
+7      axi     scan_in[7]  scan_out[7]  316
+=====  ======  ==========  ===========  ======
+
+Chains 0 and 6 begin with the launch and capture bits of their controller.
+The chains hold 11,733 flip-flops, six more than release 3.1's. A full load
+or unload takes 1,774 scan_clk cycles, which is 70.96 us at 40 ns. The
+patterns of release 3.1 do not apply to revision B, since the chains' order
+follows its own placement.
+
+A pattern loads DONE like any other flow register and observes it through
+the chains, so the faults of its set, hold and read logic are testable in
+the usual way, and a pattern that loads a read of FLOW_MODE of flows 1 to 3
+needs no mask on read data bit 8. The capture mask of section 8 applies to
+release 3.1 alone. The core reset that ends test mode clears DONE at its
+first core_clk edge, since it clears MODE, as in release 3.1.
+
+At exit the fall of scan_en reaches the scan cells while the first edges of
+each domain arrive. The timed controller simulation at ss gave setup checks
+there at the axi domain's write registers, which have no reset: 4 on run 56
+(``u_regs.aw_address[14]``, ``w_strobe[0]`` and ``[1]``, and the bus bridge's
+``rb_wstrb[1]``), and on run 52 the same at ``u_regs.w_data`` and
+``aw_address`` as well, which failed that run before the cause was given. Every
+domain is held in reset through exit (step 7), and a register without a
+reset is unknown after test mode until it is written, so the run gives the
+checks from the fall of test_mode to the release of the resets the cause
+"exit", as it gives the checks at entry theirs. On run 56 the run reported
+21 checks at ss (7 before reset, 5 at first synchronizer stages, 4 at reset
+release, 1 at entry, 4 at exit) and 15 at ff (all at first synchronizer
+stages), none without a known cause (``make pdv4b-controller-sim-timed``).
