@@ -185,16 +185,30 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 	FLOW_DB=$(BUILD)/cts/cts.odb FLOW_SDC="$(SDC_FILES)" FLOW_OUT=$(@D) FLOW_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) \
 	    $(call layout,flow/route.tcl,$(@D)/route.log)
 
+# Last slew repair on the routed database, for a level whose final stage
+# starts from it (FINAL_FROM)
+REPAIR_SCRIPTS := flow/settings $(FLOW_BLOCK_SETTINGS) flow/setup.tcl flow/corners.tcl flow/legalize.tcl flow/summary.tcl \
+                  flow/repair_eco.tcl
+
+$(BUILD)/repair/inputs.sha256: FORCE $(BUILD)/route/route.odb
+	$(call stamp,$(BUILD)/route/route.odb $(SDC_FILES) $(SDC_INCLUDES) $(REPAIR_SCRIPTS),$(TOOL_VERSIONS))
+
+$(BUILD)/repair/repair.odb: $(BUILD)/repair/inputs.sha256
+	FLOW_DB=$(BUILD)/route/route.odb FLOW_SDC="$(SDC_FILES)" FLOW_OUT=$(@D) \
+	    $(call layout,flow/repair_eco.tcl,$(@D)/repair.log)
+	grep '^repair_eco:' $(@D)/repair.log
+
 # Fill, final database, netlist and parasitics
 final: $(BUILD)/final/$(DESIGN).def
 
+FINAL_FROM ?= $(BUILD)/route/route.odb
 FINAL_SCRIPTS := flow/settings $(FLOW_BLOCK_SETTINGS) flow/setup.tcl flow/corners.tcl flow/summary.tcl flow/finish.tcl flow/extract.tcl
 
-$(BUILD)/final/inputs.sha256: FORCE $(BUILD)/route/route.odb
-	$(call stamp,$(BUILD)/route/route.odb $(SDC_FILES) $(SDC_INCLUDES) $(FINAL_SCRIPTS),$(TOOL_VERSIONS))
+$(BUILD)/final/inputs.sha256: FORCE $(FINAL_FROM)
+	$(call stamp,$(FINAL_FROM) $(SDC_FILES) $(SDC_INCLUDES) $(FINAL_SCRIPTS),$(TOOL_VERSIONS))
 
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/inputs.sha256
-	FLOW_DB=$(BUILD)/route/route.odb FLOW_SDC="$(SDC_FILES)" FLOW_OUT=$(@D) \
+	FLOW_DB=$(FINAL_FROM) FLOW_SDC="$(SDC_FILES)" FLOW_OUT=$(@D) \
 	    $(call layout,flow/finish.tcl,$(@D)/finish.log)
 	if test -f $(BUILD)/route/trial_route; then cp $(BUILD)/route/trial_route $(@D); else rm -f $(@D)/trial_route; fi
 	rm -f $(@D)/ss_100C_1v60.spef $(@D)/ff_n40C_1v95.spef $(@D)/tt_025C_1v80.spef
