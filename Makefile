@@ -344,7 +344,7 @@ clock-report-fails: $(BUILD)/final/$(DESIGN).def
 
 # Sign-off of the routed layout, timing, electrical and layout groups
 signoff-layout: $(BUILD)/final/$(DESIGN).def
-	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks,placement,routing,antenna,grid,macros \
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,placement,routing,antenna,grid,macros \
 	    --out $(CHECKS)/signoff/layout -j $(THREADS)
 
 # Hand-off views: GDS, abstract LEF, a Liberty model for each corner (each
@@ -642,7 +642,7 @@ signoff:
 
 # Sign-off's early checks on the placed layout
 early: $(BUILD)/place/placed.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def
 
 # Floorplan and scan targets held against the placed layout and the settings
 CHECK_FLOORPLAN = CHECK_DEF=$(1) CHECK_HIERARCHY=$(BUILD)/synth/hierarchy.v CHECK_REPORT=$(2) \
@@ -787,7 +787,7 @@ xcheck:
 
 # Sign-off on the sources alone: lock, design, testbench, coverage and mutants
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CHECKS)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CHECKS)/signoff/bench
 
 # Arrival spread of the Gray tick bits at their first synchronizer stages,
 # both corners, on the placed layout with ideal clocks
