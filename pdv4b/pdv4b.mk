@@ -58,7 +58,13 @@ PDV4B_CHECKS := handoff signoff-full clock-report clock-budget sram-timing scan-
                 gray-skew-final gate-timing handoff-sdc-compare handoff-sdc-compare-corners wrap-sim wrap-sim-final \
                 spare-reach clock-power-levels
 PDV4B_SIGNOFF_STEPS := pdv4b-gds $(addprefix pdv4b-,$(PDV4B_CHECKS)) pdv4b-spare-change pdv4b-spare-change-fails \
-                       pdv4b-spare-terms pdv4b-spare-terms-fails pdv4b-spare-room
+                       pdv4b-spare-terms pdv4b-spare-terms-fails pdv4b-spare-room pdv4b-defs-equal
+
+# Revision B's routed DEF against the hash of run 57, release 4.0's layout
+.PHONY: pdv4b-defs-equal
+
+pdv4b-defs-equal:
+	sha256sum --check runs/pdv4b_defs.sha256
 
 # Synthesis, placement and early sign-off of revision B
 PDV4B_CI_STEPS := pdv4b-synth pdv4b-place pdv4b-early
