@@ -50,6 +50,23 @@ inkster_pdv4_eco3,setup_slack_ns,0.37724
 inkster_pdv4_eco3,synth_cells,39172
 inkster_pdv4_eco3,timed_endpoints,75692
 inkster_pdv4_eco3,wire_length_um,3.1816e+06
+inkster_pdv4b,bench_correction_error_ns,10
+inkster_pdv4b,bench_delay_error_ns,11
+inkster_pdv4b,bench_release_latency_cycles,9
+inkster_pdv4b,bench_throughput_permille,1000
+inkster_pdv4b,cell_area_um2,673017
+inkster_pdv4b,core_area_um2,3.91007e+06
+inkster_pdv4b,die_area_um2,3.99668e+06
+inkster_pdv4b,excepted_endpoints,4724
+inkster_pdv4b,exceptions,41
+inkster_pdv4b,hold_slack_ns,0.095051
+inkster_pdv4b,max_delays_ns,73.9
+inkster_pdv4b,period_ns,12.8
+inkster_pdv4b,power_mw,109.413
+inkster_pdv4b,setup_slack_ns,0.36406
+inkster_pdv4b,synth_cells,39172
+inkster_pdv4b,timed_endpoints,75712
+inkster_pdv4b,wire_length_um,3.18899e+06
 inkster_pdv_eco1,bench_correction_error_ns,10
 inkster_pdv_eco1,bench_delay_error_ns,10
 inkster_pdv_eco1,bench_release_latency_cycles,9
