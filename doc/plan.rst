@@ -2444,6 +2444,15 @@ clock pin slew at tt                            at most 150 ps
 clock power, all trees                          at most 19.893 mW (run 39)
 ==============================================  ================================
 
+The route stage's repair on extracted wires left two pins of one net over
+the slew limit at ss in run 56 (a clkbuf_1 repair buffer driving a buf_12,
+0.824 ns), which sign-off's electrical check failed. Revision B's final stage
+therefore starts from a last repair on the routed database
+(``flow/repair_eco.tcl``): on the layout's own extraction at ss it repairs
+the nets of the pins over the limit alone, with every other net held and the
+other cells locked, legalizes the new and resized cells, and routes again the
+nets whose pins changed, in up to two rounds.
+
 17.4 Spares
 -----------
 
@@ -2545,3 +2554,39 @@ checks and the room measurement of section 17.4. The six DONE flip-flops are
 scan flip-flops on the chains like the other flow registers, so a capture
 pattern that reads FLOW_MODE of flows 1 to 3 needs no mask on read data bit 8
 (test protocol, section 9).
+
+17.6 Result
+-----------
+
+Run 57 is revision B's layout (runs/46-pdv4b.rst), and its sign-off
+configuration reads ``SIGNOFF PASS`` on it. The following table gives its
+figures against the targets of this section.
+
+=========================================  ======================  ===================
+Figure                                     Target                  Run 57
+=========================================  ======================  ===================
+die area                                   at most 4,011,000 um2   3,996,677 um2
+utilization by this plan's definition      at most 48%             47.7%
+local use, worst region                    at most 60%             52.2% (centre)
+setup, every mode, ss                      no negative slack       +0.364 ns
+hold, every mode, ff                       no negative slack       +0.095 ns (shift)
+insertion delay at ss, core_clk, ts_clk    at most 3.3 ns          3.287, 2.127 ns
+controller delay at ss, core_clk, ts_clk   at most 0.75 ns         0.716, 0.609 ns
+skew at ss, core_clk, ts_clk               0.6 and 0.5 ns          0.454, 0.054 ns
+clock slew at ss                           at most 0.5 ns          0.431 ns
+clock pin slew at tt                       150 ps                  130 ps
+clock power, all trees                     at most 19.893 mW       20.645 mW (missed)
+power at the bench workload                at most 125 mW          109.4 mW
+static IR drop                             at most 3%              0.209%
+spare checks (a), (b), (c)                 none over the reach     none over
+=========================================  ======================  ===================
+
+The growth from synthesis to routing was 1.522, within the 1.528 that the
+47.5% outline holds. The clock power misses its target by 0.752 mW (3.8%):
+the outer channels' lighter branches and trunks and the two gate drivers,
+each put in for the insertion delay margin, and 0.308 mW more in the
+ungated leaf buffers. No layout traded them back, so the target stands open.
+The routed wire over the flow and term groups is 1.24 to 2.16 times the
+block's average, as dense as over run 39's AB groups (1.40 to 1.78), since
+the density screen reads placed cells rather than wires; no metal-only change
+was replayed on revision B's spares.

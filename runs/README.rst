@@ -49,6 +49,25 @@ Run    Design                                Stage reached  WNS (ns)   TNS (ns) 
 43     ECO 3, buffers on flop outputs        final                                               none        0           669,964
 44     ECO 3, weak drivers' loads moved      final                                               none        0           669,964
 45     ECO 3, commit 89d89d9                 sign-off PASS  +0.377     0.00       +0.106 (ff)    none        0           669,964
+46     revision B, gate trunks on the root   final          +0.302                +0.112 (ff)    none                    674,262
+       drivers
+47     revision B, gate drivers              final          +0.325                +0.106 (ff)    none                    666,893
+48     revision B, centre roots of 2 trunks  final          +0.374                +0.104 (ff)    none                    673,919
+49     revision B, gate trunks pulled 0.4,   final          +0.164                +0.107 (ff)    none                    672,070
+       outer branches of 6
+50     revision B, one root driver, buf_16   final          +0.302                +0.102 (ff)    none                    674,608
+       side drivers
+51     revision B, one root driver           final          +0.373                +0.106 (ff)    none                    672,854
+52     revision B, outer roots of 2 trunks   final          +0.380                +0.108 (ff)    none                    671,568
+53     revision B, clkbuf_16 outer roots     final          +0.379                +0.105 (ff)    none                    671,371
+54     revision B, spare groups clamped,     final          \-                    \-             none                    \-
+       groups by the terms' drivers
+55     revision B, term groups of 7 kinds,   final          +0.373                +0.127 (ff)    none                    670,663
+       outline for the added spares
+56     revision B, leaf groups split by      sign-off FAIL  +0.358     0.00       +0.104 (ff)    none        0           673,010
+       span, commit 9505741
+57     revision B, last slew repair on the   SIGNOFF_57     +0.358     0.00       +0.104 (ff)    none        0           673,017
+       routed database, commit d0afdb0
 =====  ====================================  =============  =========  =========  =============  ==========  ==========  ============
 
 Records:
@@ -98,6 +117,12 @@ Records:
   the spares left and the spare check's failure on them, the masks cut, the
   paths through the new logic, and the before-and-after table against run
   39.
+- 46-pdv4b.rst: revision B of the derivative (runs 46 to 57): the outline
+  at 47.5% from the measured growth, the clock tree without the gate root and
+  the trial layouts that set it, the spare groups by each flow and by the
+  terms' drivers, the three spare checks and the routed wire over the
+  groups, the kept layout's sign-off, and the before-and-after table against
+  runs 39 and 45.
 
 The pictures in images/ are made by ``make picture-placed`` (placed),
 ``make picture`` (routed), ``make picture-marked`` (release 2.0, its clock
@@ -105,5 +130,6 @@ gates and spare cells marked in red), ``make eco-picture`` (ECO 2, the spares
 it uses marked in red; ECO 1's picture came from release 1.1's rule of the
 same name) and ``make pdv4-picture-marked`` (the derivative, run 39, its clock
 gates and spare cells marked in red) and ``make eco3-picture`` (ECO 3, run
-45, the 70 spares it uses marked in red), with scripts/picture.tcl, reduced to
-400 pixels.
+45, the 70 spares it uses marked in red) and ``make pdv4b-picture-marked``
+(revision B, run 57, its clock gates with their buffers and leaves and its
+spare cells marked in red), with scripts/picture.tcl, reduced to 400 pixels.

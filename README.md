@@ -22,11 +22,34 @@ clusters beside the delay generators, and the spare groups through every free
 area. Release 2.1 (ECO 2) changes only the wiring of this layout;
 runs/images/eco2.png marks the six spares that it uses. Release 3.1 (ECO 3)
 changes only the wiring of the derivative's layout; runs/images/eco3.png
-marks the 70 spares that it uses.
+marks the 70 spares that it uses. Release 4.0 is a second base layout of the
+derivative; runs/images/pdv4b.png marks its clock gates with their buffered
+subtrees and its spares.
 
 ## Status
 
-**Release 3.1 (ECO 3 on the derivative), candidate.** ECO 3 adds DONE, bit 8
+**Release 4.0 (revision B of the derivative), candidate.** Revision B lays
+out release 3.1's function, the derivative with DONE and REVISION 3, as a
+second base layout of `inkster_pdv4` (doc/plan.rst, section 17;
+runs/46-pdv4b.rst). Its sources are release 3.1's patched RTL, unchanged, so
+DONE is an ordinary scanned register. The outline is 2,063.12 x 1,937.20 um
+(3,996,677 um2, 1.5% under release 3.1's), taken at 47.5% from the growth
+that run 39 measured, and run 57, its layout, routes at 47.7%. The gate root
+level of the delay generators' gated subtrees is gone and the outer channels'
+trunks are lighter, so the core_clk insertion delay at ss is 3.287 ns, 0.213
+ns under the 3.5 ns limit (release 3.1: 3.460 ns). A group of spares stands
+by each flow's registers, by each direction's read selects and by the drivers
+of each flow's commit and last position, and the spare checks pass on the
+layout, after a change of ECO 3's size taken from it, and against the
+drivers of the terms that a change reads. Its sign-off configuration,
+`signoff/inkster_pdv4b.toml`, reads `SIGNOFF PASS` on run 57, and every project
+check of release 3.1 passes on it. Its clock power, 20.645 mW, misses the
+plan's target of at most release 3.0's 19.893 mW, and stands open. The hand-off views of release 4.0 are in
+`handoff/inkster_pdv4b/`; the integration datasheet (section 10.7) gives
+what the chip sees change. The release 4.0 candidate is commit 1ffcccc
+("Rebuild and CI" below).
+
+**Release 3.1 (ECO 3 on the derivative).** ECO 3 adds DONE, bit 8
 of FLOW_MODE of each of flows 1 to 3 in both directions of `inkster_pdv4`:
 a flow in MODE 3 sets it with the draw that takes its last entry, so that a
 step test knows when the sequence has been played, and a write of FLOW_MODE
@@ -164,6 +187,28 @@ the following table gives.
 | Masks cut | mcon to met3 | mcon, met1, via, met2, via2, met3; 0 cell instances differ | 45, `make eco3-mask-layers` |
 | Spare of each kind within reach of each register group, after the change | 90 um (inv, nand2), 50 um (others) | fails: 37 kinds of the 7 groups used, 103 to 329 um; 15 groups pass (open) | 45, `make eco3-spare-reach` |
 
+Release 4.0's figures come from run 57, revision B's layout (built by commit
+d0afdb0 and rebuilt byte-identically by later commits), read by `make
+pdv4b-signoff-record` and the project's checks, as the following table
+gives.
+
+| Target, inkster_pdv4b | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, latency, delay and correction error | 1000 permille, 9 cycles, 25 ns, 25 ns | 1000, 9, 11 ns, 10 ns | 57, bench workload |
+| DONE and REVISION 3 | as the interface specification, section 13.6 | bench run done passes on the RTL and the routed netlist | 57, sign-off's bench and gate-level runs |
+| Die area | at most 4,011,000 um2 (the 47% outline of run 39's growth) | 3,996,677 um2 (2,063.12 x 1,937.20 um) | 57 |
+| Utilization by the plan's definition | at most 48%, regions 60% | 47.69%, regions at most 52.2% | 57, `make pdv4b-check-floorplan-final` |
+| Setup and hold, every mode and corner | no negative slack | +0.364 ns (func and capture, ss), +0.095 ns (shift, ff) | 57 |
+| Slew and capacitance | at most 0.5 ns | none over | 57 |
+| Insertion delay at ss, core_clk and ts_clk | at most 3.3 ns (0.2 ns of margin) | 3.287 and 2.127 ns (0.213 ns of margin) | 57, `make pdv4b-clock-report` |
+| Skew at ss, core_clk and ts_clk | 0.6 and 0.5 ns | 0.454 and 0.054 ns | 57 |
+| Clock pin slew at tt | at most 150 ps | 130 ps | 57 |
+| Clock power, all trees | at most 19.893 mW (run 39) | 20.645 mW, missed (open) | 57, `make pdv4b-clock-power-levels` |
+| Power, bench workload at tt | at most 125 mW | 109.4 mW (est.) | 57 |
+| Static IR drop | at most 3% | 0.209% (est.) | 57 |
+| Spares on the layout, after a change of ECO 3's size, and by the terms' drivers | 140 um (inv_1), 90 um (nand2_1, mux2_1, dfxtp_1), 50 um (others) | all 24 groups within, before and after the change; all 24 terms within at their nearest driver | 57, `make pdv4b-spare-reach`, `pdv4b-spare-change`, `pdv4b-spare-terms` |
+| DRC, LVS, antennas | clean | clean | 57 |
+
 The before-and-after table of the clock gating is in
 [runs/29-release-2.0.rst](runs/29-release-2.0.rst). The insertion delay has
 0.238 ns of margin and the skew 0.104 ns; the plan (section 7.3) gives the
@@ -171,7 +216,33 @@ delay stage by stage.
 
 ## Closed and open
 
-Closed with run 45 (release 3.1 candidate, ECO 3 on the derivative):
+Closed with run 57 (release 4.0 candidate, revision B of the derivative):
+
+- Revision B is a level of its own, `inkster_pdv4b`, on release 3.1's
+  sources unchanged, with its settings, make rules, sign-off configuration
+  including the locked limits, and hand-off views in
+  `handoff/inkster_pdv4b/`; its sign-off reads `SIGNOFF PASS` on run 57.
+- Outline: 3,996,677 um2 (2,063.12 x 1,937.20 um), under the locked 4,011,000
+  um2, taken at 47.5% by run 39's growth with the added spares (plan, section
+  17.2); 47.7% routed, regions at most 52.2%.
+- Insertion delay: the gate root is gone and the outer channels' trunks are
+  lighter; core_clk 3.287 ns and ts_clk 2.127 ns at ss, 0.213 ns of margin to
+  3.5 ns, controllers 0.716 and 0.609 ns, skew 0.454 ns, clock pins 130 ps at
+  tt (plan, section 17.3).
+- Spares: groups by each flow, by each direction's read selects and by the
+  drivers of each flow's commit and last position; the spare check passes on
+  the layout, after a change of ECO 3's size taken from it, and against the
+  drivers of the terms that a change reads, each check with its failing
+  input (plan, section 17.4).
+- The plan section was reviewed (doc/design_review.rst, section 9, B-1 to
+  B-15), each finding with its check or run. Every project check of release
+  3.1 passes on run 57, the DONE flip-flops on the chains (test protocol,
+  section 9), and the integration datasheet (section 10.7) gives what the
+  chip sees change.
+- The last slew violations left by the route stage are mended by a scripted
+  repair on the routed database (`flow/repair_eco.tcl`).
+
+Closed with run 45 (release 3.1, ECO 3 on the derivative):
 
 - DONE and REVISION 3 are in the interface specification (sections 6, 9.3,
   9.6, 10.3, 11.1 and 13.6, with the value that a FLOW_MODE write in the
@@ -251,15 +322,23 @@ Closed earlier: release 2.0 (run 31), release 1.1 (ECO 1, run 09) and release
 
 Open:
 
+- Revision B's clock power is 20.645 mW against the plan's target of at
+  most 19.893 mW (run 39), 0.752 mW over: the outer channels' lighter
+  branches and trunks and the two gate drivers, put in for the insertion
+  delay margin, and more in the ungated leaf buffers. No layout traded them
+  back; a project row in `signoff/pending` holds it (plan, section 17.6).
+- No metal-only change was replayed on revision B's spares, and the routed
+  wire over its flow and term groups is as dense as over run 39's AB groups,
+  where ECO 3's router met its faults (runs/46-pdv4b.rst).
 - The spare check on the spares left after ECO 3 fails (`make
   eco3-spare-reach`, run 45): the change took 70 of the 91 spares of 7
   groups, and 37 kinds of those groups have their nearest free spare 103 to
   329 um away, beyond the reach. The other 15 groups pass. No spare can be
   added in metal; plan section 16.8 gives what a next base layout would do.
   This step of `make signoff` fails for that reason.
-- The derivative's insertion delay keeps 0.040 ns of margin to 3.5 ns (runs
+- Release 3.1's insertion delay keeps 0.040 ns of margin to 3.5 ns (runs
   39 and 45, the ECO holding the clock tree), at a gated table register,
-  against 0.238 ns in run 31 (plan 15.7).
+  against 0.238 ns in run 31 (plan 15.7); release 4.0 keeps 0.213 ns.
 - ECO 2 leaves 22 pins over the 0.5 ns slew limit at ss in every mode (worst
   0.908 ns, on 5 nets that an x1 gate of release 2.0 drives out to a spare
   100 um or more away; none at tt or ff), in `signoff/pending`, so sign-off of
@@ -295,10 +374,11 @@ the placed block, and the wrap bench on the RTL with its failure on release
 1.0's unsigned compare, and for ECO 2 the sign-off command's lock, design and
 bench checks of the patched copy and the sequence-once run on the patched RTL
 and on release 2.0's RTL, where it must fail, for the derivative the
-sign-off command's lock, design, bench, coverage and mutant checks, its
-synthesis and placement and the early sign-off, and for ECO 3 the sign-off
-command's lock, design and bench checks of the patched copy and the DONE
-run on the patched RTL and on release 3.0's derivative, where it must fail.
+sign-off command's lock, design, bench, coverage and mutant checks and its
+synthesis, for ECO 3 the sign-off command's lock, design and bench checks of
+the patched copy and the DONE run on the patched RTL and on release 3.0's
+derivative, where it must fail, and for revision B its synthesis, the term
+search, placement and the early sign-off.
 It ends with a line `ci: N passed, N failed`.
 
     make signoff
@@ -324,24 +404,30 @@ buffer. Once the derivative's layout is built, ECO 3 is applied to it and
 its sign-off configuration and the same checks run on the ECO's layout, with
 the DONE runs, the abstract against release 3.0's, the paths through the new
 logic, the mask layers that the ECO changes and the spare check on the spares
-left, and both derivative DEFs are compared with runs 39 and 45. The block's
-steps run at 8 threads and the derivative's and ECO 3's at 6. Each step's log
-is in `build/signoff_steps/`, and the command ends with the four sign-off
-verdicts and `signoff: N passed, N failed`.
+left, and both derivative DEFs are compared with runs 39 and 45. Beside
+them revision B is built from its synthesis to GDS and its hand-off views,
+and its sign-off configuration, the same checks and the three spare checks
+(each with its failing input) and the room measurement run on its layout.
+The block's and revision B's steps run at 8 threads and the derivative's and
+ECO 3's at 6. Each step's log is in `build/signoff_steps/`, and the command
+ends with the five sign-off verdicts and `signoff: N passed, N failed`.
 `make gate-timing` (and `gate-timing-fails`) reads the enable setup and hold
 at every clock gate; it came after the release commit and is not among the
 steps of `make signoff`.
 The stages can also be run one by one: `make synth floorplan place cts route
 final gds handoff clock-report picture-marked`, and for the derivative with
-the prefix `pdv4-` (`make pdv4-final`); ECO 3's layout and reports are
-`make eco3-gds eco3-handoff eco3-net-slews eco3-spares-left eco3-picture`.
+the prefix `pdv4-` (`make pdv4-final`) and for revision B with `pdv4b-`
+(`make pdv4b-final pdv4b-handoff pdv4b-spare-terms pdv4b-picture-marked`);
+ECO 3's layout and reports are `make eco3-gds eco3-handoff eco3-net-slews
+eco3-spares-left eco3-picture`.
 
 The project needs the installed sign-off command, `signoff` (its configuration
 is `signoff/inkster_pdv.toml`, ECO 2's `signoff/inkster_pdv_eco2.toml` and
-the derivative's `signoff/inkster_pdv4.toml` and ECO 3's
-`signoff/inkster_pdv4_eco3.toml`, which include the locked limits
-`signoff/inkster_pdv.limits.toml`, `signoff/inkster_pdv_eco2.limits.toml`,
-`signoff/inkster_pdv4.limits.toml` and `signoff/inkster_pdv4_eco3.limits.toml`), OpenROAD, KLayout, Verilator, SymbiYosys
+the derivative's `signoff/inkster_pdv4.toml`, ECO 3's
+`signoff/inkster_pdv4_eco3.toml` and revision B's `signoff/inkster_pdv4b.toml`,
+which include the locked limits `signoff/inkster_pdv.limits.toml`,
+`signoff/inkster_pdv_eco2.limits.toml`, `signoff/inkster_pdv4.limits.toml`,
+`signoff/inkster_pdv4_eco3.limits.toml` and `signoff/inkster_pdv4b.limits.toml`), OpenROAD, KLayout, Verilator, SymbiYosys
 with Z3, ImageMagick for the pictures, and the sky130A kit under `$PDK_ROOT`.
 The synthesis, layout, simulation and equivalence tools, their versions and
 the step each one runs are listed in [tools/README.rst](tools/README.rst).
@@ -489,7 +575,24 @@ commit 4e9650e; their rebuilds are given in the release notes.
   and DONE cannot be seen through the chains (test protocol, section 8).
 - The derivative's placer spreads each table entry's registers over the whole
   table, so each gate's subtree reaches over the table, and a gated register
-  has six cells after the clock mux where an ungated one has five.
+  has six cells after the clock mux where an ungated one has five (revision B
+  drops the gate root, so both have five there).
+- Revision B's spare checks measure distances only. No metal-only change was
+  replayed on its spares, so whether a change's router reaches them in the
+  densest wiring is not shown: the free site beside each spare and the
+  routed wire over each group's window (`make pdv4b-spare-room`, measured
+  against run 39's groups, with no bound) are the only measures of it. The
+  reach figures are plan 16.6's, measured on ECO 3's own nets.
+- Revision B's term groups stand at the drivers that the term search finds in
+  the synthesized netlist before placement; the route stage's repair buffers
+  can add drivers of the same terms elsewhere, which check (c) holds at each
+  term's nearest driver.
+- The timed controller run gives a cause to every timing check between the
+  fall of test_mode and the release of the resets at exit, as it does at
+  entry, on the argument that every domain is held in reset there and a
+  register without a reset is unknown until written (test protocol, section
+  9); a check there at a register whose state must survive exit would not be
+  caught.
 
 ## Contents
 
@@ -501,12 +604,13 @@ commit 4e9650e; their rebuilds are given in the release notes.
 | `tests/` | the scan shift, four-state and clock controller checks, the proof of the time copies, and the wrap bench |
 | `pdv4/` | the four-flow derivative: the script that builds its sources from ECO 2's patched copy, its bench runs as a patch, its layout settings and its make rules |
 | `eco3/` | ECO 3 on the derivative: the patches of the RTL, model and testbench, the script that builds the patched copy, the terms that the ECO reads, and the make rules of the ECO and its checks |
+| `pdv4b/` | revision B of the derivative: its layout settings, make rules, the terms that a change reads, ECO 3's change by group and kind, and the make rules of its spare checks |
 | `eco/` | ECO 2: the patches of the RTL, model and testbench, the design description of the patched copy, and the make rules of the ECO and its checks; the release compare alone, the basis of the spare cells |
 | `constraints/` | SDC for the func, shift and capture modes and for the flow |
-| `flow/` | floorplan, pins of release 1.1, power grid, scan, placement, spare cells, tree, routing, final and hand-off scripts, ECO 1's script kept, ECO 2's scripts (patch, routing with every other net held, checks) and ECO 3's patch, with their settings |
-| `scripts/` | SRAM run-time views, floorplan check, clock report and budget, SRAM timing, Gray-spread check, hand-off SDC and its comparison, abstract pin table, pin, Liberty and chain tables, GDS merge, picture marks, the ECO's cone patch and path report, the DEF splice and pin order of ECO 2, the mask-layer comparison, clock power by level, ECO 3's term search, detour hold, net slews, spare table and spares left |
-| `handoff/` | the committed hand-off views of release 2.1 (ECO 2's layout): LEF, Liberty at ss and ff, SDC for each mode, for both corners and each corner; the derivative's of release 3.1, from run 45, in `handoff/inkster_pdv4/` |
-| `signoff/` | sign-off configurations of the block, of ECO 2, of the derivative and of ECO 3, locked limits, open items |
+| `flow/` | floorplan, pins of release 1.1, power grid, scan, placement, spare cells, tree, routing, final and hand-off scripts, ECO 1's script kept, ECO 2's scripts (patch, routing with every other net held, checks) and ECO 3's patch, the last slew repair on the routed database, with their settings |
+| `scripts/` | SRAM run-time views, floorplan check, clock report and budget, SRAM timing, Gray-spread check, hand-off SDC and its comparison, abstract pin table, pin, Liberty and chain tables, GDS merge, picture marks, the ECO's cone patch and path report, the DEF splice and pin order of ECO 2, the mask-layer comparison, clock power by level, ECO 3's term search, detour hold, net slews, spare table and spares left, revision B's term groups, spare check by the terms' drivers and routed wire over the spare groups |
+| `handoff/` | the committed hand-off views of release 2.1 (ECO 2's layout): LEF, Liberty at ss and ff, SDC for each mode, for both corners and each corner; the derivative's of release 3.1, from run 45, in `handoff/inkster_pdv4/`; release 4.0's, from run 57, in `handoff/inkster_pdv4b/` |
+| `signoff/` | sign-off configurations of the block, of ECO 2, of the derivative, of ECO 3 and of revision B, locked limits, open items |
 | `doc/` | plan, interface specification, design review, integration datasheet, test protocol, release notes |
 | `runs/` | run table, run records and pictures |
 | `tools/` | tool command lines, synthesis scripts and versions |
