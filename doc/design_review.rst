@@ -877,7 +877,7 @@ The findings are given in the following table.
 Revision B of the derivative (plan, section 17) was reviewed by a reviewer
 given only the requirements, plan section 17 as first written and run 39's
 figures (its run record, run table rows and sign-off figures). The section
-was written after trial layouts 46 to 49 and before layouts 50 to 56
+was written after trial layouts 46 to 49 and before layouts 50 to 57
 (runs/46-pdv4b.rst), so four trial layouts, each a full pass from synthesis
 to extraction in about four minutes, came before the review, and the kept
 layout after it. The reviewer worked through utilization at the 48% limit
@@ -888,7 +888,7 @@ controllers, the DONE flip-flops in shift, capture and the four-state check,
 static IR drop, the spare checks and the new abstract. Static IR drop, the
 ts_clk controller, the projection arithmetic, the channel shares, the west
 and east edges and the gate enable timing held no fault. The findings are
-given in the following table, with the figures of run 56, the kept layout.
+given in the following table, with the figures of run 57, the kept layout.
 
 .. list-table::
    :header-rows: 1
@@ -905,10 +905,10 @@ given in the following table, with the figures of run 56, the kept layout.
      - serious
      - The outline stays at 47.5%, the largest margin that the bar of
        4,011,000 um2 leaves once the added spares are counted (the 47%
-       outline would be 4,011,825 um2). Run 56 measured a growth of 1.522
+       outline would be 4,011,825 um2). Run 57 measured a growth of 1.522
        and 47.69%; a layout over 48% would take a wider outline up to the
        bar. Plan section 17.2 gives the margin and the rule.
-     - run 56's routed cell area in the run record; sign-off's goal
+     - run 57's routed cell area in the run record; sign-off's goal
        die_area_um2
    * - B-2
      - One root driver feeds the centre and channel roots, the outer
@@ -918,14 +918,14 @@ given in the following table, with the figures of run 56, the kept layout.
        (section 15.4), defined in plan section 17.3. With one root driver
        the mux drives five cells: controller 0.716 ns, latency 3.287 ns,
        worst core_clk slew at ss 0.431 ns, latest outer sink 3.271 ns (run
-       56).
+       57).
      - make pdv4b-clock-report (every mode and corner), sign-off's
        electrical
    * - B-3
      - The gate trunks' position of 0.25 lay between two trials that each
        missed a limit.
      - serious
-     - Layouts 50 to 56 take 0.25: in run 56 no core_clk pin reads more
+     - Layouts 50 to 57 take 0.25: in run 57 no core_clk pin reads more
        than 0.431 ns at ss, the gate drivers' nets included, and no clock
        pin more than 0.130 ns at tt.
      - make pdv4b-clock-report (clock pin slew at tt, clock slew at ss)
@@ -933,7 +933,7 @@ given in the following table, with the figures of run 56, the kept layout.
      - Without the gate root the gated registers move earlier, with no
        target for setup into them, hold out of them or the skew.
      - serious
-     - Run 56's gated registers arrive from 2.910 to 3.287 ns at ss and the
+     - Run 57's gated registers arrive from 2.910 to 3.287 ns at ss and the
        ungated from the controllers' to 3.271 ns, skew 0.454 ns; sign-off
        times every path at ss and ff in every mode.
      - sign-off's slack (every mode and corner); make pdv4b-clock-report
@@ -969,7 +969,7 @@ given in the following table, with the figures of run 56, the kept layout.
        strip or outside the die.
      - minor
      - Every north and south signal pin lies over the centre channel in
-       run 39 and in run 56 (846.63 to 1,042.13 um, against a centre from
+       run 39 and in run 57 (846.63 to 1,042.13 um, against a centre from
        839.72 to 1,223.84 um), so the shift with the centre's middle keeps
        each one over the channel it serves.
      - make pdv4b-check-floorplan-final (pin sides); run record
@@ -1001,12 +1001,13 @@ given in the following table, with the figures of run 56, the kept layout.
    * - B-13
      - Clock power had no margin or estimate.
      - note
-     - Measured on run 56.
+     - Measured on run 57: 20.645 mW against 19.893 mW, missed and open
+       (plan, section 17.6).
      - make pdv4b-clock-power-levels; sign-off's power
    * - B-14
      - The 47.5% core width was rounded down.
      - note
-     - The flow rounds the width up to the site; run 56's core is 2,050.68
+     - The flow rounds the width up to the site; run 57's core is 2,050.68
        um for a need of 2,050.62 um.
      - make pdv4b-floorplan (outline report)
    * - B-15

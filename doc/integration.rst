@@ -530,9 +530,9 @@ section 10.4 stand.
 -----------------------------
 
 Release 4.0 is revision B of the derivative (design plan, section 17; run
-56): release 3.1's function, registers and ports in a second base layout
+57): release 3.1's function, registers and ports in a second base layout
 with a narrower outline, a shorter clock tree and spare groups by each flow.
-Its views stand in ``handoff/inkster_pdv4b/``, written from run 56 by ``make
+Its views stand in ``handoff/inkster_pdv4b/``, written from run 57 by ``make
 pdv4b-handoff``; the top module is still ``inkster_pdv4`` and REVISION reads
 3, as in release 3.1, so the chip tells the two apart by its views and, in
 test, by its chains. The following table gives what the chip sees change.
@@ -557,7 +557,7 @@ capture mask on read data bit 8     needed                       not needed
 The pins keep their edges, layers, shapes, order and pitch; the west pins and
 the y positions of the west and east pins are unchanged. The met5 straps end
 on the west and east edges as in release 3.1 (section 10.1). The Liberty
-models of run 56, read as in section 10.2, give the port figures of the
+models of run 57, read as in section 10.2, give the port figures of the
 following table at ss.
 
 ==================  ==========  ===================  ===================  ===================

@@ -553,7 +553,7 @@ Revision B (design plan, section 17) has the derivative's test logic, modes,
 clock-control bits, tester's steps and rules. DONE and REVISION are ordinary
 logic there, so the six DONE flip-flops are scan flip-flops (``sdfxtp``) on
 the chains, stitched by location with the other flow registers. The
-following table gives the chains of run 56, whose scan shift simulation got
+following table gives the chains of run 57, whose scan shift simulation got
 every bit back after exactly these lengths (``make pdv4b-scan-shift-final``,
 21,031 bits compared).
 
@@ -585,14 +585,14 @@ first core_clk edge, since it clears MODE, as in release 3.1.
 
 At exit the fall of scan_en reaches the scan cells while the first edges of
 each domain arrive. The timed controller simulation at ss gave setup checks
-there at the axi domain's write registers, which have no reset: 4 on run 56
+there at the axi domain's write registers, which have no reset: 4 on run 57
 (``u_regs.aw_address[14]``, ``w_strobe[0]`` and ``[1]``, and the bus bridge's
 ``rb_wstrb[1]``), and on run 52 the same at ``u_regs.w_data`` and
 ``aw_address`` as well, which failed that run before the cause was given. Every
 domain is held in reset through exit (step 7), and a register without a
 reset is unknown after test mode until it is written, so the run gives the
 checks from the fall of test_mode to the release of the resets the cause
-"exit", as it gives the checks at entry theirs. On run 56 the run reported
+"exit", as it gives the checks at entry theirs. On run 57 the run reported
 21 checks at ss (7 before reset, 5 at first synchronizer stages, 4 at reset
 release, 1 at entry, 4 at exit) and 15 at ff (all at first synchronizer
 stages), none without a known cause (``make pdv4b-controller-sim-timed``).
