@@ -606,10 +606,25 @@ SIGNOFF_LOGS := build/signoff_steps
 
 .PHONY: signoff-chain
 
+# A full sign-off run takes up to 20 GB while its checks run side by side,
+# and with four at once beside the layouts the kernel stopped two of their
+# routing checks for want of memory, so at most two run at a time: each
+# takes a free one of two slots and the chain waits while both are held.
 signoff-chain:
 	@for step in $(STEPS); do \
-	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then echo "passed $$step"; \
-	    else echo "failed $$step"; fi; \
+	    if [[ $$step == *signoff-full ]]; then \
+	        while true; do \
+	            for slot in 1 2; do \
+	                status=0; flock -n -E 75 $(SIGNOFF_LOGS)/signoff_slot$$slot.lock \
+	                    $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 || status=$$?; \
+	                if [ $$status -ne 75 ]; then break 2; fi; \
+	            done; \
+	            sleep 20; \
+	        done; \
+	    else \
+	        status=0; $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 || status=$$?; \
+	    fi; \
+	    if [ $$status -eq 0 ]; then echo "passed $$step"; else echo "failed $$step"; fi; \
 	    tail -n 25 $(SIGNOFF_LOGS)/$$step.log; \
 	done
 
