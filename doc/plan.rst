@@ -2583,9 +2583,11 @@ spare checks (a), (b), (c)                 none over the reach     none over
 
 The growth from synthesis to routing was 1.522, within the 1.528 that the
 47.5% outline holds. The clock power misses its target by 0.752 mW (3.8%):
-the outer channels' lighter branches and trunks and the two gate drivers,
-each put in for the insertion delay margin, and 0.308 mW more in the
-ungated leaf buffers. No layout traded them back, so the target stands open.
+against run 39, the gate roots' 0.117 mW is saved, but the gate trunks'
+longer nets take 0.118 mW more, the outer channels' 9 more branches and 3
+more trunks 0.33 mW, and 28 more leaf buffers (split leaf groups and the
+spare flip-flops) 0.308 mW, each put in for the insertion delay margin or the
+clock pin slew. No layout traded them back, so the target stands open.
 The routed wire over the flow and term groups is 1.24 to 2.16 times the
 block's average, as dense as over run 39's AB groups (1.40 to 1.78), since
 the density screen reads placed cells rather than wires; no metal-only change

@@ -2,7 +2,116 @@
 Inkster-PDV release notes
 =============================
 
-1. Release 3.1
+1. Release 4.0
+==============
+
+Release 4.0 is revision B of the derivative ``inkster_pdv4``: release 3.1's
+function, the derivative with DONE and REVISION 3, laid out again as a second
+base layout (plan, section 17; runs/46-pdv4b.rst). Release 3.1 carried three
+weaknesses that only a new layout could mend: an outline drawn for a growth
+of 1.56 where 1.512 was measured (45.6% utilization), 0.040 ns of margin to
+the insertion delay limit, and spare groups that ECO 3 had used up. Revision
+B takes the outline at 47.5% by the measured growth (3,996,677 um2, 1.5%
+smaller), drops the gate root of the delay generators' gated subtrees and
+lightens the outer channels' trunks (0.213 ns of margin), and places spare
+groups by each flow, by the read selects and by the drivers of the terms that
+a change reads, which survive a change of ECO 3's size. Its layout is run 57.
+Releases 2.0, 2.1, 3.0 and 3.1 are rebuilt unchanged.
+
+1.1 Changes
+-----------
+
+The changes are given in the following table.
+
+======================  ==========================================================
+Change                  Content
+======================  ==========================================================
+sources                 release 3.1's derivative with ECO 3's patches, unchanged;
+                        DONE and REVISION are synthesized logic, DONE on the chains
+outline                 2,063.12 x 1,937.20 um at 47.5% by run 39's growth with
+                        the added spares; east pins 31.28 um and north and south
+                        pins 15.64 um west, same edges, order and pitch
+clock tree              no gate root: a gate driver for each delay generator
+                        beside the mux, gate trunks a quarter of the way towards
+                        it; one root driver; outer channels with branches of 6
+                        leaves, trunks of 4 branches and roots of 2 trunks; leaf
+                        groups split beyond 250 um
+spares                  a group of 22 by each flow of each delay generator, 22 by
+                        each direction's read selects, 7 by the drivers of each
+                        flow's commit and last position, kept in their free area
+                        and screened for room, a free site beside each; 971
+                        spares and 103 tie cells
+repair                  a last slew repair on the routed database
+                        (``flow/repair_eco.tcl``)
+checks                  the spare checks on the layout, after a change of ECO 3's
+                        size and against the terms' drivers, each with its failing
+                        input; the routed wire over the groups
+views                   ``handoff/inkster_pdv4b/``; integration datasheet section
+                        10.7, test protocol section 9 (no capture mask on read
+                        data bit 8)
+make signoff            adds revision B's chain beside the other four
+======================  ==========================================================
+
+1.2 Release rebuild
+-------------------
+
+The release 4.0 candidate is commit 96939aa. ``make signoff`` on a fresh
+clone of it, with an empty HOME, ran the block's steps (release 2.0 and ECO
+2, at 8 threads), the derivative's and ECO 3's (at 6 threads) and revision
+B's (at 8 threads) side by side, with at most two full sign-off runs at a
+time. Release 2.0's and ECO 2's routed DEFs were byte-identical to runs 31 and 33, the derivative's to run 39, ECO 3's to run 45 and revision B's to run 57. It ended with ``signoff: 128 passed, 1 failed`` in 1 h 40 min 41 s, the failed step being the spare check on the spares left after ECO 3 (``eco3-spare-reach``, open above), so the command exits with an error. The sign-off verdicts were::
+
+   SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF OPEN inkster_pdv_eco2 (not signed off): 31 passed; open: electrical; not applicable: levels, faults
+   SIGNOFF PASS inkster_pdv4: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS inkster_pdv4_eco3: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS inkster_pdv4b: 31 passed; not applicable: frozen, levels, faults
+
+Release 4.0 is therefore signed off for inkster_pdv4b, with releases 3.1,
+3.0 and 2.0 signed off as before and release 2.1 open on its slew item.
+Revision B's configuration passed rebuilt (12 of 12, the views in ``handoff/inkster_pdv4b/``), goals (7 of 7) and record (19 of 19, against run 57's figures), and every project check passed on its layout, the three spare checks and their failing inputs among them. A first release run, of 1ffcccc with four sign-off runs at once and CI beside them, lost two routing checks to the kernel's out-of-memory killer and was stopped; 96939aa adds the two slots and changes nothing else. CI on a fresh clone of 1ffcccc ended with ``ci: 31 passed, 0 failed`` in 47 min 22 s beside that run; the steps of ``make ci`` have not changed since. Later commits change only documents.
+
+1.3 Main figures
+----------------
+
+The figures of run 57 are given in the following table, against run 45's
+(release 3.1) and the targets of plan section 17.
+
+======================================  ======================  ======================
+Figure                                  Run 45 (release 3.1)    Run 57 (release 4.0)
+======================================  ======================  ======================
+die area                                4,057,272 um2           3,996,677 um2
+utilization by the plan's definition    45.6%                   47.7%
+setup, worst (func, ss)                 +0.377 ns (est.)        +0.364 ns (est.)
+hold, worst (shift, ff)                 +0.106 ns (est.)        +0.095 ns (est.)
+insertion delay at ss, core_clk         3.460 ns                3.287 ns
+skew at ss, core_clk                    0.454 ns                0.454 ns
+clock pin slew at tt                    140 ps                  130 ps
+clock power, all trees                  19.893 mW               20.645 mW
+power, bench workload at tt             108.6 mW (est.)         109.4 mW (est.)
+static IR drop                          0.210% (est.)           0.209% (est.)
+free spares                             696                     971
+spare checks on the layout, after a     fails after ECO 3       pass
+change, and by the terms' drivers
+DONE flip-flops                         6 unscanned spares      6 scan registers
+======================================  ======================  ======================
+
+1.4 Open items
+--------------
+
+- The clock power of 20.645 mW misses the plan's target of at most 19.893
+  mW by 0.752 mW; the buffers that the insertion delay margin took were not
+  traded back (plan, section 17.6; a project row in ``signoff/pending``).
+- No metal-only change was replayed on revision B's spares; the spare checks
+  measure distances, and the routed wire over each group is measured against
+  run 39's with no bound (plan, section 17.4).
+- The timed controller run gives the cause "exit" to every check between the
+  fall of test_mode and the release of the resets (test protocol, section 9).
+- Release 3.1's open items on ECO 3's spares left and its DONE flip-flops, and
+  the 0.040 ns margin, stand for release 3.1 itself; those of releases 2.1
+  and 2.0 stand (sections 2.4, 4.4 and 5.4).
+
+2. Release 3.1
 ==============
 
 Release 3.1 is ECO 3 on the derivative ``inkster_pdv4``: a read-only DONE
@@ -18,7 +127,7 @@ runs/40-eco3.rst). Its layout is run 45. ``inkster_pdv`` does not change:
 release 2.0 and ECO 2 are rebuilt byte-identically, and REVISION stays 2 in
 release 2.1.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -58,7 +167,7 @@ make signoff            adds ECO 3's chain once the derivative's layout is
                         and 45
 ======================  ==========================================================
 
-1.2 Release rebuild
+2.2 Release rebuild
 -------------------
 
 The release 3.1 candidate is commit 381ae2a. ``make signoff`` on a fresh
@@ -68,7 +177,7 @@ once the derivative's layout was built) side by side. The routed DEFs of
 release 2.0, ECO 2, release 3.0 and ECO 3 were byte-identical to runs 31,
 33, 39 and 45. It ended with ``signoff: 100 passed, 1 failed`` in 1 h 40 min
 38 s; the failed step is the spare check on the spares left after ECO 3
-(section 1.4). The sign-off verdicts were::
+(section 2.4). The sign-off verdicts were::
 
    SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
    SIGNOFF OPEN inkster_pdv_eco2 (not signed off): 31 passed; open: electrical; not applicable: levels, faults
@@ -84,7 +193,7 @@ cell's shapes differ on met1, met2 and met3 alone (``make
 eco3-mask-layers``). CI on a fresh clone of 88a7516 ended with ``ci: 30
 passed, 0 failed`` in 29 min 25 s; later commits change only documents.
 
-1.3 Main figures
+2.3 Main figures
 ----------------
 
 The figures of run 45 are given in the following table, against run 39's.
@@ -106,7 +215,7 @@ masks changed                           \-                      mcon, met1, via,
                                                                 via2, met3
 ======================================  ======================  ======================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - The spare check on the spares left fails: the change took 70 of the 91
@@ -120,9 +229,9 @@ masks changed                           \-                      mcon, met1, via,
 - The derivative's insertion delay keeps 0.040 ns of margin to 3.5 ns, since
   the ECO holds the clock tree (plan, section 15.7).
 - Release 3.0's other open items and those of releases 2.1 and 2.0 stand
-  (sections 2.4, 3.4 and 4.4).
+  (sections 3.4, 4.4 and 5.4).
 
-2. Release 3.0
+3. Release 3.0
 ==============
 
 Release 3.0 adds the derivative ``inkster_pdv4``: the function of the block
@@ -135,7 +244,7 @@ later change would touch. The block ``inkster_pdv`` is unchanged: ``make``
 still rebuilds release 2.0 and ECO 2 on it with routed DEFs byte-identical to
 runs 31 and 33, and ``handoff/`` keeps release 2.1's views of it.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -174,7 +283,7 @@ make signoff            builds and signs off release 2.0, ECO 2 and the
                         DEFs with runs 31 and 33
 ======================  ==========================================================
 
-2.2 Release rebuild
+3.2 Release rebuild
 -------------------
 
 The release 3.0 candidate is commit a24b617. ``make signoff`` on a fresh clone
@@ -193,7 +302,7 @@ off as before and release 2.1 open on its slew item. CI on a fresh clone of
 9725ae8 ended with ``ci: 27 passed, 0 failed`` in 31 min 9 s. Later commits
 change only documents.
 
-2.3 Main figures
+3.3 Main figures
 ----------------
 
 The derivative's figures of run 39 are given in the following table, against
@@ -216,7 +325,7 @@ static IR drop                             at most 3%           0.210%          
 spare reach, 22 groups                     90 and 50 um         all within           111 of 152 over
 =========================================  ===================  ===================  ===================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - The derivative's insertion delay keeps 0.040 ns of margin to 3.5 ns, at a
@@ -228,9 +337,9 @@ spare reach, 22 groups                     90 and 50 um         all within      
   since a gate there is a change of the RTL.
 - The order across the wrap of the core time value at 2^64 units is not
   reached in simulation.
-- Release 2.1's and 2.0's open items stand (sections 3.4 and 4.4).
+- Release 2.1's and 2.0's open items stand (sections 4.4 and 5.4).
 
-3. Release 2.1
+4. Release 2.1
 ==============
 
 Release 2.1 of Inkster-PDV is ECO 2, made in metal alone on release 2.0's
@@ -242,7 +351,7 @@ the wiring from mcon to met3 changes. Release 2.0's RTL, scripts and layout
 are unchanged, and ``make`` still rebuilds them; the ECO's RTL, model and
 testbench changes are patches in ``eco/``.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -277,11 +386,11 @@ checks                  the bench's sequence-once run (``+test=once``, and after
                         the ECO's layout
 ======================  ==========================================================
 
-3.2 Release rebuild
+4.2 Release rebuild
 -------------------
 
 Release 2.1 is not signed off: sign-off of its configuration,
-inkster_pdv_eco2, reads SIGNOFF OPEN with the slew item of section 3.4. The
+inkster_pdv_eco2, reads SIGNOFF OPEN with the slew item of section 4.4. The
 candidate is commit 26d1c88. ``make signoff`` on a fresh clone of it, with an
 empty HOME and 8 threads, rebuilt release 2.0 with a routed DEF
 byte-identical to run 31's, applied ECO 2 with a routed DEF byte-identical to
@@ -303,7 +412,7 @@ passed on both layouts. CI (``bash .ci/run``, which runs ``make ci``) on a fresh
 26d1c88 with an empty HOME ended with ``ci: 23 passed, 0 failed`` in 12 min 19 s. Later commits
 change only documents.
 
-3.3 Main figures
+4.3 Main figures
 ----------------
 
 The main figures of release 2.1 (run 33) are those of release 2.0 (run 31)
@@ -324,7 +433,7 @@ power at tt, bench workload (est.)              111.33 mW         111.33 mW
 cells added, removed, moved, resized            \-                none
 ==============================================  ================  ================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 - The ECO's nets that an x1 gate of release 2.0 drives out to a spare break
@@ -334,10 +443,10 @@ cells added, removed, moved, resized            \-                none
   place) left this. It stands in signoff/pending, and sign-off of
   inkster_pdv_eco2 reads SIGNOFF OPEN. Timing is met: the worst path through
   the changed logic has +4.070 ns of setup at ss.
-- Release 2.0's open items stand (section 4.4).
+- Release 2.0's open items stand (section 5.4).
 
 
-4. Release 2.0
+5. Release 2.0
 ==============
 
 Release 2.0 of Inkster-PDV is a new base-layer release of the same block, in
@@ -347,7 +456,7 @@ reads 1. It rolls ECO 1 into the RTL, gates the clocks of the SRAM ports and
 of the delay generators' target tables, and carries spare cells for the next
 metal-only change. Its layout is run 31 (runs/29-release-2.0.rst).
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -387,7 +496,7 @@ Antenna figures of the abstract changed on 274 of its 303 pins, since the
 wires behind the pins were routed anew; the outline, every pin's layer and
 shape and the obstructions are release 1.1's.
 
-4.2 Release rebuild
+5.2 Release rebuild
 -------------------
 
 Release 2.0 is commit e32bfc2. ``make signoff`` on a fresh clone of it, with an
@@ -409,7 +518,7 @@ passed, 0 failed`` in 9 min 31 s. Later commits change only documents, comments,
 tools README and the ``gate-timing`` target, which is not a step of ``make
 signoff``.
 
-4.3 Main figures
+5.3 Main figures
 ----------------
 
 The main figures of release 2.0 (run 31, sign-off and the project's checks)
@@ -432,7 +541,7 @@ static IR drop (est.)                           0.239%            0.206%
 DRC, LVS, antennas                              clean             clean
 ==============================================  ================  ================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 - Groups with an enable that would repay a gate are left ungated: the
@@ -447,7 +556,7 @@ DRC, LVS, antennas                              clean             clean
   tick spread 1.446 ns at ss against 1.267 ns in release 1.1 (bound 2.8 ns).
 
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
@@ -455,7 +564,7 @@ Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
 unchanged, and ``make`` still rebuilds them. The ECO's RTL, model and
 testbench changes are patches in ``eco/``.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -486,7 +595,7 @@ sign-off configuration, ``signoff/inkster_pdv_eco1.toml``, holds the same
 limits as the block's, a [frozen] table against release 1.0's routed DEF, and
 the ECO's targets as goals.
 
-5.2 Release rebuild
+6.2 Release rebuild
 -------------------
 
 Release 1.1 is commit 122b2c9. ``make signoff`` on a fresh clone of it, with an
@@ -509,7 +618,7 @@ layouts.
 CI (``make ci``) on a fresh clone of commit da5eaf6, which adds only documents
 to the release, ended with ``ci: 20 passed, 0 failed`` in 9 min 42 s.
 
-5.3 Main figures
+6.3 Main figures
 ----------------
 
 The main figures of run 09 are given in the following table, beside run 08's.
@@ -530,7 +639,7 @@ static IR drop                             0.238% (est.)       0.239% (est.)
 power, bench workload at tt                147.9 mW (est.)     148.1 mW (est.)
 =========================================  ==================  ==================
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
@@ -538,7 +647,7 @@ Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
 outline of 2,028.16 x 1,937.20 um. The layout is that of run 08 (runs/,
 08-closure.rst).
 
-6.1 Release rebuild
+7.1 Release rebuild
 -------------------
 
 ``make signoff`` on a fresh clone of commit 4e9650e, with an empty HOME and
@@ -649,7 +758,7 @@ exceptions, excepted endpoints             41, 4,722
   item of 0.0136 ns.
 - The locked limits give a planned size of 76,000 cells, twice the
   specification's 38,000. Nothing fails under that figure.
-- ECO 2's slew at ss on 22 pins (section 3.4). The spare groups stand on a
+- ECO 2's slew at ss on 22 pins (section 4.4). The spare groups stand on a
   grid through the free areas and the clusters by the delay generators' middle,
   so none lies within an x1 gate's reach of the flow registers by the register
   bus.
@@ -657,4 +766,4 @@ exceptions, excepted endpoints             41, 4,722
   FLOW_LENGTH and profile writes are not swept, and MODE 2 to MODE 3 changes
   are not run.
 - ECO 3 used 70 of the 91 spares of 7 groups by the logic, and the spare
-  check on the spares left fails for those groups (section 1.4).
+  check on the spares left fails for those groups (section 2.4).

@@ -230,12 +230,30 @@ DONE flip-flops                              \-                          6 spare
 ===========================================  ==========================  ==========================  ==========================
 
 The clock power is 0.752 mW over run 39's, against the plan's target of at
-most 19.893 mW (plan, section 17.3), so that target is missed. The ungated
-leaf buffers take 0.308 mW more, the outer channels' 38 branches and 10
-trunks (against 28 and 6 in run 39) take the rest with the two gate
-drivers, and the gated part from the gate trunks down is as run 39's from the
-gate roots down. Each of those buffers was put in for the insertion delay
-margin, and no layout was tried that traded them back.
+most 19.893 mW (plan, section 17.3), so that target is missed. The following
+table gives the core_clk tree by level, from ``make pdv4-clock-power-levels``
+and ``make pdv4b-clock-power-levels`` in the release run of 96939aa.
+
+====================  ==================  ==================  =========
+Level                 Run 39 (cells, mW)  Run 57 (cells, mW)  Change
+====================  ==================  ==================  =========
+root drivers          4, 0.242            5, 0.294            +0.052
+roots                 16, 0.719           16, 0.759           +0.040
+gate roots            2, 0.117            0, 0                -0.117
+trunks                23, 1.326           26, 1.431           +0.105
+gate trunks           8, 0.202            8, 0.320            +0.118
+branches              83, 2.821           92, 3.045           +0.224
+leaf buffers          398, 11.924         426, 12.232         +0.308
+the rest              \-, 0.337           \-, 0.310           -0.027
+core_clk tree         1,200, 17.688       1,243, 18.391       +0.703
+====================  ==================  ==================  =========
+
+The ts_clk and axi_clk trees add 0.049 mW. The gate roots' 0.117 mW is saved,
+but the gate trunks' nets, pulled towards the mux, take 0.118 mW more; the
+outer channels' lighter branches and trunks add 9 branches and 3 trunks, and
+the split leaf groups and the spare flip-flops 28 leaf buffers. Each of those
+buffers was put in for the insertion delay margin or the clock pin slew, and
+no layout was tried that traded them back.
 
 What was not checked
 --------------------

@@ -66,7 +66,7 @@ Run    Design                                Stage reached  WNS (ns)   TNS (ns) 
        outline for the added spares
 56     revision B, leaf groups split by      sign-off FAIL  +0.358     0.00       +0.104 (ff)    none        0           673,010
        span, commit 9505741
-57     revision B, last slew repair on the   SIGNOFF_57     +0.358     0.00       +0.104 (ff)    none        0           673,017
+57     revision B, last slew repair on the   sign-off PASS  +0.364     0.00       +0.095 (ff)    none        0           673,017
        routed database, commit d0afdb0
 =====  ====================================  =============  =========  =========  =============  ==========  ==========  ============
 

@@ -46,7 +46,7 @@ drivers of the terms that a change reads. Its sign-off configuration,
 check of release 3.1 passes on it. Its clock power, 20.645 mW, misses the
 plan's target of at most release 3.0's 19.893 mW, and stands open. The hand-off views of release 4.0 are in
 `handoff/inkster_pdv4b/`; the integration datasheet (section 10.7) gives
-what the chip sees change. The release 4.0 candidate is commit 1ffcccc
+what the chip sees change. The release 4.0 candidate is commit 96939aa
 ("Rebuild and CI" below).
 
 **Release 3.1 (ECO 3 on the derivative).** ECO 3 adds DONE, bit 8
@@ -436,7 +436,30 @@ Build output goes to `build/`, which is never committed.
 
 ## Rebuild and CI
 
-The release 3.1 candidate is commit 381ae2a. `make signoff` on a fresh clone
+The release 4.0 candidate is commit 96939aa. `make signoff` on a fresh clone
+of it, with an empty HOME, ran the block's chain (release 2.0 and ECO 2, at 8
+threads), the derivative's (at 6 threads), ECO 3's (at 6 threads, once the
+derivative's layout was built) and revision B's (at 8 threads) side by side,
+with at most two full sign-off runs at a time. Release 2.0's and ECO 2's routed DEFs were byte-identical to runs 31 and 33, the derivative's to run 39, ECO 3's to run 45 and revision B's to run 57. It ended with `signoff: 128 passed, 1 failed` in 1 h 40 min 41 s, the failed step being the spare check on the spares left after ECO 3 (`eco3-spare-reach`, open above), so the command exits with an error. The sign-off
+verdicts were:
+
+    SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN inkster_pdv_eco2 (not signed off): 31 passed; open: electrical; not applicable: levels, faults
+    SIGNOFF PASS inkster_pdv4: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS inkster_pdv4_eco3: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS inkster_pdv4b: 31 passed; not applicable: frozen, levels, faults
+
+Revision B's configuration passed rebuilt (12 of 12, the views in `handoff/inkster_pdv4b/`), goals (7 of 7) and record (19 of 19, against run 57's figures), and every project check passed on its layout, the three spare checks and their failing inputs among them. A first release run, of 1ffcccc with four sign-off runs at
+once and CI beside them, lost two routing checks to the kernel's
+out-of-memory killer (the block's sign-off failed on routing) and was
+stopped; 96939aa adds the two slots and changes nothing else. CI (`bash
+.ci/run`, which runs `make ci`) on a fresh clone of 1ffcccc ended with `ci:
+31 passed, 0 failed` in 47 min 22 s, beside that release run, and on a fresh
+clone of 0711557 with `ci: 31 passed, 0 failed` in 36 min 14 s, beside
+revision B's own sign-off; the steps of `make ci` have not changed since
+1ffcccc. Later commits change only documents.
+
+The release 3.1 candidate was commit 381ae2a. `make signoff` on a fresh clone
 of it, with an empty HOME, ran the block's chain (release 2.0 and ECO 2, at
 8 threads), the derivative's (at 6 threads) and, once the derivative's
 layout was built, ECO 3's (at 6 threads) side by side. Release 2.0's and ECO
