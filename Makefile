@@ -53,9 +53,7 @@ SRAM_LIB  := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 
 include tools/tools.mk
 include tools/sim.mk
-include eco/eco.mk
 include pdv4/pdv4.mk
-include eco3/eco3.mk
 include pdv4b/pdv4b.mk
 include tests/wrap/wrap.mk
 
@@ -592,16 +590,16 @@ gray-skew-final: $(BUILD)/final/$(DESIGN).def
 	cat $(BUILD)/check/gray_skew_final.rpt
 
 # make signoff: from a clean checkout to GDS, then the sign-off command and
-# the project's own checks on the routed block, then ECO 2 on that block and
-# the same on its layout. Each step runs even if an earlier one failed.
+# the project's own checks on the routed block, and the same for revision B
+# of the derivative. Each step runs even if an earlier one failed.
 SIGNOFF_STEPS := handoff signoff-full clock-report clock-budget clock-report-fails sram-timing sram-timing-fails \
                  scan-shift-final scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-final controller-sim-fails \
                  controller-sim-timed controller-sim-timed-fails proof proof-fails check-floorplan-final gray-skew-final \
                  handoff-sdc-compare handoff-sdc-compare-corners lef-compare lef-compare-fails wrap-sim wrap-sim-fails wrap-sim-final \
-                 $(ECO_SIGNOFF_STEPS) release-defs-equal spare-reach-release
+                 gate-timing gate-timing-fails block-defs-equal spare-reach-release
 
-# The block with ECO 2 and the derivative run side by side, each chain's
-# steps in turn, once the patched sources that both read are built
+# The block and revision B run side by side, each chain's steps in turn,
+# once revision B's sources are built
 SIGNOFF_LOGS := build/signoff_steps
 
 .PHONY: signoff-chain
@@ -628,19 +626,13 @@ signoff-chain:
 	    tail -n 25 $(SIGNOFF_LOGS)/$$step.log; \
 	done
 
-# The derivative's chain builds its layout first; ECO 3's chain, which starts
-# from that layout, waits for that step and then runs beside the others.
-# Revision B's chain builds its own layout from its synthesis on.
-SIGNOFF_CHAINS := block pdv4 eco3 pdv4b
+SIGNOFF_CHAINS := block pdv4b
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory pdv4-source eco3-source
+	$(MAKE) --no-print-directory pdv4b-source
 	@$(MAKE) --no-print-directory signoff-chain STEPS="$(SIGNOFF_STEPS)" > $(SIGNOFF_LOGS)/block.txt 2>&1 & \
-	$(MAKE) --no-print-directory signoff-chain STEPS="pdv4-gds $(PDV4_SIGNOFF_STEPS)" > $(SIGNOFF_LOGS)/pdv4.txt 2>&1 & \
-	{ until grep -qE '^(passed|failed) pdv4-gds$$' $(SIGNOFF_LOGS)/pdv4.txt 2> /dev/null; do sleep 20; done; \
-	  $(MAKE) --no-print-directory signoff-chain STEPS="$(ECO3_SIGNOFF_STEPS)" > $(SIGNOFF_LOGS)/eco3.txt 2>&1; } & \
 	$(MAKE) --no-print-directory signoff-chain STEPS="$(PDV4B_SIGNOFF_STEPS)" > $(SIGNOFF_LOGS)/pdv4b.txt 2>&1 & \
 	wait; \
 	logs="$(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .txt,$(SIGNOFF_CHAINS)))"; \
@@ -648,10 +640,9 @@ signoff:
 	{ grep -h '^failed ' $$logs || true; } | sed 's/^failed \(.*\)/signoff: \1 failed/'; \
 	passed=$$(cat $$logs | { grep -c '^passed ' || true; }); \
 	failed=$$(cat $$logs | { grep -c '^failed ' || true; }); \
-	steps=$$(echo pdv4-gds $(SIGNOFF_STEPS) $(PDV4_SIGNOFF_STEPS) $(ECO3_SIGNOFF_STEPS) $(PDV4B_SIGNOFF_STEPS) | wc -w); \
+	steps=$$(echo $(SIGNOFF_STEPS) $(PDV4B_SIGNOFF_STEPS) | wc -w); \
 	test $$((passed + failed)) -eq $$steps || { echo "signoff: $$((passed + failed)) of $$steps steps reported"; exit 1; }; \
-	grep -h '^SIGNOFF ' build/signoff/full.log build/eco/signoff/full.log build/pdv4/signoff/full.log build/eco3/signoff/full.log \
-	    build/pdv4b/signoff/full.log || true; \
+	grep -h '^SIGNOFF ' build/signoff/full.log build/pdv4b/signoff/full.log || true; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -724,10 +715,10 @@ spare-reach: $(BUILD)/final/$(DESIGN).def
 	    || { grep -A 40 '^spare-reach: FAIL' $(CHECKS)/spare_reach/spare_reach.log; exit 1; }
 	grep '^spare-reach: PASS' $(CHECKS)/spare_reach/spare_reach.rpt
 
-# The check must fail on release 2.0's routed layout, whose spares stand on a
-# grid 100 um or more from the logic that ECO 2 changed, for distances alone.
-# The path is fixed, since BUILD and DESIGN name the derivative's layout in
-# its own make, where its settings give the groups held here.
+# The check must fail on the block's routed layout, whose spares stand on a
+# grid 100 um or more from the registers of the derivative's groups, for
+# distances alone. The path is fixed, since BUILD and DESIGN name revision B's
+# layout in its own make.
 SPARE_REACH_RELEASE_DEF := build/flow/final/inkster_pdv.def
 
 spare-reach-release: $(SPARE_REACH_RELEASE_DEF) $(SRAM_LEF)
@@ -735,11 +726,17 @@ spare-reach-release: $(SPARE_REACH_RELEASE_DEF) $(SRAM_LEF)
 	rm -f $(CHECKS)/spare_reach/release/spare_reach.rpt
 	if REACH_DEF=$< REACH_REPORT=$(CHECKS)/spare_reach/release/spare_reach.rpt \
 	    openroad -no_splash -exit scripts/spare_reach.tcl > $(CHECKS)/spare_reach/release/spare_reach.log 2>&1; then \
-	    echo "spare-reach-release: the check passed release 2.0's layout"; exit 1; fi
+	    echo "spare-reach-release: the check passed the block's layout"; exit 1; fi
 	grep -qE '^spare-reach: FAIL distances over the reach [1-9][0-9]*, patterns without a cell 0, kinds without a free spare 0$$' \
 	    $(CHECKS)/spare_reach/release/spare_reach.rpt
-	echo "spare-reach-release: the check failed on release 2.0's layout, as it must:"
+	echo "spare-reach-release: the check failed on the block's layout, as it must:"
 	grep -A 8 '^Worst distance by kind' $(CHECKS)/spare_reach/release/spare_reach.rpt
+
+# The block's routed DEF against the hash of its kept layout
+.PHONY: block-defs-equal
+
+block-defs-equal: $(BUILD)/final/$(DESIGN).def
+	sha256sum --check runs/routed_defs.sha256
 
 # Picture of the routed block with its clock gates and spare cells marked,
 # 400 px wide, for the README and the run records
@@ -815,8 +812,7 @@ gray-skew: $(BUILD)/place/placed.odb
 # Each step runs even if an earlier one failed, so that one CI run shows them all
 CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails check-floorplan-gates-fails \
             scan-shift scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-fails proof proof-fails gray-skew \
-            wrap-sim wrap-sim-fails eco-bench once once-release $(PDV4_CI_STEPS) eco3-bench done done-release \
-            $(PDV4B_CI_STEPS)
+            wrap-sim wrap-sim-fails $(PDV4B_CI_STEPS)
 
 ci:
 	@passed=0; failed=0; \

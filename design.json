@@ -76,7 +76,7 @@
     "plusargs": [
       "+test=workload",
       "+test=frames",
-      "+test=delay",
+      "+test=delay +then=once",
       "+test=buffer",
       "+test=registers",
       "+test=tod",

@@ -2,14 +2,13 @@
 # derive.py : sources of the four-flow derivative inkster_pdv4
 # ------------------------------------------------------------------------------
 #
-# python3 pdv4/derive.py PATCHED_COPY OUT_FOLDER > OUT_FOLDER/design.json
+# python3 pdv4/derive.py CHECKOUT OUT_FOLDER > OUT_FOLDER/design.json
 #
-# The derivative's function is the block's as handed off (release 2.0's RTL
-# with ECO 2's patch, the copy that eco/eco.mk makes), at FLOWS = 4. Its top
-# is that copy's top under the name inkster_pdv4 with the parameter's default
-# set to 4, so that every instance path inside is the block's and the flow's
-# settings, constraints and checks name the same cells. Every edit below must
-# match exactly once, or the script stops.
+# The derivative is the block at FLOWS = 4. Its top is the block's top under
+# the name inkster_pdv4 with the parameter's default set to 4, so that every
+# instance path inside is the block's and the flow's settings, constraints and
+# checks name the same cells. Every edit below must match exactly once, or the
+# script stops.
 
 import json
 import pathlib
@@ -40,7 +39,7 @@ edit(top, "module inkster_pdv #(\n  parameter int FLOWS = 2\n)",
      "module inkster_pdv4 #(\n  parameter int FLOWS = 4\n)")
 edit(top, "// inkster_pdv.sv : packet delay variation emulator, top level",
      "// inkster_pdv4.sv : packet delay variation emulator, top level, four flows\n"
-     "// (built by pdv4/derive.py from the block's top with ECO 2's patch)")
+     "// (built by pdv4/derive.py from the block's top)")
 
 # Every bench and test instantiates the derivative's top
 for bench in sorted((out / "tb").glob("*.sv")) + sorted((out / "tests").glob("*/*.sv")):
@@ -58,7 +57,7 @@ design["top"] = "inkster_pdv4"
 
 
 def moved(path):
-    path = path.replace(str(copy), str(out), 1)
+    path = str(out / pathlib.Path(path).relative_to(copy))
     return path.replace("rtl/inkster_pdv.sv", "rtl/inkster_pdv4.sv")
 
 

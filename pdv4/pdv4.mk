@@ -2,62 +2,26 @@
 # pdv4.mk : the four-flow derivative inkster_pdv4
 # ------------------------------------------------------------------------------
 #
-# inkster_pdv4 is the block as handed off (release 2.0's RTL with ECO 2's
-# patch) at FLOWS = 4, laid out in an outline of its own. Its sources are
-# built from the ECO's patched copy by pdv4/derive.py; every stage and check
-# of the block runs on it in a make of its own, with its folders, its
-# sign-off configuration and the per-block settings in pdv4/settings.
+# inkster_pdv4 is the block at FLOWS = 4. pdv4/derive.py builds its sources
+# from the checkout's, which revision B's take with DONE added (pdv4b.mk).
 
 PDV4        := build/pdv4
 PDV4_SRC    := $(PDV4)/src
 PDV4_DESIGN := inkster_pdv4
-PDV4_FLOW   := $(PDV4)/flow
+
+# Folders of the checkout that the derivative's copy takes
+PDV4_COPIED := rtl model tb tests
 
 .PHONY: pdv4-source
 
 pdv4-source: $(PDV4_SRC)/design.json
 
-$(PDV4_SRC)/inputs.sha256: FORCE $(ECO_SRC)/design.json
-	$(call stamp,pdv4/derive.py pdv4/tb.patch $(ECO_SRC)/design.json $(shell find $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) -type f | sort))
+$(PDV4_SRC)/inputs.sha256: FORCE
+	$(call stamp,pdv4/derive.py pdv4/tb.patch design.json $(shell find $(PDV4_COPIED) -type f | sort))
 
 $(PDV4_SRC)/design.json: $(PDV4_SRC)/inputs.sha256
-	python3 pdv4/derive.py $(ECO_SRC) $(PDV4_SRC) > $@.new
+	python3 pdv4/derive.py . $(PDV4_SRC) > $@.new
 	mv $@.new $@
-
-PDV4_MAKE = $(MAKE) --no-print-directory THREADS=$(PDV4_THREADS) DESIGN=$(PDV4_DESIGN) BUILD=$(PDV4_FLOW) CHECKS=$(PDV4) \
-            SIGNOFF_CONFIG=signoff/$(PDV4_DESIGN).toml DESIGN_JSON=$(PDV4_SRC)/design.json \
-            FLOW_BLOCK_SETTINGS=pdv4/settings SOURCE_DIR=$(PDV4_SRC)
-
-# Any stage or check of the block, on the derivative: make pdv4-STAGE
-pdv4-%: $(PDV4_SRC)/design.json
-	$(PDV4_MAKE) $*
-
-# The derivative's layout runs at a thread count of its own, so that it can
-# run beside the block's, and its results repeat at that count
-PDV4_THREADS := 6
-
-# ==============================================================================
-# Sign-off and CI steps
-# ==============================================================================
-
-# The derivative's layout to GDS, its hand-off views, sign-off and the
-# project's checks on its layout
-PDV4_CHECKS := handoff signoff-full clock-report clock-budget sram-timing scan-shift-final xcheck controller-sim \
-               controller-sim-final controller-sim-timed proof check-floorplan-final check-floorplan-subtree-fails \
-               gray-skew-final gate-timing \
-               handoff-sdc-compare handoff-sdc-compare-corners wrap-sim wrap-sim-final spare-reach clock-power-levels
-PDV4_SIGNOFF_STEPS := $(addprefix pdv4-,$(PDV4_CHECKS))
-
-# Lock, design, bench, coverage and mutants of the derivative, and its
-# synthesis; make signoff rebuilds its placement and layout
-PDV4_CI_STEPS := pdv4-bench pdv4-synth
-
-# Released layouts rebuilt by this checkout: release 2.0's and ECO 2's routed
-# DEFs against the hashes of runs 31 and 33
-.PHONY: release-defs-equal
-
-release-defs-equal: $(BUILD)/final/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).def
-	sha256sum --check runs/routed_defs.sha256
 
 # The floorplan check traces a register's clock back through buffers and
 # gates, so a synchronizer's first stage behind a gate's leaf buffer, two

@@ -102,17 +102,13 @@ pdv4b-spare-terms-fails: pdv4b/terms.py scripts/eco_terms.py scripts/spare_terms
 # Routing room at the spares
 # ==============================================================================
 
-# Revision B's groups beside release 3.0's (run 39), where ECO 3's router
-# met its faults
+# Routed wire over each group against the block average
 pdv4b-spare-room: scripts/spare_room.py
 	$(call spare_layout,$(PDV4B_DEF))
-	$(call spare_layout,$(RUN39_DEF))
 	mkdir -p $(PDV4B)/spare_room
 	python3 scripts/spare_room.py $(PDV4B_DEF) $(PDV4B)/spare_room/revision_b.rpt $(CELL_LEFS) \
 	    > $(PDV4B)/spare_room/revision_b.log || { tail -n 1 $(PDV4B)/spare_room/revision_b.log; exit 1; }
-	python3 scripts/spare_room.py $(RUN39_DEF) $(PDV4B)/spare_room/run39.rpt $(CELL_LEFS) \
-	    > $(PDV4B)/spare_room/run39.log || { tail -n 1 $(PDV4B)/spare_room/run39.log; exit 1; }
-	tail -n 1 $(PDV4B)/spare_room/revision_b.rpt $(PDV4B)/spare_room/run39.rpt
+	tail -n 1 $(PDV4B)/spare_room/revision_b.rpt
 
 # The placed layout has no routed wire, so the measurement must refuse it
 # rather than give every window a density of 0

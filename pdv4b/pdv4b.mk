@@ -2,22 +2,34 @@
 # pdv4b.mk : revision B of the derivative, a second base layout of inkster_pdv4
 # ------------------------------------------------------------------------------
 #
-# Revision B lays out release 3.1's function (the derivative's sources with
-# ECO 3's patches, as eco3/derive.py builds them under build/eco3/src) from
-# synthesis on, in an outline of its own (plan, section 17). DONE and
-# REVISION 3 are ordinary registers and logic there, mapped by synthesis and
-# stitched into the chains. Every stage and check of the block runs on it in a
-# make of its own, with its folders, its sign-off configuration and its
-# settings in pdv4b/settings.
+# Revision B is the derivative with DONE and REVISION 3, laid out in an
+# outline of its own (plan, section 17). Its sources are the derivative's
+# with the patches in pdv4b/, which pdv4b/derive.py applies to a copy under
+# build/pdv4b/src. Every stage and check of the block runs on it in a make of
+# its own, with its folders, its sign-off configuration and its settings in
+# pdv4b/settings.
 
-PDV4B      := build/pdv4b
-PDV4B_FLOW := $(PDV4B)/flow
+PDV4B         := build/pdv4b
+PDV4B_FLOW    := $(PDV4B)/flow
+PDV4B_SRC     := $(PDV4B)/src
+PDV4B_PATCHES := $(sort $(wildcard pdv4b/*.patch))
+
+.PHONY: pdv4b-source
+
+pdv4b-source: $(PDV4B_SRC)/design.json
+
+$(PDV4B_SRC)/inputs.sha256: FORCE $(PDV4_SRC)/design.json
+	$(call stamp,$(PDV4B_PATCHES) pdv4b/derive.py $(PDV4_SRC)/design.json $(shell find $(addprefix $(PDV4_SRC)/,$(PDV4_COPIED)) -type f | sort))
+
+$(PDV4B_SRC)/design.json: $(PDV4B_SRC)/inputs.sha256
+	python3 pdv4b/derive.py $(PDV4_SRC) $(PDV4B_SRC) > $@.new
+	mv $@.new $@
 
 PDV4B_TERMS := $(PDV4B_FLOW)/synth/term_groups.tcl
 
 PDV4B_MAKE = $(MAKE) --no-print-directory THREADS=$(PDV4B_THREADS) DESIGN=$(PDV4_DESIGN) BUILD=$(PDV4B_FLOW) CHECKS=$(PDV4B) \
-             SIGNOFF_CONFIG=signoff/inkster_pdv4b.toml DESIGN_JSON=$(ECO3_SRC)/design.json \
-             FLOW_BLOCK_SETTINGS=pdv4b/settings SOURCE_DIR=$(ECO3_SRC) PLACE_INPUTS=$(PDV4B_TERMS) \
+             SIGNOFF_CONFIG=signoff/inkster_pdv4b.toml DESIGN_JSON=$(PDV4B_SRC)/design.json \
+             FLOW_BLOCK_SETTINGS=pdv4b/settings SOURCE_DIR=$(PDV4B_SRC) PLACE_INPUTS=$(PDV4B_TERMS) \
              FINAL_FROM=$(PDV4B_FLOW)/repair/repair.odb PICTURE_MARKS='$(PDV4B_PICTURE_MARKS)'
 
 # The picture marks the clock gates with their buffers and leaves, and the
@@ -39,7 +51,7 @@ $(PDV4B_TERMS): $(PDV4B_FLOW)/synth/term_groups.sha256
 	mv $@.new $@
 
 # Any stage or check of the block, on revision B: make pdv4b-STAGE
-pdv4b-%: $(ECO3_SRC)/design.json
+pdv4b-%: $(PDV4B_SRC)/design.json
 	$(PDV4B_MAKE) $*
 
 # Revision B's layout runs at a thread count of its own, so that it can run

@@ -60,8 +60,8 @@ module pdv_regs #(
   localparam logic [31:0] ID     = 32'h5044_5631;
   localparam logic [31:0] PARAMS = {16'd0, 8'd24, 4'd0, 4'(FLOWS)};
 
-  // ECO 1: release compare across the wrap of the core time value
-  localparam logic [31:0] REVISION = 32'd1;
+  // revision 2 adds MODE 3, sequence once
+  localparam logic [31:0] REVISION = 32'd2;
 
   typedef enum logic [1:0] {
     IDLE     = 2'd0,

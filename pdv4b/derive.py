@@ -1,14 +1,12 @@
 # ------------------------------------------------------------------------------
-# derive.py : sources of ECO 3 on the four-flow derivative
+# derive.py : sources of revision B of the derivative
 # ------------------------------------------------------------------------------
 #
-# python3 eco3/derive.py DERIVATIVE_SOURCES OUT_FOLDER > OUT_FOLDER/design.json
+# python3 pdv4b/derive.py DERIVATIVE_SOURCES OUT_FOLDER > OUT_FOLDER/design.json
 #
-# ECO 3 adds DONE to the derivative inkster_pdv4 (release 3.0). The
-# derivative's sources, as pdv4/derive.py builds them, stay as they are; the
-# ECO's patches of the RTL, the model and the bench are applied here to a copy,
-# which is synthesized for the ECO's equivalence check and whose bench is the
-# ECO's sign-off bench.
+# Revision B is the derivative inkster_pdv4 with DONE and REVISION 3. The
+# patches here add them to a copy of the derivative's sources, as
+# pdv4/derive.py builds them.
 
 import json
 import pathlib
@@ -47,7 +45,7 @@ design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["model"] = moved(design["model"])
 
-# The ECO's own run follows a run of the derivative's list, since sign-off
+# The DONE run follows a run of the derivative's list, since sign-off
 # allows 12 bench runs and the derivative has 12.
 CHAINED = [
     ("+test=reset_domains", "+then=done"),
