@@ -78,7 +78,8 @@ PDV4B_SIGNOFF_STEPS := pdv4b-gds $(addprefix pdv4b-,$(PDV4B_CHECKS)) pdv4b-spare
 pdv4b-defs-equal:
 	sha256sum --check runs/pdv4b_defs.sha256
 
-# Synthesis, placement and early sign-off of revision B
-PDV4B_CI_STEPS := pdv4b-synth pdv4b-place pdv4b-early
+# Sign-off's lock, design, bench, coverage and mutants of revision B's
+# sources, and its synthesis, placement and early sign-off
+PDV4B_CI_STEPS := pdv4b-bench pdv4b-synth pdv4b-place pdv4b-early
 
 include pdv4b/checks.mk

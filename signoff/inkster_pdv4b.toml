@@ -6,7 +6,7 @@
 # patches) laid out as a second base layout of inkster_pdv4 (plan, section 17).
 include = "signoff/inkster_pdv4b.limits.toml"
 name    = "inkster_pdv4b"
-design  = "build/eco3/src/design.json"
+design  = "build/pdv4b/src/design.json"
 
 # axi_clk is core_clk divided by two ahead of the block, with rising edges
 # aligned, and the two are timed together.
