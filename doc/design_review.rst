@@ -606,7 +606,8 @@ the derivative's design description.
      - serious
      - Specification 13.4 says that the next release is taken once the buffer
        has read the earlier frame's last word, and leaves the order free for
-       a head that becomes eligible within the last 8 cycles of that frame.
+       a head that becomes eligible while 8 or fewer words of that frame
+       remain to be accepted on tx.
      - bench run release_order (heads eligible during a frame held on tx by
        tready, equal targets, carries of the core time)
    * - D4-2
@@ -811,9 +812,10 @@ The findings are given in the following table.
        the specification said a pattern does not read it; the untestable
        faults were not counted.
      - minor
-     - Section 13.6 says a pattern that selects a FLOW_MODE read must mask
-       bit 8's cell; the test protocol gives the new flip-flops' state in
-       shift and capture and the faults that the chains cannot reach.
+     - Section 13.6 says that in release 3.1 a pattern that selects a
+       FLOW_MODE read must mask bit 8's cell; the test protocol gives the new
+       flip-flops' state in shift and capture and the faults that the chains
+       cannot reach.
      - scan shift simulation and the four-state check on the ECO's netlist
    * - E3-7
      - DONE was missing from the core reset's list, and "cleared by the core

@@ -152,8 +152,8 @@ both fast clocks must run in test mode.
 Every stream carries one 32-bit word per core_clk cycle. Byte 4w+i of a frame
 is carried on tdata[8i+7:8i] of word w, so the first byte of the frame is
 tdata[7:0] of the first word. tkeep is all ones on every word but the last,
-where it is contiguous from bit 0. tlast marks the last word. Frames include
-their 4-byte FCS. The length of a frame in bytes is
+where it has 1 to 4 ones, contiguous from bit 0. tlast marks the last word.
+Frames include their 4-byte FCS. The length of a frame in bytes is
 
    L = 4 (words - 1) + number of ones in tkeep of the last word.
 
@@ -161,20 +161,22 @@ their 4-byte FCS. The length of a frame in bytes is
 -----------
 
 The receive ports never apply backpressure. rx tready is high whenever the core
-domain is out of reset and low while it is in reset (section 11). The MAC must
-leave at least 4 cycles with tvalid low between frames, and may set tuser on
-any word of a frame to mark it as received with an error. The received FCS is
-not checked, so a MAC must report FCS errors with tuser. Other tkeep patterns
-and shorter gaps are not supported.
+domain is out of reset and low while it is in reset (section 11). tvalid stays
+high from the first word of a frame to its last. The MAC must leave at least 4
+cycles with tvalid low between frames, and may set tuser on any word of a
+frame to mark it as received with an error. The received FCS is not checked,
+so a MAC must report FCS errors with tuser. Other tkeep patterns and shorter
+gaps are not supported.
 
 3.3 Transmit
 ------------
 
 A frame is sent as one burst of consecutive words while tx tready is high. tx
 tvalid can fall inside a frame only after a cycle in which tready was low, so
-the block inserts no gaps of its own within a frame. tuser is always 0. tkeep
-is all ones on every word but the last, where it equals the received tkeep.
-Bytes with tkeep low carry no defined value.
+the block inserts no gaps of its own within a frame. The stream ports follow
+AMBA AXI4-Stream, so a presented word stays, unchanged, until it is accepted.
+tuser is always 0. tkeep is all ones on every word but the last, where it
+equals the received tkeep. Bytes with tkeep low carry no defined value.
 
 Two frames that are ready to leave on the same port are separated by at most 4
 cycles with tvalid low (section 5.3).
@@ -200,7 +202,9 @@ Order   Condition                                      Outcome             Count
 ======  =============================================  ==================  ==============================
 
 RX_FRAMES counts a frame when it is committed (section 5.2). TX_FRAMES counts
-it when its last word is accepted on tx.
+it when its last word is accepted on tx. RX_DROP_FULL counts a frame within 8
+cycles of its first word, and RX_DROP_OVERSIZE and RX_DROP_ERROR within 8
+cycles of the word that decided the drop.
 
 4.2 Parsing
 -----------
@@ -384,7 +388,10 @@ LATENCY.
 A frame that becomes eligible while another frame is being sent on its port
 follows it. If it became eligible at least 9 cycles before the other frame's
 last word was accepted, its first word is presented no more than 5 cycles after
-that last word, which leaves at most 4 idle cycles between the frames.
+that last word, which leaves at most 4 idle cycles between the frames. In
+every case its first word is presented no earlier than 9 cycles after it
+became eligible, and no later than 9 cycles after that or 5 cycles after the
+last word of the frame sent before it is accepted, whichever is later.
 
 5.4 Delay and correction accuracy
 ---------------------------------
@@ -406,7 +413,9 @@ correction             (new CF - received CF - (A << 16)) / 2^16 - (tx     withi
 The delay is measured from the last word in, so that store and forward sets no
 floor. The correction covers the residence from first word to first word. Both
 errors come from the 10 ns quantization of the tick count, and the applied
-delay also from the 12.8 ns release grid.
+delay also from the 12.8 ns release grid. These figures hold while ts_clk
+runs, and a stop of ts_clk during a frame's residence can make the errors
+larger.
 
 6. Delay generator
 ==================
@@ -500,7 +509,9 @@ other        TB_CYCLE_INCR                   set
 The first step after a core reset only sets the reference, and the bit is not
 set. Until the first step is known (three cycles after the reset ends), now
 advances by TB_CYCLE_INCR each cycle, so that stamps taken from the first
-cycle out of reset advance with time. A stopped ts_clk gives a step of 0, and a ts reset
+cycle out of reset advance with time. Which tick count becomes the reference
+is free within two ticks, so after a core reset now is known only to within
+two TB_TICK_INCR. A stopped ts_clk gives a step of 0, and a ts reset
 restarts the tick counter at 0. In both cases the time base runs on
 TB_CYCLE_INCR and frames keep flowing.
 
@@ -540,11 +551,12 @@ be below 10^9.
 The registers are 32 bits wide at word addresses in a 16-bit byte address
 space. Address bits 1:0 are ignored. awready, wready and arready are each high
 while the slave is out of reset and that channel holds no request. The slave
-serves one transaction at a time. A write is served once both its address and
-its data have been taken, and a complete write is served before a read that
-waits with it. An address without data blocks no read. bvalid and rvalid stay
-high until bready or rready, and the channels take the next request only after
-that.
+serves one transaction at a time. A transaction holds the slave until its
+response handshake, so bvalid and rvalid are never high together. A write is
+served once both its address and its data have been taken, and a complete
+write is served before a read that waits with it. An address without data
+blocks no read. bvalid and rvalid stay high until bready or rready, and the
+channels take the next request only after that.
 
 Registers ignore wstrb and take the whole word. For profile entries wstrb is
 the byte mask. Every response comes within 72 axi_clk cycles of the cycle in
@@ -602,16 +614,16 @@ all other          unmapped            none       DECERR
 A direction block is divided as in the following table, by offset from 0x1000
 or 0x2000.
 
-=================  ==================  ==========================
+=================  ==================  ===============================================
 Offset             Unit                Reserved words
-=================  ==================  ==========================
+=================  ==================  ===============================================
 0x000 - 0x0FF      parser              read 0, writes ignored
 0x100 - 0x1FF      delay generator     read 0, writes ignored
 0x200 - 0x2FF      buffer              read 0, writes ignored
 0x300 - 0x3FF      rewriter            read 0, writes ignored
-0x400 - 0x7FF      unmapped            DECERR
+0x400 - 0x7FF      unmapped            DECERR, also while the core domain is in reset
 0x800 - 0xFFF      profile entries     none
-=================  ==================  ==========================
+=================  ==================  ===============================================
 
 9.2 Access types
 ----------------
@@ -683,7 +695,9 @@ Offset  Name              Bits   Type   Reset       Content
 0x24    TOD_SNAP_FRAC     15:0   RO     0           snapshot fraction
 ======  ================  =====  =====  ==========  =====================================
 
-A new TOD_INCR is in use from the second ts_clk cycle after the write.
+A new TOD_INCR is in use from the second ts_clk edge after the edge at which
+the register takes the written value, which lies between the write's handshake
+and its response.
 
 9.5 Time base registers
 -----------------------
@@ -894,10 +908,11 @@ sets DISCONTINUITY. Frames keep flowing. tref_pps and tref_load are ignored
 during the reset.
 
 An axi reset holds awready, wready and arready low and drops bvalid and rvalid.
-A transaction cut by it gets no response. A write cut by it takes effect whole
-or not at all. The first transaction after the reset completes with its own
-result, and it may wait until a register bus access cut by the reset has
-finished.
+awready, wready and arready rise just after the third axi_clk rising edge that
+follows the rise of axi_rst_n. A transaction cut by the reset gets no
+response. A write cut by it takes effect whole or not at all. The first
+transaction after the reset completes with its own result, and it may wait
+until a register bus access cut by the reset has finished.
 
 A reset never creates or corrupts a transfer between domains. A ToD or register
 access that a reset cuts is performed whole or not at all.
@@ -1162,9 +1177,9 @@ together when they reach their targets in one cycle, or when they reach them
 while the port is still busy with an earlier frame, which a low tx tready can
 prolong. The next release is taken once the buffer has read the earlier
 frame's last word, which can be up to 8 words before that word leaves tx. For
-a head that becomes eligible within the last 8 cycles of the earlier frame on
-tx, the order is free: it may be released in that round or wait for the next
-one. The following table gives examples.
+a head that becomes eligible while 8 or fewer words of the earlier frame
+remain to be accepted on tx, the order is free: it may be released in that
+round or wait for the next one. The following table gives examples.
 
 .. list-table::
    :header-rows: 1
@@ -1290,8 +1305,10 @@ draw waits for it and returns 1.
 The core reset clears DONE (section 11.1), and the ts and axi resets do not.
 DONE clears at the first core_clk edge of the reset, which the ports cannot
 see, since every access to a direction gets SLVERR during the reset (section
-11.2). Its register is not on a scan chain (section 12.2), so a test pattern
-cannot load it. In capture its value is unknown to the test, and a pattern
-that selects a read of FLOW_MODE of flows 1 to 3 takes it into the scan cell
-of read data bit 8, which the pattern must then mask. The core reset at the end
-of test mode (section 12.3) clears it.
+11.2). In release 3.1 its register is not on a scan chain (section 12.2), so
+a test pattern cannot load it. In capture its value is then unknown to the
+test, and a pattern that selects a read of FLOW_MODE of flows 1 to 3 takes it
+into the scan cell of read data bit 8, which the pattern must then mask. In
+release 4.0 its register is on the chains and is loaded like any other
+register, and no mask is needed (Inkster-PDV test protocol, section 9). In
+both releases the core reset at the end of test mode (section 12.3) clears it.

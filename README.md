@@ -585,17 +585,20 @@ commit 4e9650e; their rebuilds are given in the release notes.
   what ECO 3 needed (plan, section 16.6).
 - The derivative's bench cannot reach the wrap of the core time value at
   2^64 units; its release-order runs use carries at 2^32, 2^48 and 2^49. The
-  order for a head that becomes eligible in the last 8 cycles of an earlier
-  frame is left free by the specification and not checked.
+  order for a head that becomes eligible while 8 or fewer words of an earlier
+  frame remain to be accepted on tx is left free by the specification and not
+  checked.
 - ECO 3's gates, spares and pins are named in `flow/eco3.tcl` by run 39's
   instance and net names, found in its netlist by `scripts/eco_terms.py`;
   the script stops if a pin is not on the net it names, and the equivalence
   of the ECO's netlist with the patched RTL's is what proves the change.
-- The six DONE flip-flops are spare flip-flops: not on a scan chain, with no
-  reset pin. DONE's reset value comes through its data from MODE bit 1, the
-  core reset clearing MODE; a capture pattern that reads FLOW_MODE of flows 1
-  to 3 must mask read data bit 8, and the faults between the flow registers
-  and DONE cannot be seen through the chains (test protocol, section 8).
+- In release 3.1 the six DONE flip-flops are spare flip-flops: not on a scan
+  chain, with no reset pin. DONE's reset value comes through its data from
+  MODE bit 1, the core reset clearing MODE; a capture pattern that reads
+  FLOW_MODE of flows 1 to 3 must mask read data bit 8, and the faults between
+  the flow registers and DONE cannot be seen through the chains (test
+  protocol, section 8). In release 4.0 they are on the chains and no mask is
+  needed (test protocol, section 9).
 - The derivative's placer spreads each table entry's registers over the whole
   table, so each gate's subtree reaches over the table, and a gated register
   has six cells after the clock mux where an ungated one has five (revision B
