@@ -81,25 +81,23 @@ pdv4b-spare-terms: pdv4b/terms.py scripts/eco_terms.py scripts/spare_terms.tcl
 	         || tail -n 20 $(PDV4B)/spare_terms/spare_terms.log; exit 1; }
 	grep '^spare-terms: PASS' $(PDV4B)/spare_terms/spare_terms.rpt
 
-# The check must fail on a copy of the layout whose group at BA flow 2's
-# commit stands at the die's corner, far beyond the 50 um reach of the weak
-# kinds. The term search reads the layout's own netlist, as above.
-MOVED_GROUP := spare_logic_ba_flow2_commit
-
+# The check must fail on a copy of the layout whose nor2_1 spares all stand
+# at the die's corner, far beyond their 50 um reach. The term search reads
+# the layout's own netlist, as above.
 pdv4b-spare-terms-fails: pdv4b/terms.py scripts/eco_terms.py scripts/spare_terms.tcl
 	$(call spare_layout,$(PDV4B_DEF))
 	$(call spare_layout,$(PDV4B_NETLIST))
 	$(call spare_terms_search,$(PDV4B_NETLIST),$(PDV4B)/spare_terms/fails)
-	sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/^( *- $(MOVED_GROUP)_\S+ \S+ .*\+ (PLACED|FIXED) \( )[0-9]+ [0-9]+ /\110000 10000 /' \
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/^( *- spare_\S+ sky130_fd_sc_hd__nor2_1 .*\+ (PLACED|FIXED) \( )[0-9]+ [0-9]+ /\110000 10000 /' \
 	    $(PDV4B_DEF) > $(PDV4B)/spare_terms/fails/moved.def
-	test $$(diff $(PDV4B_DEF) $(PDV4B)/spare_terms/fails/moved.def | grep -c '^> .*$(MOVED_GROUP)_') -ge 7
+	test $$(diff $(PDV4B_DEF) $(PDV4B)/spare_terms/fails/moved.def | grep -c '^> .*sky130_fd_sc_hd__nor2_1') -ge 50
 	if $(call spare_terms_run,$(PDV4B)/spare_terms/fails/moved.def,$(PDV4B)/spare_terms/fails); then \
-	    echo "pdv4b-spare-terms-fails: the check passed a layout with BA flow 2's commit group moved away"; exit 1; fi
+	    echo "pdv4b-spare-terms-fails: the check passed a layout with every nor2_1 spare moved away"; exit 1; fi
 	grep -q '^spare-terms: FAIL distances over the reach [1-9][0-9]*, drivers not in the layout 0,' \
 	    $(PDV4B)/spare_terms/fails/spare_terms.rpt
-	grep -E '^  ba flow 2 commit: \S+ [0-9.]+ um from its nearest driver \(net \S+\), over the reach of [0-9]+ um' \
+	grep -E '^  ba flow 2 commit: nor2_1 [0-9.]+ um from its nearest driver \(net \S+\), over the reach of 50 um' \
 	    $(PDV4B)/spare_terms/fails/spare_terms.rpt
-	echo "pdv4b-spare-terms-fails: the check failed on the layout with the group moved away, as it must"
+	echo "pdv4b-spare-terms-fails: the check failed on the layout with the nor2_1 spares moved away, as it must"
 
 # ==============================================================================
 # Routing room at the spares
