@@ -183,8 +183,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 	FLOW_DB=$(BUILD)/cts/cts.odb FLOW_SDC="$(SDC_FILES)" FLOW_OUT=$(@D) FLOW_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) \
 	    $(call layout,flow/route.tcl,$(@D)/route.log)
 
-# Last slew repair on the routed database, for a level whose final stage
-# starts from it (FINAL_FROM)
+# Last slew repair on the routed database, from which the final stage starts
 REPAIR_SCRIPTS := flow/settings $(FLOW_BLOCK_SETTINGS) flow/setup.tcl flow/corners.tcl flow/legalize.tcl flow/summary.tcl \
                   flow/repair_eco.tcl
 
@@ -199,7 +198,7 @@ $(BUILD)/repair/repair.odb: $(BUILD)/repair/inputs.sha256
 # Fill, final database, netlist and parasitics
 final: $(BUILD)/final/$(DESIGN).def
 
-FINAL_FROM ?= $(BUILD)/route/route.odb
+FINAL_FROM ?= $(BUILD)/repair/repair.odb
 FINAL_SCRIPTS := flow/settings $(FLOW_BLOCK_SETTINGS) flow/setup.tcl flow/corners.tcl flow/summary.tcl flow/finish.tcl flow/extract.tcl
 
 $(BUILD)/final/inputs.sha256: FORCE $(FINAL_FROM)

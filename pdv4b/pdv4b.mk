@@ -30,14 +30,12 @@ PDV4B_TERMS := $(PDV4B_FLOW)/synth/term_groups.tcl
 PDV4B_MAKE = $(MAKE) --no-print-directory THREADS=$(PDV4B_THREADS) DESIGN=$(PDV4_DESIGN) BUILD=$(PDV4B_FLOW) CHECKS=$(PDV4B) \
              SIGNOFF_CONFIG=signoff/inkster_pdv4b.toml DESIGN_JSON=$(PDV4B_SRC)/design.json \
              FLOW_BLOCK_SETTINGS=pdv4b/settings SOURCE_DIR=$(PDV4B_SRC) PLACE_INPUTS=$(PDV4B_TERMS) \
-             FINAL_FROM=$(PDV4B_FLOW)/repair/repair.odb PICTURE_MARKS='$(PDV4B_PICTURE_MARKS)'
+             PICTURE_MARKS='$(PDV4B_PICTURE_MARKS)'
 
 # The picture marks the clock gates with their buffers and leaves, and the
 # spares
 PDV4B_PICTURE_MARKS := ^\s*- \S+ sky130_fd_sc_hd__sdlclkp|^\s*- spare_|^\s*- core_gate_
 
-# The final stage starts from a last slew repair on the routed database
-# (plan, section 17.3)
 
 # Spare groups by the drivers of each flow's commit and last position, found
 # in the synthesized netlist before placement (plan, section 17.4)
