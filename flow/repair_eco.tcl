@@ -12,14 +12,18 @@ set out $::env(FLOW_OUT)
 # Violations on extracted wires
 # ==============================================================================
 
-# Pins over the slew limit at the slow corner, read on the layout's own
-# extraction with the kit's rules
+# Pins within the repair margin of the slew limit at the slow corner, read on
+# the layout's own extraction with the kit's rules. The margin counts here as
+# well as in the repair, because sign-off's extraction read a port's driver
+# 0.524 ns where this one read it under 0.5 ns.
 proc slew_violators {} {
     define_process_corner -ext_model_index 0 $::slow_corner
     extract_parasitics -ext_model_file [dict get $::extraction_rules $::slow_corner] -for_timing
+    set_max_transition [expr {$::design_slew_limit * (1.0 - $::repair_eco_slew_margin / 100.0)}] [current_design]
     with_output_to_variable text {
         report_check_types -max_slew -violators
     }
+    set_max_transition $::design_slew_limit [current_design]
     set pins {}
     foreach line [split $text \n] {
         if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]
@@ -45,7 +49,7 @@ foreach inst [$block getInsts] {
 set rounds 0
 while {$rounds < $repair_eco_rounds} {
     set violators [slew_violators]
-    puts "repair_eco: round $rounds, [llength $violators] pins over the slew limit at $slow_corner: [lrange $violators 0 9]"
+    puts "repair_eco: round $rounds, [llength $violators] pins within the margin of the slew limit at $slow_corner: [lrange $violators 0 9]"
     if {![llength $violators]} {
         break
     }
@@ -112,7 +116,7 @@ while {$rounds < $repair_eco_rounds} {
     incr rounds
 }
 set violators [slew_violators]
-puts "repair_eco: [llength $violators] pins over the slew limit at $slow_corner after $rounds rounds"
+puts "repair_eco: [llength $violators] pins within the margin of the slew limit at $slow_corner after $rounds rounds"
 check_antennas -report_file $out/antenna.rpt
 
 save_stage repair
