@@ -42,6 +42,28 @@ estimate_parasitics -placement
 # Every switching port gets a buffer; scan_en gets a tree within the fanout
 # limit, like every other net.
 buffer_ports -inputs -outputs
+
+# A port that a tie cell holds gets no port buffer, and the x1 buffer left on
+# it by synthesis read 0.524 ns of slew at ss into the port load (a_tx_tuser),
+# which repair does not see on a constant net: it takes the port buffers' size.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$inst getMaster] getName] ne $small_port_driver} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        foreach source [$input getITerms] {
+            if {[[[$source getInst] getMaster] getName] eq $tie_master} {
+                $inst swapMaster [[ord::get_db] findMaster $constant_port_buffer]
+                puts "place: [$inst getName] on port [$bterm getName] held by a tie cell, now $constant_port_buffer"
+            }
+        }
+    }
+}
 set_max_fanout $max_fanout [current_design]
 repair_design
 
