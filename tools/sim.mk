@@ -161,28 +161,37 @@ TIMED_DIR     := $(CHECKS)/controller_timed
 # change keeps its value and the check report lists it. SDF values are
 # rounded to the picosecond: truncated, a port wire of 0.4 ps at ff was left
 # out of the annotation. -sdf_port_wires times the wires to the block's ports.
-# $(1) corner folder, $(2) SDF, $(3) run folder, $(4) plusargs
-define simulate_timed
+# $(1) corner folder, $(2) SDF, $(3) run folder, $(4) plusargs, $(5) testbench
+# top, whose instance dut is the block, $(6) testbench sources, $(7) time
+# limit in seconds
+define simulate_timed_bench
 	rm -rf $(3)
 	mkdir -p $(3)
 	status=0; start=$$SECONDS; \
-	timeout $(SIM_TIMEOUT) poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top controller_timed_tb \
+	timeout $(7) poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top $(5) \
 	    -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(1)/$(DESIGN).v \
-	    +incdir+$(1) $(SOURCE_DIR)/tests/controller/controller_timed_tb.sv $(4) \
-	    -sdf_port_wires --sdf-round-to-precision -sdf max:controller_timed_tb.dut=$(2) \
+	    +incdir+$(1) $(6) $(4) \
+	    -sdf_port_wires --sdf-round-to-precision -sdf max:$(5).dut=$(2) \
 	    -tchk_report $(3)/timing_checks.rpt > $(3)/sim.log 2> $(3)/sim.err || status=$$?; \
 	echo $$status > $(3)/status; \
 	echo "compile and run: $$((SECONDS - start)) s" | tee $(3)/elapsed
 endef
 
+# The clock controllers' bench. $(1) corner folder, $(2) SDF, $(3) run
+# folder, $(4) plusargs
+simulate_timed = $(call simulate_timed_bench,$(1),$(2),$(3),$(4),controller_timed_tb,$(SOURCE_DIR)/tests/controller/controller_timed_tb.sv,$(SIM_TIMEOUT))
+
 # A failed guard puts its own line at the head of the verdict and keeps the
-# testbench's below it. $(1) run folder, $(2) message
-guard_failed = { echo "FAIL controller timed: $(2)"; cat $(1)/verdict; } > $(1)/verdict.new; \
+# testbench's below it. $(1) run folder, $(2) message, $(3) name of the check
+guard_failed_for = { echo "FAIL $(3): $(2)"; cat $(1)/verdict; } > $(1)/verdict.new; \
 	mv $(1)/verdict.new $(1)/verdict; echo 1 > $(1)/status; head -n 1 $(1)/verdict
 
+# $(1) run folder, $(2) message
+guard_failed = $(call guard_failed_for,$(1),$(2),controller timed)
+
 # Every cell, path, wire and check of the SDF must be annotated, as the
-# simulator's summary line says. $(1) run folder
-define annotated
+# simulator's summary line says. $(1) run folder, $(2) name of the check
+define annotated_for
 	@line=$$(grep '^\[sdf\]' $(1)/sim.err || true); echo "$$line" > $(1)/annotation; \
 	complete() { [[ "$$line" =~ $$1 ]] && [ "$${BASH_REMATCH[1]}" = "$${BASH_REMATCH[2]}" ]; }; \
 	if complete 'cells ([0-9]+)/([0-9]+) matched \(0 not found, 0 CELLTYPE mismatch\)' \
@@ -192,8 +201,11 @@ define annotated
 	    && [[ "$$line" =~ 'skipped constructs 0;' && "$$line" =~ 'parse errors 0;' ]]; then \
 	    echo "SDF annotated in full: $$(grep -oE '(cells [0-9/]+|IOPATH [0-9]+|INTERCONNECT/PORT [0-9]+|TIMINGCHECK [0-9]+) ' \
 	        $(1)/annotation | head -4 | paste -sd ' ')"; \
-	else $(call guard_failed,$(1),SDF not annotated in full: $${line:-no annotation line}); fi
+	else $(call guard_failed_for,$(1),SDF not annotated in full: $${line:-no annotation line},$(2)); fi
 endef
+
+# The clock controllers' check. $(1) run folder
+annotated = $(call annotated_for,$(1),controller timed)
 
 # Every timing check must have a known cause, or it fails the run. A check at
 # the controllers' own cells fails the run, except at the first stage of the
