@@ -56,6 +56,7 @@ include tools/sim.mk
 include pdv4/pdv4.mk
 include pdv4b/pdv4b.mk
 include tests/wrap/wrap.mk
+include tests/reset_cut/reset_cut.mk
 
 # Routed delays and clock leaves of one corner, from a copy of the routed
 # layout, for the clock controller simulation with delays
@@ -595,7 +596,7 @@ SIGNOFF_STEPS := handoff signoff-full clock-report clock-budget clock-report-fai
                  scan-shift-final scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-final controller-sim-fails \
                  controller-sim-timed controller-sim-timed-fails proof proof-fails check-floorplan-final gray-skew-final \
                  handoff-sdc-compare handoff-sdc-compare-corners lef-compare lef-compare-fails wrap-sim wrap-sim-fails wrap-sim-final \
-                 gate-timing gate-timing-fails block-defs-equal spare-reach-release
+                 gate-timing gate-timing-fails reset-cut reset-cut-fails block-defs-equal spare-reach-release
 
 # The block and revision B run side by side, each chain's steps in turn,
 # once revision B's sources are built
@@ -825,4 +826,5 @@ ci:
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence \
 	    $(BUILD)/check $(BUILD)/picture $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/clocks \
-	    $(BUILD)/clocks_fails $(BUILD)/handoff $(CHECKS)/scan $(CHECKS)/xcheck $(CHECKS)/controller $(CHECKS)/controller_timed $(CHECKS)/proof
+	    $(BUILD)/clocks_fails $(BUILD)/handoff $(CHECKS)/scan $(CHECKS)/xcheck $(CHECKS)/controller $(CHECKS)/controller_timed $(CHECKS)/proof \
+	    $(CHECKS)/reset_cut

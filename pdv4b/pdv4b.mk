@@ -36,7 +36,6 @@ PDV4B_MAKE = $(MAKE) --no-print-directory THREADS=$(PDV4B_THREADS) DESIGN=$(PDV4
 # spares
 PDV4B_PICTURE_MARKS := ^\s*- \S+ sky130_fd_sc_hd__sdlclkp|^\s*- spare_|^\s*- core_gate_
 
-
 # Spare groups by the drivers of each flow's commit and last position, found
 # in the synthesized netlist before placement (plan, section 17.4)
 $(PDV4B_FLOW)/synth/term_groups.sha256: FORCE $(PDV4B_FLOW)/synth/$(PDV4_DESIGN).v
@@ -66,7 +65,7 @@ PDV4B_THREADS := 8
 PDV4B_CHECKS := handoff signoff-full clock-report clock-budget sram-timing scan-shift-final xcheck controller-sim \
                 controller-sim-final controller-sim-timed proof check-floorplan-final check-floorplan-subtree-fails \
                 gray-skew-final gate-timing handoff-sdc-compare handoff-sdc-compare-corners wrap-sim wrap-sim-final \
-                spare-reach clock-power-levels
+                spare-reach clock-power-levels reset-cut
 PDV4B_SIGNOFF_STEPS := pdv4b-gds $(addprefix pdv4b-,$(PDV4B_CHECKS)) pdv4b-spare-change pdv4b-spare-change-fails \
                        pdv4b-spare-terms pdv4b-spare-terms-fails pdv4b-spare-room pdv4b-defs-equal
 
