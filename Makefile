@@ -51,6 +51,15 @@ CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 SRAM_LEF  := $(BUILD)/views/$(SRAM).lef
 SRAM_LIB  := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 
+# The block's bench reads a copy of the sources under build/src, whose model
+# and testbench take the patches of sequence-once mode in eco/, since the
+# checkout keeps them as release 2.0 has them. The copy's design description
+# is what sign-off reads, and the derivative's sources are built from it.
+BLOCK_SRC     := build/src
+BLOCK_COPIED  := rtl model tb tests
+BLOCK_PATCHES := eco/model.patch eco/tb.patch
+BLOCK_RUNS    := +test=delay:+then=once
+
 include tools/tools.mk
 include tools/sim.mk
 include pdv4/pdv4.mk
@@ -96,6 +105,21 @@ $(BUILD)/views/inputs.sha256: FORCE
 
 $(SRAM_LEF) $(SRAM_LIB) &: $(BUILD)/views/inputs.sha256
 	tclsh scripts/sram_views.tcl $(BUILD)/views
+
+# Sources of the block's bench
+.PHONY: block-source
+
+block-source: $(BLOCK_SRC)/design.json
+
+$(BLOCK_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(BLOCK_PATCHES) eco/design_copy.py design.json $(shell find $(BLOCK_COPIED) -type f | sort),$(BLOCK_RUNS))
+
+$(BLOCK_SRC)/design.json: $(BLOCK_SRC)/inputs.sha256
+	rm -rf $(addprefix $(BLOCK_SRC)/,$(BLOCK_COPIED))
+	cp -r $(BLOCK_COPIED) $(BLOCK_SRC)/
+	for patch in $(BLOCK_PATCHES); do patch -s -p1 -F0 -d $(BLOCK_SRC) --no-backup-if-mismatch < $$patch; done
+	python3 eco/design_copy.py design.json $(BLOCK_SRC) $(BLOCK_RUNS) > $@.new
+	mv $@.new $@
 
 # Synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -341,7 +365,7 @@ clock-report-fails: $(BUILD)/final/$(DESIGN).def
 	grep "clock pin slew" $(BUILD)/clocks_fails/pin_slew.rpt
 
 # Sign-off of the routed layout, timing, electrical and layout groups
-signoff-layout: $(BUILD)/final/$(DESIGN).def
+signoff-layout: $(BUILD)/final/$(DESIGN).def $(BLOCK_SRC)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,placement,routing,antenna,grid,macros \
 	    --out $(CHECKS)/signoff/layout -j $(THREADS)
 
@@ -453,12 +477,12 @@ handoff-sdc-compare-corners:
 # Full sign-off of the routed block: every check, every mode, every corner.
 # Its main figures must lie within 2% of runs/signoff.csv; after a change that
 # moves them, make signoff-record writes them anew, to be committed.
-signoff-full: $(BUILD)/final/$(DESIGN).gds
+signoff-full: $(BUILD)/final/$(DESIGN).gds $(BLOCK_SRC)/design.json
 	mkdir -p $(CHECKS)/signoff
 	signoff run $(SIGNOFF_CONFIG) --out $(CHECKS)/signoff/full -j $(THREADS) > $(CHECKS)/signoff/full.log 2>&1; \
 	    status=$$?; tail -n 40 $(CHECKS)/signoff/full.log; exit $$status
 
-signoff-record: $(BUILD)/final/$(DESIGN).gds
+signoff-record: $(BUILD)/final/$(DESIGN).gds $(BLOCK_SRC)/design.json
 	mkdir -p $(CHECKS)/signoff
 	signoff run $(SIGNOFF_CONFIG) --record --out $(CHECKS)/signoff/full -j $(THREADS) > $(CHECKS)/signoff/full.log 2>&1; \
 	    status=$$?; tail -n 40 $(CHECKS)/signoff/full.log; exit $$status
@@ -647,7 +671,7 @@ signoff:
 	test $$failed -eq 0
 
 # Sign-off's early checks on the placed layout
-early: $(BUILD)/place/placed.odb
+early: $(BUILD)/place/placed.odb $(BLOCK_SRC)/design.json
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def
 
 # Floorplan and scan targets held against the placed layout and the settings
@@ -798,7 +822,7 @@ xcheck:
 # ==============================================================================
 
 # Sign-off on the sources alone: lock, design, testbench, coverage and mutants
-bench:
+bench: $(BLOCK_SRC)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CHECKS)/signoff/bench
 
 # Arrival spread of the Gray tick bits at their first synchronizer stages,

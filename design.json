@@ -76,7 +76,7 @@
     "plusargs": [
       "+test=workload",
       "+test=frames",
-      "+test=delay +then=once",
+      "+test=delay",
       "+test=buffer",
       "+test=registers",
       "+test=tod",

@@ -3,24 +3,22 @@
 # ------------------------------------------------------------------------------
 #
 # inkster_pdv4 is the block at FLOWS = 4. pdv4/derive.py builds its sources
-# from the checkout's, which revision B's take with DONE added (pdv4b.mk).
+# from the block's copy under build/src, and revision B's take them with DONE
+# added (pdv4b.mk).
 
 PDV4        := build/pdv4
 PDV4_SRC    := $(PDV4)/src
 PDV4_DESIGN := inkster_pdv4
 
-# Folders of the checkout that the derivative's copy takes
-PDV4_COPIED := rtl model tb tests
-
 .PHONY: pdv4-source
 
 pdv4-source: $(PDV4_SRC)/design.json
 
-$(PDV4_SRC)/inputs.sha256: FORCE
-	$(call stamp,pdv4/derive.py pdv4/tb.patch design.json $(shell find $(PDV4_COPIED) -type f | sort))
+$(PDV4_SRC)/inputs.sha256: FORCE $(BLOCK_SRC)/design.json
+	$(call stamp,pdv4/derive.py pdv4/tb.patch $(BLOCK_SRC)/design.json $(shell find $(addprefix $(BLOCK_SRC)/,$(BLOCK_COPIED)) -type f 2> /dev/null | sort))
 
 $(PDV4_SRC)/design.json: $(PDV4_SRC)/inputs.sha256
-	python3 pdv4/derive.py . $(PDV4_SRC) > $@.new
+	python3 pdv4/derive.py $(BLOCK_SRC) $(PDV4_SRC) > $@.new
 	mv $@.new $@
 
 # The floorplan check traces a register's clock back through buffers and

@@ -5,8 +5,8 @@
 # python3 pdv4b/derive.py DERIVATIVE_SOURCES OUT_FOLDER > OUT_FOLDER/design.json
 #
 # Revision B is the derivative inkster_pdv4 with DONE and REVISION 3. The
-# patches here add them to a copy of the derivative's sources, as
-# pdv4/derive.py builds them.
+# RTL patch here and the model and testbench patches in eco3/ add them to a
+# copy of the derivative's sources, as pdv4/derive.py builds them.
 
 import json
 import pathlib
@@ -16,17 +16,14 @@ import sys
 
 source, out = (pathlib.Path(argument) for argument in sys.argv[1:3])
 FOLDERS = ["rtl", "model", "tb", "tests"]
-PATCHES = ["rtl.patch", "model.patch", "tb.patch"]
+here = pathlib.Path(__file__).parent
+PATCHES = [here / "rtl.patch", here.parent / "eco3" / "model.patch", here.parent / "eco3" / "tb.patch"]
 
 for folder in FOLDERS:
     shutil.rmtree(out / folder, ignore_errors=True)
     shutil.copytree(source / folder, out / folder)
 
-here = pathlib.Path(__file__).parent
-for name in PATCHES:
-    patch = here / name
-    if not patch.exists():
-        continue
+for patch in PATCHES:
     applied = subprocess.run(["patch", "-s", "-p1", "-F0", "--no-backup-if-mismatch", "-d", str(out),
                               "-i", str(patch.resolve())])
     if applied.returncode != 0:

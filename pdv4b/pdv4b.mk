@@ -4,7 +4,8 @@
 #
 # Revision B is the derivative with DONE and REVISION 3, laid out in an
 # outline of its own (plan, section 17). Its sources are the derivative's
-# with the patches in pdv4b/, which pdv4b/derive.py applies to a copy under
+# with the patches of DONE (pdv4b/rtl.patch, eco3/model.patch and
+# eco3/tb.patch), which pdv4b/derive.py applies to a copy under
 # build/pdv4b/src. Every stage and check of the block runs on it in a make of
 # its own, with its folders, its sign-off configuration and its settings in
 # pdv4b/settings.
@@ -12,14 +13,14 @@
 PDV4B         := build/pdv4b
 PDV4B_FLOW    := $(PDV4B)/flow
 PDV4B_SRC     := $(PDV4B)/src
-PDV4B_PATCHES := $(sort $(wildcard pdv4b/*.patch))
+PDV4B_PATCHES := pdv4b/rtl.patch eco3/model.patch eco3/tb.patch
 
 .PHONY: pdv4b-source
 
 pdv4b-source: $(PDV4B_SRC)/design.json
 
 $(PDV4B_SRC)/inputs.sha256: FORCE $(PDV4_SRC)/design.json
-	$(call stamp,$(PDV4B_PATCHES) pdv4b/derive.py $(PDV4_SRC)/design.json $(shell find $(addprefix $(PDV4_SRC)/,$(PDV4_COPIED)) -type f | sort))
+	$(call stamp,$(PDV4B_PATCHES) pdv4b/derive.py $(PDV4_SRC)/design.json $(shell find $(addprefix $(PDV4_SRC)/,$(BLOCK_COPIED)) -type f 2> /dev/null | sort))
 
 $(PDV4B_SRC)/design.json: $(PDV4B_SRC)/inputs.sha256
 	python3 pdv4b/derive.py $(PDV4_SRC) $(PDV4B_SRC) > $@.new

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 include = "signoff/inkster_pdv.limits.toml"
-design  = "design.json"
+design  = "build/src/design.json"
 
 # axi_clk is core_clk divided by two ahead of the block, with rising edges
 # aligned, and the two are timed together.
