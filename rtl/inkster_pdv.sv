@@ -238,17 +238,18 @@ module inkster_pdv #(
   );
 
   pdv_timebase u_timebase (
-    .clk       (clk_core),
-    .rst_n     (rst_core_n),
-    .tick_gray (tick_gray),
-    .now       (now),
-    .increment (increment),
-    .rb_valid  (rb_valid),
-    .rb_write  (rb_write),
-    .rb_addr   (rb_addr[15:2]),
-    .rb_wdata  (rb_wdata),
-    .rb_ack    (tb_ack),
-    .rb_rdata  (tb_rdata)
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .rst_sync_n (rst_core_sync_n),
+    .tick_gray  (tick_gray),
+    .now        (now),
+    .increment  (increment),
+    .rb_valid   (rb_valid),
+    .rb_write   (rb_write),
+    .rb_addr    (rb_addr[15:2]),
+    .rb_wdata   (rb_wdata),
+    .rb_ack     (tb_ack),
+    .rb_rdata   (tb_rdata)
   );
 
   // --------------------------------------------------------------------------
@@ -272,10 +273,18 @@ module inkster_pdv #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       dir_valid <= 1'b0;
+    end else begin
+      dir_valid <= rb_valid;
+    end
+  end
+
+  // The response feeds the bridge's completion and read data, which load for
+  // the AXI side, so it resets only on an edge.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
       dir_ack   <= 1'b0;
       dir_rdata <= 32'd0;
     end else begin
-      dir_valid <= rb_valid;
       dir_ack   <= ab_ack | ba_ack;
       dir_rdata <= ab_rdata | ba_rdata;
     end

@@ -158,8 +158,10 @@ module pdv_buffer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The sequencer drives the SRAM port 0 inputs, so it resets only on an
+  // edge.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       writing_q       <= 1'b0;
       write_slot_q    <= 5'd0;
       write_word_q    <= 6'd0;
@@ -252,8 +254,10 @@ module pdv_buffer #(
   assign issue_last = issue_word & (word_next_q == last_word_q);
   assign busy_d     = transfer | (busy_q & ~issue_last);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The sequencer drives the SRAM port 1 inputs, so it resets only on an
+  // edge.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       busy_q        <= 1'b0;
       meta_phase_q  <= 1'b0;
       meta_next_q   <= 2'd0;
@@ -356,8 +360,10 @@ module pdv_buffer #(
   assign returned = (issue_last ? (SLOTS'(1) << read_slot_q) : '0) |
                     (frame_drop ? (SLOTS'(1) << frame_slot) : '0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // chooses the slot and bank of a frame's first word, so reset only on an
+  // edge
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       free_q <= '1;
     end else begin
       free_q <= (free_q & ~taken) | returned;

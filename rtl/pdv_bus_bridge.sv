@@ -46,8 +46,10 @@ module pdv_bus_bridge (
   // A request is raised only while the core side is idle, so an access cut
   // by an AXI reset keeps its address and data until the core side is done.
   // rst_core_sync_n comes from a core_clk flop and is read here as a timed
-  // signal that says the core domain is in reset.
-  assign raise = pending & ~request & ~core_done & ~waiting & rst_core_sync_n;
+  // signal that says the core domain is in reset. Nothing is raised once
+  // rst_axi_sync_n is low, because the registers behind raise may then hold
+  // values taken while they were clearing.
+  assign raise = pending & ~request & ~core_done & ~waiting & rst_core_sync_n & rst_axi_sync_n;
 
   // held for the core side, never reset
   always_ff @(posedge clk_axi) begin
@@ -69,23 +71,32 @@ module pdv_bus_bridge (
     end
   end
 
+  // Reset only on an edge, as it feeds raise, so that an AXI reset just
+  // before an edge raises the access whole or not at all.
+  always_ff @(posedge clk_axi) begin
+    if (!rst_axi_sync_n) begin
+      pending <= 1'b0;
+    end else if (start) begin
+      pending <= 1'b1;
+    end else if (pending && request && core_done) begin
+      pending <= 1'b0;
+    end else if (pending && !rst_core_sync_n) begin
+      pending <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk_axi or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
-      pending <= 1'b0;
-      done    <= 1'b0;
-      error   <= 1'b0;
+      done  <= 1'b0;
+      error <= 1'b0;
     end else begin
       done <= 1'b0;
-      if (start) begin
-        pending <= 1'b1;
-      end else if (pending && request && core_done) begin
-        pending <= 1'b0;
-        done    <= 1'b1;
-        error   <= core_error;
-      end else if (pending && !rst_core_sync_n) begin
-        pending <= 1'b0;
-        done    <= 1'b1;
-        error   <= 1'b1;
+      if (!start && pending && request && core_done) begin
+        done  <= 1'b1;
+        error <= core_error;
+      end else if (!start && pending && !rst_core_sync_n) begin
+        done  <= 1'b1;
+        error <= 1'b1;
       end
     end
   end
@@ -108,14 +119,19 @@ module pdv_bus_bridge (
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rb_valid <= 1'b0;
-      timer    <= 6'd0;
     end else begin
       rb_valid <= ~waiting & request & ~core_done;
-      if (waiting) begin
-        timer <= timer + 6'd1;
-      end else begin
-        timer <= 6'd0;
-      end
+    end
+  end
+
+  // feeds finish, so reset only on an edge
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      timer <= 6'd0;
+    end else if (waiting) begin
+      timer <= timer + 6'd1;
+    end else begin
+      timer <= 6'd0;
     end
   end
 
@@ -141,9 +157,11 @@ module pdv_bus_bridge (
     end
   end
 
-  // held for the AXI side, never reset
+  // Held for the AXI side, never reset. Nothing is taken once
+  // rst_core_sync_n is low, because rb_ack and rb_rdata may then hold values
+  // taken while the units were clearing.
   always_ff @(posedge clk_core) begin
-    if (waiting && rb_ack) begin
+    if (waiting && rb_ack && rst_core_sync_n) begin
       core_rdata <= rb_rdata;
     end
   end

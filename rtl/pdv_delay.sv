@@ -68,8 +68,10 @@ module pdv_delay #(
   logic        frame_slot_ok_q;
   logic [4:0]  frame_slot_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The input register decides what takes the profile port, a frame or a
+  // register access, so it resets only on an edge.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       eof_valid_q     <= 1'b0;
       eof_error_q     <= 1'b0;
       alloc_valid_q   <= 1'b0;
@@ -185,8 +187,11 @@ module pdv_delay #(
   assign register_flow_ok = (register_flow >= 3'd1) && (32'(register_flow) < FLOWS);
   assign own_write        = perform && !pending_profile_q && pending_write_q && register_flow_ok;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Resets only on an edge, as it decides a register access to the profile
+  // port: a core reset just before an edge writes the entry whole or not at
+  // all.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       pending_q <= 1'b0;
     end else if (request_own || request_profile) begin
       pending_q <= 1'b1;
@@ -209,8 +214,10 @@ module pdv_delay #(
   // Flow registers
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A frame's draw takes them onto the profile port, so they reset only on
+  // an edge.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       for (int f = 1; f < FLOWS; f++) begin
         mode_q[f]     <= 2'd0;
         order_q[f]    <= 4'd0;
@@ -547,8 +554,10 @@ module pdv_delay #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The release drives the buffer's SRAM port 1 issue, so it resets only on
+  // an edge.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       release_valid  <= 1'b0;
       release_slot   <= 5'd0;
       release_flow_q <= 3'd0;

@@ -97,6 +97,7 @@ module pdv_direction #(
   ) u_parser (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_sync_n    (rst_sync_n),
     .rx_tdata      (rx_tdata),
     .rx_tkeep      (rx_tkeep),
     .rx_tlast      (rx_tlast),
@@ -202,6 +203,7 @@ module pdv_direction #(
   ) u_rewriter (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_sync_n    (rst_sync_n),
     .increment     (increment),
     .rd_valid      (rd_valid),
     .rd_first      (rd_first),

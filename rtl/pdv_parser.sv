@@ -8,6 +8,7 @@ module pdv_parser #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
 
   // rx port
   input  logic [31:0] rx_tdata,
@@ -442,17 +443,25 @@ module pdv_parser #(
   assign frame_abort = word_taken & oversize_word;
   assign frame_end   = word_taken & ~oversize_word & word_last_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The buffer takes the word flags onto its SRAM port 0 inputs, so they
+  // reset only on an edge.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       pw_valid <= 1'b0;
       pw_first <= 1'b0;
+    end else begin
+      pw_valid <= word_taken & ~oversize_word;
+      pw_first <= word_first_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pw_last  <= 1'b0;
       pw_abort <= 1'b0;
       pm_valid <= 1'b0;
       pm_error <= 1'b0;
     end else begin
-      pw_valid <= word_taken & ~oversize_word;
-      pw_first <= word_first_q;
       pw_last  <= word_last_q;
       pw_abort <= frame_abort;
       pm_valid <= frame_end;
@@ -478,8 +487,9 @@ module pdv_parser #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // metadata for SRAM port 0, so reset only on an edge
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       pm_flow <= 3'd0;
       event_q <= 1'b0;
       patch_q <= 1'b0;

@@ -94,15 +94,23 @@ module pdv_regs #(
   assign write_finished = axil_bvalid & axil_bready;
   assign read_finished  = axil_rvalid & axil_rready;
 
+  // the readies fall at once with accepting
   always_ff @(posedge clk_axi or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
       accepting <= 1'b0;
-      aw_held   <= 1'b0;
-      w_held    <= 1'b0;
-      ar_held   <= 1'b0;
     end else begin
       accepting <= 1'b1;
+    end
+  end
 
+  // The held flags select the access that the bridges take, so they reset
+  // only on an edge, like the bridges' own registers.
+  always_ff @(posedge clk_axi) begin
+    if (!rst_axi_sync_n) begin
+      aw_held <= 1'b0;
+      w_held  <= 1'b0;
+      ar_held <= 1'b0;
+    end else begin
       if (axil_awvalid && axil_awready) begin
         aw_held <= 1'b1;
       end else if (write_finished) begin
@@ -188,10 +196,50 @@ module pdv_regs #(
     endcase
   end
 
-  always_ff @(posedge clk_axi or negedge rst_axi_n) begin
-    if (!rst_axi_n) begin
+  // The state and serving_write select the access that the bridges take, so
+  // they reset only on an edge. The responses reset at once.
+  always_ff @(posedge clk_axi) begin
+    if (!rst_axi_sync_n) begin
       state         <= IDLE;
       serving_write <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            serving_write <= write_ready;
+            if (tod_start) begin
+              state <= WAIT_TOD;
+            end else if (bus_start) begin
+              state <= WAIT_BUS;
+            end else begin
+              state <= RESPOND;
+            end
+          end
+        end
+
+        WAIT_TOD: begin
+          if (tod_done) begin
+            state <= RESPOND;
+          end
+        end
+
+        WAIT_BUS: begin
+          if (bus_done) begin
+            state <= RESPOND;
+          end
+        end
+
+        RESPOND: begin
+          if (write_finished || read_finished) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_axi or negedge rst_axi_n) begin
+    if (!rst_axi_n) begin
       scratch       <= 32'd0;
       axil_bvalid   <= 1'b0;
       axil_bresp    <= RESP_OKAY;
@@ -201,30 +249,21 @@ module pdv_regs #(
     end else begin
       case (state)
         IDLE: begin
-          if (start) begin
-            serving_write <= write_ready;
-            if (in_global) begin
-              if (write_ready && address[7:2] == 6'h02) begin
-                scratch <= w_data;
-              end
-              axil_bvalid <= write_ready;
-              axil_bresp  <= RESP_OKAY;
-              axil_rvalid <= ~write_ready;
-              axil_rresp  <= RESP_OKAY;
-              axil_rdata  <= global_value;
-              state       <= RESPOND;
-            end else if (in_tod && !tod_stale) begin
-              state <= WAIT_TOD;
-            end else if (in_bus) begin
-              state <= WAIT_BUS;
-            end else begin
-              axil_bvalid <= write_ready;
-              axil_bresp  <= in_tod ? RESP_SLVERR : RESP_DECERR;
-              axil_rvalid <= ~write_ready;
-              axil_rresp  <= in_tod ? RESP_SLVERR : RESP_DECERR;
-              axil_rdata  <= 32'd0;
-              state       <= RESPOND;
+          if (start && in_global) begin
+            if (write_ready && address[7:2] == 6'h02) begin
+              scratch <= w_data;
             end
+            axil_bvalid <= write_ready;
+            axil_bresp  <= RESP_OKAY;
+            axil_rvalid <= ~write_ready;
+            axil_rresp  <= RESP_OKAY;
+            axil_rdata  <= global_value;
+          end else if (start && !tod_start && !bus_start) begin
+            axil_bvalid <= write_ready;
+            axil_bresp  <= in_tod ? RESP_SLVERR : RESP_DECERR;
+            axil_rvalid <= ~write_ready;
+            axil_rresp  <= in_tod ? RESP_SLVERR : RESP_DECERR;
+            axil_rdata  <= 32'd0;
           end
         end
 
@@ -235,7 +274,6 @@ module pdv_regs #(
             axil_rvalid <= ~serving_write;
             axil_rresp  <= tod_error ? RESP_SLVERR : RESP_OKAY;
             axil_rdata  <= tod_error ? 32'd0 : tod_response;
-            state       <= RESPOND;
           end
         end
 
@@ -246,18 +284,15 @@ module pdv_regs #(
             axil_rvalid <= ~serving_write;
             axil_rresp  <= bus_error ? RESP_SLVERR : RESP_OKAY;
             axil_rdata  <= bus_error ? 32'd0 : bus_response;
-            state       <= RESPOND;
           end
         end
 
         RESPOND: begin
           if (write_finished) begin
             axil_bvalid <= 1'b0;
-            state       <= IDLE;
           end
           if (read_finished) begin
             axil_rvalid <= 1'b0;
-            state       <= IDLE;
           end
         end
       endcase

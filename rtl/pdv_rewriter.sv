@@ -8,6 +8,7 @@ module pdv_rewriter #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
 
   // core time increment
   input  logic [32:0] increment,
@@ -448,8 +449,10 @@ module pdv_rewriter #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The buffer's SRAM port 1 issue follows tx_valid_q through tx_accept, so
+  // it resets only on an edge; tx_tvalid falls with rst_n at once.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       tx_valid_q <= 1'b0;
     end else if (tx_load) begin
       tx_valid_q <= source_valid;
@@ -478,7 +481,7 @@ module pdv_rewriter #(
   assign tx_tkeep  = tx_keep_q;
   assign tx_tlast  = tx_last_q;
   assign tx_tuser  = 1'b0;
-  assign tx_tvalid = tx_valid_q;
+  assign tx_tvalid = tx_valid_q & rst_n;
   assign tx_accept = tx_valid_q & tx_tready;
 
   // --------------------------------------------------------------------------

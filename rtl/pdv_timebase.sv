@@ -5,6 +5,7 @@
 module pdv_timebase (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
 
   input  logic [31:0] tick_gray,
   output logic [63:0] now,
@@ -185,8 +186,10 @@ module pdv_timebase (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The response feeds the bridge's completion and read data, which load for
+  // the AXI side, so it resets only on an edge.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       rb_ack   <= 1'b0;
       rb_rdata <= 32'd0;
     end else begin

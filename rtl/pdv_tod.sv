@@ -71,6 +71,7 @@ module pdv_tod (
 
   logic        request_sync;
   logic        access;
+  logic        access_taken;
   logic        write_access;
   logic        pps_enable;
   logic        load_enable;
@@ -84,6 +85,7 @@ module pdv_tod (
   logic [45:0] snap_parts;
   logic [1:0]  snap_carries;
   logic [31:0] read_value;
+  logic [31:0] read_held;
 
   pdv_sync u_request_sync (
     .clk (clk),
@@ -91,16 +93,19 @@ module pdv_tod (
     .q   (request_sync)
   );
 
-  // One access per request: the acknowledge follows the synchronized request
-  // a cycle later, and the access is the cycle in between.
-  assign access       = request_sync & ~reg_acknowledge & rst_sync_n;
+  // One access per request: the access is the first cycle of the
+  // synchronized request, and the acknowledge rises a cycle after it, with
+  // the read data, and then follows the synchronized request.
+  assign access       = request_sync & ~access_taken & ~reg_acknowledge & rst_sync_n;
   assign write_access = access & reg_write;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      access_taken    <= 1'b0;
       reg_acknowledge <= 1'b0;
     end else begin
-      reg_acknowledge <= request_sync;
+      access_taken    <= access;
+      reg_acknowledge <= request_sync & (access_taken | reg_acknowledge);
     end
   end
 
@@ -156,10 +161,20 @@ module pdv_tod (
     endcase
   end
 
-  // held for the other side, never reset
+  // The value is held at the access and passed to reg_rdata a cycle later,
+  // so reg_rdata loads only from a register that changes on edges. It loads
+  // nothing once rst_sync_n is low, because read_held may then hold a value
+  // taken while the ToD registers were clearing.
   always_ff @(posedge clk) begin
     if (access) begin
-      reg_rdata <= read_value;
+      read_held <= read_value;
+    end
+  end
+
+  // held for the other side, never reset
+  always_ff @(posedge clk) begin
+    if (access_taken && rst_sync_n) begin
+      reg_rdata <= read_held;
     end
   end
 
@@ -380,18 +395,22 @@ module pdv_tod (
   // --------------------------------------------------------------------------
 
   logic [31:0] tick_count;
+  logic [31:0] tick_next;
   logic        tick_low_full;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  assign tick_next[15:0]  = tick_count[15:0] + 16'd1;
+  assign tick_next[31:16] = tick_low_full ? tick_count[31:16] + 16'd1 : tick_count[31:16];
+
+  // The count resets only on an edge, as tick_gray loads it for the core
+  // domain, and so starts an edge after the ToD. tick_gray takes the next
+  // count, which makes up that edge.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       tick_count    <= 32'd0;
       tick_low_full <= 1'b0;
     end else begin
-      tick_count[15:0] <= tick_count[15:0] + 16'd1;
-      tick_low_full    <= tick_count[15:0] == 16'hFFFE;
-      if (tick_low_full) begin
-        tick_count[31:16] <= tick_count[31:16] + 16'd1;
-      end
+      tick_count    <= tick_next;
+      tick_low_full <= tick_count[15:0] == 16'hFFFE;
     end
   end
 
@@ -399,7 +418,7 @@ module pdv_tod (
     if (!rst_sync_n) begin
       tick_gray <= 32'd0;
     end else begin
-      tick_gray <= tick_count ^ (tick_count >> 1);
+      tick_gray <= tick_next ^ (tick_next >> 1);
     end
   end
 

@@ -43,8 +43,10 @@ module pdv_tod_bridge (
   // --------------------------------------------------------------------------
 
   // A request is raised only once the previous acknowledge has fallen, and
-  // is dropped only by its own acknowledge, in time or late.
-  assign raise = pending & ~tod_request & ~acknowledge_sync;
+  // is dropped only by its own acknowledge, in time or late. Nothing is
+  // raised once rst_sync_n is low, because the registers behind raise may
+  // then hold values taken while they were clearing.
+  assign raise = pending & ~tod_request & ~acknowledge_sync & rst_sync_n;
 
   // held for the ts side, never reset
   always_ff @(posedge clk) begin
@@ -69,29 +71,39 @@ module pdv_tod_bridge (
   // Completion and time-out
   // --------------------------------------------------------------------------
 
+  // Reset only on an edge, as it feeds raise, so that an AXI reset just
+  // before an edge raises the access whole or not at all.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      pending <= 1'b0;
+    end else if (start) begin
+      pending <= 1'b1;
+    end else if (pending && tod_request && acknowledge_sync) begin
+      pending <= 1'b0;
+    end else if (pending && timer == TIMEOUT) begin
+      pending <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= 1'b0;
-      timer   <= 7'd0;
-      stale   <= 1'b0;
-      done    <= 1'b0;
-      error   <= 1'b0;
+      timer <= 7'd0;
+      stale <= 1'b0;
+      done  <= 1'b0;
+      error <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start) begin
-        pending <= 1'b1;
-        timer   <= 7'd0;
+        timer <= 7'd0;
       end else if (pending) begin
         timer <= timer + 7'd1;
         if (tod_request && acknowledge_sync) begin
-          pending <= 1'b0;
-          done    <= 1'b1;
-          error   <= 1'b0;
+          done  <= 1'b1;
+          error <= 1'b0;
         end else if (timer == TIMEOUT) begin
-          pending <= 1'b0;
-          done    <= 1'b1;
-          error   <= 1'b1;
-          stale   <= 1'b1;
+          done  <= 1'b1;
+          error <= 1'b1;
+          stale <= 1'b1;
         end
       end else if (!tod_request && !acknowledge_sync) begin
         stale <= 1'b0;
