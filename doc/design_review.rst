@@ -194,9 +194,14 @@ fixed in the specification.
        the change can break the receiver's setup and corrupt a transfer or a
        stored word.
      - serious
-     - Those flops take rst_sync_n, whose assertion and release both fall on an
-       edge.
-     - +test=reset_min, with resets in every cycle of a transfer
+     - Those flops, and every flop that their D and enable are made from, take
+       rst_sync_n, whose assertion and release both fall on an edge, or have
+       no reset, and the loads of held accesses and read data are gated by
+       rst_sync_n (plan, section 3.1).
+     - +test=reset_min, with resets in every cycle of a transfer; the
+       reset-cut run on the routed netlist with its delays, each reset swept
+       in 50 ps steps across the edges that load a register write, a ToD
+       write, a profile write and register and ToD reads
    * - R2-5
      - After a ToD time-out the bridge could start a new access, and the late
        acknowledge of the old one would complete it with the old data.

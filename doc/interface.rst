@@ -1303,12 +1303,13 @@ may be returned. At the register, a read that is pending in the cycle of the
 draw waits for it and returns 1.
 
 The core reset clears DONE (section 11.1), and the ts and axi resets do not.
-DONE clears at the first core_clk edge of the reset, which the ports cannot
-see, since every access to a direction gets SLVERR during the reset (section
-11.2). In release 3.1 its register is not on a scan chain (section 12.2), so
-a test pattern cannot load it. In capture its value is then unknown to the
-test, and a pattern that selects a read of FLOW_MODE of flows 1 to 3 takes it
-into the scan cell of read data bit 8, which the pattern must then mask. In
-release 4.0 its register is on the chains and is loaded like any other
-register, and no mask is needed (Inkster-PDV test protocol, section 9). In
-both releases the core reset at the end of test mode (section 12.3) clears it.
+DONE clears within three core_clk edges of the reset's assertion, which the
+ports cannot see, since every access to a direction gets SLVERR during the
+reset (section 11.2). In release 3.1 its register is not on a scan chain
+(section 12.2), so a test pattern cannot load it. In capture its value is then
+unknown to the test, and a pattern that selects a read of FLOW_MODE of flows 1
+to 3 takes it into the scan cell of read data bit 8, which the pattern must
+then mask. From release 4.0 on, its register is on the chains and is loaded
+like any other register, and no mask is needed (Inkster-PDV test protocol,
+section 9). In every release the core reset at the end of test mode (section
+12.3) clears it.

@@ -107,14 +107,28 @@ reset pin and releases after two edges of the domain clock. rst_sync_n is a
 flop that samples rst_n, so it asserts and releases on an edge. In test mode
 both outputs follow the pin.
 
-Most flops take rst_n as an asynchronous reset. Flops that drive another
-domain's logic or an SRAM's csb and web pins take rst_sync_n as a synchronous
-reset instead, so that a reset assertion never changes them between edges. The
-flops that must do so are the ToD request and acknowledge, the register bus
-request and done flags, tick_gray, and the SRAM enable and write flops. Held
-addresses and data that cross domains have no reset, and neither do the
-synchronizers, so a transfer that a reset cuts is completed whole or dropped
-whole. What each reset does at the ports is given in the interface
+Most flops take rst_n as an asynchronous reset. A flop that loads a value for
+another domain or for an SRAM's pins must change only on edges, and so must
+every flop that its D and enable are made from, because a flop that rst_n
+clears between edges would change them inside the setup window of the edge
+that loads a transfer. These flops take rst_sync_n as a synchronous reset or
+have no reset. At the first edge after an assertion they still hold their
+values from before it, so a transfer loaded there is whole, and from the next
+edge they are in reset. The loads of the held access and read data are also
+gated by rst_sync_n, so that nothing is loaded from values taken while the
+cone was clearing. The flops concerned are the ToD and register bus bridges
+with the dispatch state and held-channel flags in front of them, the
+responses of the register units and the time base, the ToD read data and
+tick count, the delay generators' input, pending access, flow and release
+registers in front of the profile port, and the buffers' write and read
+sequencers with the parser's word flags and the rewriter's tx_valid_q in
+front of the buffer SRAMs. Outputs that the interface specification drops at
+once (the AXI readies, bvalid, rvalid, rx tready and tx tvalid) are held or
+gated by rst_n. Held addresses and data that cross domains have no reset, and
+neither do the synchronizers, so a transfer that a reset cuts is completed
+whole or dropped whole. The reset-cut run (``make reset-cut``) asserts each
+reset across the edges that load transfers on the routed netlist with its
+delays. What each reset does at the ports is given in the interface
 specification, section 11.
 
 3.2 Minimum lengths

@@ -94,7 +94,7 @@ reason = "Access and read data of the ToD handshake, held from before the reques
 scheme = "reset"
 from   = ["core_rst_n", "ts_rst_n", "axi_rst_n"]
 modes  = ["func"]
-reason = "Asynchronous assertion and release through two flops of the domain clock."
+reason = "Asynchronous assertion and release through two flops of the domain clock. A flop that loads a value for another domain or for an SRAM, and every flop that its D and enable are made from, resets only on an edge (rst_sync_n) or not at all, so an assertion at any time leaves a transfer whole or not started (plan, section 3.1; reset-cut run on the routed netlist)."
 
 # Capture mode, where the axi domain runs on scan_clk
 [[crossing]]
