@@ -145,10 +145,51 @@ mode = "func"
 figure = "power_mw"
 max    = 125
 
-# Hand-off views. handoff/ holds the views of the block as it is handed off
-# now, release 2.1, whose ECO 2 changes the wiring alone: release 2.0's
-# abstract equals it, while its Liberty and constraints follow the ECO's
-# parasitics and are compared in inkster_pdv_eco2.toml.
+# Hand-off views of the block in handoff/
 [[rebuilt]]
 committed = "handoff/inkster_pdv.lef"
 built     = "build/flow/handoff/inkster_pdv.lef"
+
+[[rebuilt]]
+committed = "handoff/inkster_pdv_ss_100C_1v60.lib"
+built     = "build/flow/handoff/inkster_pdv_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "handoff/inkster_pdv_ff_n40C_1v95.lib"
+built     = "build/flow/handoff/inkster_pdv_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "handoff/constraints/func.sdc"
+built     = "build/flow/handoff/constraints/func.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/func_ss_100C_1v60.sdc"
+built     = "build/flow/handoff/constraints/func_ss_100C_1v60.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/func_ff_n40C_1v95.sdc"
+built     = "build/flow/handoff/constraints/func_ff_n40C_1v95.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/shift.sdc"
+built     = "build/flow/handoff/constraints/shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/shift_ss_100C_1v60.sdc"
+built     = "build/flow/handoff/constraints/shift_ss_100C_1v60.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/shift_ff_n40C_1v95.sdc"
+built     = "build/flow/handoff/constraints/shift_ff_n40C_1v95.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/capture.sdc"
+built     = "build/flow/handoff/constraints/capture.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/capture_ss_100C_1v60.sdc"
+built     = "build/flow/handoff/constraints/capture_ss_100C_1v60.sdc"
+
+[[rebuilt]]
+committed = "handoff/constraints/capture_ff_n40C_1v95.sdc"
+built     = "build/flow/handoff/constraints/capture_ff_n40C_1v95.sdc"
