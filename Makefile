@@ -66,6 +66,7 @@ include pdv4/pdv4.mk
 include pdv4b/pdv4b.mk
 include tests/wrap/wrap.mk
 include tests/reset_cut/reset_cut.mk
+include tests/reset_values/reset_values.mk
 
 # Routed delays and clock leaves of one corner, from a copy of the routed
 # layout, for the clock controller simulation with delays
@@ -836,7 +837,7 @@ gray-skew: $(BUILD)/place/placed.odb
 # Each step runs even if an earlier one failed, so that one CI run shows them all
 CI_STEPS := bench synth floorplan place early equivalence check-floorplan check-floorplan-fails check-floorplan-gates-fails \
             scan-shift scan-shift-fails xcheck xcheck-fails controller-sim controller-sim-fails proof proof-fails gray-skew \
-            wrap-sim wrap-sim-fails $(PDV4B_CI_STEPS)
+            wrap-sim wrap-sim-fails reset-values reset-values-fails $(PDV4B_CI_STEPS)
 
 ci:
 	@passed=0; failed=0; \
@@ -851,4 +852,4 @@ clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence \
 	    $(BUILD)/check $(BUILD)/picture $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/clocks \
 	    $(BUILD)/clocks_fails $(BUILD)/handoff $(CHECKS)/scan $(CHECKS)/xcheck $(CHECKS)/controller $(CHECKS)/controller_timed $(CHECKS)/proof \
-	    $(CHECKS)/reset_cut
+	    $(CHECKS)/reset_cut $(CHECKS)/reset_values
