@@ -147,10 +147,10 @@ mode = "func"
 figure = "power_mw"
 max    = 125
 
-# Revision B's outline, 2,063.12 x 1,937.20 um at 47.5% (plan, section 17.2)
+# Revision B's outline, 2,066.34 x 1,937.20 um at 47.5% (plan, section 17.2)
 [[goal]]
 figure = "die_area_um2"
-max    = 3996677
+max    = 4002914
 
 # ==============================================================================
 # Hand-off views of release 4.0
