@@ -209,17 +209,20 @@ annotated = $(call annotated_for,$(1),controller timed)
 
 # Every timing check must have a known cause, or it fails the run. A check at
 # the controllers' own cells fails the run, except at the first stage of the
-# scan_en synchronizers. The causes that are allowed elsewhere are the start
-# from unknown values before reset, the first stage of a synchronizer, which
-# samples another clock's data as it comes, the release of a reset, which
-# the tester makes at any time against the clock, at the removal and recovery
-# checks of the two flops of a reset synchronizer, and the fast edges that still
-# reach the domains at entry while the rise of scan_en settles at the scan
-# cells (the state is lost at entry), and the first edges at exit, from the
-# fall of test_mode to the release of the resets, while its fall settles
-# (every domain is held in reset then, and a register without a reset is
-# unknown after test mode until it is written). Each check's cause is written
-# to timing_checks_causes.rpt. $(1) run folder
+# scan_en synchronizers and before the bench starts watching, while the
+# controllers' unreset flops still settle from the simulator's unknown start
+# (revision B's run 63 gave one at the first ts_clk edge, 7.4 ns in). The
+# causes that are allowed elsewhere are the start from unknown values before
+# reset, the first stage of a synchronizer, which samples another clock's data
+# as it comes, the release of a reset, which the tester makes at any time
+# against the clock, at the removal and recovery checks of the two flops of a
+# reset synchronizer, and the fast edges that still reach the domains at entry
+# while the rise of scan_en settles at the scan cells (the state is lost at
+# entry), and the first edges at exit, from the fall of test_mode to the
+# release of the resets, while its fall settles (every domain is held in reset
+# then, and a register without a reset is unknown after test mode until it is
+# written). Each check's cause is written to timing_checks_causes.rpt. $(1) run
+# folder
 define controller_checks
 	@if [ ! -f $(1)/timing_checks.rpt ]; then $(call guard_failed,$(1),no timing check report); exit 0; fi; \
 	watch=$$(sed -n 's/^watching from \([0-9]*\) ps$$/\1/p' $(1)/sim.log); \
@@ -233,8 +236,8 @@ define controller_checks
 	    BEGIN { split(entry, window, " "); split(exit_window, leaving, " ") } \
 	    NF != 8 || $$1 !~ /^[0-9]+$$/ || $$5 !~ /^[0-9]+$$/ || $$6 !~ /^[0-9]+$$/ { print "unparsed", $$0; next } \
 	    { first = $$5 < $$6 ? $$5 : $$6; last = $$5 < $$6 ? $$6 : $$5 } \
-	    $$2 ~ /\.u_clk_(core|ts|axi)\./ && $$2 !~ /u_scan_en_sync\.stage1/ { print "controller", $$0; next } \
 	    $$1 < watch { print "start", $$0; next } \
+	    $$2 ~ /\.u_clk_(core|ts|axi)\./ && $$2 !~ /u_scan_en_sync\.stage1/ { print "controller", $$0; next } \
 	    $$2 ~ /_sync\.stage1\$$/ { print "synchronizer", $$0; next } \
 	    $$2 ~ /\.u_rst_(core|ts|axi)\.release_stage\[[01]\]/ && $$4 ~ /(removal|recovery)/ { print "reset_release", $$0; next } \
 	    first >= window[1] && last <= window[2] { print "entry", $$0; next } \
