@@ -3,19 +3,19 @@ inkster_pdv,bench_correction_error_ns,10
 inkster_pdv,bench_delay_error_ns,10
 inkster_pdv,bench_release_latency_cycles,9
 inkster_pdv,bench_throughput_permille,1000
-inkster_pdv,cell_area_um2,620189
+inkster_pdv,cell_area_um2,619103
 inkster_pdv,core_area_um2,3.84341e+06
 inkster_pdv,die_area_um2,3.92895e+06
-inkster_pdv,excepted_endpoints,4734
+inkster_pdv,excepted_endpoints,4724
 inkster_pdv,exceptions,41
-inkster_pdv,hold_slack_ns,0.091546
+inkster_pdv,hold_slack_ns,0.076735
 inkster_pdv,max_delays_ns,73.9
 inkster_pdv,period_ns,12.8
-inkster_pdv,power_mw,111.33
-inkster_pdv,setup_slack_ns,0.383713
-inkster_pdv,synth_cells,34823
-inkster_pdv,timed_endpoints,72368
-inkster_pdv,wire_length_um,2.98656e+06
+inkster_pdv,power_mw,110.129
+inkster_pdv,setup_slack_ns,0.383805
+inkster_pdv,synth_cells,35446
+inkster_pdv,timed_endpoints,71669
+inkster_pdv,wire_length_um,3.02943e+06
 inkster_pdv4,bench_correction_error_ns,10
 inkster_pdv4,bench_delay_error_ns,11
 inkster_pdv4,bench_release_latency_cycles,9
@@ -54,19 +54,19 @@ inkster_pdv4b,bench_correction_error_ns,10
 inkster_pdv4b,bench_delay_error_ns,11
 inkster_pdv4b,bench_release_latency_cycles,9
 inkster_pdv4b,bench_throughput_permille,1000
-inkster_pdv4b,cell_area_um2,673017
-inkster_pdv4b,core_area_um2,3.91007e+06
-inkster_pdv4b,die_area_um2,3.99668e+06
-inkster_pdv4b,excepted_endpoints,4724
+inkster_pdv4b,cell_area_um2,679395
+inkster_pdv4b,core_area_um2,3.91621e+06
+inkster_pdv4b,die_area_um2,4.00291e+06
+inkster_pdv4b,excepted_endpoints,4722
 inkster_pdv4b,exceptions,41
-inkster_pdv4b,hold_slack_ns,0.095051
+inkster_pdv4b,hold_slack_ns,0.061754
 inkster_pdv4b,max_delays_ns,73.9
 inkster_pdv4b,period_ns,12.8
-inkster_pdv4b,power_mw,109.413
-inkster_pdv4b,setup_slack_ns,0.36406
-inkster_pdv4b,synth_cells,39172
-inkster_pdv4b,timed_endpoints,75712
-inkster_pdv4b,wire_length_um,3.18899e+06
+inkster_pdv4b,power_mw,109.126
+inkster_pdv4b,setup_slack_ns,0.38583
+inkster_pdv4b,synth_cells,40001
+inkster_pdv4b,timed_endpoints,75194
+inkster_pdv4b,wire_length_um,3.26562e+06
 inkster_pdv_eco1,bench_correction_error_ns,10
 inkster_pdv_eco1,bench_delay_error_ns,10
 inkster_pdv_eco1,bench_release_latency_cycles,9
