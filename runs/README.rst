@@ -68,6 +68,17 @@ Run    Design                                Stage reached  WNS (ns)   TNS (ns) 
        span, commit 9505741
 57     revision B, last slew repair on the   sign-off PASS  +0.364     0.00       +0.095 (ff)    none        0           673,017
        routed database, commit d0afdb0
+58     block, ECO 2's RTL merged, release    sign-off FAIL  +0.391                +0.087 (ff)    none        0           614,662
+       2.0's flow (trial)                    (electrical)
+59     block, last slew repair with margin   sign-off FAIL  \-                    \-             none        0           614,662
+       (trial)                               (electrical)
+60     block, tie-held port driver buf_2     electrical,    +0.378                +0.081 (ff)    none        0           611,166
+       (trial)                               slack PASS
+61     revision B with run 60's flow         electrical,    +0.373                +0.057 (ff)    none        0           674,389
+       (trial)                               slack PASS
+62     block, reset mend, commit 8e635ad     sign-off PASS  +0.384     0.00       +0.077 (ff)    none        0           619,103
+63     revision B, reset mend, commit        sign-off PASS  +0.386     0.00       +0.062 (ff)    none        0           679,395
+       8e635ad
 =====  ====================================  =============  =========  =========  =============  ==========  ==========  ============
 
 Records:
@@ -124,6 +135,12 @@ Records:
   groups, the kept layout's sign-off, and the before-and-after table against
   runs 39 and 45.
 
+- 58-release-5.0.rst: release 5.0, the reset mend in both designs: the
+  cause and the reset-cut run that shows it on runs 33 and 57, the fix, the
+  trial layouts 58 to 61 of the block's merged sources, the kept layouts 62
+  and 63 with their sign-off excerpts, and the before-and-after tables
+  against runs 31, 33 and 57.
+
 The pictures in images/ are made by ``make picture-placed`` (placed),
 ``make picture`` (routed), ``make picture-marked`` (release 2.0, its clock
 gates and spare cells marked in red), ``make eco-picture`` (ECO 2, the spares
@@ -132,4 +149,6 @@ same name) and ``make pdv4-picture-marked`` (the derivative, run 39, its clock
 gates and spare cells marked in red) and ``make eco3-picture`` (ECO 3, run
 45, the 70 spares it uses marked in red) and ``make pdv4b-picture-marked``
 (revision B, run 57, its clock gates with their buffers and leaves and its
-spare cells marked in red), with scripts/picture.tcl, reduced to 400 pixels.
+spare cells marked in red; pdv4b-5.0.png is run 63's) and ``make
+picture-marked`` again for release-5.0.png (run 62), with scripts/picture.tcl,
+reduced to 400 pixels.
