@@ -328,8 +328,9 @@ and must not be laid over the block.
 
 The test modes, the scan chains with their clock-control bits and the tester's
 steps are given in the Inkster-PDV test protocol. The released netlist has the
-scan chains in the following table, traced in the routed netlist of run 31 by
-``scripts/scan_chains.py``, which the scan shift simulation confirms. Chains 0
+scan chains in the following table, traced in the routed netlist of run 62
+(release 5.0) by ``scripts/scan_chains.py``, which the scan shift simulation
+confirms. Chains 0
 and 6 include the two clock-control bits of their controller. The registers
 behind the clock gates are in the chains like any other: each gate's test
 enable is scan_en, so every gate is open in shift. The spare flip-flops are in
@@ -344,19 +345,19 @@ Chain  Domain  Pins                       Length
 3      core    scan_in[3], scan_out[3]    1,636
 4      core    scan_in[4], scan_out[4]    1,636
 5      core    scan_in[5], scan_out[5]    1,637
-6      ts      scan_in[6], scan_out[6]    783
+6      ts      scan_in[6], scan_out[6]    816
 7      axi     scan_in[7], scan_out[7]    316
 =====  ======  =========================  ========
 
-The eight chains hold 10,919 cells in all.
+The eight chains hold 10,952 cells in all.
 
 9. Hand-off views
 =================
 
 ``make handoff`` writes the views in the following table for the chip team
-from the layout of run 31. The LEF's outline and pins equal release 1.1's
-(``make lef-compare``); its antenna figures changed on 274 of the 303 pins,
-since the wires behind the pins were routed anew.
+from the layout of run 62 (release 5.0). The LEF's outline and pins equal
+release 1.1's (``make lef-compare``); its antenna figures follow the wires
+behind the pins, which each layout routes anew.
 
 ===========  ==================================================================
 View         Content
@@ -578,3 +579,80 @@ Every figure stays within the port budgets, and the chip's own timing reads
 these models. A chip floorplan made around release 3.1's abstract must move
 its routes to the east, north and south pins, and balance its clocks against
 the shorter tree.
+
+11. Release 5.0
+===============
+
+Release 5.0 lays out the block (run 62) and revision B of the derivative (run
+63) again, from sources in which a reset asserted at any time leaves every
+transfer between domains whole or not started (design plan, section 3.1).
+The figures of sections 3 to 8 are those of run 31 unless a section names
+run 62; this section gives what the chip sees change. The block keeps
+release 1.1's outline and pins, and its views stand in ``handoff/``.
+Revision B's outline is 2,066.34 x 1,937.20 um (4,002,914 um2), 3.22 um
+wider than release 4.0's, since the floorplan sizes it from the synthesized
+area. Its east pins and met5 strap ends move east with the edge and its north
+and south pins 1.38 um east, and they keep their edges, layers, shapes,
+order and pitch. Its views stand in ``handoff/inkster_pdv4b/``.
+
+The following table gives the behaviour that changes at the ports for both
+designs.
+
+=============================  ====================================================
+Item                           Release 5.0
+=============================  ====================================================
+ToD register access            the ts side acknowledges one ts_clk cycle later,
+                               so an access takes up to one axi_clk cycle more,
+                               within the response bound of the interface
+                               specification (section 8.1)
+tx tvalid                      gated by the core reset synchronizer's output, so
+                               its clock-to-output includes that output's net
+                               (below); it still falls when core_rst_n falls
+DONE (revision B)              cleared within three core_clk edges of a core
+                               reset's assertion, where release 4.0 cleared it
+                               at the first (not visible at the ports)
+=============================  ====================================================
+
+The Liberty models, read as in section 4, give the port figures of the
+following table at ss, against those of release 2.1 (the block) and release
+4.0 (revision B).
+
+==================  ==========  =============================  =============================
+Group               Clock       Block: 2.1 / 5.0 (ns)          Revision B: 4.0 / 5.0 (ns)
+==================  ==========  =============================  =============================
+port A receive      core_clk    setup 1.006 / 2.398            setup 1.704 / 2.603
+port A transmit     core_clk    clock to out 4.992 / 6.454     clock to out 4.772 / 7.865
+port B receive      core_clk    setup 1.791 / 1.751            setup 2.038 / 1.335
+port B transmit     core_clk    clock to out 5.709 / 5.943     clock to out 5.416 / 8.529
+register requests   axi_clk     setup 0.755 / 0.559            setup -0.015 / 0.711
+register responses  axi_clk     clock to out 4.462 / 4.435     clock to out 4.548 / 4.391
+time reference      ts_clk      setup -0.683 / -0.531          setup 0.126 / -0.697
+core_clk tree       \-          0.532 to 3.066 / 0.543 to      0.534 to 3.098 / 0.551 to
+                                3.142                          3.100
+min. period         \-          core 11.940 / 12.276           core 12.042 / 12.097
+==================  ==========  =============================  =============================
+
+The transmit clock-to-output maxima now come from tx tvalid's path through
+the core reset synchronizer's output net, which the func constraints time
+against the port budgets: on run 63 at ss, b_tx_tvalid has +0.759 ns of
+slack there (read by the timer on the extracted layout), and sign-off's
+slack check passes on both runs. The other figures move with the new
+placement. Every figure stays within
+the port budgets, and the chip's own timing reads these models.
+
+The chains of release 5.0 are given in the following table. The ts chain
+holds 33 registers more in both designs, the ToD's held read data and its
+access flag.
+
+=====  ======  =========================  ==============  ==============
+Chain  Domain  Pins                       Block (run 62)  Rev. B (run 63)
+=====  ======  =========================  ==============  ==============
+0      core    scan_in[0], scan_out[0]    1,638           1,774
+1      core    scan_in[1], scan_out[1]    1,636           1,773
+2      core    scan_in[2], scan_out[2]    1,637           1,773
+3      core    scan_in[3], scan_out[3]    1,636           1,772
+4      core    scan_in[4], scan_out[4]    1,636           1,773
+5      core    scan_in[5], scan_out[5]    1,637           1,773
+6      ts      scan_in[6], scan_out[6]    816             816
+7      axi     scan_in[7], scan_out[7]    316             316
+=====  ======  =========================  ==============  ==============

@@ -2572,28 +2572,30 @@ pattern that reads FLOW_MODE of flows 1 to 3 needs no mask on read data bit 8
 17.6 Result
 -----------
 
-Run 57 is revision B's layout (runs/46-pdv4b.rst), and its sign-off
-configuration reads ``SIGNOFF PASS`` on it. The following table gives its
-figures against the targets of this section.
+Run 57 is revision B's layout of release 4.0 (runs/46-pdv4b.rst), and run
+63 its layout of release 5.0 from the sources with the reset fix of section
+3.1 (runs/58-release-5.0.rst). Its sign-off configuration reads ``SIGNOFF
+PASS`` on both. The following table gives their figures against the targets
+of this section.
 
-=========================================  ======================  ===================
-Figure                                     Target                  Run 57
-=========================================  ======================  ===================
-die area                                   at most 4,011,000 um2   3,996,677 um2
-utilization by this plan's definition      at most 48%             47.7%
-local use, worst region                    at most 60%             52.2% (centre)
-setup, every mode, ss                      no negative slack       +0.364 ns
-hold, every mode, ff                       no negative slack       +0.095 ns (shift)
-insertion delay at ss, core_clk, ts_clk    at most 3.3 ns          3.287, 2.127 ns
-controller delay at ss, core_clk, ts_clk   at most 0.75 ns         0.716, 0.609 ns
-skew at ss, core_clk, ts_clk               0.6 and 0.5 ns          0.454, 0.054 ns
-clock slew at ss                           at most 0.5 ns          0.431 ns
-clock pin slew at tt                       150 ps                  130 ps
-clock power, all trees                     at most 19.893 mW       20.645 mW (missed)
-power at the bench workload                at most 125 mW          109.4 mW
-static IR drop                             at most 3%              0.209%
-spare checks (a), (b), (c)                 none over the reach     none over
-=========================================  ======================  ===================
+=========================================  ======================  ===================  ========================
+Figure                                     Target                  Run 57              Run 63
+=========================================  ======================  ===================  ========================
+die area                                   at most 4,011,000 um2   3,996,677 um2       4,002,914 um2
+utilization by this plan's definition      at most 48%             47.7%               47.9%
+local use, worst region                    at most 60%             52.2% (centre)      53.2% (centre)
+setup, every mode, ss                      no negative slack       +0.364 ns           +0.386 ns
+hold, every mode, ff                       no negative slack       +0.095 ns (shift)   +0.062 ns (shift)
+insertion delay at ss, core_clk, ts_clk    at most 3.3 ns          3.287, 2.127 ns     3.303, 2.117 ns (missed)
+controller delay at ss, core_clk, ts_clk   at most 0.75 ns         0.716, 0.609 ns     0.702, 0.618 ns
+skew at ss, core_clk, ts_clk               0.6 and 0.5 ns          0.454, 0.054 ns     0.479, 0.054 ns
+clock slew at ss                           at most 0.5 ns          0.431 ns            0.428 ns
+clock pin slew at tt                       150 ps                  130 ps              138 ps
+clock power, all trees                     at most 19.893 mW       20.645 mW (missed)  20.275 mW (missed)
+power at the bench workload                at most 125 mW          109.4 mW            109.1 mW
+static IR drop                             at most 3%              0.209%              0.209%
+spare checks (a), (b), (c)                 none over the reach     none over           (b) 53.1 um (missed)
+=========================================  ======================  ===================  ========================
 
 The growth from synthesis to routing was 1.522, within the 1.528 that the
 47.5% outline holds. The clock power misses its target by 0.752 mW (3.8%):
@@ -2606,3 +2608,11 @@ The routed wire over the flow and term groups is 1.24 to 2.16 times the
 block's average, as dense as over run 39's AB groups (1.40 to 1.78), since
 the density screen reads placed cells rather than wires; no metal-only change
 was replayed on revision B's spares.
+
+Run 63 lays out a netlist 829 cells larger in an outline 3.22 um wider. Its
+core_clk insertion delay at ss misses the 3.3 ns target by 3 ps, at the west
+outer channel's far end, and the spare check after ECO 3's change finds
+ab_flow2's nearest free o21ai_1 at 53.1 um against the 50 um reach, since ab
+flow 1's gates take its nearer spares; both passed on run 57. No layout of
+the mended sources has tried to recover them, so they stand open with the
+clock power.

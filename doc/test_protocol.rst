@@ -77,10 +77,11 @@ The chains of the released netlist are given in the following table. No chain
 crosses a clock domain, so no lockup latch is needed. The cells of each chain
 are ordered by their place on the die, and each cell's SCD pin is driven by
 the Q of the cell before it, through buffers and pairs of inverters only. The
-chains were traced in the routed netlist of run 08 by
-``scripts/scan_chains.py``, which found all 10,915 scan cells on a chain, each
-chain within one clock domain and no inverting link between two cells. The scan shift simulation of run 08 got
-every bit back after exactly the same lengths on that netlist. With ``--order
+chains were traced in the routed netlist of run 62 (release 5.0) by
+``scripts/scan_chains.py``, which found all 10,952 scan cells on a chain, each
+chain within one clock domain and no inverting link between two cells. The
+scan shift simulation of run 62 got every bit back after exactly the same
+lengths on that netlist (21,816 bits compared). With ``--order
 FILE`` the script writes the cells of every chain in order from scan_in, for
 the pattern tool.
 
@@ -93,7 +94,7 @@ Chain  Domain  Scan input  Scan output  Length  Cells from scan_in to scan_out
 3      core    scan_in[3]  scan_out[3]  1,636   domain registers
 4      core    scan_in[4]  scan_out[4]  1,636   domain registers
 5      core    scan_in[5]  scan_out[5]  1,637   domain registers
-6      ts      scan_in[6]  scan_out[6]  783     launch bit, capture bit, 781 domain registers
+6      ts      scan_in[6]  scan_out[6]  816     launch bit, capture bit, 814 domain registers
 7      axi     scan_in[7]  scan_out[7]  316     domain registers
 =====  ======  ==========  ===========  ======  =====================================================
 
@@ -106,14 +107,14 @@ in the netlist (such as ``$_DFFE_PP_``).
 =====  ======================================
 Chain  Last cell
 =====  ======================================
-0      ``u_ba.u_rewriter.crc_q[14]``
-1      ``u_ab.u_delay.target_table_q[19][56]``
-2      ``u_ab.u_delay.head_target_q[0][39]``
-3      ``u_ab.u_delay.head_target_q[1][38]``
-4      ``u_ab.u_buffer.free_q[16]``
-5      ``u_ab.u_rewriter.crc_q[6]``
-6      ``u_tod.incr_wrapped[19]``
-7      ``u_regs.u_bus_bridge.rb_wdata[1]``
+0      ``u_ba.u_rewriter.crc_q[3]``
+1      ``u_ba.u_delay.target_table_q[594]``
+2      ``u_ba.u_delay.head_target_q[29]``
+3      ``u_ba.u_delay.head_target_q[93]``
+4      ``u_ab.u_delay.target_table_q[1233]``
+5      ``u_ab.u_rewriter.crc_q[7]``
+6      ``u_tod.incr_wrapped[15]``
+7      ``u_regs.u_bus_bridge.rb_wdata[8]``
 =====  ======================================
 
 No chain ends on the first stage of a synchronizer, so no scan_out pin is
@@ -546,16 +547,16 @@ DONE is known after the first core_clk edge of the reset, when MODE is 0
 (``make eco3-xcheck``).
 
 
-9. Revision B of the derivative (release 4.0)
-=============================================
+9. Revision B of the derivative (releases 4.0 and 5.0)
+=======================================================
 
 Revision B (design plan, section 17) has the derivative's test logic, modes,
 clock-control bits, tester's steps and rules. DONE and REVISION are ordinary
 logic there, so the six DONE flip-flops are scan flip-flops (``sdfxtp``) on
 the chains, stitched by location with the other flow registers. The
-following table gives the chains of run 57, whose scan shift simulation got
-every bit back after exactly these lengths (``make pdv4b-scan-shift-final``,
-21,031 bits compared).
+following table gives the chains of run 63 (release 5.0), whose scan shift
+simulation got every bit back after exactly these lengths (``make
+pdv4b-scan-shift-final``, 20,998 bits compared).
 
 =====  ======  ==========  ===========  ======
 Chain  Domain  Scan input  Scan output  Length
@@ -566,22 +567,23 @@ Chain  Domain  Scan input  Scan output  Length
 3      core    scan_in[3]  scan_out[3]  1,772
 4      core    scan_in[4]  scan_out[4]  1,773
 5      core    scan_in[5]  scan_out[5]  1,773
-6      ts      scan_in[6]  scan_out[6]  783
+6      ts      scan_in[6]  scan_out[6]  816
 7      axi     scan_in[7]  scan_out[7]  316
 =====  ======  ==========  ===========  ======
 
 Chains 0 and 6 begin with the launch and capture bits of their controller.
-The chains hold 11,733 flip-flops, six more than release 3.1's. A full load
-or unload takes 1,774 scan_clk cycles, which is 70.96 us at 40 ns. The
-patterns of release 3.1 do not apply to revision B, since the chains' order
-follows its own placement.
+The chains hold 11,766 flip-flops, 33 more than release 4.0's (run 57), the
+ToD's held read data and its access flag. A full load or unload takes 1,774
+scan_clk cycles, which is 70.96 us at 40 ns. The patterns of an earlier
+release do not apply, since the chains' order follows each layout's
+placement.
 
 A pattern loads DONE like any other flow register and observes it through
 the chains, so the faults of its set, hold and read logic are testable in
 the usual way, and a pattern that loads a read of FLOW_MODE of flows 1 to 3
 needs no mask on read data bit 8. The capture mask of section 8 applies to
-release 3.1 alone. The core reset that ends test mode clears DONE at its
-first core_clk edge, since it clears MODE, as in release 3.1.
+release 3.1 alone. The core reset that ends test mode clears DONE within
+three core_clk edges, since it clears MODE on an edge.
 
 At exit the fall of scan_en reaches the scan cells while the first edges of
 each domain arrive. The timed controller simulation at ss gave setup checks
@@ -595,4 +597,7 @@ checks from the fall of test_mode to the release of the resets the cause
 "exit", as it gives the checks at entry theirs. On run 57 the run reported
 21 checks at ss (7 before reset, 5 at first synchronizer stages, 4 at reset
 release, 1 at entry, 4 at exit) and 15 at ff (all at first synchronizer
-stages), none without a known cause (``make pdv4b-controller-sim-timed``).
+stages). On run 63 it reported 10 at ss (5 before reset, one of them at the
+ts controller's ``step[2]`` at the first ts_clk edge, 4 at first
+synchronizer stages, 1 at reset release, none at entry or exit) and none at
+ff, none without a known cause (``make pdv4b-controller-sim-timed``).
