@@ -2,7 +2,105 @@
 Inkster-PDV release notes
 =============================
 
-1. Release 4.0
+1. Release 5.0
+==============
+
+Release 5.0 lays out both designs that are handed off again, the block
+``inkster_pdv`` and revision B of the derivative ``inkster_pdv4b``, from
+sources in which a reset asserted at any time leaves every transfer between
+domains and every SRAM access whole or not started (plan, section 3.1;
+runs/58-release-5.0.rst). The block is release 2.1's function (MODE 3,
+sequence once) as a base layout of its own, run 62, in release 1.1's outline
+and pins; revision B is release 4.0's function in release 4.0's floorplan,
+run 63. Releases 2.0 to 4.0 rebuild at commit 96939aa.
+
+1.1 Changes
+-----------
+
+The changes are given in the following table.
+
+======================  ==========================================================
+Change                  Content
+======================  ==========================================================
+reset                   every flop that loads for another domain or an SRAM, and
+                        every flop in front of it, resets on rst_sync_n or not at
+                        all; the loads of held accesses and read data are gated
+                        by rst_sync_n; tx tvalid is gated by rst_n
+ToD access              the read data passes through a held register, so the
+                        acknowledge comes one ts_clk cycle later
+block sources           ECO 2's RTL change in ``rtl/``; the bench reads the model
+                        and testbench with ECO 2's patches (``make block-source``)
+flow                    the last slew repair on the routed database for both
+                        designs, taking pins within 10% of the slew limit; a
+                        tie-held output port's buf_1 driver becomes a buf_2
+outline                 revision B 2,066.34 x 1,937.20 um (3.22 um wider, from
+                        the larger netlist); the block's unchanged
+checks                  the reset-cut run on both routed netlists with its
+                        failing inputs; the core-reset check in CI with its
+                        failing mutants
+views                   ``handoff/`` and ``handoff/inkster_pdv4b/``; integration
+                        datasheet section 11
+make signoff            builds and checks the block and revision B only
+======================  ==========================================================
+
+1.2 Release rebuild
+-------------------
+
+The release 5.0 candidate is commit 16560d7. ``make signoff`` on a fresh
+clone of it, with an empty HOME, rebuilt the block and revision B side by
+side at 8 threads each, with routed DEFs byte-identical to runs 62 and 63,
+and ran every step. It ended with ``signoff: 61 passed, 1 failed`` in 1 h 34
+min 41 s, the failed step being revision B's spare check after a change
+(``pdv4b-spare-change``, section 1.4). The sign-off verdicts were::
+
+   SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS inkster_pdv4b: 31 passed; not applicable: frozen, levels, faults
+
+Both configurations passed rebuilt (12 of 12) and record (19 of 19). CI on a
+fresh clone of 16560d7 ended with ``ci: 26 passed, 0 failed`` in 42 min 22 s,
+beside the release run. Later commits change only documents.
+
+1.3 Main figures
+----------------
+
+The figures of runs 62 and 63 are given in the following table, against
+run 33 (release 2.1) and run 57 (release 4.0); the run record
+(runs/58-release-5.0.rst) gives more.
+
+======================================  ==============  ==============  ==============  ==============
+Figure                                  Run 33          Run 62          Run 57          Run 63
+======================================  ==============  ==============  ==============  ==============
+sign-off                                OPEN            PASS            PASS            PASS
+pins over the slew limit at ss          22              0               0               0
+reset-cut run                           fails           passes          fails           passes
+setup, worst (ns, est.)                 +0.384          +0.384          +0.364          +0.386
+hold, worst (ns, est.)                  +0.092          +0.077          +0.095          +0.062
+utilization by the plan's definition    46.1%           46.0%           47.7%           47.9%
+insertion delay at ss, core_clk (ns)    3.262           3.340           3.287           3.303
+power, bench workload at tt (mW, est.)  111.3           110.1           109.4           109.1
+======================================  ==============  ==============  ==============  ==============
+
+
+1.4 Open items
+--------------
+
+- Revision B's core_clk insertion delay at ss is 3.303 ns, 3 ps over the
+  plan's 3.3 ns (run 57: 3.287 ns), and its spare check after a change of
+  ECO 3's size finds ab_flow2's nearest free o21ai_1 at 53.1 um against a 50
+  um reach (run 57 passed); no layout of the mended sources has tried to
+  recover either (project rows in ``signoff/pending``).
+- Revision B's clock power, 20.275 mW against the plan's target of at most
+  19.893 mW, stays open as in release 4.0 (a project row in
+  ``signoff/pending``).
+- No metal-only change was replayed on revision B's spares.
+- The reset-cut run rests on measured windows and one clock phase, and no
+  flow step checks the timing of the reset synchronizers' assertion against
+  the flops in front of a transfer (README, known weaknesses).
+- Releases 2.1 and 3.1 keep their open items (sections 5.4 and 3.4) at
+  commit 96939aa, where they are built.
+
+
+2. Release 4.0
 ==============
 
 Release 4.0 is revision B of the derivative ``inkster_pdv4``: release 3.1's
@@ -18,7 +116,7 @@ groups by each flow, by the read selects and by the drivers of the terms that
 a change reads, which survive a change of ECO 3's size. Its layout is run 57.
 Releases 2.0, 2.1, 3.0 and 3.1 are rebuilt unchanged.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -52,7 +150,7 @@ views                   ``handoff/inkster_pdv4b/``; integration datasheet sectio
 make signoff            adds revision B's chain beside the other four
 ======================  ==========================================================
 
-1.2 Release rebuild
+2.2 Release rebuild
 -------------------
 
 The release 4.0 candidate is commit 96939aa. ``make signoff`` on a fresh
@@ -71,7 +169,7 @@ Release 4.0 is therefore signed off for inkster_pdv4b, with releases 3.1,
 3.0 and 2.0 signed off as before and release 2.1 open on its slew item.
 Revision B's configuration passed rebuilt (12 of 12, the views in ``handoff/inkster_pdv4b/``), goals (7 of 7) and record (19 of 19, against run 57's figures), and every project check passed on its layout, the three spare checks and their failing inputs among them. A first release run, of 1ffcccc with four sign-off runs at once and CI beside them, lost two routing checks to the kernel's out-of-memory killer and was stopped; 96939aa adds the two slots and changes nothing else. CI on a fresh clone of 1ffcccc ended with ``ci: 31 passed, 0 failed`` in 47 min 22 s beside that run; the steps of ``make ci`` have not changed since. Later commits change only documents.
 
-1.3 Main figures
+2.3 Main figures
 ----------------
 
 The figures of run 57 are given in the following table, against run 45's
@@ -96,7 +194,7 @@ change, and by the terms' drivers
 DONE flip-flops                         6 unscanned spares      6 scan registers
 ======================================  ======================  ======================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - The clock power of 20.645 mW misses the plan's target of at most 19.893
@@ -109,9 +207,9 @@ DONE flip-flops                         6 unscanned spares      6 scan registers
   fall of test_mode and the release of the resets (test protocol, section 9).
 - Release 3.1's open items on ECO 3's spares left and its DONE flip-flops, and
   the 0.040 ns margin, stand for release 3.1 itself; those of releases 2.1
-  and 2.0 stand (sections 2.4, 4.4 and 5.4).
+  and 2.0 stand (sections 3.4, 5.4 and 6.4).
 
-2. Release 3.1
+3. Release 3.1
 ==============
 
 Release 3.1 is ECO 3 on the derivative ``inkster_pdv4``: a read-only DONE
@@ -127,7 +225,7 @@ runs/40-eco3.rst). Its layout is run 45. ``inkster_pdv`` does not change:
 release 2.0 and ECO 2 are rebuilt byte-identically, and REVISION stays 2 in
 release 2.1.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -167,7 +265,7 @@ make signoff            adds ECO 3's chain once the derivative's layout is
                         and 45
 ======================  ==========================================================
 
-2.2 Release rebuild
+3.2 Release rebuild
 -------------------
 
 The release 3.1 candidate is commit 381ae2a. ``make signoff`` on a fresh
@@ -177,7 +275,7 @@ once the derivative's layout was built) side by side. The routed DEFs of
 release 2.0, ECO 2, release 3.0 and ECO 3 were byte-identical to runs 31,
 33, 39 and 45. It ended with ``signoff: 100 passed, 1 failed`` in 1 h 40 min
 38 s; the failed step is the spare check on the spares left after ECO 3
-(section 2.4). The sign-off verdicts were::
+(section 3.4). The sign-off verdicts were::
 
    SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
    SIGNOFF OPEN inkster_pdv_eco2 (not signed off): 31 passed; open: electrical; not applicable: levels, faults
@@ -193,7 +291,7 @@ cell's shapes differ on met1, met2 and met3 alone (``make
 eco3-mask-layers``). CI on a fresh clone of 88a7516 ended with ``ci: 30
 passed, 0 failed`` in 29 min 25 s; later commits change only documents.
 
-2.3 Main figures
+3.3 Main figures
 ----------------
 
 The figures of run 45 are given in the following table, against run 39's.
@@ -215,7 +313,7 @@ masks changed                           \-                      mcon, met1, via,
                                                                 via2, met3
 ======================================  ======================  ======================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - The spare check on the spares left fails: the change took 70 of the 91
@@ -229,9 +327,9 @@ masks changed                           \-                      mcon, met1, via,
 - The derivative's insertion delay keeps 0.040 ns of margin to 3.5 ns, since
   the ECO holds the clock tree (plan, section 15.7).
 - Release 3.0's other open items and those of releases 2.1 and 2.0 stand
-  (sections 3.4, 4.4 and 5.4).
+  (sections 4.4, 5.4 and 6.4).
 
-3. Release 3.0
+4. Release 3.0
 ==============
 
 Release 3.0 adds the derivative ``inkster_pdv4``: the function of the block
@@ -244,7 +342,7 @@ later change would touch. The block ``inkster_pdv`` is unchanged: ``make``
 still rebuilds release 2.0 and ECO 2 on it with routed DEFs byte-identical to
 runs 31 and 33, and ``handoff/`` keeps release 2.1's views of it.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -283,7 +381,7 @@ make signoff            builds and signs off release 2.0, ECO 2 and the
                         DEFs with runs 31 and 33
 ======================  ==========================================================
 
-3.2 Release rebuild
+4.2 Release rebuild
 -------------------
 
 The release 3.0 candidate is commit a24b617. ``make signoff`` on a fresh clone
@@ -302,7 +400,7 @@ off as before and release 2.1 open on its slew item. CI on a fresh clone of
 9725ae8 ended with ``ci: 27 passed, 0 failed`` in 31 min 9 s. Later commits
 change only documents.
 
-3.3 Main figures
+4.3 Main figures
 ----------------
 
 The derivative's figures of run 39 are given in the following table, against
@@ -325,7 +423,7 @@ static IR drop                             at most 3%           0.210%          
 spare reach, 22 groups                     90 and 50 um         all within           111 of 152 over
 =========================================  ===================  ===================  ===================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 - The derivative's insertion delay keeps 0.040 ns of margin to 3.5 ns, at a
@@ -337,9 +435,9 @@ spare reach, 22 groups                     90 and 50 um         all within      
   since a gate there is a change of the RTL.
 - The order across the wrap of the core time value at 2^64 units is not
   reached in simulation.
-- Release 2.1's and 2.0's open items stand (sections 4.4 and 5.4).
+- Release 2.1's and 2.0's open items stand (sections 5.4 and 6.4).
 
-4. Release 2.1
+5. Release 2.1
 ==============
 
 Release 2.1 of Inkster-PDV is ECO 2, made in metal alone on release 2.0's
@@ -351,7 +449,7 @@ the wiring from mcon to met3 changes. Release 2.0's RTL, scripts and layout
 are unchanged, and ``make`` still rebuilds them; the ECO's RTL, model and
 testbench changes are patches in ``eco/``.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -386,11 +484,11 @@ checks                  the bench's sequence-once run (``+test=once``, and after
                         the ECO's layout
 ======================  ==========================================================
 
-4.2 Release rebuild
+5.2 Release rebuild
 -------------------
 
 Release 2.1 is not signed off: sign-off of its configuration,
-inkster_pdv_eco2, reads SIGNOFF OPEN with the slew item of section 4.4. The
+inkster_pdv_eco2, reads SIGNOFF OPEN with the slew item of section 5.4. The
 candidate is commit 26d1c88. ``make signoff`` on a fresh clone of it, with an
 empty HOME and 8 threads, rebuilt release 2.0 with a routed DEF
 byte-identical to run 31's, applied ECO 2 with a routed DEF byte-identical to
@@ -412,7 +510,7 @@ passed on both layouts. CI (``bash .ci/run``, which runs ``make ci``) on a fresh
 26d1c88 with an empty HOME ended with ``ci: 23 passed, 0 failed`` in 12 min 19 s. Later commits
 change only documents.
 
-4.3 Main figures
+5.3 Main figures
 ----------------
 
 The main figures of release 2.1 (run 33) are those of release 2.0 (run 31)
@@ -433,7 +531,7 @@ power at tt, bench workload (est.)              111.33 mW         111.33 mW
 cells added, removed, moved, resized            \-                none
 ==============================================  ================  ================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 - The ECO's nets that an x1 gate of release 2.0 drives out to a spare break
@@ -443,10 +541,10 @@ cells added, removed, moved, resized            \-                none
   place) left this. It stands in signoff/pending, and sign-off of
   inkster_pdv_eco2 reads SIGNOFF OPEN. Timing is met: the worst path through
   the changed logic has +4.070 ns of setup at ss.
-- Release 2.0's open items stand (section 5.4).
+- Release 2.0's open items stand (section 6.4).
 
 
-5. Release 2.0
+6. Release 2.0
 ==============
 
 Release 2.0 of Inkster-PDV is a new base-layer release of the same block, in
@@ -456,7 +554,7 @@ reads 1. It rolls ECO 1 into the RTL, gates the clocks of the SRAM ports and
 of the delay generators' target tables, and carries spare cells for the next
 metal-only change. Its layout is run 31 (runs/29-release-2.0.rst).
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -496,7 +594,7 @@ Antenna figures of the abstract changed on 274 of its 303 pins, since the
 wires behind the pins were routed anew; the outline, every pin's layer and
 shape and the obstructions are release 1.1's.
 
-5.2 Release rebuild
+6.2 Release rebuild
 -------------------
 
 Release 2.0 is commit e32bfc2. ``make signoff`` on a fresh clone of it, with an
@@ -518,7 +616,7 @@ passed, 0 failed`` in 9 min 31 s. Later commits change only documents, comments,
 tools README and the ``gate-timing`` target, which is not a step of ``make
 signoff``.
 
-5.3 Main figures
+6.3 Main figures
 ----------------
 
 The main figures of release 2.0 (run 31, sign-off and the project's checks)
@@ -541,7 +639,7 @@ static IR drop (est.)                           0.239%            0.206%
 DRC, LVS, antennas                              clean             clean
 ==============================================  ================  ================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 - Groups with an enable that would repay a gate are left ungated: the
@@ -556,7 +654,7 @@ DRC, LVS, antennas                              clean             clean
   tick spread 1.446 ns at ss against 1.267 ns in release 1.1 (bound 2.8 ns).
 
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
@@ -564,7 +662,7 @@ Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
 unchanged, and ``make`` still rebuilds them. The ECO's RTL, model and
 testbench changes are patches in ``eco/``.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -595,7 +693,7 @@ sign-off configuration, ``signoff/inkster_pdv_eco1.toml``, holds the same
 limits as the block's, a [frozen] table against release 1.0's routed DEF, and
 the ECO's targets as goals.
 
-6.2 Release rebuild
+7.2 Release rebuild
 -------------------
 
 Release 1.1 is commit 122b2c9. ``make signoff`` on a fresh clone of it, with an
@@ -618,7 +716,7 @@ layouts.
 CI (``make ci``) on a fresh clone of commit da5eaf6, which adds only documents
 to the release, ended with ``ci: 20 passed, 0 failed`` in 9 min 42 s.
 
-6.3 Main figures
+7.3 Main figures
 ----------------
 
 The main figures of run 09 are given in the following table, beside run 08's.
@@ -639,7 +737,7 @@ static IR drop                             0.238% (est.)       0.239% (est.)
 power, bench workload at tt                147.9 mW (est.)     148.1 mW (est.)
 =========================================  ==================  ==================
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
@@ -647,7 +745,7 @@ Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
 outline of 2,028.16 x 1,937.20 um. The layout is that of run 08 (runs/,
 08-closure.rst).
 
-7.1 Release rebuild
+8.1 Release rebuild
 -------------------
 
 ``make signoff`` on a fresh clone of commit 4e9650e, with an empty HOME and
@@ -687,7 +785,7 @@ hand-off SDC against the project's     PASS, port slacks equal within 1 ps; fail
 CI (``make ci``) on a fresh clone of commit b096242, which adds one README
 line to the release, ended with ``ci: 17 passed, 0 failed`` in 10 min 12 s.
 
-7. Contents
+9. Contents
 ===========
 
 The release holds the items of the following table, built from release
@@ -720,8 +818,8 @@ documents are the plan (doc/plan.rst), the interface specification
 integration datasheet (doc/integration.rst) and the test protocol
 (doc/test_protocol.rst).
 
-8. Main figures of release 1.0
-==============================
+10. Main figures of release 1.0
+===============================
 
 The main figures of run 08 are given in the following table. Those marked
 (est.) rest on the SRAM's typical-only timing view or its assumed power.
@@ -739,8 +837,8 @@ power, bench workload at tt                147.9 mW (est.)
 exceptions, excepted endpoints             41, 4,722
 =========================================  ==========================================
 
-9. Known weaknesses and open items
-==================================
+11. Known weaknesses and open items
+===================================
 
 - The SRAM has a typical timing view only, used at every corner with a 10%
   derate.
@@ -758,7 +856,7 @@ exceptions, excepted endpoints             41, 4,722
   item of 0.0136 ns.
 - The locked limits give a planned size of 76,000 cells, twice the
   specification's 38,000. Nothing fails under that figure.
-- ECO 2's slew at ss on 22 pins (section 4.4). The spare groups stand on a
+- ECO 2's slew at ss on 22 pins (section 5.4). The spare groups stand on a
   grid through the free areas and the clusters by the delay generators' middle,
   so none lies within an x1 gate's reach of the flow registers by the register
   bus.
@@ -766,4 +864,4 @@ exceptions, excepted endpoints             41, 4,722
   FLOW_LENGTH and profile writes are not swept, and MODE 2 to MODE 3 changes
   are not run.
 - ECO 3 used 70 of the 91 spares of 7 groups by the logic, and the spare
-  check on the spares left fails for those groups (section 2.4).
+  check on the spares left fails for those groups (section 3.4).
