@@ -572,7 +572,8 @@ response, and a write that gets DECERR changes nothing.
 Response   Code   Cause
 =========  =====  ==================================================================
 OKAY       00     the access was performed
-SLVERR     10     a time base or direction address while the core domain is in
+SLVERR     10     a time base or direction address, other than a direction's
+                  unmapped offsets 0x400 to 0x7FF, while the core domain is in
                   reset, no acknowledge from the core units within 64 core_clk
                   cycles, a ToD time-out, or a ToD access while the ToD handshake
                   is busy
@@ -931,6 +932,9 @@ time of day            served                waits, see below                not
 time base, direction   SLVERR at once        served                          not accepted
 =====================  ====================  ==============================  ======================
 
+Offsets 0x400 to 0x7FF of a direction get DECERR whenever the access is
+accepted (section 9.1).
+
 A ToD access during a ts reset waits, and it is performed after the reset if
 its acknowledge still comes within the 64-cycle time-out. Otherwise it gets
 SLVERR. A ToD write cut by a ts reset leaves the ToD registers either in their
@@ -1126,8 +1130,8 @@ Flow  Rule          Settings        FLOW_ASYM  Reserved at FLOWS
 
 A read of a reserved word returns 0 with OKAY, and a write to it is ignored and
 gets OKAY, as at every reserved word of a direction block (section 9.1). Like
-every direction address, a reserved word gets SLVERR while the core domain is
-in reset (sections 8.2 and 11.2). Note that a write to a word of flow 2 or 3,
+every mapped direction address, a reserved word gets SLVERR while the core
+domain is in reset (sections 8.2 and 11.2). Note that a write to a word of flow 2 or 3,
 which ``inkster_pdv`` ignores, takes effect in ``inkster_pdv4``, so software
 should read PARAMS before it sets up flows.
 
@@ -1304,9 +1308,9 @@ draw waits for it and returns 1.
 
 The core reset clears DONE (section 11.1), and the ts and axi resets do not.
 DONE clears within three core_clk edges of the reset's assertion, which the
-ports cannot see, since every access to a direction gets SLVERR during the
-reset (section 11.2). In release 3.1 its register is not on a scan chain
-(section 12.2), so a test pattern cannot load it. In capture its value is then
+ports cannot see, since every access to a mapped direction address gets
+SLVERR during the reset (section 11.2). In release 3.1 its register is not on
+a scan chain (section 12.2), so a test pattern cannot load it. In capture its value is then
 unknown to the test, and a pattern that selects a read of FLOW_MODE of flows 1
 to 3 takes it into the scan cell of read data bit 8, which the pattern must
 then mask. From release 4.0 on, its register is on the chains and is loaded
