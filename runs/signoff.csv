@@ -54,19 +54,19 @@ inkster_pdv4b,bench_correction_error_ns,10
 inkster_pdv4b,bench_delay_error_ns,11
 inkster_pdv4b,bench_release_latency_cycles,9
 inkster_pdv4b,bench_throughput_permille,1000
-inkster_pdv4b,cell_area_um2,679395
+inkster_pdv4b,cell_area_um2,679229
 inkster_pdv4b,core_area_um2,3.91621e+06
 inkster_pdv4b,die_area_um2,4.00291e+06
-inkster_pdv4b,excepted_endpoints,4722
+inkster_pdv4b,excepted_endpoints,4718
 inkster_pdv4b,exceptions,41
-inkster_pdv4b,hold_slack_ns,0.061754
+inkster_pdv4b,hold_slack_ns,0.100948
 inkster_pdv4b,max_delays_ns,73.9
 inkster_pdv4b,period_ns,12.8
-inkster_pdv4b,power_mw,109.126
-inkster_pdv4b,setup_slack_ns,0.38583
+inkster_pdv4b,power_mw,108.627
+inkster_pdv4b,setup_slack_ns,0.374715
 inkster_pdv4b,synth_cells,40001
-inkster_pdv4b,timed_endpoints,75194
-inkster_pdv4b,wire_length_um,3.26562e+06
+inkster_pdv4b,timed_endpoints,75192
+inkster_pdv4b,wire_length_um,3.24845e+06
 inkster_pdv_eco1,bench_correction_error_ns,10
 inkster_pdv_eco1,bench_delay_error_ns,10
 inkster_pdv_eco1,bench_release_latency_cycles,9

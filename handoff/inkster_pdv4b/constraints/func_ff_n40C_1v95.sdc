@@ -69,20 +69,20 @@ set_max_transition 0.50 [current_design]
 # ==============================================================================
 
 # MAC streams, core_clk
-set_input_delay  -clock core_clk -reference_pin [get_pins {u_ba.u_parser.request_data_q[16]$_DFF_P_/CLK}] -max 5.8 [get_ports -filter "direction == input"  {a_rx_* a_tx_* b_rx_* b_tx_*}]
-set_input_delay  -clock core_clk -reference_pin [get_pins {u_ba.u_parser.request_data_q[16]$_DFF_P_/CLK}] -min 0.0 [get_ports -filter "direction == input"  {a_rx_* a_tx_* b_rx_* b_tx_*}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_ba.u_parser.request_data_q[16]$_DFF_P_/CLK}] -max 5.8 [get_ports -filter "direction == output" {a_rx_* a_tx_* b_rx_* b_tx_*}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_ba.u_parser.request_data_q[16]$_DFF_P_/CLK}] -min 0.0 [get_ports -filter "direction == output" {a_rx_* a_tx_* b_rx_* b_tx_*}]
+set_input_delay  -clock core_clk -reference_pin [get_pins {u_ab.u_delay.rb_rdata[12]$_DFF_PP0_/CLK}] -max 5.8 [get_ports -filter "direction == input"  {a_rx_* a_tx_* b_rx_* b_tx_*}]
+set_input_delay  -clock core_clk -reference_pin [get_pins {u_ab.u_delay.rb_rdata[12]$_DFF_PP0_/CLK}] -min 0.0 [get_ports -filter "direction == input"  {a_rx_* a_tx_* b_rx_* b_tx_*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_ab.u_delay.rb_rdata[12]$_DFF_PP0_/CLK}] -max 5.8 [get_ports -filter "direction == output" {a_rx_* a_tx_* b_rx_* b_tx_*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_ab.u_delay.rb_rdata[12]$_DFF_PP0_/CLK}] -min 0.0 [get_ports -filter "direction == output" {a_rx_* a_tx_* b_rx_* b_tx_*}]
 
 # AXI4-Lite, axi_clk
-set_input_delay  -clock axi_clk -reference_pin [get_pins {u_regs.aw_address[7]$_DFFE_PP_/CLK}] -max 10.2 [get_ports -filter "direction == input"  axil_*]
-set_input_delay  -clock axi_clk -reference_pin [get_pins {u_regs.aw_address[7]$_DFFE_PP_/CLK}] -min  0.0 [get_ports -filter "direction == input"  axil_*]
-set_output_delay -clock axi_clk -reference_pin [get_pins {u_regs.aw_address[7]$_DFFE_PP_/CLK}] -max 10.2 [get_ports -filter "direction == output" axil_*]
-set_output_delay -clock axi_clk -reference_pin [get_pins {u_regs.aw_address[7]$_DFFE_PP_/CLK}] -min  0.0 [get_ports -filter "direction == output" axil_*]
+set_input_delay  -clock axi_clk -reference_pin [get_pins {u_regs.u_tod_bridge.tod_wdata[3]$_DFFE_PP_/CLK}] -max 10.2 [get_ports -filter "direction == input"  axil_*]
+set_input_delay  -clock axi_clk -reference_pin [get_pins {u_regs.u_tod_bridge.tod_wdata[3]$_DFFE_PP_/CLK}] -min  0.0 [get_ports -filter "direction == input"  axil_*]
+set_output_delay -clock axi_clk -reference_pin [get_pins {u_regs.u_tod_bridge.tod_wdata[3]$_DFFE_PP_/CLK}] -max 10.2 [get_ports -filter "direction == output" axil_*]
+set_output_delay -clock axi_clk -reference_pin [get_pins {u_regs.u_tod_bridge.tod_wdata[3]$_DFFE_PP_/CLK}] -min  0.0 [get_ports -filter "direction == output" axil_*]
 
 # Time reference, ts_clk
-set_input_delay -clock ts_clk -reference_pin [get_pins {u_tod.wrap_offset[14]$_DFF_PP0_/CLK}] -max 5.0 [get_ports {tref_pps tref_load}]
-set_input_delay -clock ts_clk -reference_pin [get_pins {u_tod.wrap_offset[14]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {tref_pps tref_load}]
+set_input_delay -clock ts_clk -reference_pin [get_pins {u_tod.incr_active[2]$_DFF_PP0_/CLK}] -max 5.0 [get_ports {tref_pps tref_load}]
+set_input_delay -clock ts_clk -reference_pin [get_pins {u_tod.incr_active[2]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {tref_pps tref_load}]
 
 # ==============================================================================
 # Crossings

@@ -76,10 +76,10 @@ set_max_transition 0.50 [current_design]
 # ==============================================================================
 
 # Scan, scan_clk
-set_input_delay  -clock scan_clk -reference_pin [get_pins {u_ab.u_parser.correction_offset_q[6]$_DFFE_PP_/CLK}] -max 16.0 [get_ports scan_in*]
-set_input_delay  -clock scan_clk -reference_pin [get_pins {u_ab.u_parser.correction_offset_q[6]$_DFFE_PP_/CLK}] -min  0.0 [get_ports scan_in*]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_ab.u_parser.correction_offset_q[6]$_DFFE_PP_/CLK}] -max 16.0 [get_ports scan_out*]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_ab.u_parser.correction_offset_q[6]$_DFFE_PP_/CLK}] -min  0.0 [get_ports scan_out*]
+set_input_delay  -clock scan_clk -reference_pin [get_pins {u_ba.u_rewriter.u_time.now[22]$_DFF_PN0_/CLK}] -max 16.0 [get_ports scan_in*]
+set_input_delay  -clock scan_clk -reference_pin [get_pins {u_ba.u_rewriter.u_time.now[22]$_DFF_PN0_/CLK}] -min  0.0 [get_ports scan_in*]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_ba.u_rewriter.u_time.now[22]$_DFF_PN0_/CLK}] -max 16.0 [get_ports scan_out*]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_ba.u_rewriter.u_time.now[22]$_DFF_PN0_/CLK}] -min  0.0 [get_ports scan_out*]
 
 # Functional ports
 # The tester holds every functional input still from before the first shift
