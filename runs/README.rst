@@ -79,6 +79,15 @@ Run    Design                                Stage reached  WNS (ns)   TNS (ns) 
 62     block, reset mend, commit 8e635ad     sign-off PASS  +0.384     0.00       +0.077 (ff)    none        0           619,103
 63     revision B, reset mend, commit        sign-off PASS  +0.386     0.00       +0.062 (ff)    none        0           679,395
        8e635ad
+64     revision B, leaves buf_12, flow       slack PASS     +0.306                +0.101 (ff)    none                    677,694
+       groups with three a21oi_1 and
+       o21ai_1 (trial)
+65     run 64, branches buf_12, trunk        final          \-                    \-             none                    689,397
+       groups split beyond 500 um (trial)
+66     run 64, trunk groups split beyond     slack PASS     +0.363                +0.097 (ff)    none                    679,034
+       500 um (trial)
+67     run 64, branches buf_12, commit       sign-off PASS  +0.375     0.00       +0.101 (ff)    none        0           679,229
+       490ac1f
 =====  ====================================  =============  =========  =========  =============  ==========  ==========  ============
 
 Records:
@@ -140,6 +149,10 @@ Records:
   trial layouts 58 to 61 of the block's merged sources, the kept layouts 62
   and 63 with their sign-off excerpts, and the before-and-after tables
   against runs 31, 33 and 57.
+- 64-pdv4b-5.1.rst: release 5.1, revision B laid out again: the causes of
+  run 63's three misses (insertion delay, spare check after a change, clock
+  power), the trial layouts 64 to 66, the kept layout 67 with its sign-off
+  excerpts, and the before-and-after table against run 63.
 
 The pictures in images/ are made by ``make picture-placed`` (placed),
 ``make picture`` (routed), ``make picture-marked`` (release 2.0, its clock
@@ -150,5 +163,6 @@ gates and spare cells marked in red) and ``make eco3-picture`` (ECO 3, run
 45, the 70 spares it uses marked in red) and ``make pdv4b-picture-marked``
 (revision B, run 57, its clock gates with their buffers and leaves and its
 spare cells marked in red; pdv4b-5.0.png is run 63's) and ``make
-picture-marked`` again for release-5.0.png (run 62), with scripts/picture.tcl,
+picture-marked`` again for release-5.0.png (run 62) and ``make
+pdv4b-picture-marked`` for pdv4b-5.1.png (run 67), with scripts/picture.tcl,
 reduced to 400 pixels.
