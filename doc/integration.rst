@@ -656,3 +656,38 @@ Chain  Domain  Pins                       Block (run 62)  Rev. B (run 63)
 6      ts      scan_in[6], scan_out[6]    816             816
 7      axi     scan_in[7], scan_out[7]    316             316
 =====  ======  =========================  ==============  ==============
+
+12. Release 5.1
+===============
+
+Release 5.1 lays out revision B of the derivative again (run 67) in release
+5.0's outline, floorplan and pins, with buf_12 leaf and branch buffers in its
+core_clk tree and 12 more spares (design plan, sections 17.3 and 17.4). Its
+function, ports, pins, power grid and chains are release 5.0's, and its views
+stand in ``handoff/inkster_pdv4b/``. The block is release 5.0's.
+
+The Liberty models, read as in section 4, give revision B's port figures of
+the following table at ss, against those of release 5.0.
+
+==================  ==========  ==========================================
+Group               Clock       Revision B: 5.0 / 5.1 (ns)
+==================  ==========  ==========================================
+port A receive      core_clk    setup 2.603 / 1.582
+port A transmit     core_clk    clock to out 7.865 / 8.626
+port B receive      core_clk    setup 1.335 / 1.486
+port B transmit     core_clk    clock to out 8.529 / 8.383
+register requests   axi_clk     setup 0.711 / 0.386
+register responses  axi_clk     clock to out 4.391 / 4.386
+time reference      ts_clk      setup -0.697 / -0.550
+core_clk tree       \-          0.551 to 3.100 / 0.543 to 3.065
+min. period         \-          core 12.097 / 12.137
+==================  ==========  ==========================================
+
+The transmit maxima still come from tx tvalid's path through the core reset
+synchronizer's output net; on run 67 at ss, a_tx_tvalid has +0.349 ns of
+slack against the port budget and b_tx_tvalid +0.603 ns (read by the timer on
+the extracted layout with the func constraints), and sign-off's slack check
+passes. The other figures move with the new placement and tree. Every figure
+stays within the port budgets. The chains have release 5.0's lengths (section
+11).
+

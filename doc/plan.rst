@@ -2467,6 +2467,19 @@ the nets of the pins over the limit alone, with every other net held and the
 other cells locked, legalizes the new and resized cells, and routes again the
 nets whose pins changed, in up to two rounds.
 
+From release 5.1 on, the leaf and branch buffers are buf_12 in place of
+clkbuf_16. Every stage of the tree takes 0.38 to 0.49 ns at ss, and that is
+the cell's own delay at its load and input slew: the wires' resistance adds
+little at these lengths. At a leaf's load (80 to 90 fF) buf_12 is 0.04 ns
+faster at ss and 0.035 ns at tt than clkbuf_16, with an output slew within 5
+ps, and it takes 0.157 pJ of internal energy a cycle at tt against 0.180 pJ,
+for 1.8 fF more at its input; at a branch's load (110 to 140 fF) it is 0.04
+ns faster at ss too. The leaves held 11.9 mW of the core_clk tree's 18.0 mW
+in run 63. Trunk groups stay as the count cuts them: splitting the centre's
+widest (364 x 307 um, its branches at 0.476 ns of slew at ss) took two
+trunks and a root more, whose power took almost all that the leaves saved
+(run 66, runs/64-pdv4b-5.1.rst).
+
 17.4 Spares
 -----------
 
@@ -2486,14 +2499,22 @@ Kind          Each flow group (6)   Each read select        Each other group  Ea
 inv_1         3                     4                       3                 \-
 nand2_1       3                     4                       2                 1
 nor2_1        3                     3                       2                 1
-a21oi_1       2                     2                       1                 1
-o21ai_1       2                     2                       1                 1
+a21oi_1       3                     2                       1                 1
+o21ai_1       3                     2                       1                 1
 mux2_1        2                     2                       2                 1
 dfxtp_1       2                     1                       1                 1
 inv_4         2                     2                       1                 \-
 buf_4         3                     2                       1                 1
-total         22                    22                      14                7
+total         24                    22                      14                7
 ============  ====================  ======================  ================  ==============
+
+A direction's three flow groups stand 33 to 85 um apart, so in the check
+after a change (below) a flow's gate may take the nearest spare of another
+flow's group. Each flow group therefore holds three of every kind with a
+reach of 50 um (nor2_1, a21oi_1, o21ai_1) from release 5.1 on; with two
+a21oi_1 and o21ai_1, as in release 5.0, ab flow 1's gate took one of
+ab_flow2's o21ai_1 and ab flow 2's the other, and the nearest left stood 53.1
+um from ab_flow2 on run 63.
 
 The other groups take a second mux2_1, which REVISION's part of ECO 3 took
 from the register address group. ECO 3's 70 gates map onto these groups as
@@ -2525,7 +2546,9 @@ found in revision B's synthesized netlist by the term search of section
 its own, so its group is split between the drivers of its parts, the
 direction's commit and the frame's flow, from which ECO 3 built BA flow 2's.
 With the clusters and the grid, revision B carries 971 spares and 103 tie
-cells (6,459 um2), against 766 and 86 (4,800 um2) in run 39.
+cells (6,459 um2), against 766 and 86 (4,800 um2) in run 39. Counted in
+the routed layouts, run 63 (release 5.0) holds 964 spares and 102 tie cells
+(6,399 um2), and run 67 (release 5.1) 976 and 102 (6,459 um2).
 
 Each group by the logic is placed after global placement at the centre of
 its registers or drivers, kept inside its free area clear of the SRAM halos,
@@ -2572,47 +2595,60 @@ pattern that reads FLOW_MODE of flows 1 to 3 needs no mask on read data bit 8
 17.6 Result
 -----------
 
-Run 57 is revision B's layout of release 4.0 (runs/46-pdv4b.rst), and run
-63 its layout of release 5.0 from the sources with the reset fix of section
-3.1 (runs/58-release-5.0.rst). Its sign-off configuration reads ``SIGNOFF
-PASS`` on both. The following table gives their figures against the targets
-of this section.
+Run 57 is revision B's layout of release 4.0 (runs/46-pdv4b.rst), run 63
+its layout of release 5.0 from the sources with the reset fix of section 3.1
+(runs/58-release-5.0.rst), and run 67 its layout of release 5.1 from the same
+sources, with the leaf and branch buffers of section 17.3 and the flow
+groups' spares of section 17.4 (runs/64-pdv4b-5.1.rst). Its sign-off
+configuration reads ``SIGNOFF PASS`` on all three. The following table gives
+their figures against the targets of this section.
 
-=========================================  ======================  ===================  ========================
-Figure                                     Target                  Run 57              Run 63
-=========================================  ======================  ===================  ========================
-die area                                   at most 4,011,000 um2   3,996,677 um2       4,002,914 um2
-utilization by this plan's definition      at most 48%             47.7%               47.9%
-local use, worst region                    at most 60%             52.2% (centre)      53.2% (centre)
-setup, every mode, ss                      no negative slack       +0.364 ns           +0.386 ns
-hold, every mode, ff                       no negative slack       +0.095 ns (shift)   +0.062 ns (shift)
-insertion delay at ss, core_clk, ts_clk    at most 3.3 ns          3.287, 2.127 ns     3.303, 2.117 ns (missed)
-controller delay at ss, core_clk, ts_clk   at most 0.75 ns         0.716, 0.609 ns     0.702, 0.618 ns
-skew at ss, core_clk, ts_clk               0.6 and 0.5 ns          0.454, 0.054 ns     0.479, 0.054 ns
-clock slew at ss                           at most 0.5 ns          0.431 ns            0.428 ns
-clock pin slew at tt                       150 ps                  130 ps              138 ps
-clock power, all trees                     at most 19.893 mW       20.645 mW (missed)  20.275 mW (missed)
-power at the bench workload                at most 125 mW          109.4 mW            109.1 mW
-static IR drop                             at most 3%              0.209%              0.209%
-spare checks (a), (b), (c)                 none over the reach     none over           (b) 53.1 um (missed)
-=========================================  ======================  ===================  ========================
+========================================  =====================  ==================  ========================  =================
+Figure                                    Target                 Run 57              Run 63                    Run 67
+========================================  =====================  ==================  ========================  =================
+die area                                  at most 4,011,000 um2  3,996,677 um2       4,002,914 um2             4,002,914 um2
+utilization by this plan's definition     at most 48%            47.7%               47.9%                     47.9%
+local use, worst region                   at most 60%            52.2% (centre)      53.2% (centre)            53.1% (centre)
+setup, every mode, ss                     no negative slack      +0.364 ns           +0.386 ns                 +0.375 ns
+hold, every mode, ff                      no negative slack      +0.095 ns (shift)   +0.062 ns (shift)         +0.101 ns (shift)
+insertion delay at ss, core_clk, ts_clk   at most 3.3 ns         3.287, 2.127 ns     3.303, 2.117 ns (missed)  3.270, 2.178 ns
+controller delay at ss, core_clk, ts_clk  at most 0.75 ns        0.716, 0.609 ns     0.702, 0.618 ns           0.701, 0.620 ns
+skew at ss, core_clk, ts_clk              0.6 and 0.5 ns         0.454, 0.054 ns     0.479, 0.054 ns           0.511, 0.048 ns
+clock slew at ss                          at most 0.5 ns         0.431 ns            0.428 ns                  0.476 ns
+clock pin slew at tt                      150 ps                 130 ps              138 ps                    140 ps
+clock power, all trees                    at most 19.893 mW      20.645 mW (missed)  20.275 mW (missed)        19.599 mW
+power at the bench workload               at most 125 mW         109.4 mW            109.1 mW                  108.6 mW
+static IR drop                            at most 3%             0.209%              0.209%                    0.209%
+spare checks (a), (b), (c)                none over the reach    none over           (b) 53.1 um (missed)      none over
+========================================  =====================  ==================  ========================  =================
 
-The growth from synthesis to routing was 1.522, within the 1.528 that the
-47.5% outline holds. The clock power misses its target by 0.752 mW (3.8%):
-against run 39, the gate roots' 0.117 mW is saved, but the gate trunks'
-longer nets take 0.118 mW more, the outer channels' 9 more branches and 3
-more trunks 0.33 mW, and 28 more leaf buffers (split leaf groups and the
-spare flip-flops) 0.308 mW, each put in for the insertion delay margin or the
-clock pin slew. No layout traded them back, so the target stands open.
-The routed wire over the flow and term groups is 1.24 to 2.16 times the
-block's average, as dense as over run 39's AB groups (1.40 to 1.78), since
-the density screen reads placed cells rather than wires; no metal-only change
-was replayed on revision B's spares.
+In run 57 the growth from synthesis to routing was 1.522, within the 1.528
+that the 47.5% outline holds. The clock power missed its target by 0.752 mW
+(3.8%): against run 39, the gate roots' 0.117 mW is saved, but the gate
+trunks' longer nets take 0.118 mW more, the outer channels' 9 more branches
+and 3 more trunks 0.33 mW, and 28 more leaf buffers (split leaf groups and
+the spare flip-flops) 0.308 mW, each put in for the insertion delay margin
+or the clock pin slew. No layout of release 4.0 traded them back. The routed
+wire over the flow and term groups was 1.24 to 2.16 times the block's
+average, as dense as over run 39's AB groups (1.40 to 1.78), since the
+density screen reads placed cells rather than wires.
 
 Run 63 lays out a netlist 829 cells larger in an outline 3.22 um wider. Its
 core_clk insertion delay at ss misses the 3.3 ns target by 3 ps, at the west
 outer channel's far end, and the spare check after ECO 3's change finds
 ab_flow2's nearest free o21ai_1 at 53.1 um against the 50 um reach, since ab
-flow 1's gates take its nearer spares; both passed on run 57. No layout of
-the mended sources has tried to recover them, so they stand open with the
-clock power.
+flow 1's gates take its nearer spares; both passed on run 57.
+
+Run 67 meets every target of this section. Its insertion delay at ss is 3.270
+ns, 0.230 ns under the 3.5 ns limit: the leaves and branches as buf_12 moved
+the west outer channel's far registers from 3.303 to 3.258 ns, and the latest
+sink is now an SRAM's clock pin behind the centre's southern trunk, whose four
+branches span 364 x 307 um and read 0.476 ns of slew at ss. The clock power is
+19.599 mW, 0.676 mW under run 63's and 0.294 mW under the target: the leaves'
+and branches' internal power fell by 0.78 mW, and the switching power of the
+branches' nets, which carry the leaves' larger inputs, rose by 0.18 mW. In the
+spare check after ECO 3's change the worst distance is 34.6 um (an a21oi_1 of
+ba_rewriter_patch), and ab_flow2's nearest free o21ai_1 stands 12.8 um from
+its centre. The routed wire over the flow and term groups is 0.75 to 1.93
+times the block's average, and no metal-only change was replayed on revision
+B's spares.

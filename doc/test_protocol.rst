@@ -547,15 +547,16 @@ DONE is known after the first core_clk edge of the reset, when MODE is 0
 (``make eco3-xcheck``).
 
 
-9. Revision B of the derivative (releases 4.0 and 5.0)
-=======================================================
+9. Revision B of the derivative (releases 4.0 to 5.1)
+======================================================
 
 Revision B (design plan, section 17) has the derivative's test logic, modes,
 clock-control bits, tester's steps and rules. DONE and REVISION are ordinary
 logic there, so the six DONE flip-flops are scan flip-flops (``sdfxtp``) on
 the chains, stitched by location with the other flow registers. The
-following table gives the chains of run 63 (release 5.0), whose scan shift
-simulation got every bit back after exactly these lengths (``make
+following table gives the chains of run 63 (release 5.0) and run 67
+(release 5.1), the same lengths in both, whose scan shift simulation got
+every bit back after exactly these lengths on each (``make
 pdv4b-scan-shift-final``, 20,998 bits compared).
 
 =====  ======  ==========  ===========  ======
@@ -600,4 +601,7 @@ release, 1 at entry, 4 at exit) and 15 at ff (all at first synchronizer
 stages). On run 63 it reported 10 at ss (5 before reset, one of them at the
 ts controller's ``step[2]`` at the first ts_clk edge, 4 at first
 synchronizer stages, 1 at reset release, none at entry or exit) and none at
-ff, none without a known cause (``make pdv4b-controller-sim-timed``).
+ff, none without a known cause (``make pdv4b-controller-sim-timed``). On run
+67 it reported 17 at ss (12 before reset, 4 at first synchronizer stages, 1
+at reset release, none at entry, exit or the controllers' cells) and 1 at ff
+(at a first synchronizer stage), none without a known cause.
