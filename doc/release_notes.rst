@@ -2,7 +2,86 @@
 Inkster-PDV release notes
 =============================
 
-1. Release 5.0
+1. Release 5.1
+==============
+
+Release 5.1 lays out revision B of the derivative (``inkster_pdv4b``) again,
+run 67, from release 5.0's sources, netlist, outline, floorplan and pins, and
+closes the three plan targets that release 5.0's run 63 missed: the core_clk
+insertion delay at ss, the spare check after a change of ECO 3's size and the
+clock power of all trees (plan, sections 17.3, 17.4 and 17.6;
+runs/64-pdv4b-5.1.rst). The function and the ports are release 5.0's. The
+block, ``inkster_pdv``, is release 5.0's run 62, unchanged.
+
+1.1 Changes
+-----------
+
+The changes are given in the following table.
+
+======================  ==========================================================
+Change                  Content
+======================  ==========================================================
+clock tree              revision B's leaf and branch buffers are buf_12 in place
+                        of clkbuf_16: 0.04 ns faster a stage at ss at their
+                        loads, and 13% less internal energy a cycle
+spares                  each flow group of revision B holds three a21oi_1 and
+                        three o21ai_1 (two before), 12 spares more in all
+views                   ``handoff/inkster_pdv4b/`` rebuilt from run 67: the same
+                        pins and outline, port figures within the budgets
+                        (integration datasheet, section 12)
+======================  ==========================================================
+
+1.2 Release rebuild
+-------------------
+
+The release 5.1 candidate is commit d37d765. ``make signoff`` on a fresh
+clone of it, with an empty HOME, rebuilt the block and revision B side by
+side at 8 threads each, with routed DEFs byte-identical to runs 62 and 67,
+and ran every step. It ended with ``signoff: 62 passed, 0 failed`` in 1 h 23
+min 20 s. The sign-off verdicts were::
+
+   SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS inkster_pdv4b: 31 passed; not applicable: frozen, levels, faults
+
+Both configurations passed rebuilt (12 of 12) and record (19 of 19). CI on a
+fresh clone of d37d765 ended with ``ci: 26 passed, 0 failed`` in 37 min 40
+s, beside the release run. Later commits change only documents.
+
+1.3 Main figures
+----------------
+
+The figures of run 67 are given in the following table, against run 63
+(release 5.0); the run record (runs/64-pdv4b-5.1.rst) gives more.
+
+======================================  ====================  =======
+Figure                                  Run 63                Run 67
+======================================  ====================  =======
+sign-off                                PASS                  PASS
+insertion delay at ss, core_clk (ns)    3.303 (over 3.3)      3.270
+clock power, all trees (mW)             20.275 (over 19.893)  19.599
+spare check after a change, worst       53.1 um (over 50)     34.6 um
+setup, worst (ns, est.)                 +0.386                +0.375
+hold, worst (ns, est.)                  +0.062                +0.101
+skew at ss, core_clk (ns)               0.479                 0.511
+clock slew at ss, worst (ns)            0.428                 0.476
+utilization by the plan's definition    47.9%                 47.9%
+power, bench workload at tt (mW, est.)  109.1                 108.6
+======================================  ====================  =======
+
+1.4 Open items
+--------------
+
+- No metal-only change was replayed on revision B's spares.
+- The centre's southern trunk group of revision B spans 364 x 307 um, and
+  its branches read 0.476 ns of slew at ss, within the 0.5 ns limit; the
+  latest core_clk sink, an SRAM's clock pin, stands behind it.
+- The reset-cut run rests on measured windows and one clock phase, and no
+  flow step checks the timing of the reset synchronizers' assertion against
+  the flops in front of a transfer (README, known weaknesses).
+- Releases 2.1 and 3.1 keep their open items (sections 6.4 and 4.4) at
+  commit 96939aa, where they are built.
+
+2. Release 5.0
 ==============
 
 Release 5.0 lays out both designs that are handed off again, the block
@@ -14,7 +93,7 @@ sequence once) as a base layout of its own, run 62, in release 1.1's outline
 and pins; revision B is release 4.0's function in release 4.0's floorplan,
 run 63. Releases 2.0 to 4.0 rebuild at commit 96939aa.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -43,7 +122,7 @@ views                   ``handoff/`` and ``handoff/inkster_pdv4b/``; integration
 make signoff            builds and checks the block and revision B only
 ======================  ==========================================================
 
-1.2 Release rebuild
+2.2 Release rebuild
 -------------------
 
 The release 5.0 candidate is commit 16560d7. ``make signoff`` on a fresh
@@ -51,7 +130,7 @@ clone of it, with an empty HOME, rebuilt the block and revision B side by
 side at 8 threads each, with routed DEFs byte-identical to runs 62 and 63,
 and ran every step. It ended with ``signoff: 61 passed, 1 failed`` in 1 h 34
 min 41 s, the failed step being revision B's spare check after a change
-(``pdv4b-spare-change``, section 1.4). The sign-off verdicts were::
+(``pdv4b-spare-change``, section 2.4). The sign-off verdicts were::
 
    SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
    SIGNOFF PASS inkster_pdv4b: 31 passed; not applicable: frozen, levels, faults
@@ -60,7 +139,7 @@ Both configurations passed rebuilt (12 of 12) and record (19 of 19). CI on a
 fresh clone of 16560d7 ended with ``ci: 26 passed, 0 failed`` in 42 min 22 s,
 beside the release run. Later commits change only documents.
 
-1.3 Main figures
+2.3 Main figures
 ----------------
 
 The figures of runs 62 and 63 are given in the following table, against
@@ -81,26 +160,26 @@ power, bench workload at tt (mW, est.)  111.3           110.1           109.4   
 ======================================  ==============  ==============  ==============  ==============
 
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - Revision B's core_clk insertion delay at ss is 3.303 ns, 3 ps over the
   plan's 3.3 ns (run 57: 3.287 ns), and its spare check after a change of
   ECO 3's size finds ab_flow2's nearest free o21ai_1 at 53.1 um against a 50
-  um reach (run 57 passed); no layout of the mended sources has tried to
-  recover either (project rows in ``signoff/pending``).
+  um reach (run 57 passed); no layout of the mended sources had tried to
+  recover either. Both are closed in release 5.1 (section 1).
 - Revision B's clock power, 20.275 mW against the plan's target of at most
-  19.893 mW, stays open as in release 4.0 (a project row in
-  ``signoff/pending``).
+  19.893 mW, stayed open as in release 4.0; it is closed in release 5.1
+  (section 1).
 - No metal-only change was replayed on revision B's spares.
 - The reset-cut run rests on measured windows and one clock phase, and no
   flow step checks the timing of the reset synchronizers' assertion against
   the flops in front of a transfer (README, known weaknesses).
-- Releases 2.1 and 3.1 keep their open items (sections 5.4 and 3.4) at
+- Releases 2.1 and 3.1 keep their open items (sections 6.4 and 4.4) at
   commit 96939aa, where they are built.
 
 
-2. Release 4.0
+3. Release 4.0
 ==============
 
 Release 4.0 is revision B of the derivative ``inkster_pdv4``: release 3.1's
@@ -116,7 +195,7 @@ groups by each flow, by the read selects and by the drivers of the terms that
 a change reads, which survive a change of ECO 3's size. Its layout is run 57.
 Releases 2.0, 2.1, 3.0 and 3.1 are rebuilt unchanged.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -150,7 +229,7 @@ views                   ``handoff/inkster_pdv4b/``; integration datasheet sectio
 make signoff            adds revision B's chain beside the other four
 ======================  ==========================================================
 
-2.2 Release rebuild
+3.2 Release rebuild
 -------------------
 
 The release 4.0 candidate is commit 96939aa. ``make signoff`` on a fresh
@@ -169,7 +248,7 @@ Release 4.0 is therefore signed off for inkster_pdv4b, with releases 3.1,
 3.0 and 2.0 signed off as before and release 2.1 open on its slew item.
 Revision B's configuration passed rebuilt (12 of 12, the views in ``handoff/inkster_pdv4b/``), goals (7 of 7) and record (19 of 19, against run 57's figures), and every project check passed on its layout, the three spare checks and their failing inputs among them. A first release run, of 1ffcccc with four sign-off runs at once and CI beside them, lost two routing checks to the kernel's out-of-memory killer and was stopped; 96939aa adds the two slots and changes nothing else. CI on a fresh clone of 1ffcccc ended with ``ci: 31 passed, 0 failed`` in 47 min 22 s beside that run; the steps of ``make ci`` have not changed since. Later commits change only documents.
 
-2.3 Main figures
+3.3 Main figures
 ----------------
 
 The figures of run 57 are given in the following table, against run 45's
@@ -194,7 +273,7 @@ change, and by the terms' drivers
 DONE flip-flops                         6 unscanned spares      6 scan registers
 ======================================  ======================  ======================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - The clock power of 20.645 mW misses the plan's target of at most 19.893
@@ -207,9 +286,9 @@ DONE flip-flops                         6 unscanned spares      6 scan registers
   fall of test_mode and the release of the resets (test protocol, section 9).
 - Release 3.1's open items on ECO 3's spares left and its DONE flip-flops, and
   the 0.040 ns margin, stand for release 3.1 itself; those of releases 2.1
-  and 2.0 stand (sections 3.4, 5.4 and 6.4).
+  and 2.0 stand (sections 4.4, 6.4 and 7.4).
 
-3. Release 3.1
+4. Release 3.1
 ==============
 
 Release 3.1 is ECO 3 on the derivative ``inkster_pdv4``: a read-only DONE
@@ -225,7 +304,7 @@ runs/40-eco3.rst). Its layout is run 45. ``inkster_pdv`` does not change:
 release 2.0 and ECO 2 are rebuilt byte-identically, and REVISION stays 2 in
 release 2.1.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -265,7 +344,7 @@ make signoff            adds ECO 3's chain once the derivative's layout is
                         and 45
 ======================  ==========================================================
 
-3.2 Release rebuild
+4.2 Release rebuild
 -------------------
 
 The release 3.1 candidate is commit 381ae2a. ``make signoff`` on a fresh
@@ -275,7 +354,7 @@ once the derivative's layout was built) side by side. The routed DEFs of
 release 2.0, ECO 2, release 3.0 and ECO 3 were byte-identical to runs 31,
 33, 39 and 45. It ended with ``signoff: 100 passed, 1 failed`` in 1 h 40 min
 38 s; the failed step is the spare check on the spares left after ECO 3
-(section 3.4). The sign-off verdicts were::
+(section 4.4). The sign-off verdicts were::
 
    SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
    SIGNOFF OPEN inkster_pdv_eco2 (not signed off): 31 passed; open: electrical; not applicable: levels, faults
@@ -291,7 +370,7 @@ cell's shapes differ on met1, met2 and met3 alone (``make
 eco3-mask-layers``). CI on a fresh clone of 88a7516 ended with ``ci: 30
 passed, 0 failed`` in 29 min 25 s; later commits change only documents.
 
-3.3 Main figures
+4.3 Main figures
 ----------------
 
 The figures of run 45 are given in the following table, against run 39's.
@@ -313,7 +392,7 @@ masks changed                           \-                      mcon, met1, via,
                                                                 via2, met3
 ======================================  ======================  ======================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 - The spare check on the spares left fails: the change took 70 of the 91
@@ -327,9 +406,9 @@ masks changed                           \-                      mcon, met1, via,
 - The derivative's insertion delay keeps 0.040 ns of margin to 3.5 ns, since
   the ECO holds the clock tree (plan, section 15.7).
 - Release 3.0's other open items and those of releases 2.1 and 2.0 stand
-  (sections 4.4, 5.4 and 6.4).
+  (sections 5.4, 6.4 and 7.4).
 
-4. Release 3.0
+5. Release 3.0
 ==============
 
 Release 3.0 adds the derivative ``inkster_pdv4``: the function of the block
@@ -342,7 +421,7 @@ later change would touch. The block ``inkster_pdv`` is unchanged: ``make``
 still rebuilds release 2.0 and ECO 2 on it with routed DEFs byte-identical to
 runs 31 and 33, and ``handoff/`` keeps release 2.1's views of it.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -381,7 +460,7 @@ make signoff            builds and signs off release 2.0, ECO 2 and the
                         DEFs with runs 31 and 33
 ======================  ==========================================================
 
-4.2 Release rebuild
+5.2 Release rebuild
 -------------------
 
 The release 3.0 candidate is commit a24b617. ``make signoff`` on a fresh clone
@@ -400,7 +479,7 @@ off as before and release 2.1 open on its slew item. CI on a fresh clone of
 9725ae8 ended with ``ci: 27 passed, 0 failed`` in 31 min 9 s. Later commits
 change only documents.
 
-4.3 Main figures
+5.3 Main figures
 ----------------
 
 The derivative's figures of run 39 are given in the following table, against
@@ -423,7 +502,7 @@ static IR drop                             at most 3%           0.210%          
 spare reach, 22 groups                     90 and 50 um         all within           111 of 152 over
 =========================================  ===================  ===================  ===================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 - The derivative's insertion delay keeps 0.040 ns of margin to 3.5 ns, at a
@@ -435,9 +514,9 @@ spare reach, 22 groups                     90 and 50 um         all within      
   since a gate there is a change of the RTL.
 - The order across the wrap of the core time value at 2^64 units is not
   reached in simulation.
-- Release 2.1's and 2.0's open items stand (sections 5.4 and 6.4).
+- Release 2.1's and 2.0's open items stand (sections 6.4 and 7.4).
 
-5. Release 2.1
+6. Release 2.1
 ==============
 
 Release 2.1 of Inkster-PDV is ECO 2, made in metal alone on release 2.0's
@@ -449,7 +528,7 @@ the wiring from mcon to met3 changes. Release 2.0's RTL, scripts and layout
 are unchanged, and ``make`` still rebuilds them; the ECO's RTL, model and
 testbench changes are patches in ``eco/``.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -484,11 +563,11 @@ checks                  the bench's sequence-once run (``+test=once``, and after
                         the ECO's layout
 ======================  ==========================================================
 
-5.2 Release rebuild
+6.2 Release rebuild
 -------------------
 
 Release 2.1 is not signed off: sign-off of its configuration,
-inkster_pdv_eco2, reads SIGNOFF OPEN with the slew item of section 5.4. The
+inkster_pdv_eco2, reads SIGNOFF OPEN with the slew item of section 6.4. The
 candidate is commit 26d1c88. ``make signoff`` on a fresh clone of it, with an
 empty HOME and 8 threads, rebuilt release 2.0 with a routed DEF
 byte-identical to run 31's, applied ECO 2 with a routed DEF byte-identical to
@@ -510,7 +589,7 @@ passed on both layouts. CI (``bash .ci/run``, which runs ``make ci``) on a fresh
 26d1c88 with an empty HOME ended with ``ci: 23 passed, 0 failed`` in 12 min 19 s. Later commits
 change only documents.
 
-5.3 Main figures
+6.3 Main figures
 ----------------
 
 The main figures of release 2.1 (run 33) are those of release 2.0 (run 31)
@@ -531,7 +610,7 @@ power at tt, bench workload (est.)              111.33 mW         111.33 mW
 cells added, removed, moved, resized            \-                none
 ==============================================  ================  ================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 - The ECO's nets that an x1 gate of release 2.0 drives out to a spare break
@@ -541,10 +620,10 @@ cells added, removed, moved, resized            \-                none
   place) left this. It stands in signoff/pending, and sign-off of
   inkster_pdv_eco2 reads SIGNOFF OPEN. Timing is met: the worst path through
   the changed logic has +4.070 ns of setup at ss.
-- Release 2.0's open items stand (section 6.4).
+- Release 2.0's open items stand (section 7.4).
 
 
-6. Release 2.0
+7. Release 2.0
 ==============
 
 Release 2.0 of Inkster-PDV is a new base-layer release of the same block, in
@@ -554,7 +633,7 @@ reads 1. It rolls ECO 1 into the RTL, gates the clocks of the SRAM ports and
 of the delay generators' target tables, and carries spare cells for the next
 metal-only change. Its layout is run 31 (runs/29-release-2.0.rst).
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -594,7 +673,7 @@ Antenna figures of the abstract changed on 274 of its 303 pins, since the
 wires behind the pins were routed anew; the outline, every pin's layer and
 shape and the obstructions are release 1.1's.
 
-6.2 Release rebuild
+7.2 Release rebuild
 -------------------
 
 Release 2.0 is commit e32bfc2. ``make signoff`` on a fresh clone of it, with an
@@ -616,7 +695,7 @@ passed, 0 failed`` in 9 min 31 s. Later commits change only documents, comments,
 tools README and the ``gate-timing`` target, which is not a step of ``make
 signoff``.
 
-6.3 Main figures
+7.3 Main figures
 ----------------
 
 The main figures of release 2.0 (run 31, sign-off and the project's checks)
@@ -639,7 +718,7 @@ static IR drop (est.)                           0.239%            0.206%
 DRC, LVS, antennas                              clean             clean
 ==============================================  ================  ================
 
-6.4 Open items
+7.4 Open items
 --------------
 
 - Groups with an enable that would repay a gate are left ungated: the
@@ -654,7 +733,7 @@ DRC, LVS, antennas                              clean             clean
   tick spread 1.446 ns at ss against 1.267 ns in release 1.1 (bound 2.8 ns).
 
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
@@ -662,7 +741,7 @@ Release 1.1 of Inkster-PDV is ECO 1, made on the routed database of release
 unchanged, and ``make`` still rebuilds them. The ECO's RTL, model and
 testbench changes are patches in ``eco/``.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -693,7 +772,7 @@ sign-off configuration, ``signoff/inkster_pdv_eco1.toml``, holds the same
 limits as the block's, a [frozen] table against release 1.0's routed DEF, and
 the ECO's targets as goals.
 
-7.2 Release rebuild
+8.2 Release rebuild
 -------------------
 
 Release 1.1 is commit 122b2c9. ``make signoff`` on a fresh clone of it, with an
@@ -716,7 +795,7 @@ layouts.
 CI (``make ci``) on a fresh clone of commit da5eaf6, which adds only documents
 to the release, ended with ``ci: 20 passed, 0 failed`` in 9 min 42 s.
 
-7.3 Main figures
+8.3 Main figures
 ----------------
 
 The main figures of run 09 are given in the following table, beside run 08's.
@@ -737,7 +816,7 @@ static IR drop                             0.238% (est.)       0.239% (est.)
 power, bench workload at tt                147.9 mW (est.)     148.1 mW (est.)
 =========================================  ==================  ==================
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
@@ -745,7 +824,7 @@ Release 1.0 of Inkster-PDV (``inkster_pdv``) is the block at commit
 outline of 2,028.16 x 1,937.20 um. The layout is that of run 08 (runs/,
 08-closure.rst).
 
-8.1 Release rebuild
+9.1 Release rebuild
 -------------------
 
 ``make signoff`` on a fresh clone of commit 4e9650e, with an empty HOME and
@@ -785,8 +864,8 @@ hand-off SDC against the project's     PASS, port slacks equal within 1 ps; fail
 CI (``make ci``) on a fresh clone of commit b096242, which adds one README
 line to the release, ended with ``ci: 17 passed, 0 failed`` in 10 min 12 s.
 
-9. Contents
-===========
+10. Contents
+============
 
 The release holds the items of the following table, built from release
 2.1's layout (ECO 2) by ``make eco-handoff`` into ``build/eco/flow/handoff``.
@@ -818,7 +897,7 @@ documents are the plan (doc/plan.rst), the interface specification
 integration datasheet (doc/integration.rst) and the test protocol
 (doc/test_protocol.rst).
 
-10. Main figures of release 1.0
+11. Main figures of release 1.0
 ===============================
 
 The main figures of run 08 are given in the following table. Those marked
@@ -837,7 +916,7 @@ power, bench workload at tt                147.9 mW (est.)
 exceptions, excepted endpoints             41, 4,722
 =========================================  ==========================================
 
-11. Known weaknesses and open items
+12. Known weaknesses and open items
 ===================================
 
 - The SRAM has a typical timing view only, used at every corner with a 10%
@@ -856,7 +935,7 @@ exceptions, excepted endpoints             41, 4,722
   item of 0.0136 ns.
 - The locked limits give a planned size of 76,000 cells, twice the
   specification's 38,000. Nothing fails under that figure.
-- ECO 2's slew at ss on 22 pins (section 5.4). The spare groups stand on a
+- ECO 2's slew at ss on 22 pins (section 6.4). The spare groups stand on a
   grid through the free areas and the clusters by the delay generators' middle,
   so none lies within an x1 gate's reach of the flow registers by the register
   bus.
@@ -864,4 +943,4 @@ exceptions, excepted endpoints             41, 4,722
   FLOW_LENGTH and profile writes are not swept, and MODE 2 to MODE 3 changes
   are not run.
 - ECO 3 used 70 of the 91 spares of 7 groups by the logic, and the spare
-  check on the spares left fails for those groups (section 3.4).
+  check on the spares left fails for those groups (section 4.4).

@@ -79,7 +79,9 @@ almost all of what the leaves saved. Run 67 keeps the trunk groups as run 63
 cut them and speeds up the level below them, so every sink gains, and it
 meets each target with margin: it is kept. ``pdv4b/settings`` of commit
 490ac1f holds its settings, and ``make pdv4b-final`` in the project's own
-checkout rebuilt it with a byte-identical routed DEF.
+checkout rebuilt it with a byte-identical routed DEF, as did ``make
+signoff`` on a fresh clone of the release 5.1 candidate d37d765 (``signoff:
+62 passed, 0 failed``, both configurations ``SIGNOFF PASS`` with 31 passed).
 
 Kept layout
 -----------

@@ -20,24 +20,34 @@ delay generators, buffer writers, time base and registers, and the outer
 channels with each edge's parser and rewriter. The clock gates and spare
 cells are marked in red: the gates of the target tables down the centre, the
 two spare clusters beside the delay generators, and the spare groups through
-every free area. runs/images/pdv4b-5.0.png marks revision B's clock gates
-with their buffered subtrees and its spares (run 63).
+every free area. runs/images/pdv4b-5.1.png marks revision B's clock gates
+with their buffered subtrees and its spares (run 67).
 
 ## Status
 
-**Release 5.0, candidate.** Release 5.0 lays out both designs that are
-handed off again, from sources in which a reset asserted at any time leaves
-every transfer between clock domains and every SRAM access whole or not
-started: a flop that loads a value for another domain or for an SRAM's
-pins, and every flop that its D and enable are made from, changes only on
-clock edges (doc/plan.rst, section 3.1). Before this, a reset asserted within
-a few nanoseconds of the edge that loads a transfer could tear it: a register
-write cut by an axi reset could reach the core domain with a mixed address
-and word, a profile write cut by a core reset could overwrite an entry that
-nobody wrote, and a cut read could be answered OKAY with a mixed word. The
-reset-cut run (`make reset-cut`) shows this on the routed netlists of release
-2.1 and release 4.0, where it fails, and passes on release 5.0's
-(runs/58-release-5.0.rst).
+**Release 5.1, candidate.** Release 5.1 lays out revision B of the
+derivative again (run 67) and meets the three plan targets that release
+5.0's layout of it (run 63) missed: the core_clk insertion delay at ss is
+3.270 ns against at most 3.3 ns, the clock power of all trees 19.599 mW
+against at most 19.893 mW, and the spare check after a change of ECO 3's
+size finds every kind within its reach (worst 34.6 um against 50 um). Its
+leaf and branch buffers are buf_12 in place of clkbuf_16, and its flow spare
+groups hold a third a21oi_1 and o21ai_1 (doc/plan.rst, sections 17.3, 17.4
+and 17.6; runs/64-pdv4b-5.1.rst). Its function, netlist, outline and pins
+are release 5.0's, and the block is release 5.0's run 62.
+
+Release 5.0 laid out both designs that are handed off again, from sources in
+which a reset asserted at any time leaves every transfer between clock
+domains and every SRAM access whole or not started: a flop that loads a
+value for another domain or for an SRAM's pins, and every flop that its D
+and enable are made from, changes only on clock edges (doc/plan.rst, section
+3.1). Before this, a reset asserted within a few nanoseconds of the edge
+that loads a transfer could tear it: a register write cut by an axi reset
+could reach the core domain with a mixed address and word, a profile write
+cut by a core reset could overwrite an entry that nobody wrote, and a cut
+read could be answered OKAY with a mixed word. The reset-cut run (`make
+reset-cut`) shows this on the routed netlists of release 2.1 and release
+4.0, where it fails, and passes on release 5.0's (runs/58-release-5.0.rst).
 
 - `inkster_pdv` (run 62) is the block with sequence-once mode (MODE 3,
   REVISION 2), release 2.1's function, now as a base layout of its own in
@@ -47,19 +57,18 @@ reset-cut run (`make reset-cut`) shows this on the routed netlists of release
   `signoff/inkster_pdv.toml`, reads `SIGNOFF PASS` on run 62, and every
   project check passes on it, with no pin over the slew limit where ECO 2's
   layout had 22.
-- `inkster_pdv4b` (run 63) is revision B of the derivative, release 4.0's
-  function, in release 4.0's floorplan and clock structure, with an outline
-  3.22 um wider (2,066.34 x 1,937.20 um) that the floorplan took from the
-  larger netlist. Its sign-off configuration, `signoff/inkster_pdv4b.toml`,
-  reads `SIGNOFF PASS` on run 63. Two plan targets of revision B that run 57 met are missed
-  by small amounts and stand open: the core_clk insertion delay at ss is
-  3.303 ns, 3 ps over the 3.3 ns that keeps 0.2 ns of margin, and the spare
-  check after a change of ECO 3's size finds one kind of one group 53.1 um
-  from its centre against a 50 um reach (`make pdv4b-spare-change` fails).
+- `inkster_pdv4b` (run 67) is revision B of the derivative, release 4.0's
+  function, in release 4.0's floorplan and clock structure (with buf_12
+  leaves and branches), with an outline 3.22 um wider (2,066.34 x 1,937.20
+  um) that the floorplan took from the larger netlist in release 5.0. Its
+  sign-off configuration, `signoff/inkster_pdv4b.toml`, reads `SIGNOFF PASS`
+  on run 67, and every project check passes on it.
 
-The hand-off views are in `handoff/` (block) and `handoff/inkster_pdv4b/`;
-the integration datasheet (section 11) gives what the chip sees change. The
-release 5.0 candidate is commit 16560d7 ("Rebuild and CI" below).
+The hand-off views are in `handoff/` (block, release 5.0's) and
+`handoff/inkster_pdv4b/` (release 5.1's); the integration datasheet
+(sections 11 and 12) gives what the chip sees change. The release 5.1
+candidate is commit d37d765 ("Rebuild and CI" below); release 5.0's is
+16560d7.
 
 Earlier releases are built by earlier commits. Releases 2.0 (run 31), 2.1
 (ECO 2 on run 31, run 33), 3.0 (the derivative, run 39), 3.1 (ECO 3 on run
@@ -94,7 +103,7 @@ The block's figures come from run 62, as the following table gives.
 | Hold, every mode and corner | no negative slack | +0.077 ns worst, shift at ff (est.) | 62 |
 | Slew and capacitance, every mode and corner | at most 0.5 ns | none over | 62 |
 | Clock gates' enables, setup and hold, func and capture | no negative slack | +5.040 ns at ss, +0.312 ns at ff (est.) | 62, `make gate-timing` |
-| SRAM-bound setup and hold, worst | no negative slack | 4.659 and 0.389 ns (est.) | 62, `make sram-timing` |
+| SRAM-bound setup and hold, worst | no negative slack | 4.659 ns at ss and 0.160 ns at ff (est.) | 62, `make sram-timing` |
 | Insertion delay at ss, core_clk and ts_clk | at most 3.5 ns | 3.340 and 2.209 ns | 62, `make clock-report` |
 | Skew at ss, core_clk and ts_clk | 0.6 and 0.5 ns | 0.492 and 0.291 ns | 62 |
 | Clock pin slew at tt, every pin of the tree, gates included | at most 150 ps | 142 ps | 62 |
@@ -104,31 +113,48 @@ The block's figures come from run 62, as the following table gives.
 | Scan shift through every chain, routed netlist | all bits back | 8 chains, 21,816 bits | 62 |
 | Controllers from shift through capture and back, routed delays | programmed pulses, none short | 32 captures at ss and ff | 62 |
 
-Revision B's figures come from run 63, as the following table gives.
+Revision B's figures come from run 67, as the following table gives.
 
 | Target, inkster_pdv4b | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, latency, delay and correction error | 1000 permille, 9 cycles, 25 ns, 25 ns | 1000, 9, 11 ns, 10 ns | 63, bench workload |
-| DONE and REVISION 3 | as the interface specification, section 13.6 | bench run done passes on the RTL and the routed netlist | 63, sign-off's bench and gate-level runs |
-| Transfers cut by a reset | whole or not at all (interface specification, section 11.1) | every trial whole or not at all, 0 timing checks at transfer registers or SRAM pins (1,205 trials a corner, ss and ff) | 63, `make pdv4b-reset-cut` |
-| Die area | at most 4,011,000 um2 | 4,002,914 um2 (2,066.34 x 1,937.20 um) | 63 |
-| Utilization by the plan's definition | at most 48%, regions 60% | 47.9%, regions at most 53.2% | 63, `make pdv4b-check-floorplan-final` |
-| Setup and hold, every mode and corner | no negative slack | +0.386 ns (func and capture, ss), +0.062 ns (shift, ff) (est.) | 63 |
-| Slew and capacitance | at most 0.5 ns | none over | 63 |
-| Insertion delay at ss, core_clk and ts_clk | at most 3.3 ns (0.2 ns of margin) | 3.303 and 2.117 ns (0.197 ns of margin) | 63, `make pdv4b-clock-report` |
-| Skew at ss, core_clk and ts_clk | 0.6 and 0.5 ns | 0.479 and 0.054 ns | 63 |
-| Clock pin slew at tt | at most 150 ps | 138 ps | 63 |
-| Clock power, all trees | at most 19.893 mW (run 39) | 20.275 mW, missed (open) | 63, `make pdv4b-clock-power-levels` |
-| Clock gates' enables, setup and hold | no negative slack | +4.812 ns at ss, +0.309 ns at ff (est.) | 63, `make pdv4b-gate-timing` |
-| SRAM-bound setup and hold, worst | no negative slack | 4.638 and 0.506 ns (est.) | 63, `make pdv4b-sram-timing` |
-| Power, bench workload at tt | at most 125 mW | 109.1 mW (est.) | 63 |
-| Static IR drop | at most 3% | 0.209% (est.) | 63 |
-| Spares on the layout, after a change of ECO 3's size, and by the terms' drivers | 140 um (inv_1), 90 um (nand2_1, mux2_1, dfxtp_1), 50 um (others) | all 24 groups within on the layout and all 24 terms at their nearest driver; after the change, ab_flow2's o21ai_1 at 53.1 um (open) | 63, `make pdv4b-spare-reach`, `pdv4b-spare-change`, `pdv4b-spare-terms` |
-| Gray tick spread at the synchronizers | at most 2.8 ns | 1.378 ns ss, 0.908 ns ff | 63 |
-| Scan shift through every chain, routed netlist | all bits back | 8 chains, 20,998 bits | 63 |
-| DRC, LVS, antennas | clean | clean | 63 |
+| Throughput, latency, delay and correction error | 1000 permille, 9 cycles, 25 ns, 25 ns | 1000, 9, 11 ns, 10 ns | 67, bench workload |
+| DONE and REVISION 3 | as the interface specification, section 13.6 | bench run done passes on the RTL and the routed netlist | 67, sign-off's bench and gate-level runs |
+| Transfers cut by a reset | whole or not at all (interface specification, section 11.1) | every trial whole or not at all, 0 timing checks at transfer registers or SRAM pins (1,205 trials a corner, ss and ff) | 67, `make pdv4b-reset-cut` |
+| Die area | at most 4,011,000 um2 | 4,002,914 um2 (2,066.34 x 1,937.20 um) | 67 |
+| Utilization by the plan's definition | at most 48%, regions 60% | 47.9%, regions at most 53.1% | 67, `make pdv4b-check-floorplan-final` |
+| Setup and hold, every mode and corner | no negative slack | +0.375 ns (func and capture, ss), +0.101 ns (shift, ff) (est.) | 67 |
+| Slew and capacitance | at most 0.5 ns | none over | 67 |
+| Insertion delay at ss, core_clk and ts_clk | at most 3.3 ns (0.2 ns of margin) | 3.270 and 2.178 ns (0.230 ns of margin) | 67, `make pdv4b-clock-report` |
+| Skew at ss, core_clk and ts_clk | 0.6 and 0.5 ns | 0.511 and 0.048 ns | 67 |
+| Clock slew at ss, every pin of the trees | at most 0.5 ns | 0.476 ns | 67 |
+| Clock pin slew at tt | at most 150 ps | 140 ps | 67 |
+| Clock power, all trees | at most 19.893 mW (run 39) | 19.599 mW | 67, `make pdv4b-clock-power-levels` |
+| Clock gates' enables, setup and hold | no negative slack | +4.307 ns at ss, +0.194 ns at ff (est.) | 67, `make pdv4b-gate-timing` |
+| SRAM-bound setup and hold, worst | no negative slack | 4.582 ns at ss and 0.176 ns at ff (est.) | 67, `make pdv4b-sram-timing` |
+| Power, bench workload at tt | at most 125 mW | 108.6 mW (est.) | 67 |
+| Static IR drop | at most 3% | 0.209% (est.) | 67 |
+| Spares on the layout, after a change of ECO 3's size, and by the terms' drivers | 140 um (inv_1), 90 um (nand2_1, mux2_1, dfxtp_1), 50 um (others) | all 24 groups within on the layout and after the change (worst 34.6 um, an a21oi_1), all 24 terms at their nearest driver | 67, `make pdv4b-spare-reach`, `pdv4b-spare-change`, `pdv4b-spare-terms` |
+| Gray tick spread at the synchronizers | at most 2.8 ns | 1.464 ns ss, 0.928 ns ff | 67 |
+| Scan shift through every chain, routed netlist | all bits back | 8 chains, 20,998 bits | 67 |
+| DRC, LVS, antennas | clean | clean | 67 |
 
 ## Closed and open
+
+Closed with release 5.1:
+
+- Revision B's core_clk insertion delay at ss is 3.270 ns (run 67), under
+  the plan's 3.3 ns that keeps 0.2 ns of margin to the 3.5 ns limit (3.303
+  ns in run 63): buf_12 leaf and branch buffers take 0.04 ns off each of
+  those stages at ss.
+- Revision B's clock power is 19.599 mW, under the plan's target of at most
+  release 3.0's 19.893 mW (20.275 mW in run 63): the buf_12 leaves and
+  branches take 13% less internal energy a cycle than clkbuf_16.
+- Revision B's spare check after a change of ECO 3's size passes on run 67
+  (worst 34.6 um against a 50 um reach): each flow group holds three of
+  every kind with a 50 um reach, since a direction's flow groups stand close
+  enough for one flow's gate to take another's spare.
+- The three rows of these items are out of `signoff/pending`, and every
+  project check of revision B passes on run 67.
 
 Closed with release 5.0:
 
@@ -154,28 +180,20 @@ Closed with release 5.0:
   alive after the change (FLOW_BASE's reset value, the PRNG state's reset, a
   table gate enable opened for a second slot).
 - Every project check of the block passes on run 62, and every one of
-  revision B's on run 63 but the spare check after a change (open, below);
-  the checks are listed under "Building and testing".
+  revision B's on run 63 but the spare check after a change (closed in
+  release 5.1); the checks are listed under "Building and testing".
 
 Open:
 
-- Revision B's core_clk insertion delay at ss is 3.303 ns (run 63), 3 ps
-  over the plan's 3.3 ns, which keeps 0.2 ns of margin to the 3.5 ns limit
-  (3.287 ns in run 57): the mended netlist and the outline 3.22 um wider
-  lengthened the west outer channel's far end. No layout of the mended
-  sources has tried to recover it (a project row in `signoff/pending`).
-- Revision B's spare check after a change of ECO 3's size fails on run 63:
-  ab_flow2's nearest free o21ai_1 is 53.1 um from the group's centre against
-  a reach of 50 um, since ab flow 1's gates take its nearer spares (`make
-  pdv4b-spare-change`, a step of `make signoff`; a project row in
-  `signoff/pending`). The check on the layout and the term check pass.
-- Revision B's clock power misses the plan's target of at most release
-  3.0's 19.893 mW (20.275 mW, run 63; 20.645 mW in run 57): the buffers
-  that the insertion delay margin took were not traded back, and no layout
-  has tried to (plan, section 17.6; a project row in `signoff/pending`).
 - No metal-only change was replayed on revision B's spares, so whether a
   change's router reaches them in the densest wiring is not shown; the
   routed wire over each group is measured with no bound.
+- Revision B's trunk groups are cut from the branches in order along each
+  area, so on run 67 the centre's southern trunk drives four branches over
+  364 x 307 um, whose inputs read 0.476 ns of slew at ss (limit 0.5 ns), and
+  the latest core_clk sink, an SRAM's clock pin, stands behind it. Splitting
+  such groups (trial run 66) met the insertion target too but took the clock
+  power to 19.871 mW, and was not kept.
 - The reset-cut run rests on measured windows, not on a timing analysis of
   each path: its sweep covers the instants where run 33 and run 57 showed
   violations, at 50 ps steps, one phase between the clocks (two for the ToD
@@ -243,7 +261,7 @@ checks on the layout, after a change of ECO 3's size and against the terms'
 drivers (each with its failing input), the routed wire over the spare
 groups, the clock power by level and the floorplan check's failure behind a
 gate's leaf buffer. Both routed DEFs are compared with the hashes of runs
-62 and 63 (`runs/routed_defs.sha256`, `runs/pdv4b_defs.sha256`). Each
+62 and 67 (`runs/routed_defs.sha256`, `runs/pdv4b_defs.sha256`). Each
 step's log is in `build/signoff_steps/`, and the command ends with the two
 sign-off verdicts and `signoff: N passed, N failed`. The stages can also be
 run one by one: `make synth floorplan place cts route final gds handoff
@@ -264,23 +282,22 @@ Build output goes to `build/`, which is never committed.
 
 ## Rebuild and CI
 
-The release 5.0 candidate is commit 16560d7. `make signoff` on a fresh
-clone of it, with an empty HOME, rebuilt both layouts with routed DEFs
-byte-identical to runs 62 and 63 and ran every step. It ended with `signoff: 61 passed, 1 failed` in 1 h 34 min
-41 s, the failed step being revision B's spare check after a change
-(`pdv4b-spare-change`, open above), so the command exits with an error. The
-sign-off verdicts were:
+The release 5.1 candidate is commit d37d765. `make signoff` on a fresh clone
+of it, with an empty HOME, rebuilt both layouts with routed DEFs
+byte-identical to runs 62 and 67 and ran every step. It ended with
+`signoff: 62 passed, 0 failed` in 1 h 23 min 20 s. The sign-off verdicts
+were:
 
     SIGNOFF PASS inkster_pdv: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS inkster_pdv4b: 31 passed; not applicable: frozen, levels, faults
 
 Both configurations passed rebuilt (12 of 12, the views in `handoff/` and
 `handoff/inkster_pdv4b/`) and record (19 of 19, against the figures of runs
-62 and 63), and every other project check passed on both layouts, the
-reset-cut runs and their failing inputs among them.
+62 and 67), and every project check passed on both layouts, the reset-cut
+runs and revision B's spare check after a change among them.
 
-CI (`bash .ci/run`, which runs `make ci`) on a fresh clone of 16560d7 with
-an empty HOME ended with `ci: 26 passed, 0 failed` in 42 min 22 s, beside
+CI (`bash .ci/run`, which runs `make ci`) on a fresh clone of d37d765 with
+an empty HOME ended with `ci: 26 passed, 0 failed` in 37 min 40 s, beside
 the release run on the same machine. Later commits change only documents.
 
 The rebuilds of earlier releases are given in the release notes.
@@ -371,7 +388,7 @@ The rebuilds of earlier releases are given in the release notes.
 | `constraints/` | SDC for the func, shift and capture modes and for the flow |
 | `flow/` | floorplan, pins of release 1.1, power grid, scan, placement, spare cells, tree, routing, the last slew repair, final and hand-off scripts with their settings, and the scripts of ECO 1, ECO 2 and ECO 3 |
 | `scripts/` | SRAM run-time views, floorplan check, clock report and budget, SRAM timing, Gray-spread check, hand-off SDC and its comparison, abstract pin table, pin, Liberty and chain tables, GDS merge, picture marks, SDF, the ECOs' cone patch, path report, DEF splice and pin order, mask-layer comparison, clock power by level, term search, detour hold, net slews, spare tables, term groups, spare check by the terms' drivers and routed wire over the spare groups |
-| `handoff/` | the hand-off views of release 5.0: the block's LEF, Liberty at ss and ff and SDC for each mode (both corners and each corner), revision B's in `handoff/inkster_pdv4b/`, and release 3.1's in `handoff/inkster_pdv4/` |
+| `handoff/` | the hand-off views: the block's of release 5.0 (LEF, Liberty at ss and ff, SDC for each mode with both corners and with each corner), revision B's of release 5.1 in `handoff/inkster_pdv4b/`, and release 3.1's in `handoff/inkster_pdv4/` |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | plan, interface specification, design review, integration datasheet, test protocol, release notes |
 | `runs/` | run table, run records and pictures |
