@@ -663,16 +663,24 @@ REVISION names the behaviour at the ports and registers, not the layout, as
 the following table gives. A new layout of the same behaviour, such as release
 2.0 with its clock gates, keeps the revision of the behaviour it implements.
 
-========  ==================  ================================================
-REVISION  Releases            Behaviour
-========  ==================  ================================================
-0         1.0                 reads 0, as at any reserved word
-1         1.1, 2.0            release compare holds across the wrap of the core
-                              time value (section 5.2)
-2         2.1, 3.0            as 1, and MODE 3 is sequence once (section 6)
-3         3.1, inkster_pdv4   as 2, and FLOW_MODE holds DONE (section 13.6)
-          only
-========  ==================  ================================================
+========  ======================  ================================================
+REVISION  Releases                Behaviour
+========  ======================  ================================================
+0         1.0                     reads 0, as at any reserved word
+1         1.1, 2.0                release compare holds across the wrap of the core
+                                  time value (section 5.2)
+2         2.1, 3.0;               as 1, and MODE 3 is sequence once (section 6)
+          ``inkster_pdv`` of
+          5.0 and 5.1
+3         3.1, 4.0;               as 2, and FLOW_MODE holds DONE (section 13.6)
+          ``inkster_pdv4`` of
+          5.0 and 5.1
+========  ======================  ================================================
+
+Releases 5.0 and 5.1 keep the revisions: release 5.0's reset mend makes a
+transfer cut by a reset whole or not at all, as section 11.1 states, and its
+later ToD acknowledge stays within the response bound of section 8.1;
+release 5.1 lays out ``inkster_pdv4`` again.
 
 9.4 Time-of-day registers
 -------------------------
