@@ -31,10 +31,11 @@ positions, which already balance the two long wires.
 
 The leaves and branches were clkbuf_16. At a leaf's load (80 to 90 fF) buf_12
 is 0.04 ns faster at ss (0.317 against 0.359 ns at 85 fF and 0.2 ns of input
-slew) and 0.035 ns at tt, with an output slew within 5 ps of clkbuf_16's,
-and takes 0.157 pJ a cycle of internal energy at tt against 0.180 pJ
-(Liberty of the kit). Its input is 1.8 fF larger. The 408 leaf buffers took
-11.9 of the core_clk tree's 18.0 mW in run 63, 5.7 mW of it internal.
+slew) and 0.035 ns at tt, with an output slew within 5 ps of clkbuf_16's at tt
+and 10 ps at ss, and takes 0.157 pJ a cycle of internal energy at tt against
+0.180 pJ (Liberty of the kit). Its input is 1.8 fF larger. The 408 leaf
+buffers took 11.9 of the core_clk tree's 18.0 mW in run 63, 5.7 mW of it
+internal.
 
 In the spare check after a change, each of ECO 3's 70 gates takes the
 nearest free spare of its kind to its group's centre. AB's three flow groups
@@ -60,7 +61,7 @@ Run    Change                                        Result
                                                      x 307 um (0.467 ns of slew at its branches); clock power
                                                      19.748 mW; spare checks pass; slack +0.306 / +0.101 ns
 65     run 64 with branches buf_12 and trunk         the route stage's repair met a path at -3.336 ns at global
-       groups split beyond 500 um                    route and grew the cell area to 689,397 um2 (+10,168 on run
+       groups split beyond 500 um                    route and grew the cell area to 689,397 um2 (+11,703 on run
                                                      64), over what the 48% bar holds; not taken further
 66     run 64 with trunk groups split beyond 500 um  insertion delay 3.277 ns, skew 0.547 ns, clock slew 0.475
                                                      ns at a trunk of the new fourth centre root; clock power
@@ -71,9 +72,9 @@ Run    Change                                        Result
                                                      slack +0.375 / +0.101 ns; kept
 =====  ============================================  ==========================================================
 
-Run 65's placement was the same as run 64's; the difference lies in the
-repair after the tree, which on run 65's clock arrivals left a path through
-a cell placed 930 um from its neighbours unrepaired until global route. Run
+Run 65's placement was the same as run 64's; the difference lies after the
+tree: at global route a path through a cell placed 930 um from its
+neighbours read -3.336 ns, and the repair there grew the area. Run
 66 splits the wide group but adds two trunks and a root, whose power takes
 almost all of what the leaves saved. Run 67 keeps the trunk groups as run 63
 cut them and speeds up the level below them, so every sink gains, and it
