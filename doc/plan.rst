@@ -2468,17 +2468,17 @@ other cells locked, legalizes the new and resized cells, and routes again the
 nets whose pins changed, in up to two rounds.
 
 From release 5.1 on, the leaf and branch buffers are buf_12 in place of
-clkbuf_16. Every stage of the tree takes 0.38 to 0.49 ns at ss, and that is
-the cell's own delay at its load and input slew: the wires' resistance adds
-little at these lengths. At a leaf's load (80 to 90 fF) buf_12 is 0.04 ns
-faster at ss and 0.035 ns at tt than clkbuf_16, with an output slew within 5
-ps at tt and 10 ps at ss, and it takes 0.157 pJ of internal energy a cycle at
-tt against 0.180 pJ, for 1.8 fF more at its input; at a branch's load (110 to
-140 fF) it is 0.04 ns faster at ss too. The leaves held 11.9 mW of the
-core_clk tree's 18.0 mW in run 63. Trunk groups stay as the count cuts them:
-splitting the centre's widest (364 x 307 um, its branches at 0.476 ns of slew
-at ss) took two trunks and a root more, whose power took almost all that the
-leaves saved (run 66, runs/64-pdv4b-5.1.rst).
+clkbuf_16. Every stage on run 63's path to its latest sink takes 0.38 to 0.49
+ns at ss, and that is the cell's own delay at its load and input slew: the
+wires' resistance adds little at these lengths. At a leaf's load (80 to 90 fF)
+buf_12 is 0.04 ns faster at ss and 0.035 ns at tt than clkbuf_16, with an
+output slew within 5 ps at tt and 10 ps at ss, and it takes 0.157 pJ of
+internal energy a cycle at tt against 0.180 pJ, for 1.8 fF more at its input;
+at a branch's load (110 to 140 fF) it is 0.04 ns faster at ss too. The leaves
+held 11.9 mW of the core_clk tree's 18.0 mW in run 63. Trunk groups stay as
+the count cuts them: splitting the centre's widest (364 x 307 um, its branches
+at 0.476 ns of slew at ss) took two trunks and a root more, whose power took
+almost all that the leaves saved (run 66, runs/64-pdv4b-5.1.rst).
 
 17.4 Spares
 -----------

@@ -45,7 +45,9 @@ min 20 s. The sign-off verdicts were::
 
 Both configurations passed rebuilt (12 of 12) and record (19 of 19). CI on a
 fresh clone of d37d765 ended with ``ci: 26 passed, 0 failed`` in 37 min 40
-s, beside the release run. Later commits change only documents.
+s, beside the release run. Later commits change documents and one comment in
+``pdv4b/settings``, after which ``make pdv4b-final`` rebuilt run 67's routed
+DEF byte-identically.
 
 1.3 Main figures
 ----------------
