@@ -300,7 +300,9 @@ CI (`bash .ci/run`, which runs `make ci`) on a fresh clone of d37d765 with
 an empty HOME ended with `ci: 26 passed, 0 failed` in 37 min 40 s, beside
 the release run on the same machine. Later commits change documents and one
 comment in `pdv4b/settings`, after which `make pdv4b-final` rebuilt run 67's
-routed DEF byte-identically (`make pdv4b-defs-equal`).
+routed DEF byte-identically (`make pdv4b-defs-equal`); CI on a fresh clone
+of that commit, 6d66097, ended with `ci: 26 passed, 0 failed` in 30 min 37
+s.
 
 The rebuilds of earlier releases are given in the release notes.
 
